@@ -1,0 +1,483 @@
+Euphrates-PCT interface
+=======================
+
+Euphrates-PCT keeps congestion records for the paths to recently seen
+destinations and picks a path for every transmit lookup. Acknowledgments
+from the transport engine update the records, lookups from the packet
+scheduler read them, and a register port sets the score weights and the
+flowlet gap. This document gives what is seen at the ports and registers,
+fully enough to build a checking model from. The figures that the
+implementation derives (queue depths, pipeline stages) are in the plan
+document, doc/plan.rst.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - core clock, 900 MHz (1.111 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``reg_clk``
+     - in
+     - register port clock, 200 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - register port reset, active low, asynchronous assertion
+
+Every input and output belongs to one clock. The register port signals
+(``reg_*``) belong to ``reg_clk``. All other data ports belong to ``clk``.
+Inputs are sampled at the rising edge and outputs change after it.
+
+Each reset is synchronized in its own domain by two flip-flops. An edge is
+called the *release edge* of ``rst_n`` when it is the second rising edge of
+``clk`` at which ``rst_n`` is sampled high. The same holds for ``reg_rst_n``
+and ``reg_clk``.
+
+Acknowledgment port (north edge)
+--------------------------------
+
+A transfer happens at a rising edge of ``clk`` at which ``ack_valid`` and
+``ack_ready`` are both high. ``ack_ready`` comes from a register and does not
+depend on ``ack_valid``. ``ack_valid`` may rise or fall in any cycle, and
+``ack_data`` need only be stable while ``ack_valid`` is high.
+
+.. list-table:: ``ack_data[95:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - destination
+     - destination address
+   * - 34:32
+     - path
+     - path (0 to 7) that the acknowledged packet took
+   * - 35
+     - ecn
+     - the packet carried an ECN congestion mark
+   * - 36
+     - loss
+     - the transport engine detected a loss on this path
+   * - 68:37
+     - send_time
+     - the send time echoed by the receiver, in ``clk`` cycles
+   * - 95:69
+     - reserved
+     - ignored; drive 0
+
+Lookup port (south edge)
+------------------------
+
+The handshake is the same as the acknowledgment port's, on ``lkp_valid``,
+``lkp_ready`` and ``lkp_data``.
+
+.. list-table:: ``lkp_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - destination
+     - destination address
+   * - 51:32
+     - flow
+     - flow hash; bits 39:32 index the flowlet table and bits 51:40 are the
+       partial flow tag
+   * - 63:52
+     - tag
+     - returned unchanged with the response
+
+Response port (south edge)
+--------------------------
+
+A response is transferred at a rising edge at which ``rsp_valid`` and
+``rsp_ready`` are both high. ``rsp_valid`` and ``rsp_data`` come from
+registers. Once ``rsp_valid`` is high it stays high, with ``rsp_data``
+unchanged, until the response is transferred. ``rsp_ready`` may change in any
+cycle and is not registered at the pin. Responses may come out in another
+order than their lookups were accepted, and the tag tells them apart.
+
+.. list-table:: ``rsp_data[23:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - tag
+     - the lookup's tag
+   * - 14:12
+     - path
+     - the chosen path
+   * - 15
+     - new_destination
+     - the destination was not in the table and has just been added
+   * - 16
+     - new_flowlet
+     - the flow started a new flowlet and its path was chosen by score
+   * - 23:17
+     - ecn_level
+     - bits 9:3 of the chosen path's ECN fraction
+
+Register port (west edge)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``reg_req``
+     - in
+     - an access is requested
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[7:0]``
+     - in
+     - byte address; bits 1:0 are ignored
+   * - ``reg_wdata[31:0]``
+     - in
+     - write data
+   * - ``reg_ack``
+     - out
+     - the access is complete (one ``reg_clk`` cycle)
+   * - ``reg_rdata[31:0]``
+     - out
+     - read data, valid while ``reg_ack`` is high, 0 otherwise
+
+An access starts when the port is idle and samples ``reg_req`` high. The
+requester keeps ``reg_req`` high and ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable until it samples ``reg_ack`` high. It then drives
+``reg_req`` low for at least one cycle before it starts the next access. A
+``reg_req`` that is still high in the cycle after ``reg_ack`` is taken as a
+new access once it has been low, never before, so an access can not be
+repeated by accident. ``reg_ack`` stays low while the core domain is in reset
+or clearing, so an access waits for it.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``WEIGHT_ECN``
+     - read/write
+     - 32
+     - bits 7:0, weight of the ECN fraction in the score
+   * - 0x04
+     - ``WEIGHT_RTT``
+     - read/write
+     - 1
+     - bits 7:0, weight of the smoothed RTT
+   * - 0x08
+     - ``WEIGHT_LOSS``
+     - read/write
+     - 128
+     - bits 7:0, weight of the loss count
+   * - 0x0C
+     - ``FLOWLET_GAP``
+     - read/write
+     - 16
+     - bits 15:0, the flowlet gap in ticks of 64 cycles; a written value
+       above 32768 is stored as 32768
+   * - 0x20 + 4k
+     - ``BANK_STATUS[k]``
+     - read, clear on read
+     - 0
+     - bits 15:0, status word of bank k (k = 0 to 7)
+
+Unused bits read 0 and are ignored on write. A read of an unmapped address
+returns 0, and a write to one, or to a status word, changes nothing. The
+configuration registers live in the core domain and take their reset values
+on a core reset, so software writes them again after one.
+
+.. list-table:: ``BANK_STATUS[k]`` bits (all clear on read)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when, in bank k
+   * - 0
+     - ``ACK_MISS``
+     - an acknowledgment's destination was not in the table
+   * - 1
+     - ``LKP_MISS``
+     - a lookup's destination was not in the table
+   * - 2
+     - ``EVICT``
+     - a valid destination was replaced
+   * - 3
+     - ``LOSS``
+     - an acknowledgment carried a loss indication
+   * - 4
+     - ``ECN``
+     - an acknowledgment carried an ECN mark
+   * - 5
+     - ``RTT_DROP``
+     - an acknowledgment's RTT sample was dropped (see below)
+   * - 6
+     - ``NEW_FLOWLET``
+     - a lookup started a new flowlet
+   * - 14:7
+     - reserved
+     - read 0
+   * - 15
+     - reserved
+     - reads 0 in the base revision
+
+A bit is set by an operation in the cycle the operation is decided inside the
+bank, and stays set until a read of ``BANK_STATUS[k]`` returns it. A read
+captures the word and clears exactly the bits it returns in the same cycle.
+If an event sets a bit in that same cycle, the bit stays set and the next
+read returns it. Every event is therefore reported by exactly one read.
+
+Scan
+----
+
+``scan_en`` selects the scan path in every flip-flop but the reset
+synchronizers. ``scan_in[18:0]`` and ``scan_out[18:0]`` are the chains:
+bits 2k and 2k+1 are the two chains of bank k, bits 16 and 17 the top's
+``clk`` chains and bit 18 its ``reg_clk`` chain. In the RTL the chains are
+not stitched yet and ``scan_out`` is 0. In functional mode ``scan_en`` is
+held at 0. In shift mode both clocks run at 100 MHz.
+
+The table
+---------
+
+The block keeps a table of destinations in eight banks. A destination's
+bank and set come from an XOR fold of its 32 bits:
+
+.. code-block:: text
+
+   index[8:0] = d[8:0] ^ d[17:9] ^ d[26:18] ^ {4'b0000, d[31:27]}
+   bank       = index[2:0]
+   set        = index[8:3]
+   tag        = d[31:9]
+
+The tag and the index give back the destination, so no two destinations in
+one set share a tag. Each set holds four ways. A way holds a valid bit, the
+tag, a 2-bit re-reference value and eight path records. A record holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``ecn``
+     - 10
+     - ECN fraction, 0 to 1023
+   * - ``srtt``
+     - 16
+     - smoothed RTT in cycles, 0 to 65535
+   * - ``loss``
+     - 6
+     - loss history, the last six acknowledgments' loss indications
+
+A record is *neutral* when all three fields are 0.
+
+Every operation (acknowledgment or lookup) looks up its destination in its
+set. A hit is a valid way with the same tag. On a miss the operation
+allocates a way, writes the tag and eight neutral records into it, and then
+goes on as if it had hit. Re-reference replacement (2-bit SRRIP) works as
+follows:
+
+* On a hit, the way's re-reference value becomes 0.
+* On a miss, the lowest-numbered invalid way is taken. If every way is
+  valid, let m be the largest re-reference value in the set. Every way's
+  value is raised by 3 - m, and the lowest-numbered way whose value is then 3
+  is taken. The new way's value is 2.
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+The block turns the echoed send time into an RTT sample when it accepts the
+acknowledgment. Let T be the time base at the accepting edge (see
+`Time base`_). The difference (T - send_time) mod 2^32 is dropped when its
+bit 31 is set, and is otherwise clamped to 65535 to give the sample S. The
+record of the acknowledged path is then updated:
+
+.. code-block:: text
+
+   ecn  = min(1023, ecn - (ecn >> 4) + (ecn_mark ? 64 : 0))
+   srtt = sample_dropped ? srtt : srtt - (srtt >> 3) + (S >> 3)
+   loss = {loss[4:0], loss_indication}
+
+An acknowledgment produces no response.
+
+Lookup
+~~~~~~
+
+A lookup scores the eight records of its destination and decides its path
+through the flowlet table:
+
+.. code-block:: text
+
+   score(p) = WEIGHT_ECN * ecn(p) + WEIGHT_RTT * srtt(p) + WEIGHT_LOSS * popcount(loss(p))
+
+The score is 25 bits wide and never overflows. The *best* path is the one
+with the lowest score, and of equal scores the lowest-numbered path.
+
+The flowlet table has 256 words per bank, each with two entries. An entry
+holds a valid bit, a 12-bit partial flow tag, a 16-bit last-seen time in
+ticks and a 3-bit path. The lookup's word is ``flow[7:0]`` and its partial
+tag ``flow[19:8]`` (``lkp_data[39:32]`` and ``lkp_data[51:40]``). The
+lookup's time t is its acceptance tick (see `Time base`_), and an entry's
+age is t minus its last-seen time.
+
+* The lookup *matches* an entry that is valid and has its partial tag.
+* If it matches an entry whose age is at most ``FLOWLET_GAP``, the flowlet
+  is live. The response gives that entry's path, ``new_flowlet`` is 0, and
+  the entry's last-seen time becomes t.
+* Otherwise the flowlet is new. The response gives the best path and
+  ``new_flowlet`` is 1. The entry written is the matched one if there is
+  one, else the lowest-numbered invalid entry, else the lowest-numbered
+  expired entry (age above ``FLOWLET_GAP``), else the entry with the larger
+  age (entry 0 on a tie). It becomes valid with the lookup's partial tag,
+  last-seen time t and the best path.
+
+The flowlet decision does not depend on whether the destination hit.
+``new_destination`` is 1 when the destination missed, and ``ecn_level`` is
+bits 9:3 of the record of the path given in the response. A lookup changes
+no record.
+
+The bank keeps ages exact up to 2^14 ticks past ``FLOWLET_GAP`` and treats
+older entries as expired at any gap: it scrubs every flowlet word every 512
+ticks, so last-seen times never wrap (see the plan document). This holds as
+long as no lookup waits inside the block for more than 2^14 ticks (about
+1.2 ms).
+
+Time base
+---------
+
+The time base T is a 32-bit count of ``clk`` cycles. At the release edge of
+``rst_n`` it is 0, and it rises by one at every later edge, wrapping at
+2^32. The transport engine's send times are the same count (``rst_n`` is the
+NIC's core reset). A transfer at edge e has time T(e). A lookup's tick is
+bits 21:6 of T at its accepting edge.
+
+Order
+-----
+
+Operations on different banks are independent. Within one bank, operations
+take effect in the order in which they were accepted at the ports. An
+acknowledgment and a lookup accepted at the same edge take effect
+acknowledgment first. So a lookup sees every acknowledgment to its bank
+accepted at or before its own accepting edge, and none accepted later, and
+the same holds for the replacement state and the flowlet table. A sequential
+model that applies the accepted operations in this order predicts every
+response and status bit.
+
+Responses to lookups in different banks may leave in any order. Responses
+from one bank leave in the order of their lookups.
+
+Configuration changes
+---------------------
+
+A write to a weight or to ``FLOWLET_GAP`` applies to every lookup accepted
+after the edge of ``clk`` at which ``reg_ack`` for that write is sampled high
+by an observer on ``reg_clk`` (that is, to every lookup accepted after the
+write's ``reg_ack`` pulse ends). It applies to no lookup accepted before the
+write's ``reg_req`` rose. A lookup accepted in between uses either the old or
+the new value for all four registers as one set.
+
+Status reads
+------------
+
+A read of ``BANK_STATUS[k]`` returns every event of bank k that was decided
+before the word was captured and was not returned by an earlier read. When
+every accepted lookup has been answered and nothing has been accepted for 32
+cycles before ``reg_req`` rises, the read returns every event not returned
+before. Events of operations accepted after the read's ``reg_ack`` are never
+among them.
+
+Throughput and latency
+----------------------
+
+The block accepts one acknowledgment and one lookup per cycle when their
+destinations spread over the banks and ``rsp_ready`` is held high. A bank
+takes one operation every second cycle, less one slot in 64 for its scrub.
+
+A lookup's latency is the number of ``clk`` edges from its accepting edge to
+the first edge at which its response is valid on the port. A lookup whose
+bank holds no earlier operation, waiting or under way, when it arrives there
+is said to find its bank free. Its latency is at most 16 cycles, whatever
+the responses of other banks are doing, as long as ``rsp_ready`` is high.
+To keep that bound, responses of lookups that found their bank free leave
+before others, oldest first. A response that has waited 64 cycles is then
+served first, and ``lkp_ready`` stays low while it waits, so no response
+waits for ever.
+
+Reset and clearing
+------------------
+
+``rst_n`` resets the core domain: the table, the flowlet table, the queues,
+the time base, the configuration registers and the status words. Every
+accepted acknowledgment is dropped and every accepted lookup that has not
+been answered gets no response. ``rsp_valid``, ``ack_ready`` and
+``lkp_ready`` are low while ``rst_n`` is low and until every bank has cleared
+its table, which takes at most 600 cycles after the release edge. The first
+acknowledgment or lookup is accepted at the first edge at which its ready is
+high, and is handled like any later one.
+
+``reg_rst_n`` resets the register port front end. ``reg_ack`` is low while it
+is low. An access that was under way is either carried out in the core
+domain or dropped, but it is never carried out twice and it gets no
+``reg_ack``. An access may start at the first ``reg_clk`` edge after the
+release edge of ``reg_rst_n``, and it completes once the core domain has
+seen the end of the access that was under way.
+
+A core reset during a register access does not end the access. The access
+waits and is carried out once the core domain has left reset and cleared,
+on the reset values of the registers, and then gets its ``reg_ack``. A status
+read then returns the word as it stands after the reset.
+
+Neither reset affects the other domain's logic, and a reset of either
+domain never makes a port accept a transfer while the logic behind it is in
+reset or clearing.
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an acknowledgment and a lookup for one destination
+     - in acceptance order, acknowledgment first at the same edge
+   * - two operations on one set, back to back
+     - the later one sees the earlier one's tags, records and replacement
+       state
+   * - two lookups of one flow, or two flows in one flowlet word, back to
+       back
+     - the later one sees the earlier one's flowlet entry; the bank holds it
+       until that entry is written
+   * - an acknowledgment to a destination that is not in the table
+     - allocates a way with neutral records, then updates the path's record
+   * - two new flows that pick a victim in one flowlet word
+     - the first takes its entry by the victim rule, the second applies the
+       rule to the word as the first left it
+   * - a status read and a new event in one cycle
+     - the event is kept for the next read
+   * - a register access across a core reset
+     - completes after the reset and clearing, on reset values
+   * - a register access across a register port reset
+     - carried out at most once, with no ``reg_ack``
+   * - a configuration write and lookups in flight
+     - see `Configuration changes`_

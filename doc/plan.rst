@@ -1,0 +1,276 @@
+Euphrates-PCT implementation plan
+=================================
+
+Euphrates-PCT is the path-congestion table of an 800G NIC. It is built in
+ASAP7 at 900 MHz as one top level, ``euphrates_pct``, holding eight copies of
+one hardened partition, ``pct_bank``. Each bank holds the destination cache,
+path records, scorers and flowlet table for one eighth of the destinations.
+The top hashes destinations to banks, carries the acknowledgment and lookup
+streams along the die, and collects the responses. What the ports and
+registers do is in doc/interface.rst. This document covers how it is built.
+
+The set-associative lookup, the interleaving of destinations over banks and
+the re-reference replacement follow the reference chapter "Cache Design",
+sections "Cache Mapping", "Banked and Multi-Ported Caches" and "Replacement
+Policies".
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - everything but the register port front end
+   * - ``reg_clk``
+     - 5.0 ns (200 MHz), asynchronous
+     - register port capture and handshake
+
+Each reset is synchronized in its own domain (asynchronous assertion,
+synchronous release) and then used as a synchronous reset, because ASAP7 scan
+flip-flops have no asynchronous reset. The top passes the synchronized core
+reset to the banks through two pipeline registers, the same for every bank,
+so every bank leaves reset in the same cycle.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz. Clock gates are ASAP7 integrated clock gates behind a
+wrapper, with their test enable on ``scan_en``.
+
+Bank boundary
+-------------
+
+Every bank output comes from a register, and every bank input goes to a
+register next to its pin, so a spine wire has a whole cycle less the two
+registers. The top never sends an acknowledgment and a lookup to one bank in
+the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock; synchronous reset from the top's reset pipeline
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - the bank's two scan chains
+   * - ``ack_valid``, ``ack_set[5:0]``, ``ack_tag[22:0]``, ``ack_path[2:0]``,
+       ``ack_ecn``, ``ack_loss``, ``ack_rtt_valid``, ``ack_rtt[15:0]``
+     - in
+     - one acknowledgment with its RTT sample (``ack_rtt_valid`` is 0 when
+       the sample was dropped)
+   * - ``ack_credit``
+     - out
+     - one pulse for each acknowledgment that leaves the bank's queue
+   * - ``lkp_valid``, ``lkp_set[5:0]``, ``lkp_tag[22:0]``, ``lkp_flow[19:0]``,
+       ``lkp_id[11:0]``, ``lkp_tick[15:0]``, ``lkp_seq[7:0]``
+     - in
+     - one lookup with its tag (``lkp_id``), acceptance tick and
+       acceptance sequence number
+   * - ``lkp_credit``
+     - out
+     - one pulse for each lookup that leaves the bank's queue
+   * - ``rsp_valid``, ``rsp_data[23:0]``, ``rsp_seq[7:0]``, ``rsp_free``
+     - out
+     - one response, in the port's format, with its lookup's sequence
+       number and whether the lookup found the bank free
+   * - ``rsp_credit``
+     - in
+     - one pulse for each of this bank's responses that leaves the egress
+       queue
+   * - ``cfg_weight_ecn[7:0]``, ``cfg_weight_rtt[7:0]``,
+       ``cfg_weight_loss[7:0]``, ``cfg_gap[15:0]``
+     - in
+     - configuration, held steady between writes
+   * - ``tick[15:0]``
+     - in
+     - the current tick, for the scrub
+   * - ``stat_read``
+     - in
+     - one-cycle read strobe of the status word
+   * - ``stat_valid``, ``stat_word[15:0]``
+     - out
+     - the captured status word, one cycle
+   * - ``ready``
+     - out
+     - the bank has cleared its tables after reset
+
+Bank
+----
+
+Each bank contains four 64x28 tag macros (``fakeram7_64x28``, one per way),
+four 64x256 data macros (``fakeram7_64x256``, one per way) and one 256x64
+flowlet macro (``fakeram_256x64``), 72 macros in the block. Each macro sits
+behind its own wrapper. A tag word holds the 23-bit tag in bits 22:0, the
+re-reference value in bits 24:23 and the valid bit in bit 25; bits 27:26 are
+0. A data row holds eight records, record p in bits 32p+31:32p with ``ecn`` in
+9:0, ``srtt`` in 25:10 and ``loss`` in 31:26. A flowlet word holds entry 0 in
+bits 31:0 and entry 1 in bits 63:32, each with the path in 2:0, the
+last-seen time in 18:3, the partial flow tag in 30:19 and the valid bit in 31.
+
+The macros have one port each and no write mask, so the bank works in
+two-cycle slots and writes whole words. In the read cycle (even) of a slot
+every macro reads for the operation that issues in it, and in the write cycle
+(odd) every macro that has something to write writes it for an earlier
+operation. The bank therefore issues at most one operation every second
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Q
+     -
+     - the operation waits in its stream's queue; the oldest arrival issues
+   * - R
+     - 0 (even)
+     - tag, data and flowlet addresses go to the macros
+   * - M
+     - 1
+     - macro outputs arrive; tags and row are merged with the write register
+       of the operation one slot ahead; tags compared; way selected into the
+       row register; the flowlet word is registered
+   * - U / S1
+     - 2
+     - an acknowledgment updates its record into the row; replacement state
+       updated; the write register is loaded; a lookup starts scoring
+   * - W / S2
+     - 3
+     - tags and row are written; scoring ends
+   * - T1, T2
+     - 4, 5
+     - the minimum tree
+   * - D
+     - 6
+     - the flowlet decision; the response register is loaded
+   * - FW
+     - 7 (odd)
+     - the flowlet word is written
+
+The merge in M is the bank's timing loop. An operation reads its set two
+cycles after the operation ahead of it, and one cycle before that operation
+writes back, so it takes the pending tags and row from the write register in
+the cycle the macro data arrives. Nothing can be added to this loop, so the
+path from the macro outputs to the row register is the bank's critical path
+and is floorplanned first.
+
+Order between streams
+~~~~~~~~~~~~~~~~~~~~~
+
+The bank keeps one bit per waiting operation in arrival order, saying which
+queue it is in, and issues from the queue that the oldest bit names. Since
+the top dispatches in acceptance order per bank (see `Dispatch`_) and both
+streams take the same number of cycles from dispatch to the bank, operations
+issue in the order they were accepted at the ports.
+
+Flowlet hold
+~~~~~~~~~~~~
+
+A lookup's flowlet word is written in cycle 7 of its slot, so a lookup or
+scrub that issues in one of the next three slots would read the word before
+it lands. The bank therefore holds an operation that reads a flowlet word in
+its queue while a lookup or scrub that writes the same word issued in one of
+the last three slots. Every lookup then reads its flowlet word with every
+earlier change in it, and the current path read in M is exact. That path is
+carried to the minimum tree for the respin's tie rule. The hold replaces a
+history of written words, which would cost three 72-bit registers and a merge
+in D and still leave the path read in M stale.
+
+Scoring and the minimum tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SCORERS`` scorers (planned 8, range 4 to 8) compute the score given in doc/interface.rst
+over two cycles. The minimum tree compares keys of score and
+priority, where the priority in the base revision is the path number, so a
+tie goes to the lowest-numbered path. With fewer than eight scorers a new
+flowlet is scored in two passes over the row, and the bank's lookup rate
+halves. The tree and the path choice keep a setup reserve of at least 200 ps
+at the slow corner for the respin's tie rule.
+
+Scrub
+~~~~~
+
+Every 64th slot the bank issues a scrub of the next flowlet word in place of
+a request. The scrub reads the word and, for each valid entry whose age
+against the current ``tick`` is above 49152 ticks, sets its last-seen time to
+``tick`` - 49152. It writes the word in cycle 7 like a lookup, so the flowlet
+hold covers it. One pass over 256 words takes 16,384 slots, 32,768 cycles or
+512 ticks, so no stored age grows past 49,664 ticks plus the longest wait of
+a lookup, and last-seen times never wrap.
+
+Status word
+~~~~~~~~~~~
+
+Status bits are set in D (lookups) or U (acknowledgments). ``stat_read``
+captures the word into ``stat_word`` and clears the bits it captured, while a
+set in the same cycle wins.
+
+Clearing
+~~~~~~~~
+
+After reset the bank writes every tag word and every flowlet word with its
+valid bit 0, in 256 cycles, and then raises ``ready``.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+Each input stream has a register at its pins, then a two-entry skid buffer,
+because ``ack_ready`` and ``lkp_ready`` are registered. The acknowledgment
+ingress turns the echoed send time into the RTT sample against the time base
+at the accepting edge. The lookup ingress stamps each lookup with its tick
+and an 8-bit acceptance sequence number.
+
+Hash and dispatch
+~~~~~~~~~~~~~~~~~
+
+Hash and dispatch take one cycle. The top holds, for each bank and stream,
+the free entries of that bank's input queue. A request is dispatched when its
+bank has a credit and no older request of the other stream that is still
+waiting at the top goes to the same bank. When both heads go to one bank in
+one cycle, the older goes first and the other waits a cycle, the
+acknowledgment being the older at the same edge.
+
+Spine
+~~~~~
+
+Request and response buses cross at most half the die (about 440 um) in one
+cycle, from a dispatch register in the strip to an input register inside the
+partition, and back.
+
+Egress
+~~~~~~
+
+Each bank sends responses to its own queue in the egress, on credit. A bank
+issues a lookup only when it holds a response credit, so a stalled response
+never blocks its pipeline. The egress serves, in this order: a response that
+has waited 64 cycles; the oldest response whose lookup found its bank free;
+the oldest response. An empty queue is bypassed. While a response has waited
+64 cycles, ``lkp_ready`` is low. The output stage is a two-entry skid buffer
+beside the south pins, loaded under ``rsp_ready`` directly.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end sits at the west end, in ``reg_clk``. A four-phase
+request/acknowledge handshake through two-flip-flop synchronizers carries
+each access into the ``clk`` domain, where the configuration registers live.
+Configuration is broadcast to the banks. A status read sends ``stat_read`` to
+its bank and returns when ``stat_valid`` has come back.
+
+Time base
+~~~~~~~~~
+
+The time base is a 32-bit count of ``clk`` cycles from the release of the
+core reset. The current tick (bits 21:6) is broadcast to the banks for the
+scrub.
