@@ -359,7 +359,7 @@ no record.
 The bank keeps ages exact up to 2^14 ticks past ``FLOWLET_GAP`` and treats
 older entries as expired at any gap: it scrubs every flowlet word every 512
 ticks, so last-seen times never wrap (see the plan document). This holds as
-long as no lookup waits inside the block for more than 2^14 ticks (about
+long as every lookup waits inside the block for fewer than 2^14 ticks (about
 1.2 ms).
 
 Time base
@@ -390,11 +390,10 @@ Configuration changes
 ---------------------
 
 A write to a weight or to ``FLOWLET_GAP`` applies to every lookup accepted
-after the edge of ``clk`` at which ``reg_ack`` for that write is sampled high
-by an observer on ``reg_clk`` (that is, to every lookup accepted after the
-write's ``reg_ack`` pulse ends). It applies to no lookup accepted before the
-write's ``reg_req`` rose. A lookup accepted in between uses either the old or
-the new value for all four registers as one set.
+after the write's ``reg_ack`` pulse has ended. A lookup accepted before that
+may use the old or the new value, depending on whether the write reached its
+bank before the lookup was scored (weights) or decided (gap). One write
+changes one register, so a lookup never sees half of a write.
 
 Status reads
 ------------
@@ -427,25 +426,34 @@ Reset and clearing
 ------------------
 
 ``rst_n`` resets the core domain: the table, the flowlet table, the queues,
-the time base, the configuration registers and the status words. Every
-accepted acknowledgment is dropped and every accepted lookup that has not
-been answered gets no response. ``rsp_valid``, ``ack_ready`` and
-``lkp_ready`` are low while ``rst_n`` is low and until every bank has cleared
-its table, which takes at most 600 cycles after the release edge. The first
+the time base, the configuration registers and the status words. The reset
+is synchronous inside the block, so ``ack_ready``, ``lkp_ready`` and
+``rsp_valid`` fall within four edges after the first edge at which ``rst_n``
+is sampled low. A transfer at one of those edges still takes place at the
+port. Every acknowledgment accepted before the reset takes effect is
+dropped, and every accepted lookup that has not been answered gets no
+response. The three outputs then stay low until every bank has cleared its
+table, which takes at most 600 cycles after the release edge. The first
 acknowledgment or lookup is accepted at the first edge at which its ready is
-high, and is handled like any later one.
+high, and is handled like any later one. ``rst_n`` must stay low for at
+least one ``clk`` edge.
 
-``reg_rst_n`` resets the register port front end. ``reg_ack`` is low while it
-is low. An access that was under way is either carried out in the core
-domain or dropped, but it is never carried out twice and it gets no
-``reg_ack``. An access may start at the first ``reg_clk`` edge after the
-release edge of ``reg_rst_n``, and it completes once the core domain has
-seen the end of the access that was under way.
+``reg_rst_n`` resets the register port front end and the core side of its
+handshake. ``reg_ack`` is low while it is low. An access that was under way
+is either carried out in the core domain or dropped, but it is never
+carried out twice and it gets no ``reg_ack``. A status read cut off this way
+after the bank captured its word loses the events in that word. An access
+may start at the first ``reg_clk`` edge after the release edge of
+``reg_rst_n``, and it completes once the core domain has seen the end of the
+access that was under way.
 
-A core reset during a register access does not end the access. The access
-waits and is carried out once the core domain has left reset and cleared,
-on the reset values of the registers, and then gets its ``reg_ack``. A status
-read then returns the word as it stands after the reset.
+A core reset does not touch the register port or its handshake. An access
+that the core domain had already carried out when the reset took effect
+completes with its result from before the reset (a write is then undone by
+the reset). An access not yet carried out waits until the core domain has
+left reset and cleared, is then carried out on the reset values, and gets
+its ``reg_ack``. A status read carried out then returns the word as it
+stands after the reset.
 
 Neither reset affects the other domain's logic, and a reset of either
 domain never makes a port accept a transfer while the logic behind it is in
@@ -476,7 +484,8 @@ Cases where requests meet
    * - a status read and a new event in one cycle
      - the event is kept for the next read
    * - a register access across a core reset
-     - completes after the reset and clearing, on reset values
+     - completes with its earlier result if already carried out, else after
+       the reset and clearing, on reset values
    * - a register access across a register port reset
      - carried out at most once, with no ``reg_ack``
    * - a configuration write and lookups in flight

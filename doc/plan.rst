@@ -34,7 +34,10 @@ Each reset is synchronized in its own domain (asynchronous assertion,
 synchronous release) and then used as a synchronous reset, because ASAP7 scan
 flip-flops have no asynchronous reset. The top passes the synchronized core
 reset to the banks through two pipeline registers, the same for every bank,
-so every bank leaves reset in the same cycle.
+so every bank leaves reset in the same cycle. The top's own core logic takes
+its reset from a copy of the same depth, so a short ``rst_n`` pulse resets
+the top and the banks in the same cycles and no credit or response crosses
+from before the reset to after it.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Clock gates are ASAP7 integrated clock gates behind a
@@ -45,8 +48,8 @@ Bank boundary
 
 Every bank output comes from a register, and every bank input goes to a
 register next to its pin, so a spine wire has a whole cycle less the two
-registers. The top never sends an acknowledgment and a lookup to one bank in
-the same cycle.
+registers. The top may send an acknowledgment and a lookup to one bank in
+the same cycle, and then says which of the two was accepted first.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +68,10 @@ the same cycle.
      - in
      - one acknowledgment with its RTT sample (``ack_rtt_valid`` is 0 when
        the sample was dropped)
+   * - ``lkp_first``
+     - in
+     - with ``ack_valid`` and ``lkp_valid`` both high, the lookup was
+       accepted before the acknowledgment
    * - ``ack_credit``
      - out
      - one pulse for each acknowledgment that leaves the bank's queue
@@ -166,52 +173,72 @@ Order between streams
 ~~~~~~~~~~~~~~~~~~~~~
 
 The bank keeps one bit per waiting operation in arrival order, saying which
-queue it is in, and issues from the queue that the oldest bit names. Since
-the top dispatches in acceptance order per bank (see `Dispatch`_) and both
-streams take the same number of cycles from dispatch to the bank, operations
-issue in the order they were accepted at the ports.
+queue it is in, and issues from the queue that the oldest bit names. When an
+acknowledgment and a lookup arrive together, ``lkp_first`` gives their order.
+Since the top dispatches in acceptance order per bank (see `Hash and
+dispatch`_) and both streams take the same number of cycles from dispatch to
+the bank, operations issue in the order they were accepted at the ports.
+
+Each input queue holds ``QUEUE_DEPTH`` = 4 operations. The request credit
+loop (dispatch, spine, issue, credit back) is five cycles, so three credits
+would keep one stream at its full rate into one bank. The bank holds
+``RSP_CREDITS`` = 6 response credits, one for each entry of its queue in the
+egress. The response credit loop (issue, eight cycles to the egress,
+dequeue, credit back) is about eleven cycles, so six credits let a bank
+answer one lookup per slot while the egress keeps up.
 
 Flowlet hold
 ~~~~~~~~~~~~
 
 A lookup's flowlet word is written in cycle 7 of its slot, so a lookup or
 scrub that issues in one of the next three slots would read the word before
-it lands. The bank therefore holds an operation that reads a flowlet word in
-its queue while a lookup or scrub that writes the same word issued in one of
-the last three slots. Every lookup then reads its flowlet word with every
-earlier change in it, and the current path read in M is exact. That path is
+it lands. The bank therefore holds a lookup in its queue, and a pending
+scrub, while a lookup that writes the same word issued in one of the last
+three slots. Every lookup then reads its flowlet word with every earlier
+lookup's change in it, and the current path read in M is exact. That path is
 carried to the minimum tree for the respin's tie rule. The hold replaces a
 history of written words, which would cost three 72-bit registers and a merge
 in D and still leave the path read in M stale.
 
+A lookup is not held behind a scrub. The scrub only changes entries older
+than 49,152 ticks, which are expired at any gap, so a lookup that read the
+word before the scrub's write decides the same way. Every lookup applies the
+scrub's clamp to both entries of the word it writes, so its later write
+loses nothing that the scrub did.
+
 Scoring and the minimum tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SCORERS`` scorers (planned 8, range 4 to 8) compute the score given in doc/interface.rst
-over two cycles. The minimum tree compares keys of score and
+``SCORERS`` scorers (planned 8, range 4 to 8) compute the score given in
+doc/interface.rst over two cycles. The minimum tree compares keys of score and
 priority, where the priority in the base revision is the path number, so a
-tie goes to the lowest-numbered path. With fewer than eight scorers a new
-flowlet is scored in two passes over the row, and the bank's lookup rate
-halves. The tree and the path choice keep a setup reserve of at least 200 ps
+tie goes to the lowest-numbered path. With fewer than eight scorers every
+lookup is scored in two passes over the row and takes two slots, the second
+reading nothing, so the stages from S1 on move by two cycles, the flowlet
+hold counts from the second slot, and the bank's lookup rate halves. The tree and the path choice keep a setup reserve of at least 200 ps
 at the slow corner for the respin's tie rule.
 
 Scrub
 ~~~~~
 
-Every 64th slot the bank issues a scrub of the next flowlet word in place of
-a request. The scrub reads the word and, for each valid entry whose age
-against the current ``tick`` is above 49152 ticks, sets its last-seen time to
-``tick`` - 49152. It writes the word in cycle 7 like a lookup, so the flowlet
-hold covers it. One pass over 256 words takes 16,384 slots, 32,768 cycles or
-512 ticks, so no stored age grows past 49,664 ticks plus the longest wait of
-a lookup, and last-seen times never wrap.
+Every 64 slots a scrub of the next flowlet word becomes pending, and it
+issues in the first slot in which its word is not held, ahead of any
+request. The scrub reads the word and, for each valid entry whose age
+against the current ``tick`` is above 49,152 ticks, sets its last-seen time to
+``tick`` - 49,152. It writes the word in cycle 7 like a lookup. One pass over
+256 words takes at most 256 x 67 slots, 34,304 cycles or 536 ticks, so no
+stored age grows past 49,688 ticks plus the longest wait of a lookup, and
+last-seen times never wrap. A free lookup loses at most one slot to a scrub.
 
 Status word
 ~~~~~~~~~~~
 
 Status bits are set in D (lookups) or U (acknowledgments). ``stat_read``
 captures the word into ``stat_word`` and clears the bits it captured, while a
-set in the same cycle wins.
+set in the same cycle wins. Bit 15 has its flip-flop and read path in the
+base revision, with its set input tied low, and the chosen record's whole
+10-bit ECN fraction reaches D, so the respin's saturation bit is a change of
+a few gates. Synthesis keeps these registers.
 
 Clearing
 ~~~~~~~~
@@ -226,7 +253,10 @@ Ingress
 ~~~~~~~
 
 Each input stream has a register at its pins, then a two-entry skid buffer,
-because ``ack_ready`` and ``lkp_ready`` are registered. The acknowledgment
+because ``ack_ready`` and ``lkp_ready`` are registered. The pin register
+counts as a buffer entry: ready for the next cycle is high only when the
+buffer can take everything already in flight, and dispatch reads the pin
+register directly when the skid buffer is empty. The acknowledgment
 ingress turns the echoed send time into the RTT sample against the time base
 at the accepting edge. The lookup ingress stamps each lookup with its tick
 and an 8-bit acceptance sequence number.
@@ -237,9 +267,11 @@ Hash and dispatch
 Hash and dispatch take one cycle. The top holds, for each bank and stream,
 the free entries of that bank's input queue. A request is dispatched when its
 bank has a credit and no older request of the other stream that is still
-waiting at the top goes to the same bank. When both heads go to one bank in
-one cycle, the older goes first and the other waits a cycle, the
-acknowledgment being the older at the same edge.
+waiting at the top goes to the same bank. Both heads may go to one bank in
+one cycle, and ``lkp_first`` then gives their order, the acknowledgment
+being the older at the same edge. Age between the streams is kept as a
+relative order among the waiting entries, not as time stamps, so a long
+stall can not make an old entry look young.
 
 Spine
 ~~~~~
@@ -251,7 +283,8 @@ partition, and back.
 Egress
 ~~~~~~
 
-Each bank sends responses to its own queue in the egress, on credit. A bank
+Each bank sends responses to its own queue of six entries in the egress, on
+credit. A bank
 issues a lookup only when it holds a response credit, so a stalled response
 never blocks its pipeline. The egress serves, in this order: a response that
 has waited 64 cycles; the oldest response whose lookup found its bank free;
@@ -264,13 +297,56 @@ Register port
 
 The front end sits at the west end, in ``reg_clk``. A four-phase
 request/acknowledge handshake through two-flip-flop synchronizers carries
-each access into the ``clk`` domain, where the configuration registers live.
-Configuration is broadcast to the banks. A status read sends ``stat_read`` to
-its bank and returns when ``stat_valid`` has come back.
+each access into the ``clk`` domain, to the register block in the middle of
+the north strip, where the configuration registers live. From there the
+configuration, the tick and the status strobes reach every bank within half
+the die in one cycle. A status read sends ``stat_read`` to its bank and
+returns when ``stat_valid`` has come back. The core side of the handshake is
+reset by ``reg_rst_n`` brought into ``clk``, not by ``rst_n``, and carries
+out an access only while the core is out of reset and cleared.
 
 Time base
 ~~~~~~~~~
 
 The time base is a 32-bit count of ``clk`` cycles from the release of the
-core reset. The current tick (bits 21:6) is broadcast to the banks for the
+core reset, reading 0 at the release edge whatever the depth of the reset
+pipeline. The current tick (bits 21:6) is broadcast to the banks for the
 scrub.
+
+Latency
+-------
+
+A lookup accepted at edge e, to a free bank, with ``rsp_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - e
+     - lookup pin register
+   * - e+1
+     - dispatch register (hash and dispatch, skid buffer empty)
+   * - e+2
+     - bank input register; the R cycle follows if it is even
+   * - e+3
+     - macros take the address (R)
+   * - e+4
+     - row register (M)
+   * - e+5, e+6
+     - S1, S2
+   * - e+7, e+8
+     - T1, T2
+   * - e+9
+     - bank response register (D)
+   * - e+10
+     - egress input register
+   * - e+11
+     - output register; the response is valid at edge e+12
+
+That is 12 cycles. Slot alignment adds at most 1, a scrub in the lookup's
+slot 2, and another free response reaching the egress in the same cycle 1,
+so a free lookup is answered within 16 cycles. With ``SCORERS`` = 4 every
+lookup takes 2 more, and the bound then holds only without a scrub in its
+slot.
+
