@@ -1,0 +1,440 @@
+"""Hand-worked cases for the reference model and the trace replay."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import pct_model as pct
+from pct_model import PathCongestionTable, Record, Response
+
+CASES = ROOT / "tests" / "cases"
+CHECKER = ROOT / "model" / "check_trace.py"
+
+
+# stimulus words
+
+def ack(destination, path, ecn=0, loss=0, send_time=0):
+    return destination | (path << 32) | (ecn << 35) | (loss << 36) | (send_time << 37)
+
+
+def lookup(destination, word, partial_tag, tag=0):
+    return destination | (word << 32) | (partial_tag << 40) | (tag << 52)
+
+
+def set_zero(k):
+    """Destination with tag k in bank 0, set 0 (its low bits cancel its tag)."""
+    return k * 0x201
+
+
+def ticks(count):
+    return count * 64
+
+
+# hash
+
+@pytest.mark.parametrize("destination, bank, set_index, tag", [
+    (0x00000001, 1, 0, 0x000000),
+    (0x00000200, 1, 0, 0x000001),
+    (0x08000000, 1, 0, 0x040000),
+    (0xFFFFFFFF, 0, 60, 0x7FFFFF),
+    (0x12345678, 4, 27, 0x091A2B),
+])
+def test_fold(destination, bank, set_index, tag):
+    assert pct.fold(destination) == (bank, set_index, tag)
+    assert pct.unfold(bank, set_index, tag) == destination
+
+
+def test_unfold_inverts_fold():
+    for destination in list(range(0, 1 << 32, 0x10001 * 31)) + [0, 0xFFFFFFFF]:
+        assert pct.unfold(*pct.fold(destination)) == destination
+
+
+def test_one_tag_per_set():
+    seen = {}
+    for tag in range(0, 1 << 23, 4099):
+        destination = pct.unfold(5, 17, tag)
+        assert pct.fold(destination) == (5, 17, tag)
+        assert destination not in seen
+        seen[destination] = tag
+
+
+# record update
+
+def test_ecn_update():
+    record = Record()
+    pct.update_record(record, 1, 0, None)
+    assert record.ecn == 64
+    pct.update_record(record, 0, 0, None)
+    assert record.ecn == 60
+
+    record = Record(ecn=1000)
+    pct.update_record(record, 1, 0, None)
+    assert record.ecn == 1002
+
+    # 1023 - 63 + 64 = 1024 saturates
+    record = Record(ecn=1023)
+    pct.update_record(record, 1, 0, None)
+    assert record.ecn == 1023
+
+
+def test_srtt_update():
+    record = Record(srtt=800)
+    pct.update_record(record, 0, 0, 1000)
+    assert record.srtt == 825
+
+    pct.update_record(record, 0, 0, None)
+    assert record.srtt == 825
+
+    record = Record(srtt=65535)
+    pct.update_record(record, 0, 0, 65535)
+    assert record.srtt == 65535
+
+
+def test_loss_history():
+    record = Record(loss=0b100000)
+    pct.update_record(record, 0, 1, None)
+    assert record.loss == 0b000001
+    pct.update_record(record, 0, 0, None)
+    assert record.loss == 0b000010
+
+
+def test_rtt_sample():
+    assert pct.rtt_sample(1000, 600) == 400
+    assert pct.rtt_sample(100, 200) is None
+    assert pct.rtt_sample(5, 0xFFFFFFF6) == 15
+    assert pct.rtt_sample(100000, 0) == 65535
+    assert pct.rtt_sample(0x7FFFFFFF, 0) == 65535
+    assert pct.rtt_sample(0x80000000, 0) is None
+
+
+def test_ack_updates_one_record():
+    model = PathCongestionTable()
+    model.accept_ack(1000, ack(0x3, path=2, ecn=1, loss=1, send_time=600))
+    records = model.records_of(0x3)
+    assert records[2] == Record(ecn=64, srtt=50, loss=1)
+    assert all(records[p].is_neutral() for p in range(8) if p != 2)
+
+
+def test_dropped_sample_keeps_srtt():
+    model = PathCongestionTable()
+    model.accept_ack(1000, ack(0x3, path=1, send_time=600))
+    model.accept_ack(1010, ack(0x3, path=1, send_time=5000))
+    assert model.records_of(0x3)[1] == Record(ecn=0, srtt=50, loss=0)
+
+
+# replacement
+
+def rrpv_and_tags(model):
+    ways = model.sets[0][0]
+    return [w.rrpv for w in ways], [w.tag for w in ways]
+
+
+def test_srrip_fill_hit_and_aging():
+    model = PathCongestionTable()
+    for k in (1, 2, 3, 4):
+        assert Response.unpack(model.accept_lookup(0, lookup(set_zero(k), k, 1))).new_destination
+    assert rrpv_and_tags(model) == ([2, 2, 2, 2], [1, 2, 3, 4])
+    assert model.status[0] & (1 << pct.EVICT) == 0
+
+    assert not Response.unpack(model.accept_lookup(0, lookup(set_zero(2), 9, 1))).new_destination
+    assert rrpv_and_tags(model) == ([2, 0, 2, 2], [1, 2, 3, 4])
+
+    # m = 2, every way is raised by 1 and way 0 is the first at 3
+    model.accept_lookup(0, lookup(set_zero(5), 9, 2))
+    assert rrpv_and_tags(model) == ([2, 1, 3, 3], [5, 2, 3, 4])
+
+    # m = 3, no raise
+    model.accept_lookup(0, lookup(set_zero(6), 9, 3))
+    assert rrpv_and_tags(model) == ([2, 1, 2, 3], [5, 2, 6, 4])
+
+    assert Response.unpack(model.accept_lookup(0, lookup(set_zero(1), 9, 4))).new_destination
+    assert rrpv_and_tags(model) == ([2, 1, 2, 2], [5, 2, 6, 1])
+    assert model.event_counts[0][pct.EVICT] == 3
+
+
+def test_srrip_all_zero_raises_by_three():
+    model = PathCongestionTable()
+    for k in (1, 2, 3, 4):
+        model.accept_ack(0, ack(set_zero(k), 0))
+    for k in (4, 3, 2, 1):
+        model.accept_ack(0, ack(set_zero(k), 0))
+    assert rrpv_and_tags(model) == ([0, 0, 0, 0], [1, 2, 3, 4])
+
+    model.accept_ack(0, ack(set_zero(7), 0))
+    assert rrpv_and_tags(model) == ([2, 3, 3, 3], [7, 2, 3, 4])
+
+
+def test_allocation_writes_neutral_records():
+    model = PathCongestionTable()
+    model.accept_ack(1000, ack(set_zero(1), path=3, ecn=1, loss=1, send_time=200))
+    assert model.records_of(set_zero(1))[3] == Record(ecn=64, srtt=100, loss=1)
+
+    for k in (2, 3, 4, 5):
+        model.accept_ack(1000, ack(set_zero(k), path=0))
+    assert model.records_of(set_zero(1)) is None
+
+    word = model.accept_lookup(2000, lookup(set_zero(1), 0, 0))
+    assert Response.unpack(word).new_destination == 1
+    assert all(r.is_neutral() for r in model.records_of(set_zero(1)))
+
+
+# score and best path
+
+def test_score():
+    assert pct.score(Record(ecn=64, srtt=100, loss=0b101), 32, 1, 128) == 2048 + 100 + 256
+    assert pct.score(Record(ecn=1023, srtt=65535, loss=0b111111), 255, 255, 255) == 16973820
+    assert 16973820 < 1 << 25
+
+
+def test_best_path_ties_to_lowest():
+    records = [Record() for _ in range(8)]
+    assert pct.best_path(records, 32, 1, 128) == 0
+
+    records[0] = Record(ecn=1)
+    assert pct.best_path(records, 32, 1, 128) == 1
+
+    records = [Record(srtt=100) for _ in range(8)]
+    records[5] = Record(srtt=40)
+    records[2] = Record(srtt=8, loss=0b1)
+    records[6] = Record(srtt=40)
+    # path 2 scores 8 + 128 = 136, paths 5 and 6 score 40
+    assert pct.best_path(records, 32, 1, 128) == 5
+    assert pct.best_path(records, 32, 1, 0) == 2
+
+
+def test_lookup_uses_weights():
+    model = PathCongestionTable()
+    model.accept_ack(1000, ack(0x3, path=0, ecn=1, loss=1, send_time=900))
+    model.accept_ack(1000, ack(0x3, path=1, send_time=0))
+    # path 0: 32 * 64 + 12 + 128 = 2188, path 1: 125, others 0
+    assert Response.unpack(model.accept_lookup(1000, lookup(0x3, 1, 1))).path == 2
+
+    model.write_register(pct.WEIGHT_RTT, 0)
+    model.write_register(pct.WEIGHT_ECN, 1)
+    model.write_register(pct.WEIGHT_LOSS, 0)
+    for path in range(2, 8):
+        model.accept_ack(1000, ack(0x3, path=path, ecn=1))
+    # path 1 is now the only one at 0
+    response = Response.unpack(model.accept_lookup(1000, lookup(0x3, 2, 1)))
+    assert (response.path, response.new_flowlet, response.ecn_level) == (1, 1, 0)
+
+
+# flowlets
+
+def flow_lookup(model, time_base, partial_tag, word=7, destination=0x3):
+    return Response.unpack(model.accept_lookup(time_base, lookup(destination, word, partial_tag)))
+
+
+def test_flowlet_live_at_gap_new_above():
+    model = PathCongestionTable()
+    model.write_register(pct.FLOWLET_GAP, 5)
+    assert flow_lookup(model, 0, 0x123).new_flowlet == 1
+
+    model.accept_ack(0, ack(0x3, path=0, ecn=1))
+    assert flow_lookup(model, ticks(5) + 63, 0x123) == Response(0, 0, 0, 0, 8)
+
+    # tick 10 is again exactly the gap after tick 5, and tick 16 is one above
+    assert flow_lookup(model, ticks(10), 0x123).new_flowlet == 0
+    assert flow_lookup(model, ticks(16), 0x123) == Response(0, 1, 0, 1, 0)
+
+
+def test_live_flowlet_keeps_its_path():
+    model = PathCongestionTable()
+    assert flow_lookup(model, 0, 0x001).path == 0
+    model.accept_ack(0, ack(0x3, path=0, ecn=1))
+    assert flow_lookup(model, ticks(16), 0x001).path == 0
+    assert flow_lookup(model, ticks(16), 0x002).path == 1
+    assert model.event_counts[3][pct.NEW_FLOWLET] == 2
+
+
+def entries(model, word=7, bank=3):
+    return [(e.valid, e.partial_tag, e.last_seen) for e in model.flowlets[bank][word]]
+
+
+def test_flowlet_victim_invalid_then_larger_age():
+    model = PathCongestionTable()
+    flow_lookup(model, ticks(0), 0x001)
+    flow_lookup(model, ticks(2), 0x002)
+    assert entries(model) == [(True, 0x001, 0), (True, 0x002, 2)]
+
+    flow_lookup(model, ticks(4), 0x003)
+    assert entries(model) == [(True, 0x003, 4), (True, 0x002, 2)]
+
+    flow_lookup(model, ticks(5), 0x004)
+    assert entries(model) == [(True, 0x003, 4), (True, 0x004, 5)]
+
+
+def test_flowlet_victim_tie_takes_entry_zero():
+    model = PathCongestionTable()
+    flow_lookup(model, ticks(0), 0x001)
+    flow_lookup(model, ticks(0), 0x002)
+    flow_lookup(model, ticks(1), 0x003)
+    assert entries(model) == [(True, 0x003, 1), (True, 0x002, 0)]
+
+
+def test_flowlet_victim_lowest_expired_before_oldest():
+    model = PathCongestionTable()
+    flow_lookup(model, ticks(0), 0x001)
+    flow_lookup(model, ticks(1), 0x002)
+    flow_lookup(model, ticks(3), 0x001)
+    # ages 27 and 29, both above 16
+    flow_lookup(model, ticks(30), 0x003)
+    assert entries(model) == [(True, 0x003, 30), (True, 0x002, 1)]
+
+
+def test_flowlet_victim_at_exactly_the_gap_is_live():
+    model = PathCongestionTable()
+    flow_lookup(model, ticks(0), 0x001)
+    flow_lookup(model, ticks(0), 0x002)
+    flow_lookup(model, ticks(1), 0x001)
+    # entry 0 is at age 16, entry 1 at 17 is the only expired one
+    flow_lookup(model, ticks(17), 0x003)
+    assert entries(model) == [(True, 0x001, 1), (True, 0x003, 17)]
+
+
+def test_flowlet_expired_match_is_rewritten_in_place():
+    model = PathCongestionTable()
+    flow_lookup(model, ticks(0), 0x001)
+    flow_lookup(model, ticks(1), 0x002)
+    assert flow_lookup(model, ticks(30), 0x002).new_flowlet == 1
+    assert entries(model) == [(True, 0x001, 0), (True, 0x002, 30)]
+
+
+def test_flowlet_age_across_tick_wrap():
+    model = PathCongestionTable()
+    model.accept_ack(0, ack(0x3, path=0, ecn=1))
+    assert flow_lookup(model, ticks(65535), 0x001).path == 1
+
+    # tick 65538 reads as 2 in bits 21:6, the age is still 3
+    model.accept_ack(ticks(65538), ack(0x3, path=1, ecn=1))
+    response = flow_lookup(model, ticks(65538), 0x001)
+    assert (response.path, response.new_flowlet) == (1, 0)
+
+    # one whole wrap later the same 16-bit tick is far above the gap
+    assert flow_lookup(model, ticks(65538 + 65536), 0x001).new_flowlet == 1
+
+
+def test_flowlet_tables_are_per_bank():
+    model = PathCongestionTable()
+    flow_lookup(model, 0, 0x001, destination=0x3)
+    assert flow_lookup(model, 0, 0x001, destination=0x5).new_flowlet == 1
+
+
+# order
+
+def test_ack_before_lookup_at_one_edge():
+    model = PathCongestionTable()
+    model.accept_ack(690, ack(0x3, path=0, ecn=1, send_time=290))
+    response = Response.unpack(model.accept_lookup(690, lookup(0x3, 5, 0x123, tag=0x0A1)))
+    assert response == Response(0x0A1, 1, 0, 1, 0)
+
+    model = PathCongestionTable()
+    response = Response.unpack(model.accept_lookup(690, lookup(0x3, 5, 0x123, tag=0x0A1)))
+    assert response == Response(0x0A1, 0, 1, 1, 0)
+
+
+def test_response_packing():
+    word = Response(tag=0xABC, path=5, new_destination=1, new_flowlet=0, ecn_level=0x55).pack()
+    assert word == 0xABC | (5 << 12) | (1 << 15) | (0x55 << 17)
+    assert Response.unpack(word).pack() == word
+
+
+# registers and status
+
+def test_register_reset_values_and_masks():
+    model = PathCongestionTable()
+    assert [model.read_register(a) for a in (0x00, 0x04, 0x08, 0x0C)] == [32, 1, 128, 16]
+
+    model.write_register(0x00, 0x1FF)
+    model.write_register(0x06, 7)
+    model.write_register(0x0C, 0x9000)
+    assert [model.read_register(a) for a in (0x00, 0x04, 0x0C)] == [0xFF, 7, 32768]
+
+    model.write_register(0x0C, 0x12345)
+    assert model.read_register(0x0C) == 0x2345
+
+    model.write_register(0x40, 5)
+    model.write_register(0x24, 0x7F)
+    assert model.read_register(0x40) == 0
+    assert model.read_register(0x24) == 0
+
+    model.reset()
+    assert model.read_register(0x0C) == 16
+
+
+def test_ack_status_bits_and_clear_on_read():
+    model = PathCongestionTable()
+    model.accept_ack(100, ack(0x3, path=0, ecn=1, loss=1, send_time=200))
+    assert model.read_register(0x20 + 4 * 3) == 0b0111001
+    assert model.read_status(3) == 0
+
+    model.accept_ack(300, ack(0x3, path=0, send_time=200))
+    assert model.read_status(3) == 0
+
+
+def test_lookup_status_bits():
+    model = PathCongestionTable()
+    flow_lookup(model, 0, 0x001)
+    assert model.read_status(3) == 0b1000010
+
+    flow_lookup(model, 0, 0x001)
+    assert model.read_status(3) == 0
+    assert model.read_status(0) == 0
+
+
+def test_evict_status():
+    model = PathCongestionTable()
+    for k in (1, 2, 3, 4):
+        model.accept_ack(0, ack(set_zero(k), 0))
+    assert model.read_status(0) == 0b0000001
+    model.accept_ack(0, ack(set_zero(5), 0))
+    assert model.read_status(0) == 0b0000101
+
+
+# trace replay
+
+def replay(name):
+    result = subprocess.run([sys.executable, str(CHECKER), str(CASES / name)],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+def test_good_trace_passes():
+    code, output = replay("good.trace")
+    assert code == 0, output
+    assert output.splitlines()[-1] == "12 passed, 0 failed"
+
+
+@pytest.mark.parametrize("name, messages", [
+    ("wrong_path.trace", ["tag 0x0a3 at edge 1113, lookup at edge 1100: path 2 (expected 1)"]),
+    ("missing_response.trace", ["tag 0x002 accepted at edge 4194437 was never answered"]),
+    ("skipped_response.trace", ["tag 0x0a2 accepted at edge 720 was skipped"]),
+    ("empty.trace", ["no TRACE lines"]),
+    ("no_trace.trace", ["no TRACE lines"]),
+    ("unmatched_response.trace", ["tag 0x0b7 at edge 812 has no waiting lookup"]),
+    ("bank_order.trace", ["tag 0x0a6 accepted at edge 1700 was skipped"]),
+    ("tag_reuse.trace", ["tag 0x0a2 reused before its response"]),
+    ("ack_after_lookup.trace", ["new_destination 0 (expected 1)"]),
+    ("status_reserved.trace", ["0x0142 of bank 5 has reserved bits set"]),
+    ("status_unexplained.trace", ["status bit 2 of bank 3 returned with no unreported event"]),
+    ("malformed.trace", ["operation before any RESET", "before the reset edge",
+                         "unreadable trace line", "status read of bank 9", "unknown event"]),
+])
+def test_bad_trace_fails(name, messages):
+    code, output = replay(name)
+    assert code != 0, output
+    for message in messages:
+        assert message in output
+    last = output.splitlines()[-1].split()
+    assert last[1:] == ["passed,", last[2], "failed"] and int(last[2]) > 0
+
+
+def test_missing_file_fails():
+    code, output = replay("absent.trace")
+    assert code != 0
+    assert "cannot read" in output
