@@ -1,0 +1,128 @@
+// Response queue of one bank in the egress, behind the spine register.
+// A response arriving at an empty queue is offered straight from the spine
+// register. Each stored response keeps its arrival time, and a sticky flag
+// marks it overdue once it has waited 64 cycles since it arrived there.
+module pct_response_queue (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [6:0]  now,
+
+  input  logic        bank_rsp_valid,
+  input  logic [23:0] bank_rsp_data,
+  input  logic [7:0]  bank_rsp_seq,
+  input  logic        bank_rsp_free,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [23:0] head_data,
+  output logic [7:0]  head_seq,
+  output logic        head_free,
+  output logic        head_overdue
+);
+
+  localparam int WIDTH = 40;
+
+  logic             arrival_valid;
+  logic [23:0]      arrival_data;
+  logic [7:0]       arrival_seq;
+  logic             arrival_free;
+  logic [2:0]       stored;
+  logic [2:0]       stored_next;
+  logic             stored_any;
+  logic [1:0]       read_slot;
+  logic [1:0]       write_slot;
+  logic [3:0]       slot_write;
+  logic [3:0]       slot_clk;
+  logic [WIDTH-1:0] slot_entry [4];
+  logic [3:0]       slot_overdue;
+  logic [23:0]      stored_data;
+  logic [7:0]       stored_seq;
+  logic             stored_free;
+
+  // spine register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= bank_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_data <= bank_rsp_data;
+    arrival_seq <= bank_rsp_seq;
+    arrival_free <= bank_rsp_free;
+  end
+
+  assign write_slot = read_slot + stored[1:0];
+
+  // Like the ingress, an arrival is written into the free slot even when it
+  // leaves at once, and the count of stored entries says whether it stays.
+  for (genvar i = 0; i < 4; i++) begin : gen_slot
+    logic [6:0] waited;
+
+    assign slot_write[i] = arrival_valid & (write_slot == 2'(i));
+
+    pct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge slot_clk[i]) begin
+      entry <= {arrival_data, arrival_seq, arrival_free, now};
+    end
+
+    assign slot_entry[i] = entry;
+
+    // The flag is set one cycle ahead, when the waiting time reaches 63, to
+    // keep the subtraction off the priority choice. The time is taken modulo
+    // 128, so the check catches it while it lies between 63 and 127.
+    assign waited = now - entry[6:0];
+
+    always_ff @(posedge clk) begin
+      if (slot_write[i]) begin
+        slot_overdue[i] <= 1'b0;
+      end else begin
+        slot_overdue[i] <= slot_overdue[i] | (waited >= 7'd63);
+      end
+    end
+  end
+
+  // occupancy, with stored_any in a register of its own for the head select
+  assign stored_next = stored + {2'd0, arrival_valid} - {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stored <= 3'd0;
+      stored_any <= 1'b0;
+      read_slot <= 2'd0;
+    end else begin
+      stored <= stored_next;
+      stored_any <= stored_next != 3'd0;
+      read_slot <= read_slot + {1'b0, pop & stored_any};
+    end
+  end
+
+  // head
+  assign {stored_data, stored_seq, stored_free} = slot_entry[read_slot][WIDTH-1:7];
+  assign head_valid = stored_any | arrival_valid;
+  assign head_data = stored_any ? stored_data : arrival_data;
+  assign head_seq = stored_any ? stored_seq : arrival_seq;
+  assign head_free = stored_any ? stored_free : arrival_free;
+  assign head_overdue = stored_any & slot_overdue[read_slot];
+
+  // Response credits hold the spine register and the queue to four entries.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(pop && !head_valid));
+      assert (!(arrival_valid && stored == 3'd4));
+      assert (stored <= 3'd4);
+    end
+  end
+
+endmodule
