@@ -1,0 +1,17 @@
+# The flow's tools. Only this folder names them; the Makefile and the flow scripts go through
+# these variables and recipes.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Layout session: OpenROAD's command line
+PNR_RUN = $(PNR) -exit -no_init -threads $(PLACE_THREADS)
+
+# Synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES)
+synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# Equivalence of a layout netlist with the RTL: $(call prove,TOP,SOURCES,NETLIST,STAGES,OUT)
+prove = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
