@@ -1,0 +1,96 @@
+# pct_bank constraints, in ps and fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+
+# Core clock
+set period [dict get {func 1111 shift 10000 flow 1111} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+# The layout flow runs as "flow": functional clocks with scan_en free, so that scan_en
+# gets a buffer tree and the shift paths get hold repair.
+if {$mode ne "flow"} {
+    # scan_en is held low in functional operation and high while shifting, so each
+    # mode times only its own path through the scan flops.
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so they get twice the derate.
+foreach memory {fakeram7_64x256 fakeram7_64x28 fakeram_256x64} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+}
+
+# Boundary budget
+# A request leaves the top's dispatch register and crosses up to 440 um of spine to the
+# bank's input register in one cycle, and responses come back the same way. Of the 1081 ps
+# left after uncertainty, the spine needs about 360 ps at SS (95 ps clock to output, four
+# 110 um stages of M7 with BUFx8 at 62 ps each, 5% derate) and about 60 ps of skew between
+# the two clock trees. The bank needs about 100 ps from a pin to a register beside it.
+# We give the top 780 ps and the bank 300 ps, so the spine keeps almost twice its estimate
+# for detours through the strips, and the bank's boundary registers stay at its pins.
+# Shift mode gives every port a fifth of the 10 ns period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [dict get {func 780 shift 2000 flow 780} $mode]
+
+# Reset from the top's reset pipeline
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Acknowledgments, north edge
+set inputs [get_ports {ack_valid ack_set* ack_tag* ack_path* ack_ecn ack_loss ack_rtt*}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [get_ports ack_credit]
+set_output_delay {*}$outside -min 0 [get_ports ack_credit]
+
+# Lookups, south edge
+set inputs [get_ports {lkp_valid lkp_set* lkp_tag* lkp_flow* lkp_id* lkp_tick* lkp_seq*}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget [get_ports lkp_credit]
+set_output_delay {*}$outside -min 0 [get_ports lkp_credit]
+
+# Responses, south edge
+set outputs [get_ports {rsp_valid rsp_data* rsp_seq* rsp_free}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max $budget [get_ports rsp_credit]
+set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+
+# Configuration, tick and status, north edge
+set inputs [get_ports {cfg_weight_ecn* cfg_weight_rtt* cfg_weight_loss* cfg_gap* tick* stat_read}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports {stat_valid stat_word* ready}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan chains
+set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_en moves only with the clocks at the tester's pace, so the flow times its tree from
+# the clock edge and leaves the spine's share to functional paths.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside 0 [get_ports scan_en]
+}

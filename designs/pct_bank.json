@@ -1,0 +1,21 @@
+{
+  "top": "pct_bank",
+  "files": ["rtl/bank/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "euphrates_pct_tb",
+    "files": ["rtl/common/*.sv", "rtl/top/*.sv", "tb/pct_tb_pkg.sv", "tb/euphrates_pct_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_bank_0",
+    "plusargs": ["+test=workload", "+test=idle"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pct_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pct_bank.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,101 @@
+# euphrates_pct sign-off: what follows the implementation
+include = "signoff/euphrates_pct.limits.toml"
+design = "designs/euphrates_pct.json"
+
+[files]
+synth = "build/euphrates_pct/synth/euphrates_pct.v"
+def = "build/euphrates_pct/6_final.def"
+gds = "build/euphrates_pct/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/euphrates_pct.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/euphrates_pct.sdc"]
+
+# The kit's corners, in the threshold flavours that the netlist uses
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# Scan ports get a fifth of their clock's period in every mode, as do all ports while shifting
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The bank partition, hardened at its own level
+[[macro]]
+name = "pct_bank"
+lef = "build/pct_bank/views/pct_bank.lef"
+gds = "build/pct_bank/6_final.gds"
+lib = { slow = "build/pct_bank/views/pct_bank_SS.lib", typical = "build/pct_bank/views/pct_bank_TT.lib", fast = "build/pct_bank/views/pct_bank_FF.lib" }
+
+# Memories inside the banks
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register port handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_config.busy", "u_config.done"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data"]
+reason = "held by the front end from before the request rises until the access ends, and sampled once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+reason = "held by the core side while done is high, and sampled once the synchronized done is high"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"

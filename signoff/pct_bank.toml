@@ -1,0 +1,72 @@
+# pct_bank sign-off: what follows the implementation
+include = "signoff/pct_bank.limits.toml"
+design = "designs/pct_bank.json"
+
+[files]
+synth = "build/pct_bank/synth/pct_bank.v"
+def = "build/pct_bank/6_final.def"
+gds = "build/pct_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pct_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pct_bank.sdc"]
+
+# The kit's corners, in the threshold flavours that the netlist uses
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# Boundary budgets: 780 ps of the 1111 ps cycle belong to the top's spine (constraints/pct_bank.sdc)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.780]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Memories: the platform's views, with our own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
