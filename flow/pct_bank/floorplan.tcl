@@ -1,0 +1,133 @@
+# pct_bank floorplan
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
+
+read_verilog $::env(BANK_NETLIST)
+link_design pct_bank
+prepare_design
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc area_of {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# Outline
+# Utilization counts standard cells over the core less the memories and their halos, and it
+# must reach no more than 54% with the clock tree, repair buffers, spares and taps in. The
+# netlist's own area grows by the scan flops' extra width, and we hold back 10% for the tree,
+# timing repair and the hold buffers at the memory inputs, 2.5% for spares and one tap for
+# every 25 um of row. That lands near 52% once the tree is built, and leaves two points for
+# repair after routing.
+set cells 0.0
+set scan 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + [area_of $master]}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set scan [expr {$scan + [area_of [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]] - [area_of $master]}]
+    }
+}
+set halo 2.0
+# The die leaves the banks 128 um between the strips, which is 474 rows.
+set height [expr {474 * 0.27}]
+set tap [area_of [$db findMaster TAPCELL_ASAP7_75t_R]]
+set memories 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set tall [ord::dbu_to_microns [$master getHeight]]
+    # Column memories stand against the core's edge and have a halo on three sides.
+    set sides [expr {[$master getName] eq "fakeram_256x64" ? 2 : 1}]
+    set memories [expr {$memories + ($width + $sides * $halo) * ($tall + 2 * $halo)}]
+}
+set width 110.0
+for {set round 0} {$round < 3} {incr round} {
+    set taps [expr {474 * (ceil($width / 25.0) + 3) * $tap}]
+    set needed [expr {($cells * 1.125 + $scan + $taps) / 0.54}]
+    set width [expr {0.054 * ceil(($needed + $memories) / $height / 0.054)}]
+}
+puts [format "outline: %.2f x %.2f um, cells %.0f um2, scan %.0f um2, taps %.0f um2, memories with halos %.0f um2" \
+    $width $height $cells $scan $taps $memories]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Memories
+# The data memories stand in two columns against the west and east edges, with every pin
+# facing the logic in the middle: ways 0 and 1 mirrored on the west, ways 2 and 3 on the east.
+# Each tag memory sits against the same edge, next to its data memory at the column's middle,
+# so the tag compare lies at mid-height between the two data memories it selects from. The flowlet memory
+# stands at the south, where lookups enter, above a strip kept for the port registers.
+proc memories_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    lsort -dictionary $found
+}
+set data [memories_of fakeram7_64x256]
+set tags [memories_of fakeram7_64x28]
+set flowlet [memories_of fakeram_256x64]
+if {[llength $data] != 4 || [llength $tags] != 4 || [llength $flowlet] != 1} {
+    error "floorplan: expected 4 data, 4 tag and 1 flowlet memories, found $data / $tags / $flowlet"
+}
+set data_width 33.25
+set data_height 46.8
+set tag_width 14.63
+set tag_height 6.0
+set south 8.1
+set gap [expr {2 * $halo}]
+set rows [list $south \
+              [expr {$south + $data_height + $gap}] \
+              [expr {$south + $data_height + $tag_height + 2 * $gap}] \
+              [expr {$south + $data_height + 2 * $tag_height + 3 * $gap}]]
+foreach {way side} {0 west 1 west 2 east 3 east} {
+    set lower [expr {$way % 2 == 0}]
+    set data_y [lindex $rows [expr {$lower ? 0 : 3}]]
+    set tag_y [lindex $rows [expr {$lower ? 1 : 2}]]
+    if {$side eq "west"} {
+        place_macro -macro_name [lindex $data $way] -location [list 0 $data_y] -orientation MY
+        place_macro -macro_name [lindex $tags $way] -location [list 0 $tag_y] -orientation MY
+    } else {
+        place_macro -macro_name [lindex $data $way] -location [list [expr {$width - $data_width}] $data_y] -orientation R0
+        place_macro -macro_name [lindex $tags $way] -location [list [expr {$width - $tag_width}] $tag_y] -orientation R0
+    }
+}
+place_macro -macro_name $flowlet -location [list [expr {($width - 16.72) / 2}] $south] -orientation R0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# Rows, halos and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# Acknowledgments, configuration, status and the tick enter on the north edge, lookups,
+# responses, clock and reset on the south edge, both across the middle between the columns.
+# Scan goes on the west edge below the first data memory, the only stretch of that edge free
+# of memories on the pin layer.
+set middle [format "%.3f-%.3f" [expr {$data_width + $gap}] [expr {$width - $data_width - $gap}]]
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+set_io_pin_constraint -region top:$middle -pin_names [port_names \
+    {ack_valid ack_set* ack_tag* ack_path* ack_ecn ack_loss ack_rtt* ack_credit
+     cfg_weight_ecn* cfg_weight_rtt* cfg_weight_loss* cfg_gap* tick* stat_read stat_valid stat_word* ready}]
+set_io_pin_constraint -region bottom:$middle -pin_names [port_names \
+    {lkp_valid lkp_set* lkp_tag* lkp_flow* lkp_id* lkp_tick* lkp_seq* lkp_credit
+     rsp_valid rsp_data* rsp_seq* rsp_free rsp_credit rst_n}]
+set_io_pin_constraint -region left:1.0-[expr {$south - $halo - 1.0}] -pin_names [port_names {scan_en scan_in* scan_out*}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5
+
+# Scan flops
+swap_scan_flops scan_en
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,30 @@
+# pct_bank power grid
+
+source [file dirname [info script]]/setup.tcl
+read_db $build/2_1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cells
+# The straps repeat every 5.4 um (20 rows), so each M1 rail is fed from M5 at least every
+# 5.4 um along the row; the top meets the bank on its M6 straps.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Memories
+# Their supply pins are M4 bars across the whole width; the M5 straps pass over them.
+define_pdn_grid -name memories -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build/2_2_pdn.odb

@@ -1,0 +1,64 @@
+# pct_bank placement
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
+source [file dirname [info script]]/../common/spares.tcl
+read_db $build/2_2_pdn.odb
+prepare_design
+
+# Placement
+# Cells take about half of the free rows; a target density a little above that keeps each
+# stage's logic together without crowding the channels beside the memory pins.
+global_placement -timing_driven -routability_driven -density 0.62
+
+# Scan chains by place
+stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+
+# Repair
+estimate_parasitics -placement
+repair_design
+
+# Spares
+# A cluster every 25 um leaves no point of the logic more than 18 um from one. Clusters moved
+# off the memories leave gaps, which more clusters fill to 15 um, so that every cell keeps
+# 20 um once legalization has spread them. One more sits in the middle of the minimum tree,
+# whose path choice the respin changes. They take 2.5% of the cell area now, so that they
+# still hold 2% once the tree and repair have added their cells.
+set count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_min_tree.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr count
+}
+if {!$count} { error "spares: no cell of the minimum tree matches u_min_tree.*" }
+set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+puts [format "spares: minimum tree of %d cells centred at %.1f %.1f" $count {*}$middle]
+add_spare_clusters 25.0 15.0 {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L} [list $middle] 0.025
+
+# Legalize
+detailed_placement
+
+# Checks
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/3_place_paths.rpt
+report_checks -path_delay max -format end -group_path_count 20 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
