@@ -1,0 +1,215 @@
+// Slot and issue control of a bank.
+// The bank works in two-cycle slots: issue is decided in the odd (write)
+// cycle, so the operation reads its macros in the following even cycle.
+// The oldest waiting request issues, as named by the order bits, unless the
+// slot belongs to the scrub, a lookup lacks a response credit, or its
+// flowlet word is still being written by a lookup of the last HOLD_SLOTS
+// slots. After reset the bank clears its tag and flowlet macros first.
+module pct_bank_issue #(
+  parameter int QUEUE_DEPTH = 4,
+  parameter int RSP_CREDITS = 4,
+  parameter int HOLD_SLOTS = 3
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // port registers and queue heads
+  input  logic       ack_arrival,
+  input  logic       lkp_arrival,
+  input  logic [7:0] lkp_arrival_word,
+  input  logic [7:0] lkp_head_word,
+  input  logic       rsp_credit_return,
+
+  // slot state
+  output logic       odd_cycle,
+  output logic       clearing,
+  output logic [7:0] clear_address,
+  output logic       ready,
+  output logic       queues_empty,
+
+  // issue
+  output logic       issue_ack,
+  output logic       issue_lkp,
+  output logic       issue_scrub,
+  output logic       issue_from_queue,
+  output logic [7:0] issue_word,
+  output logic       push_ack,
+  output logic       push_lkp,
+  output logic       pop_ack,
+  output logic       pop_lkp
+);
+
+  localparam int ORDER_DEPTH = 2 * QUEUE_DEPTH;
+  localparam int ORDER_WIDTH = $clog2(ORDER_DEPTH + 1);
+  localparam int CREDIT_WIDTH = $clog2(RSP_CREDITS + 1);
+
+  logic                    decide;
+  logic [ORDER_DEPTH-1:0]  order_bits;
+  logic [ORDER_DEPTH-1:0]  order_bits_next;
+  logic [ORDER_WIDTH-1:0]  order_count;
+  logic [ORDER_WIDTH-1:0]  order_count_popped;
+  logic [ORDER_WIDTH-1:0]  order_count_next;
+  logic                    queued;
+  logic                    head_is_lkp;
+  logic                    candidate;
+  logic [7:0]              candidate_word;
+  logic                    candidate_held;
+  logic                    lkp_blocked;
+  logic                    request_go;
+  logic                    direct;
+  logic                    push;
+  logic                    pop;
+  logic [CREDIT_WIDTH-1:0] credit_count;
+  logic [5:0]              slot_count;
+  logic                    scrub_due;
+  logic [7:0]              scrub_word;
+  logic                    scrub_held;
+  logic [HOLD_SLOTS-1:0]   writer_valid;
+  logic [7:0]              writer_word [HOLD_SLOTS];
+
+  // slot phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_cycle <= 1'b0;
+    end else begin
+      odd_cycle <= !odd_cycle;
+    end
+  end
+
+  // clearing after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+      ready <= 1'b0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'hff) begin
+        clearing <= 1'b0;
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  assign decide = odd_cycle && ready;
+
+  // candidate request
+  assign queued = order_count != '0;
+  assign queues_empty = !queued;
+  assign head_is_lkp = queued ? order_bits[0] : lkp_arrival;
+  assign candidate = queued || ack_arrival || lkp_arrival;
+  assign candidate_word = queued ? lkp_head_word : lkp_arrival_word;
+
+  // flowlet hold
+  always_comb begin
+    candidate_held = 1'b0;
+    scrub_held = 1'b0;
+    for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+      if (writer_valid[slot] && writer_word[slot] == candidate_word) begin
+        candidate_held = 1'b1;
+      end
+      if (writer_valid[slot] && writer_word[slot] == scrub_word) begin
+        scrub_held = 1'b1;
+      end
+    end
+  end
+
+  // issue decision
+  assign lkp_blocked = credit_count == '0 || candidate_held;
+  assign issue_scrub = decide && scrub_due && !scrub_held;
+  assign request_go = decide && !issue_scrub && candidate && !(head_is_lkp && lkp_blocked);
+  assign issue_ack = request_go && !head_is_lkp;
+  assign issue_lkp = request_go && head_is_lkp;
+  assign issue_from_queue = queued;
+  assign issue_word = issue_scrub ? scrub_word : candidate_word;
+
+  // queue moves
+  assign direct = request_go && !queued;
+  assign push_ack = ack_arrival && !direct;
+  assign push_lkp = lkp_arrival && !direct;
+  assign pop_ack = issue_ack && queued;
+  assign pop_lkp = issue_lkp && queued;
+  assign push = push_ack || push_lkp;
+  assign pop = pop_ack || pop_lkp;
+
+  // order bits
+  always_comb begin
+    order_bits_next = order_bits;
+    order_count_popped = order_count;
+    if (pop) begin
+      order_bits_next = order_bits >> 1;
+      order_count_popped = order_count - 1'b1;
+    end
+    for (int position = 0; position < ORDER_DEPTH; position++) begin
+      if (push && order_count_popped == ORDER_WIDTH'(position)) begin
+        order_bits_next[position] = push_lkp;
+      end
+    end
+    order_count_next = order_count_popped + ORDER_WIDTH'(push);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= order_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_bits <= order_bits_next;
+  end
+
+  // response credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_count <= CREDIT_WIDTH'(RSP_CREDITS);
+    end else begin
+      credit_count <= credit_count + CREDIT_WIDTH'(rsp_credit_return) - CREDIT_WIDTH'(issue_lkp);
+    end
+  end
+
+  // scrub slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      scrub_due <= 1'b0;
+      scrub_word <= '0;
+    end else begin
+      if (decide) begin
+        slot_count <= slot_count + 6'd1;
+      end
+      if (issue_scrub) begin
+        scrub_due <= 1'b0;
+        scrub_word <= scrub_word + 8'd1;
+      end
+      if (decide && slot_count == 6'd63) begin
+        scrub_due <= 1'b1;
+      end
+    end
+  end
+
+  // flowlet writers of the last slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer_valid <= '0;
+    end else if (decide) begin
+      writer_valid <= {writer_valid[HOLD_SLOTS-2:0], issue_lkp};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      writer_word[0] <= candidate_word;
+      for (int slot = 1; slot < HOLD_SLOTS; slot++) begin
+        writer_word[slot] <= writer_word[slot-1];
+      end
+    end
+  end
+
+  credit_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(rsp_credit_return && !issue_lkp && credit_count == CREDIT_WIDTH'(RSP_CREDITS)));
+  arrival_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(ack_arrival && lkp_arrival));
+
+endmodule

@@ -1,0 +1,56 @@
+// Input queue of one request stream
+module pct_bank_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
+
+  logic [WIDTH-1:0]         entries [DEPTH];
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [COUNT_WIDTH-1:0]   count;
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  assign head = entries[read_pointer];
+
+  // The top sends a request only against a credit, so the queue never
+  // overflows, and the issue logic pops only what it has seen waiting.
+  overflow_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+  underflow_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pop && count == '0));
+
+endmodule
