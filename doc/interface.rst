@@ -413,9 +413,12 @@ destinations spread over the banks and ``rsp_ready`` is held high. A bank
 takes one operation every second cycle, less one slot in 64 for its scrub.
 
 A lookup's latency is the number of ``clk`` edges from its accepting edge to
-the first edge at which its response is valid on the port. A lookup whose
-bank holds no earlier operation, waiting or under way, when it arrives there
-is said to find its bank free. Its latency is at most 16 cycles, whatever
+the first edge at which its response is valid on the port. A lookup is said
+to find its bank free when no earlier lookup is still waiting at the top for
+a queue entry in its bank, and its bank holds no earlier operation, waiting
+or under way, when it arrives there. The lookup stream is dispatched in
+order, so a lookup behind one that waits for a full bank waits too, and that
+wait is not bounded by this rule. Its latency is at most 16 cycles, whatever
 the responses of other banks are doing, as long as ``rsp_ready`` is high.
 To keep that bound, responses of lookups that found their bank free leave
 before others, oldest first. A response that has waited 64 cycles is then

@@ -212,10 +212,12 @@ Scoring and the minimum tree
 ``SCORERS`` scorers (planned 8, range 4 to 8) compute the score given in
 doc/interface.rst over two cycles. The minimum tree compares keys of score and
 priority, where the priority in the base revision is the path number, so a
-tie goes to the lowest-numbered path. With fewer than eight scorers every
-lookup is scored in two passes over the row and takes two slots, the second
-reading nothing, so the stages from S1 on move by two cycles, the flowlet
-hold counts from the second slot, and the bank's lookup rate halves. The tree and the path choice keep a setup reserve of at least 200 ps
+tie goes to the lowest-numbered path. With four scorers every lookup is
+scored in two passes a cycle apart and the tree takes one more comparison,
+so D moves to cycle 8, the flowlet write to cycle 9 and the hold covers four
+slots. The slot rate stays the same, but a flow's back-to-back lookups wait
+one slot more, and latency grows by two cycles. Other values than 4 and 8
+stop elaboration. The tree and the path choice keep a setup reserve of at least 200 ps
 at the slow corner for the respin's tie rule.
 
 Scrub
