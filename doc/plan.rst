@@ -352,3 +352,118 @@ so a free lookup is answered within 16 cycles. With ``SCORERS`` = 4 every
 lookup takes 2 more, and the bound then holds only without a scrub in its
 slot.
 
+Floorplan
+---------
+
+The die is long and narrow, because the block sits between the transport
+engine on the north side and the packet scheduler on the south side. The
+eight banks stand in one row along the long axis, in bank order from west to
+east. A north strip carries the acknowledgment ingress and its spine, the
+register block, the configuration broadcast and the status reads. A south
+strip carries the lookup ingress and its spine, the response returns and the
+egress. The register port and scan pins sit on the west edge. M7 is vertical,
+so the horizontal spines can not run over the banks and need these strips.
+M7 over the banks carries the top's north-south wires and clock branches.
+
+Utilization is the standard-cell area (logic, scan flops, clock tree, repair
+buffers, spares, taps and ties, but no fill or decap) over the core area less
+the macros and their halos. The macros take about 60% of a bank, so counting
+them would hide the logic density that drives congestion. The target is 54%.
+
+.. list-table:: Bank outline, from the first synthesis
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - cell area after synthesis (13,242 cells)
+     - 2,064 um2
+   * - scan flops' extra width, spares, taps, and 10% for the tree and repair
+     - grown by the floorplan script from the netlist
+   * - memories with 2 um halos
+     - 8,060 um2
+   * - bank outline at 54%
+     - 107.19 x 127.98 um (474 rows)
+
+The first estimate was 117 x 128 um for 3,400 um2 of cells; synthesis gave
+fewer cells, so the bank is narrower. The height stays at 474 rows, so that
+the strips keep their widths whatever the cell count does.
+
+Inside a bank the data memories stand in two columns against the west and
+east edges, ways 0 and 1 mirrored on the west side and ways 2 and 3 on the
+east side, so that every pin faces the logic in the middle. Each tag memory
+sits against its column's edge at mid-height, between the two data memories
+it selects from, so the tag compare lies beside both. The flowlet memory
+stands at the south edge, where lookups enter. The way select is split, with
+a 2:1 stage beside each column, so only 512 bits cross the middle.
+Acknowledgments, configuration, status and the tick enter on the bank's
+north edge. Lookups enter, responses leave and the clock and reset enter on
+its south edge. The two scan chains enter and leave on the west edge, below
+the first data memory, the only stretch of that edge free of memory pins.
+
+.. list-table:: Die, from the bank outline
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - eight banks
+     - 8 x 107.19 um
+   * - seven channels between banks
+     - 4 um each (the limit is 10 um)
+   * - margins west and east
+     - 2 um each
+   * - die width
+     - about 890 um
+   * - north strip, bank row, south strip, margins
+     - 12 + 128 + 16 + 2 x 2 um
+   * - die height
+     - about 160 um, so the die is about 5.6:1
+
+The north strip holds the acknowledgment spine (one 52-bit bus with a valid
+per bank), the configuration and tick broadcast, the status returns and the
+register block, about 4,000 cells in all. The south strip is wider because it
+holds the lookup spine, eight 34-bit response returns converging on the
+egress, and the egress itself, about 3,000 cells at its middle. At the widest
+cross-section about 230 wires run side by side in the south strip, against
+more than 300 tracks on M4 alone in 16 um.
+
+Spine timing
+~~~~~~~~~~~~
+
+A request or response crosses at most half the die, about 445 um, in one
+cycle from a register in the strip to a register inside the bank. Of the
+1,111 ps cycle, 30 ps are setup uncertainty. The wire takes about 360 ps at SS
+(95 ps clock to output, four 110 um buffered stages of about 62 ps, and 5%
+derate), and the two clock trees may differ by about 60 ps. The top therefore
+gets 780 ps of each bank port's cycle and the bank 300 ps, of which its pin
+register needs about 100 ps. The bank's port budgets in
+constraints/pct_bank.sdc are these figures.
+
+Power
+~~~~~
+
+Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+Each bank has M1 rails, M5 and M6 straps and its supply pins on M6. The top
+drops from M8 and M9 through M7 onto those pins.
+
+The IR-drop limit of 3% per rail is shared as 1% inside a bank and 2% at the
+top. Bank power is about 50 mW (6 mW for each 64x256 memory, 1.5 mW for each
+64x28, 4 mW for the 256x64, and about 20 mW of logic), so the die draws about
+450 mW, or 3.2 W/mm2. A mesh of M9 straps fed under 16 um pads at a 50 um
+pitch per rail showed 1.3% of drop at 1.6 W/mm2 on this kit, and drop grows
+with power density and with the square of the pitch. The top is therefore fed
+at points on its M9 straps on a 40 um pitch for each rail, which gives about
+1.7%, inside the top's 2%. These are estimates until the first sign-off run
+measures the drop.
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the south edge. The top builds a balanced
+trunk along the south strip to the eight bank clock pins and to its own
+registers, and balances it against the latency inside the banks, because the
+spine registers at each bank boundary talk to registers inside the bank.
+Inside a bank the tree starts at the south-edge clock pin, and the memories'
+clock pins hang on the register tree rather than on a tree of their own.
+``reg_clk`` enters on the west edge and clocks only the register port front
+end.
+
