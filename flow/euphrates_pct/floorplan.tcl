@@ -1,0 +1,110 @@
+# euphrates_pct floorplan: die from the bank size, eight banks in one row, strips, pins and taps
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/scan.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design euphrates_pct
+
+set block [ord::get_db_block]
+
+# Banks in bank order
+set banks {}
+foreach cell [get_cells -filter "ref_name == pct_bank" *] {
+    lappend banks [get_full_name $cell]
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 8} {
+    error "floorplan: expected 8 pct_bank instances, found [llength $banks]: $banks"
+}
+set master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [ord::dbu_to_microns [$master getWidth]]
+set bank_height [ord::dbu_to_microns [$master getHeight]]
+
+# Strips, channels and margins
+# Every size is a whole number of rows (0.27 um) or sites (0.054 um).
+set margin 2.16   ;# eight rows and forty sites between die edge and core, where the edge pins' wires turn
+set channel 3.996 ;# room for the scan wires to each bank's west edge and a column of rows, well under the 10 um limit
+set halo 0.54     ;# two rows between a bank and the nearest top row, so no top rail touches the bank's edge shapes
+set north 12.15   ;# 45 rows: about 190 wires cross its middle (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and ready at 21 each), half of its M4 and M6 tracks
+set south 16.2    ;# 60 rows: about 255 wires cross its middle (lookup spine 85, four banks' lookup, response and credit wires at 38 each, scan) beside the egress queues
+
+# Die and core
+set core_width [expr {8 * $bank_width + 7 * $channel}]
+set core_height [expr {$south + $bank_height + $north}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, banks %.3f x %.3f um" \
+    $die_width $die_height $core_width $core_height $bank_width $bank_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+prepare_design
+
+# Bank row
+# Each bank takes acknowledgments on one edge and lookups on the other. The abstract's own
+# pins say which edge is which, and a bank whose ack pins are on its south side is flipped.
+set ack_y 0.0
+set ack_pins 0
+foreach mterm [$master getMTerms] {
+    if {![string match ack_* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    set ack_y [expr {$ack_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr ack_pins
+}
+set orientation [expr {$ack_y / max(1, $ack_pins) > $bank_height / 2 ? "R0" : "MX"}]
+
+# Banks stand on the M5 and M4 track grids, on which their edge pins lie, rounded toward
+# the core's origin so that the last bank stays inside the core.
+set tech [ord::get_db_tech]
+set x_pitch [ord::dbu_to_microns [[$tech findLayer M5] getPitch]]
+set y_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
+set bank_y [expr {$y_pitch * floor(($margin + $south) / $y_pitch)}]
+foreach name $banks {
+    set index [lsearch $banks $name]
+    set x [expr {$x_pitch * floor(($margin + $index * ($bank_width + $channel)) / $x_pitch)}]
+    place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows and taps
+# The channels keep a column of rows between the halos. The stream-order logic takes inputs
+# from both strips, and without these rows legalization moved it up to 65 um into either
+# strip, so that some of its paths crossed the bank row three times.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Placement blockages over the banks and their halos
+foreach name $banks {
+    set box [[$block findInst $name] getBBox]
+    create_blockage -region [list \
+        [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+}
+
+# Pins
+# Acknowledgments enter the north edge and lookups and responses the south edge, each across
+# one bank width at the middle, where the ingress and the egress sit. The register port takes
+# the west edge beside the north strip, toward the register block, and scan the west edge
+# beside the south strip, which leads to the banks' scan pins.
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
+    return $names
+}
+set middle [format "%.3f-%.3f" [expr {($die_width - $bank_width) / 2}] [expr {($die_width + $bank_width) / 2}]]
+set north_strip [format "%.3f-%.3f" [expr {$bank_y + $bank_height + $halo}] [expr {$die_height - $margin}]]
+set south_strip [format "%.3f-%.3f" $margin [expr {$bank_y - $halo}]]
+set_io_pin_constraint -region top:$middle -pin_names [port_names {ack_*}]
+set_io_pin_constraint -region bottom:$middle -pin_names [port_names {lkp_* rsp_* rst_n}]
+set_io_pin_constraint -region left:$north_strip -pin_names [port_names {reg_*}]
+set_io_pin_constraint -region left:$south_strip -pin_names [port_names {scan_*}]
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5
+
+# Scan flops
+# Every flop but the reset synchronizers takes the scan path.
+swap_scan_flops scan_en {u_core_reset.u_sync.* u_reg_reset.*}
+
+write_db $build/2_1_floorplan.odb
