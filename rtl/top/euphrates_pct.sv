@@ -42,6 +42,8 @@ module euphrates_pct (
   logic [7:0]       bank_rst_n;
   logic             reg_sync_reset_n;
   logic             reg_reset;
+  logic             reg_core_reset_n;
+  logic             reg_core_reset;
 
   // time base
   logic [31:0]      time_now;
@@ -87,6 +89,7 @@ module euphrates_pct (
   logic             ack_rtt_valid;
   logic [15:0]      ack_rtt;
   logic [7:0]       bank_lkp_valid;
+  logic             lkp_first;
   logic [5:0]       lkp_set;
   logic [22:0]      lkp_tag;
   logic [19:0]      lkp_flow;
@@ -115,6 +118,12 @@ module euphrates_pct (
   logic             core_done;
   logic [15:0]      core_read_data;
   logic [15:0]      reg_rdata_low;
+  logic             access;
+  logic             access_write;
+  logic [5:0]       access_address;
+  logic [15:0]      access_data;
+  logic             result_valid;
+  logic [15:0]      result_data;
   logic [7:0]       cfg_weight_ecn;
   logic [7:0]       cfg_weight_rtt;
   logic [7:0]       cfg_weight_loss;
@@ -136,6 +145,19 @@ module euphrates_pct (
   );
 
   assign reg_reset = !reg_sync_reset_n;
+
+  // The core side of the register handshake takes the front end's reset,
+  // brought into clk, and not rst_n. It starts from the front end's
+  // synchronized reset rather than the pin, so that it leaves reset only
+  // after the front end has dropped its request, and a request from before
+  // the reset is never carried out again.
+  pct_reset_sync u_reg_core_reset (
+    .clk           (clk),
+    .async_reset_n (reg_sync_reset_n),
+    .sync_reset_n  (reg_core_reset_n)
+  );
+
+  assign reg_core_reset = !reg_core_reset_n;
 
   pct_time_base u_time_base (
     .clk          (clk),
@@ -238,6 +260,7 @@ module euphrates_pct (
     .ack_rtt_valid      (ack_rtt_valid),
     .ack_rtt            (ack_rtt),
     .lkp_valid          (bank_lkp_valid),
+    .lkp_first          (lkp_first),
     .lkp_set            (lkp_set),
     .lkp_tag            (lkp_tag),
     .lkp_flow           (lkp_flow),
@@ -250,7 +273,6 @@ module euphrates_pct (
     .clk              (clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
-    .now              (time_now[6:0]),
     .bank_rsp_valid   (bank_rsp_valid),
     .bank_rsp_data    (bank_rsp_data),
     .bank_rsp_seq     (bank_rsp_seq),
@@ -283,10 +305,9 @@ module euphrates_pct (
   // No register holds more than 16 bits.
   assign reg_rdata = {16'd0, reg_rdata_low};
 
-  pct_config u_config (
+  pct_reg_handshake u_reg_handshake (
     .clk             (clk),
-    .reset           (core_reset),
-    .banks_ready     (banks_ready),
+    .reset           (reg_core_reset),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -294,6 +315,25 @@ module euphrates_pct (
     .busy            (core_busy),
     .done            (core_done),
     .read_data       (core_read_data),
+    .core_reset      (core_reset),
+    .banks_ready     (banks_ready),
+    .access          (access),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_data),
+    .result_valid    (result_valid),
+    .result_data     (result_data)
+  );
+
+  pct_config u_config (
+    .clk             (clk),
+    .reset           (core_reset),
+    .access          (access),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_data),
+    .result_valid    (result_valid),
+    .result_data     (result_data),
     .cfg_weight_ecn  (cfg_weight_ecn),
     .cfg_weight_rtt  (cfg_weight_rtt),
     .cfg_weight_loss (cfg_weight_loss),
@@ -323,6 +363,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[0]),
     .lkp_valid       (bank_lkp_valid[0]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -362,6 +403,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[1]),
     .lkp_valid       (bank_lkp_valid[1]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -401,6 +443,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[2]),
     .lkp_valid       (bank_lkp_valid[2]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -440,6 +483,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[3]),
     .lkp_valid       (bank_lkp_valid[3]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -479,6 +523,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[4]),
     .lkp_valid       (bank_lkp_valid[4]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -518,6 +563,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[5]),
     .lkp_valid       (bank_lkp_valid[5]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -557,6 +603,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[6]),
     .lkp_valid       (bank_lkp_valid[6]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),
@@ -596,6 +643,7 @@ module euphrates_pct (
     .ack_rtt         (ack_rtt),
     .ack_credit      (bank_ack_credit[7]),
     .lkp_valid       (bank_lkp_valid[7]),
+    .lkp_first       (lkp_first),
     .lkp_set         (lkp_set),
     .lkp_tag         (lkp_tag),
     .lkp_flow        (lkp_flow),

@@ -1,20 +1,19 @@
-// Core side of the register port: the handshake into clk, the configuration
-// registers with their broadcast to the banks, and the status reads. An access
-// is taken once the synchronized request is high and every bank has cleared.
-// busy covers the whole access until the request has fallen again, and done
-// tells the front end that read_data holds the result.
+// Configuration registers, their broadcast to the banks, and status reads.
+// The handshake holds access high while an access is under way. In its first
+// cycle a write or a configuration read is carried out at once, and a status
+// read sends a strobe to its bank and waits for the captured word. Either way
+// result_valid comes back for one cycle. The control and the registers take
+// the core reset.
 module pct_config (
   input  logic             clk,
   input  logic             reset,
-  input  logic             banks_ready,
 
-  input  logic             request,
-  input  logic             request_write,
-  input  logic [5:0]       request_address,
-  input  logic [15:0]      request_data,
-  output logic             busy,
-  output logic             done,
-  output logic [15:0]      read_data,
+  input  logic             access,
+  input  logic             access_write,
+  input  logic [5:0]       access_address,
+  input  logic [15:0]      access_data,
+  output logic             result_valid,
+  output logic [15:0]      result_data,
 
   output logic [7:0]       cfg_weight_ecn,
   output logic [7:0]       cfg_weight_rtt,
@@ -26,20 +25,12 @@ module pct_config (
   input  logic [7:0][15:0] bank_stat_word
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    EXECUTE,
-    STATUS,
-    FINISH
-  } state_t;
-
-  state_t            state;
-  logic              request_sync;
-  logic              access_write;
-  logic [5:0]        access_address;
-  logic [15:0]       access_data;
+  logic              started;
+  logic              first;
+  logic              status_read;
+  logic              status_pending;
+  logic              status_back;
   logic [2:0]        access_bank;
-  logic              status_access;
   logic [7:0]        weight_ecn;
   logic [7:0]        weight_rtt;
   logic [7:0]        weight_loss;
@@ -49,26 +40,9 @@ module pct_config (
   logic [7:0]        stat_valid;
   logic [7:0][15:0]  stat_word;
 
-  pct_sync2 u_request_sync (
-    .clk   (clk),
-    .reset (reset),
-    .d     (request),
-    .q     (request_sync)
-  );
-
-  // The front end holds these steady from before the request rises until the
-  // access has finished, so they are sampled here without a synchronizer.
-  always_ff @(posedge clk) begin
-    if (state == IDLE & request_sync) begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_data <= request_data;
-    end
-  end
-
   // address decode
   assign access_bank = access_address[2:0];
-  assign status_access = access_address[5:3] == 3'b001;
+  assign status_read = access_address[5:3] == 3'b001 & !access_write;
   assign gap_clamped = (access_data[15] & access_data[14:0] != 15'd0) ? 16'h8000 : access_data;
 
   always_comb begin
@@ -82,53 +56,32 @@ module pct_config (
   end
 
   // access sequence
+  assign first = access & !started;
+  assign status_back = access & status_pending & stat_valid[access_bank];
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= IDLE;
-      busy <= 1'b0;
-      done <= 1'b0;
+      started <= 1'b0;
+      status_pending <= 1'b0;
+      result_valid <= 1'b0;
       stat_read <= 8'd0;
     end else begin
+      started <= access;
       stat_read <= 8'd0;
-      case (state)
-        IDLE: begin
-          if (request_sync & banks_ready) begin
-            state <= EXECUTE;
-            busy <= 1'b1;
-          end
-        end
-        EXECUTE: begin
-          if (status_access & !access_write) begin
-            state <= STATUS;
-            stat_read[access_bank] <= 1'b1;
-          end else begin
-            state <= FINISH;
-            done <= 1'b1;
-          end
-        end
-        STATUS: begin
-          if (stat_valid[access_bank]) begin
-            state <= FINISH;
-            done <= 1'b1;
-          end
-        end
-        FINISH: begin
-          if (!request_sync) begin
-            state <= IDLE;
-            busy <= 1'b0;
-            done <= 1'b0;
-          end
-        end
-      endcase
+      if (first & status_read) begin
+        stat_read[access_bank] <= 1'b1;
+      end
+      status_pending <= access & (status_pending | (first & status_read)) & !status_back;
+      result_valid <= (first & !status_read) | status_back;
     end
   end
 
-  // read data, zero for writes
+  // result, zero for writes
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      read_data <= access_write ? 16'd0 : config_word;
-    end else if (state == STATUS) begin
-      read_data <= stat_word[access_bank];
+    if (first) begin
+      result_data <= access_write ? 16'd0 : config_word;
+    end else if (status_back) begin
+      result_data <= stat_word[access_bank];
     end
   end
 
@@ -139,7 +92,7 @@ module pct_config (
       weight_rtt <= 8'd1;
       weight_loss <= 8'd128;
       gap <= 16'd16;
-    end else if (state == EXECUTE & access_write) begin
+    end else if (first & access_write) begin
       case (access_address)
         6'd0: weight_ecn <= access_data[7:0];
         6'd1: weight_rtt <= access_data[7:0];

@@ -1,8 +1,9 @@
 // Dispatch of both request streams to the banks on credit.
 // A head goes when its bank has a credit for its stream and no older request
-// of the other stream still waits for the same bank. That rule also keeps an
-// acknowledgment and a lookup from reaching one bank in the same cycle, the
-// older going first. Each stream drives one shared bus with a valid per bank.
+// of the other stream stays behind waiting for the same bank. Both heads may
+// go to one bank in the same cycle, and lkp_first then tells the bank that
+// the lookup is the older. Each stream drives one shared bus with a valid per
+// bank.
 module pct_dispatch (
   input  logic             clk,
   input  logic             reset,
@@ -48,6 +49,7 @@ module pct_dispatch (
   output logic [15:0]      ack_rtt,
 
   output logic [7:0]       lkp_valid,
+  output logic             lkp_first,
   output logic [5:0]       lkp_set,
   output logic [22:0]      lkp_tag,
   output logic [19:0]      lkp_flow,
@@ -88,9 +90,12 @@ module pct_dispatch (
     end
   end
 
-  // ordering rule
-  assign ack_blocked = (ack_head_older != 2'd0 & lkp_head_bank == ack_head_bank) | (ack_head_older[1] & lkp_second_bank == ack_head_bank);
-  assign lkp_blocked = (lkp_head_older != 2'd0 & ack_head_bank == lkp_head_bank) | (lkp_head_older[1] & ack_second_bank == lkp_head_bank);
+  // Ordering rule. Only the younger head can be blocked, because the older
+  // head has no older request of the other stream. An older head to the same
+  // bank stays behind only for want of a credit, so its credit stands in for
+  // its go and the two decisions form no loop.
+  assign ack_blocked = (ack_head_older != 2'd0 & lkp_head_bank == ack_head_bank & !lkp_credit_free[ack_head_bank]) | (ack_head_older[1] & lkp_second_bank == ack_head_bank);
+  assign lkp_blocked = (lkp_head_older != 2'd0 & ack_head_bank == lkp_head_bank & !ack_credit_free[lkp_head_bank]) | (lkp_head_older[1] & ack_second_bank == lkp_head_bank);
 
   assign ack_go = ack_head_valid & ack_credit_free[ack_head_bank] & !ack_blocked;
   assign lkp_go = lkp_head_valid & lkp_credit_free[lkp_head_bank] & !lkp_blocked;
@@ -122,6 +127,13 @@ module pct_dispatch (
     end
   end
 
+  // at most one head has older requests of the other stream
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(ack_head_valid && lkp_head_valid && ack_head_older != 2'd0 && lkp_head_older != 2'd0));
+    end
+  end
+
   // dispatch registers at the spine
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,6 +143,12 @@ module pct_dispatch (
       ack_valid <= ack_take;
       lkp_valid <= lkp_take;
     end
+  end
+
+  // An older lookup is the lookup head, so the order bit is the same for
+  // every bank that gets both requests.
+  always_ff @(posedge clk) begin
+    lkp_first <= ack_head_older != 2'd0;
   end
 
   // The buses load whenever a head waits, which keeps the gate enables off

@@ -7,7 +7,6 @@ module pct_egress (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
-  input  logic [6:0]       now,
 
   input  logic [7:0]       bank_rsp_valid,
   input  logic [7:0][23:0] bank_rsp_data,
@@ -36,6 +35,17 @@ module pct_egress (
   logic             skid_valid;
   logic [23:0]      skid_data;
   logic             output_load;
+  logic [6:0]       now;
+
+  // Waiting times are measured on a count of its own, to keep the time
+  // base's fanout off the 48 arrival stamps and age checks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now <= 7'd0;
+    end else begin
+      now <= now + 7'd1;
+    end
+  end
 
   for (genvar k = 0; k < 8; k++) begin : gen_queue
     pct_response_queue u_queue (

@@ -32,10 +32,18 @@ module pct_reset_pipeline (
     assign bank_rst_n[k] = reset_n;
   end
 
-  // The top enters reset at the first edge that samples rst_n low, so the
-  // port registers drop at once. It leaves reset one cycle after the
-  // synchronizer, when every bank has already taken its reset, so that no
-  // ready from before the reset is seen again.
-  assign core_reset = !(sync_reset_n & stage_reset_n);
+  // The top's own copy has one register more, standing for the register at
+  // the bank's rst_n pin, so the top and every bank are in reset at exactly
+  // the same edges. A credit or response that a bank sends before the reset
+  // is then cleared on both sides and never counted after it.
+  (* keep *) logic top_reset_n;
+
+  always_ff @(posedge clk) begin
+    top_reset_n <= stage_reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset <= !top_reset_n;
+  end
 
 endmodule

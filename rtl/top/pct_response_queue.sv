@@ -22,6 +22,7 @@ module pct_response_queue (
 );
 
   localparam int WIDTH = 40;
+  localparam int DEPTH = 6;
 
   logic             arrival_valid;
   logic [23:0]      arrival_data;
@@ -30,12 +31,14 @@ module pct_response_queue (
   logic [2:0]       stored;
   logic [2:0]       stored_next;
   logic             stored_any;
-  logic [1:0]       read_slot;
-  logic [1:0]       write_slot;
-  logic [3:0]       slot_write;
-  logic [3:0]       slot_clk;
-  logic [WIDTH-1:0] slot_entry [4];
-  logic [3:0]       slot_overdue;
+  logic             arrival_kept;
+  logic [DEPTH-1:0] read_slot;
+  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] slot_write;
+  logic [DEPTH-1:0] slot_clk;
+  logic [WIDTH-1:0] slot_entry [DEPTH];
+  logic [DEPTH-1:0] slot_overdue;
+  logic [WIDTH-1:0] stored_entry;
   logic [23:0]      stored_data;
   logic [7:0]       stored_seq;
   logic             stored_free;
@@ -55,14 +58,14 @@ module pct_response_queue (
     arrival_free <= bank_rsp_free;
   end
 
-  assign write_slot = read_slot + stored[1:0];
-
   // Like the ingress, an arrival is written into the free slot even when it
   // leaves at once, and the count of stored entries says whether it stays.
-  for (genvar i = 0; i < 4; i++) begin : gen_slot
+  // Both slot pointers are one-hot registers, so the gate enables come from
+  // registers and the head select is a single AND-OR.
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_slot
     logic [6:0] waited;
 
-    assign slot_write[i] = arrival_valid & (write_slot == 2'(i));
+    assign slot_write[i] = arrival_valid & write_slot[i];
 
     pct_clock_gate u_gate (
       .clk         (clk),
@@ -95,33 +98,50 @@ module pct_response_queue (
 
   // occupancy, with stored_any in a register of its own for the head select
   assign stored_next = stored + {2'd0, arrival_valid} - {2'd0, pop};
+  assign arrival_kept = arrival_valid & (stored_any | !pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stored <= 3'd0;
       stored_any <= 1'b0;
-      read_slot <= 2'd0;
+      read_slot <= DEPTH'(1);
+      write_slot <= DEPTH'(1);
     end else begin
       stored <= stored_next;
       stored_any <= stored_next != 3'd0;
-      read_slot <= read_slot + {1'b0, pop & stored_any};
+      if (pop & stored_any) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
+      if (arrival_kept) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
     end
   end
 
   // head
-  assign {stored_data, stored_seq, stored_free} = slot_entry[read_slot][WIDTH-1:7];
+  always_comb begin
+    stored_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stored_entry = stored_entry | (slot_entry[i] & {WIDTH{read_slot[i]}});
+    end
+  end
+
+  assign {stored_data, stored_seq, stored_free} = stored_entry[WIDTH-1:7];
   assign head_valid = stored_any | arrival_valid;
   assign head_data = stored_any ? stored_data : arrival_data;
   assign head_seq = stored_any ? stored_seq : arrival_seq;
   assign head_free = stored_any ? stored_free : arrival_free;
-  assign head_overdue = stored_any & slot_overdue[read_slot];
+  assign head_overdue = stored_any & ((slot_overdue & read_slot) != '0);
 
-  // Response credits hold the spine register and the queue to four entries.
+  // The bank's six response credits hold the spine register and the queue
+  // to six entries.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(pop && !head_valid));
-      assert (!(arrival_valid && stored == 3'd4));
-      assert (stored <= 3'd4);
+      assert (!(arrival_valid && stored == 3'(DEPTH)));
+      assert (stored <= 3'(DEPTH));
+      assert (!stored_any || $onehot(read_slot));
+      assert (!arrival_valid || $onehot(write_slot));
     end
   end
 

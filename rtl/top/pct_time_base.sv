@@ -6,8 +6,9 @@ module pct_time_base (
   output logic [15:0] tick
 );
 
-  // The count takes its reset straight from the synchronizer, so it reads 0
-  // after the release edge of rst_n and equals the send times of the NIC.
+  // The count takes its reset straight from the synchronizer, not from the
+  // deeper copy that the rest of the top uses, so it reads 0 after the release
+  // edge of rst_n and equals the send times of the NIC.
   always_ff @(posedge clk) begin
     if (!sync_reset_n) begin
       time_now <= 32'd0;
