@@ -10,7 +10,7 @@
 module pct_bank #(
   parameter int SCORERS = 8,
   parameter int QUEUE_DEPTH = 4,
-  parameter int RSP_CREDITS = 4
+  parameter int RSP_CREDITS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,6 +35,7 @@ module pct_bank #(
 
   // lookups
   input  logic        lkp_valid,
+  input  logic        lkp_first,
   input  logic [5:0]  lkp_set,
   input  logic [22:0] lkp_tag,
   input  logic [19:0] lkp_flow,
@@ -90,6 +91,7 @@ module pct_bank #(
   logic        ack_rtt_valid_q;
   logic [15:0] ack_rtt_q;
   logic        lkp_valid_q;
+  logic        lkp_first_q;
   logic [5:0]  lkp_set_q;
   logic [22:0] lkp_tag_q;
   logic [19:0] lkp_flow_q;
@@ -130,6 +132,7 @@ module pct_bank #(
     ack_loss_q <= ack_loss;
     ack_rtt_valid_q <= ack_rtt_valid;
     ack_rtt_q <= ack_rtt;
+    lkp_first_q <= lkp_first;
     lkp_set_q <= lkp_set;
     lkp_tag_q <= lkp_tag;
     lkp_flow_q <= lkp_flow;
@@ -148,6 +151,7 @@ module pct_bank #(
   logic                 clearing;
   logic [7:0]           clear_address;
   logic                 queues_empty;
+  logic                 candidate_lkp;
   logic                 issue_ack;
   logic                 issue_lkp;
   logic                 issue_scrub;
@@ -175,6 +179,7 @@ module pct_bank #(
     .rst_n             (rst_n_q),
     .ack_arrival       (ack_valid_q),
     .lkp_arrival       (lkp_valid_q),
+    .lkp_first         (lkp_first_q),
     .lkp_arrival_word  (lkp_flow_q[7:0]),
     .lkp_head_word     (lkp_head[LKP_FLOW_LSB +: 8]),
     .rsp_credit_return (rsp_credit_q),
@@ -183,6 +188,7 @@ module pct_bank #(
     .clear_address     (clear_address),
     .ready             (ready),
     .queues_empty      (queues_empty),
+    .candidate_lkp     (candidate_lkp),
     .issue_ack         (issue_ack),
     .issue_lkp         (issue_lkp),
     .issue_scrub       (issue_scrub),
@@ -246,7 +252,10 @@ module pct_bank #(
   assign lkp_issue_entry = issue_from_queue ? lkp_head : lkp_port_entry;
   assign {ack_issue_set, ack_issue_tag, ack_issue_path, ack_issue_ecn, ack_issue_loss, ack_issue_rtt_valid, ack_issue_rtt} = ack_issue_entry;
   assign {lkp_issue_set, lkp_issue_tag, lkp_issue_flow, lkp_issue_id, lkp_issue_tick, lkp_issue_seq, lkp_issue_free} = lkp_issue_entry;
-  assign issue_set = issue_lkp ? lkp_issue_set : ack_issue_set;
+  // The candidate's stream selects the fields, which keeps the late issue
+  // decision off these paths. Nothing reads them in a slot that issues
+  // nothing.
+  assign issue_set = candidate_lkp ? lkp_issue_set : ack_issue_set;
   assign issue_tag_operation = issue_ack || issue_lkp;
 
   // R stage
@@ -277,8 +286,8 @@ module pct_bank #(
   end
 
   always_ff @(posedge clk) begin
-    r_tag <= issue_lkp ? lkp_issue_tag : ack_issue_tag;
-    r_time <= issue_lkp ? lkp_issue_tick : ack_issue_rtt;
+    r_tag <= candidate_lkp ? lkp_issue_tag : ack_issue_tag;
+    r_time <= candidate_lkp ? lkp_issue_tick : ack_issue_rtt;
     r_flow_tag <= lkp_issue_flow[19:8];
     r_id <= lkp_issue_id;
     r_seq <= lkp_issue_seq;
@@ -669,10 +678,11 @@ module pct_bank #(
   );
 
   // T stages: the current path reaches the tree with the first pass
-  logic [2:0] s2_current_path;
-  logic       s2_current_valid;
-  logic [2:0] tree_current_path_in;
-  logic       tree_current_valid_in;
+  // Kept for the tie rule of a metal-only change.
+  (* keep *) logic [2:0] s2_current_path;
+  (* keep *) logic       s2_current_valid;
+  (* keep *) logic [2:0] tree_current_path_in;
+  (* keep *) logic       tree_current_valid_in;
   logic [2:0] best_path;
   logic [9:0] best_ecn;
   logic [2:0] d_current_path;
@@ -758,10 +768,11 @@ module pct_bank #(
     end
   end
 
-  // A lookup finds the bank free when nothing waits and no request ahead
-  // is still early enough in the pipeline to hold it.
+  // A lookup finds the bank free when nothing waits, no older acknowledgment
+  // arrives with it and no request ahead is still early enough in the
+  // pipeline to hold it.
   assign busy = r_ack || r_lkp || m_ack || m_lkp || u_ack || u_lkp || (|lane_lkp[LANE_STAGES-2:0]);
-  assign lkp_port_free = queues_empty && !busy;
+  assign lkp_port_free = queues_empty && !busy && !(ack_valid_q && !lkp_first_q);
 
   // credits
   always_ff @(posedge clk) begin
@@ -786,12 +797,13 @@ module pct_bank #(
   assign status_events[6] = d_lkp && !d_live;
 
   pct_bank_status u_status (
-    .clk    (clk),
-    .rst_n  (rst_n_q),
-    .events (status_events),
-    .read   (stat_read_q),
-    .valid  (stat_valid),
-    .word   (stat_word)
+    .clk           (clk),
+    .rst_n         (rst_n_q),
+    .events        (status_events),
+    .ecn_saturated (1'b0),
+    .read          (stat_read_q),
+    .valid         (stat_valid),
+    .word          (stat_word)
   );
 
 endmodule

@@ -7,7 +7,7 @@
 // slots. After reset the bank clears its tag and flowlet macros first.
 module pct_bank_issue #(
   parameter int QUEUE_DEPTH = 4,
-  parameter int RSP_CREDITS = 4,
+  parameter int RSP_CREDITS = 6,
   parameter int HOLD_SLOTS = 3
 ) (
   input  logic       clk,
@@ -16,6 +16,7 @@ module pct_bank_issue #(
   // port registers and queue heads
   input  logic       ack_arrival,
   input  logic       lkp_arrival,
+  input  logic       lkp_first,
   input  logic [7:0] lkp_arrival_word,
   input  logic [7:0] lkp_head_word,
   input  logic       rsp_credit_return,
@@ -28,6 +29,7 @@ module pct_bank_issue #(
   output logic       queues_empty,
 
   // issue
+  output logic       candidate_lkp,
   output logic       issue_ack,
   output logic       issue_lkp,
   output logic       issue_scrub,
@@ -45,20 +47,20 @@ module pct_bank_issue #(
 
   logic                    decide;
   logic [ORDER_DEPTH-1:0]  order_bits;
+  logic [ORDER_DEPTH-1:0]  order_bits_pushed;
   logic [ORDER_DEPTH-1:0]  order_bits_next;
   logic [ORDER_WIDTH-1:0]  order_count;
-  logic [ORDER_WIDTH-1:0]  order_count_popped;
   logic [ORDER_WIDTH-1:0]  order_count_next;
   logic                    queued;
-  logic                    head_is_lkp;
+  logic                    both_arrive;
+  logic                    arrival_lkp_first;
   logic                    candidate;
   logic [7:0]              candidate_word;
+  logic                    head_held;
+  logic                    arrival_held;
   logic                    candidate_held;
   logic                    lkp_blocked;
   logic                    request_go;
-  logic                    direct;
-  logic                    push;
-  logic                    pop;
   logic [CREDIT_WIDTH-1:0] credit_count;
   logic [5:0]              slot_count;
   logic                    scrub_due;
@@ -94,19 +96,27 @@ module pct_bank_issue #(
   assign decide = odd_cycle && ready;
 
   // candidate request
-  assign queued = order_count != '0;
+  // With nothing queued the older of the arrivals is the candidate. Both
+  // arrive together only from the top's dispatch, which then sends lkp_first.
+  assign both_arrive = ack_arrival && lkp_arrival;
+  assign arrival_lkp_first = lkp_arrival && (!ack_arrival || lkp_first);
   assign queues_empty = !queued;
-  assign head_is_lkp = queued ? order_bits[0] : lkp_arrival;
+  assign candidate_lkp = queued ? order_bits[0] : arrival_lkp_first;
   assign candidate = queued || ack_arrival || lkp_arrival;
   assign candidate_word = queued ? lkp_head_word : lkp_arrival_word;
 
-  // flowlet hold
+  // flowlet hold, compared for both candidate words so that the late queue
+  // state only picks the result
   always_comb begin
-    candidate_held = 1'b0;
+    head_held = 1'b0;
+    arrival_held = 1'b0;
     scrub_held = 1'b0;
     for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
-      if (writer_valid[slot] && writer_word[slot] == candidate_word) begin
-        candidate_held = 1'b1;
+      if (writer_valid[slot] && writer_word[slot] == lkp_head_word) begin
+        head_held = 1'b1;
+      end
+      if (writer_valid[slot] && writer_word[slot] == lkp_arrival_word) begin
+        arrival_held = 1'b1;
       end
       if (writer_valid[slot] && writer_word[slot] == scrub_word) begin
         scrub_held = 1'b1;
@@ -114,45 +124,51 @@ module pct_bank_issue #(
     end
   end
 
+  assign candidate_held = queued ? head_held : arrival_held;
+
   // issue decision
   assign lkp_blocked = credit_count == '0 || candidate_held;
   assign issue_scrub = decide && scrub_due && !scrub_held;
-  assign request_go = decide && !issue_scrub && candidate && !(head_is_lkp && lkp_blocked);
-  assign issue_ack = request_go && !head_is_lkp;
-  assign issue_lkp = request_go && head_is_lkp;
+  assign request_go = decide && !issue_scrub && candidate && !(candidate_lkp && lkp_blocked);
+  assign issue_ack = request_go && !candidate_lkp;
+  assign issue_lkp = request_go && candidate_lkp;
   assign issue_from_queue = queued;
   assign issue_word = issue_scrub ? scrub_word : candidate_word;
 
   // queue moves
-  assign direct = request_go && !queued;
-  assign push_ack = ack_arrival && !direct;
-  assign push_lkp = lkp_arrival && !direct;
-  assign pop_ack = issue_ack && queued;
-  assign pop_lkp = issue_lkp && queued;
-  assign push = push_ack || push_lkp;
-  assign pop = pop_ack || pop_lkp;
+  // Every arrival is written into its queue. A request that issues straight
+  // from the port register is popped in the same cycle, which keeps the issue
+  // decision off the write side of the queues.
+  assign push_ack = ack_arrival;
+  assign push_lkp = lkp_arrival;
+  assign pop_ack = issue_ack;
+  assign pop_lkp = issue_lkp;
 
   // order bits
   always_comb begin
-    order_bits_next = order_bits;
-    order_count_popped = order_count;
-    if (pop) begin
-      order_bits_next = order_bits >> 1;
-      order_count_popped = order_count - 1'b1;
-    end
+    order_bits_pushed = order_bits;
     for (int position = 0; position < ORDER_DEPTH; position++) begin
-      if (push && order_count_popped == ORDER_WIDTH'(position)) begin
-        order_bits_next[position] = push_lkp;
+      if ((ack_arrival || lkp_arrival) && order_count == ORDER_WIDTH'(position)) begin
+        order_bits_pushed[position] = arrival_lkp_first;
       end
     end
-    order_count_next = order_count_popped + ORDER_WIDTH'(push);
+    for (int position = 1; position < ORDER_DEPTH; position++) begin
+      if (both_arrive && order_count == ORDER_WIDTH'(position - 1)) begin
+        order_bits_pushed[position] = !lkp_first;
+      end
+    end
   end
+
+  assign order_bits_next = (pop_ack || pop_lkp) ? order_bits_pushed >> 1 : order_bits_pushed;
+  assign order_count_next = order_count + ORDER_WIDTH'(ack_arrival) + ORDER_WIDTH'(lkp_arrival) - ORDER_WIDTH'(pop_ack || pop_lkp);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_count <= '0;
+      queued <= 1'b0;
     end else begin
       order_count <= order_count_next;
+      queued <= order_count_next != '0;
     end
   end
 
@@ -209,7 +225,7 @@ module pct_bank_issue #(
 
   credit_check: assert property (@(posedge clk) disable iff (!rst_n)
     !(rsp_credit_return && !issue_lkp && credit_count == CREDIT_WIDTH'(RSP_CREDITS)));
-  arrival_check: assert property (@(posedge clk) disable iff (!rst_n)
-    !(ack_arrival && lkp_arrival));
+  order_check: assert property (@(posedge clk) disable iff (!rst_n)
+    order_count_next <= ORDER_WIDTH'(ORDER_DEPTH));
 
 endmodule

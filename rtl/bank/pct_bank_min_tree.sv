@@ -5,6 +5,10 @@
 // the two. Every node compares {score, priority}, and the priority is the
 // path number. The flow's current path rides along with the first pass for
 // the tie rule of a later revision.
+//
+// The base revision reads neither the current path's valid bit nor the low
+// bits of best_ecn, so those registers carry keep attributes. Without them
+// synthesis removes them, and a metal-only change could not reach them.
 module pct_bank_min_tree #(
   parameter int SCORERS = 8
 ) (
@@ -17,9 +21,9 @@ module pct_bank_min_tree #(
   input  logic [2:0]                current_path_in,
   input  logic                      current_valid_in,
   output logic [2:0]                best_path,
-  output logic [9:0]                best_ecn,
-  output logic [2:0]                current_path,
-  output logic                      current_valid
+  (* keep *) output logic [9:0]     best_ecn,
+  (* keep *) output logic [2:0]     current_path,
+  (* keep *) output logic           current_valid
 );
 
   logic [SCORERS-1:0][2:0] leaf_path;
@@ -37,8 +41,8 @@ module pct_bank_min_tree #(
     logic [1:0][2:0]  t1_priority;
     logic [1:0][2:0]  t1_path;
     logic [1:0][9:0]  t1_ecn;
-    logic [2:0]       t1_current_path;
-    logic             t1_current_valid;
+    (* keep *) logic [2:0] t1_current_path;
+    (* keep *) logic       t1_current_valid;
     // The root's score and priority are not needed past the tree.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24:0]      root_score;
@@ -126,8 +130,8 @@ module pct_bank_min_tree #(
     logic [1:0][2:0]  t1_priority;
     logic [1:0][2:0]  t1_path;
     logic [1:0][9:0]  t1_ecn;
-    logic [2:0]       t1_current_path;
-    logic             t1_current_valid;
+    (* keep *) logic [2:0] t1_current_path;
+    (* keep *) logic       t1_current_valid;
     logic [24:0]      level2_score;
     logic [2:0]       level2_priority;
     logic [2:0]       level2_path;
@@ -136,14 +140,14 @@ module pct_bank_min_tree #(
     logic [2:0]       t2_priority;
     logic [2:0]       t2_path;
     logic [9:0]       t2_ecn;
-    logic [2:0]       t2_current_path;
-    logic             t2_current_valid;
+    (* keep *) logic [2:0] t2_current_path;
+    (* keep *) logic       t2_current_valid;
     logic [24:0]      first_score;
     logic [2:0]       first_priority;
     logic [2:0]       first_path;
     logic [9:0]       first_ecn;
-    logic [2:0]       first_current_path;
-    logic             first_current_valid;
+    (* keep *) logic [2:0] first_current_path;
+    (* keep *) logic       first_current_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24:0]      final_score;
     logic [2:0]       final_priority;

@@ -8,7 +8,9 @@ module pct_bank_pipe #(
   output logic [WIDTH-1:0] out
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  // Kept whole, because a lane may carry bits that only a metal-only change
+  // reads (the low bits of the live record's ECN fraction).
+  (* keep *) logic [WIDTH-1:0] stage [STAGES];
 
   always_ff @(posedge clk) begin
     stage[0] <= in;

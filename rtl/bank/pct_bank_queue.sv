@@ -47,10 +47,11 @@ module pct_bank_queue #(
   assign head = entries[read_pointer];
 
   // The top sends a request only against a credit, so the queue never
-  // overflows, and the issue logic pops only what it has seen waiting.
+  // overflows. An empty queue is popped only by a request that issues
+  // straight from the port register in the cycle it is pushed.
   overflow_check: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
   underflow_check: assert property (@(posedge clk) disable iff (!rst_n)
-    !(pop && count == '0));
+    !(pop && !push && count == '0));
 
 endmodule
