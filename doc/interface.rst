@@ -414,9 +414,10 @@ takes one operation every second cycle, less one slot in 64 for its scrub.
 
 A lookup's latency is the number of ``clk`` edges from its accepting edge to
 the first edge at which its response is valid on the port. A lookup is said
-to find its bank free when no earlier lookup is still waiting at the top for
-a queue entry in its bank, and its bank holds no earlier operation, waiting
-or under way, when it arrives there. The lookup stream is dispatched in
+to find its bank free when every earlier lookup of its bank has been
+answered at the port, no earlier lookup is still waiting at the top for a
+queue entry in its bank, and its bank holds no earlier acknowledgment,
+waiting or under way, when it arrives there. The lookup stream is dispatched in
 order, so a lookup behind one that waits for a full bank waits too, and that
 wait is not bounded by this rule. Its latency is at most 16 cycles, whatever
 the responses of other banks are doing, as long as ``rsp_ready`` is high.

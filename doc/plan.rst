@@ -202,9 +202,13 @@ in D and still leave the path read in M stale.
 
 A lookup is not held behind a scrub. The scrub only changes entries older
 than 49,152 ticks, which are expired at any gap, so a lookup that read the
-word before the scrub's write decides the same way. Every lookup applies the
-scrub's clamp to both entries of the word it writes, so its later write
-loses nothing that the scrub did.
+word before the scrub's write decides the same way. A lookup applies the
+scrub's clamp to the entry of the word that it keeps, and gives the entry it
+writes its own tick, so its later write loses nothing that the scrub did.
+
+The flowlet decision (live or new, and the victim entry) is made in U from
+the word registered in M, which the hold makes exact. D then only chooses
+between the best path and the flowlet's path.
 
 Scoring and the minimum tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,7 +217,7 @@ Scoring and the minimum tree
 doc/interface.rst over two cycles. The minimum tree compares keys of score and
 priority, where the priority in the base revision is the path number, so a
 tie goes to the lowest-numbered path. With four scorers every lookup is
-scored in two passes a cycle apart and the tree takes one more comparison,
+scored in two passes a cycle apart, and the tree adds a stage to join them,
 so D moves to cycle 8, the flowlet write to cycle 9 and the hold covers four
 slots. The slot rate stays the same, but a flow's back-to-back lookups wait
 one slot more, and latency grows by two cycles. Other values than 4 and 8
@@ -223,14 +227,16 @@ at the slow corner for the respin's tie rule.
 Scrub
 ~~~~~
 
-Every 64 slots a scrub of the next flowlet word becomes pending, and it
-issues in the first slot in which its word is not held, ahead of any
-request. The scrub reads the word and, for each valid entry whose age
-against the current ``tick`` is above 49,152 ticks, sets its last-seen time to
-``tick`` - 49,152. It writes the word in cycle 7 like a lookup. One pass over
-256 words takes at most 256 x 67 slots, 34,304 cycles or 536 ticks, so no
-stored age grows past 49,688 ticks plus the longest wait of a lookup, and
-last-seen times never wrap. A free lookup loses at most one slot to a scrub.
+Every 64 slots a scrub of the next flowlet word becomes pending. It takes a
+slot in which no request is waiting or arriving and its word is not held.
+Once it has been pending for 64 slots it takes the next slot whose word is
+not held, ahead of any request. The scrub reads the word and, for each valid
+entry whose age against the current ``tick`` is above 49,152 ticks, sets its
+last-seen time to ``tick`` - 49,152. It writes the word in cycle 7 like a
+lookup. One pass over 256 words takes at most 256 x 128 slots, 65,536 cycles
+or 1,024 ticks, so no stored age grows past 50,176 ticks plus the longest
+wait of a lookup, and last-seen times never wrap. A free lookup loses a slot
+to a scrub only after its bank has been busy for 64 slots in a row.
 
 Status word
 ~~~~~~~~~~~
