@@ -20,6 +20,7 @@ TOP := $(BUILD)/euphrates_pct
 BANK_NETLIST := $(BANK)/synth/pct_bank.v
 TOP_NETLIST := $(TOP)/synth/euphrates_pct.v
 BANK_DEF := $(BANK)/3_place.def
+TOP_DEF := $(TOP)/3_place.def
 
 # RTL as the design descriptions list it, less the memories' simulation models
 sources = python3 -c 'import glob, json, sys; \
@@ -27,7 +28,8 @@ sources = python3 -c 'import glob, json, sys; \
 	print("\n".join(f for f in dict.fromkeys(files) if not f.startswith("rtl/macros/")))' $(1)
 RTL := $(wildcard rtl/*/*.sv)
 
-.PHONY: synth-bank synth-top floorplan pdn place cts image early early-bank early-top check-floorplan equiv-bank ci clean-bank
+.PHONY: synth-bank synth-top floorplan pdn place cts bank-views image early early-bank early-top \
+	check-floorplan check-floorplan-bank check-floorplan-top equiv-bank ci clean-bank
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
@@ -61,16 +63,38 @@ $(BANK)/2_2_pdn.odb: $(BANK)/2_1_floorplan.odb flow/pct_bank/pdn.tcl
 	test -f $@
 
 place: $(BANK_DEF)
-$(BANK_DEF): $(BANK)/2_2_pdn.odb flow/pct_bank/place.tcl flow/common/scan.tcl flow/common/spares.tcl
+$(BANK_DEF) $(BANK)/3_place.odb &: $(BANK)/2_2_pdn.odb flow/pct_bank/place.tcl flow/common/scan.tcl flow/common/spares.tcl
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/place.tcl 2>&1 | tee $(BANK)/3_place.log
 	$(call unmatched,$(BANK)/3_place.log)
-	test -f $@
+	test -f $(BANK_DEF)
 
 # Clock tree and timing repair, outside CI
 cts: $(BANK)/4_cts.odb
 $(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/cts.tcl 2>&1 | tee $(BANK)/4_cts.log
 	test -f $@
+
+# Views for the top level, from the bank's latest database. Each timing model is written in a
+# session of its own corner, from constraints without the driving cell, which the model would
+# otherwise count into every arc. The set is replaced only once all four files are written.
+BANK_VIEW_STAGE ?= 3_place
+BANK_VIEWS := $(BANK)/views
+BANK_VIEW_FILES := $(BANK_VIEWS)/pct_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/pct_bank_$(corner).lib)
+
+bank-views: $(BANK_VIEW_FILES)
+$(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb flow/pct_bank/views.tcl flow/pct_bank/setup.tcl constraints/pct_bank.sdc
+	rm -rf $(BANK_VIEWS).new
+	mkdir -p $(BANK_VIEWS).new
+	sed '/set_driving_cell/d' constraints/pct_bank.sdc > $(BANK_VIEWS).new/pct_bank.sdc
+	for corner in SS TT FF; do \
+		$(BANK_ENV) BANK_SDC=$(BANK_VIEWS).new/pct_bank.sdc BANK_CORNER=$$corner BANK_VIEW_STAGE=$(BANK_VIEW_STAGE) \
+			BANK_VIEWS=$(BANK_VIEWS).new $(PNR_RUN) flow/pct_bank/views.tcl > $(BANK_VIEWS).new/$$corner.log 2>&1 \
+			|| { tail -20 $(BANK_VIEWS).new/$$corner.log; exit 1; }; \
+	done
+	for file in $(notdir $(BANK_VIEW_FILES)); do test -s $(BANK_VIEWS).new/$$file || { echo "views: no $$file"; exit 1; }; done
+	mkdir -p $(BANK_VIEWS)
+	mv $(BANK_VIEWS).new/* $(BANK_VIEWS)/
+	rmdir $(BANK_VIEWS).new
 
 image: doc/images/pct_bank_placed.png
 doc/images/pct_bank_placed.png: $(BANK_DEF) flow/common/image.tcl
@@ -82,18 +106,32 @@ doc/images/pct_bank_placed.png: $(BANK_DEF) flow/common/image.tcl
 equiv-bank: $(BANK_DEF)
 	$(call prove,pct_bank,$(BANK)/synth/sources.txt,$(BANK)/3_place.v,$(BANK)/synth/stages,$(BANK)/equivalence)
 
-check-floorplan: $(BANK_DEF)
+# Floorplan and scan rules on both placed levels
+check-floorplan: check-floorplan-bank check-floorplan-top
+check-floorplan-bank: $(BANK_DEF)
 	python3 scripts/check_floorplan.py --def $(BANK_DEF)
+	python3 scripts/check_scan.py --def $(BANK_DEF)
+check-floorplan-top: $(TOP_DEF) $(BANK_VIEW_FILES)
+	python3 scripts/check_floorplan.py --def $(TOP_DEF) --lef $(BANK_VIEWS)/pct_bank.lef
+	python3 scripts/check_scan.py --def $(TOP_DEF) --bank-def $(BANK_DEF)
 
-# Constraints and taps before routing; signoff writes to build/signoff/NAME.early
+# Constraints and taps before routing; signoff writes to build/signoff/NAME.early. The top is
+# checked on its placed layout, or on its netlist with TOP_EARLY=$(TOP_NETLIST).
+TOP_EARLY ?= $(TOP_DEF)
 early: early-bank early-top
 early-bank: $(BANK_DEF)
 	signoff run signoff/pct_bank.toml --early $(BANK_DEF)
-early-top: $(TOP_NETLIST)
-	signoff run signoff/euphrates_pct.toml --early $(TOP_NETLIST)
+early-top: $(TOP_EARLY) $(BANK_VIEW_FILES)
+	signoff run signoff/euphrates_pct.toml --early $(TOP_EARLY)
 
-# What CI runs at every landing
-ci: place equiv-bank early check-floorplan
+# What CI runs at every landing, in this order
+ci:
+	$(MAKE) place
+	$(MAKE) equiv-bank
+	$(MAKE) top-place
+	$(MAKE) check-floorplan
+	$(MAKE) early
 
+# The bank's views stay, so that the top can be rebuilt without the bank.
 clean-bank:
-	rm -rf $(BANK)
+	rm -rf $(filter-out $(BANK_VIEWS),$(wildcard $(BANK)/*))

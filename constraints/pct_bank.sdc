@@ -13,6 +13,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Minimum tree and path choice
+# The respin's tie rule puts a priority compare into the tree's nodes by a metal-only change,
+# with spare gates and their wires. Every path into or out of the tree's registers therefore
+# keeps 200 ps of the cycle free at the slow corner. This only tightens the clock's own check.
+set_max_delay [expr {$period - 200}] -to [get_cells u_min_tree.*]
+set_max_delay [expr {$period - 200}] -from [get_cells u_min_tree.*]
+
 # Mode
 # The layout flow runs as "flow": functional clocks with scan_en free, so that scan_en
 # gets a buffer tree and the shift paths get hold repair.
@@ -55,32 +62,38 @@ set budget [dict get {func 780 shift 2000 flow 780} $mode]
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
+# Each interface is taken by its prefix and direction, so that a port added to it, such as
+# lkp_first, gets its budget.
+
 # Acknowledgments, north edge
-set inputs [get_ports {ack_valid ack_set* ack_tag* ack_path* ack_ecn ack_loss ack_rtt*}]
+set inputs [get_ports -filter "direction == input" ack_*]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget [get_ports ack_credit]
-set_output_delay {*}$outside -min 0 [get_ports ack_credit]
-
-# Lookups, south edge
-set inputs [get_ports {lkp_valid lkp_set* lkp_tag* lkp_flow* lkp_id* lkp_tick* lkp_seq*}]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget [get_ports lkp_credit]
-set_output_delay {*}$outside -min 0 [get_ports lkp_credit]
-
-# Responses, south edge
-set outputs [get_ports {rsp_valid rsp_data* rsp_seq* rsp_free}]
+set outputs [get_ports -filter "direction == output" ack_*]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
-set_input_delay {*}$outside -max $budget [get_ports rsp_credit]
-set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
 
-# Configuration, tick and status, north edge
-set inputs [get_ports {cfg_weight_ecn* cfg_weight_rtt* cfg_weight_loss* cfg_gap* tick* stat_read}]
+# Lookups, south edge
+set inputs [get_ports -filter "direction == input" lkp_*]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {stat_valid stat_word* ready}]
+set outputs [get_ports -filter "direction == output" lkp_*]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Responses, south edge
+set outputs [get_ports -filter "direction == output" rsp_*]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set inputs [get_ports -filter "direction == input" rsp_*]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Configuration, tick and status, north edge
+set inputs [get_ports -filter "direction == input" {cfg_* tick* stat_*}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports -filter "direction == output" {stat_* ready}]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -2,8 +2,11 @@
 
 TOP_LAYOUT := $(BUILD)/euphrates_pct
 TOP_SYNTH_NETLIST := $(TOP_LAYOUT)/synth/euphrates_pct.v
+# The bank's views, as signoff/euphrates_pct.toml names them. Layout runs at SS, and the other
+# corners' models are kept in step with it.
 BANK_ABSTRACT_LEF ?= $(BUILD)/pct_bank/views/pct_bank.lef
 BANK_ABSTRACT_LIB ?= $(BUILD)/pct_bank/views/pct_bank_SS.lib
+BANK_CORNER_LIBS ?= $(BUILD)/pct_bank/views/pct_bank_TT.lib $(BUILD)/pct_bank/views/pct_bank_FF.lib
 TOP_FLOW := flow/euphrates_pct
 
 TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_SYNTH_NETLIST) TOP_SDC=constraints/euphrates_pct.sdc \
@@ -13,10 +16,11 @@ TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_SYNTH_NETLIST) TOP_SDC=const
 
 # Floorplan and power grid
 top-floorplan: $(TOP_LAYOUT)/2_2_pdn.odb
-$(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB) \
-		constraints/euphrates_pct.sdc $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
+$(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB) $(BANK_CORNER_LIBS) \
+		constraints/euphrates_pct.sdc $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl flow/common/scan.tcl
 	mkdir -p $(TOP_LAYOUT)
 	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_LAYOUT)/2_1_floorplan.log
+	$(call unmatched,$(TOP_LAYOUT)/2_1_floorplan.log)
 	test -f $@
 
 $(TOP_LAYOUT)/2_2_pdn.odb: $(TOP_LAYOUT)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl
@@ -25,9 +29,10 @@ $(TOP_LAYOUT)/2_2_pdn.odb: $(TOP_LAYOUT)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl
 
 # Global placement and repair
 top-place: $(TOP_LAYOUT)/3_place.def
-$(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/2_2_pdn.odb $(TOP_FLOW)/place.tcl
+$(TOP_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.odb &: $(TOP_LAYOUT)/2_2_pdn.odb $(TOP_FLOW)/place.tcl flow/common/scan.tcl
 	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_LAYOUT)/3_place.log
-	test -f $@
+	$(call unmatched,$(TOP_LAYOUT)/3_place.log)
+	test -f $(TOP_LAYOUT)/3_place.def
 
 # Picture
 top-image: doc/images/euphrates_pct_placed.png

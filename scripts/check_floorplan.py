@@ -1,82 +1,47 @@
 #!/usr/bin/env python3
-"""Holds the placed pct_bank and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed pct_bank or euphrates_pct and the flow's settings to the floorplan targets."""
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
 import re
 import sys
 import tomllib
-from collections import defaultdict
 
+from layout import Layout, fail, read_lef_sizes
+
+CHECK = "check_floorplan"
+ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SIDES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
+
+# Pin edges as the plan places the interfaces
+EDGES = {
+    "pct_bank": {
+        "north": r"ack_|cfg_|tick|stat_|ready$",
+        "south": r"lkp_|rsp_|clk$|rst_n$",
+        "west": r"scan_",
+    },
+    "euphrates_pct": {
+        "north": r"ack_",
+        "south": r"lkp_|rsp_|clk$|rst_n$",
+        "west": r"reg_|scan_",
+    },
+}
+SUPPLY_LAYER = {"pct_bank": "M6", "euphrates_pct": "M9"}
+GRID_LAYERS = {"pct_bank": {"M1", "M5", "M6"}, "euphrates_pct": {"M1", "M7", "M8", "M9"}}
+
+# Bank
 UTILIZATION = 0.54
 HALO = 2.0
 SPARE_SHARE = 0.02
 SPARE_REACH = 20.0
 SPARE_KINDS = ("INV", "BUF", "NAND2", "NOR2", "AOI22", "OAI22", "XNOR2", "SDFH")
-CHAINS = 2
-EDGES = {
-    "north": r"ack_|cfg_|tick|stat_|ready$",
-    "south": r"lkp_|rsp_|clk$|rst_n$",
-    "west": r"scan_",
-}
-ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-
-def fail(text):
-    sys.exit(f"check_floorplan: cannot run: {text}")
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
-            sizes[name] = (float(size[1]), float(size[2]), kind[1] if kind else "")
-    return sizes
-
-
-def read_def(path, sizes):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
-    cells = []
-    for name, master, status, x, y, orient in re.findall(
-            r"^\s*- (\S+) (\S+)(?:\s+\+ SOURCE \w+)?\s+\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", section, re.M):
-        if master not in sizes:
-            fail(f"{master} is in no LEF")
-        width, height, kind = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x, y = float(x) / units, float(y) / units
-        cells.append({"name": name.replace("\\", ""), "master": master, "orient": orient, "kind": kind,
-                      "box": (x, y, x + width, y + height)})
-    placed = len(re.findall(r"^\s*- ", section, re.M))
-    if placed != len(cells):
-        fail(f"{placed - len(cells)} components are not placed")
-    pins = {}
-    block = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)[1]
-    for entry in block.split(";\n"):
-        name = re.search(r"- (\S+)", entry)
-        layer = re.search(r"\+ LAYER (\S+)", entry)
-        where = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
-        if name and where:
-            pins[name[1].replace("\\", "")] = (layer[1] if layer else "", float(where[1]) / units, float(where[2]) / units,
-                                               "USE POWER" in entry or "USE GROUND" in entry)
-    nets = defaultdict(list)
-    block = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    for entry in (block[1] if block else "").split(";\n"):
-        name = re.search(r"- (\S+)", entry)
-        if name:
-            nets[name[1].replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
-    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
-    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+|Pad)", special[1])) if special else set()
-    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+|Pad)", block[1])) if block else set()
-    return die, cells, pins, nets, special_layers, signal_layers
+# Top
+BANKS = 8
+CHANNEL = 10.0
 
 
 def union_area(boxes):
@@ -98,21 +63,24 @@ def overlaps(one, two):
     return one[0] < two[2] - 1e-3 and two[0] < one[2] - 1e-3 and one[1] < two[3] - 1e-3 and two[1] < one[3] - 1e-3
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--limits", default="signoff/pct_bank.limits.toml")
-    parser.add_argument("--flow", default="flow/pct_bank")
-    arguments = parser.parse_args()
-    for path in (arguments.def_file, arguments.limits, f"{arguments.flow}/setup.tcl", f"{arguments.flow}/floorplan.tcl"):
-        if not os.path.isfile(path):
-            fail(f"there is no file {path}")
-    lefs = glob.glob(f"{arguments.platform}/lef/*.lef")
-    if not lefs:
-        fail(f"no LEF in {arguments.platform}/lef")
-    die, cells, pins, nets, special_layers, signal_layers = read_def(arguments.def_file, read_lef_sizes(lefs))
-    faults, notes = [], []
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def pin_constraints(floorplan):
+    """The flow's pin constraints: (edge, port patterns), and the ports that place_pin places alone."""
+    text = open(floorplan).read()
+    constraints = [(SIDES[side], patterns.split()) for side, patterns in re.findall(
+        r"set_io_pin_constraint\s+-region\s+(\w+):(?:\[[^\]]*\]|[^\s\[])+\s+-pin_names\s+\[port_names\s+\{([^}]*)\}\]",
+        text)]
+    placed = re.findall(r"place_pin\s+-pin_name\s+(\S+)", text)
+    if not constraints:
+        fail(CHECK, f"{floorplan} sets no pin constraint")
+    return constraints, placed
+
+
+def check_bank(layout, sizes, cells, floorplan, faults, notes):
+    die = layout.die
     width, height = die[2] - die[0], die[3] - die[1]
 
     # Memories: columns against the west and east edges with their pins facing the middle
@@ -133,7 +101,7 @@ def main():
             faults.append(f"{memory['name']} is a macro that the floorplan does not plan ({memory['master']})")
     if sorted(cell["master"] for cell in memories) != sorted(["fakeram7_64x256"] * 4 + ["fakeram7_64x28"] * 4 + ["fakeram_256x64"]):
         faults.append(f"the bank holds {len(memories)} memories, not four data, four tag and one flowlet memory")
-    halo_setting = re.search(r"set halo ([\d.]+)", open(f"{arguments.flow}/floorplan.tcl").read())
+    halo_setting = re.search(r"set halo ([\d.]+)", open(floorplan).read())
     if not halo_setting or float(halo_setting[1]) < HALO:
         faults.append(f"the flow's memory halo is {halo_setting and halo_setting[1]} um, under {HALO}")
 
@@ -143,108 +111,21 @@ def main():
     intruders = [cell["name"] for cell in standard if any(overlaps(cell["box"], halo) for halo in halos)]
     if intruders:
         faults.append(f"{len(intruders)} cells stand in a memory's halo, such as {intruders[0]}")
-    outside = [cell["name"] for cell in cells if cell["box"][0] < die[0] - 1e-3 or cell["box"][1] < die[1] - 1e-3
-               or cell["box"][2] > die[2] + 1e-3 or cell["box"][3] > die[3] + 1e-3]
-    if outside:
-        faults.append(f"{len(outside)} instances lie outside the die, such as {outside[0]}")
 
     # Utilization: standard cells over the core less the memories and their halos
     clipped = [(max(b[0], die[0]), max(b[1], die[1]), min(b[2], die[2]), min(b[3], die[3])) for b in halos]
     free = width * height - union_area(clipped)
     counted = [cell for cell in standard if not re.match(r"(FILLER|DECAP)", cell["master"])]
-    cell_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in counted)
+    cell_area = sum(area(cell["box"]) for cell in counted)
     utilization = cell_area / free
     notes.append(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells on {free:.0f} um2 free of memories and halos), "
                  f"outline {width:.2f} x {height:.2f} um")
     if utilization > UTILIZATION:
         faults.append(f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION:.0f}%")
 
-    # Pins on their edges, signals on M4 and M5, supplies on M6
-    for name, (layer, x, y, supply) in pins.items():
-        side = {abs(y - die[3]): "north", abs(y - die[1]): "south", abs(x - die[0]): "west", abs(x - die[2]): "east"}
-        edge = side[min(side)]
-        if supply:
-            if layer != "M6":
-                faults.append(f"supply pin {name} is on {layer}, not M6")
-            continue
-        wanted = next((edge for edge, pattern in EDGES.items() if re.match(pattern, name)), None)
-        if wanted is None:
-            faults.append(f"pin {name} belongs to no edge of the plan")
-        elif edge != wanted:
-            faults.append(f"pin {name} is on the {edge} edge, not the {wanted}")
-        if layer not in ("M4", "M5"):
-            faults.append(f"pin {name} is on {layer}")
-
-    # Routing layers: the flow's, the limits' and what the layout holds
-    top = tomllib.load(open(arguments.limits, "rb")).get("routing", {}).get("top_layer", "M6")
-    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", open(f"{arguments.flow}/setup.tcl").read())
-    if not setting:
-        faults.append("the flow sets no signal and clock routing layers")
-    elif max(ORDER.index(setting[2]), ORDER.index(setting[4])) > ORDER.index(top):
-        faults.append(f"the flow routes up to {setting[2]} and {setting[4]}, above {top}")
-    high = sorted(layer for layer in special_layers | signal_layers if ORDER.index(layer) > ORDER.index(top))
-    if high:
-        faults.append(f"wires on {', '.join(high)}, above {top}")
-    if special_layers and not {"M1", "M5", "M6"} <= special_layers:
-        faults.append(f"the power grid is on {', '.join(sorted(special_layers))}, not M1 rails with M5 and M6 straps")
-
-    # Scan chains: from each scan input through every scan flop once to its output
-    pins_of = defaultdict(dict)
-    for net, terms in nets.items():
-        for owner, pin in terms:
-            pins_of[owner][pin] = net
-    readers = defaultdict(list)
-    for net, terms in nets.items():
-        readers[net] = [(owner, pin) for owner, pin in terms]
-    flops = {cell["name"] for cell in standard if cell["master"].startswith("SDFH") and not cell["name"].startswith("spare")}
-    repeaters = {cell["name"] for cell in standard if re.match(r"(BUF|INV|HB)", cell["master"])}
-
-    def reached(net, wanted):
-        """The flop SI pins or ports that a net reaches, through buffers and inverters that repair added."""
-        found, waiting, visited = set(), [net], set()
-        while waiting:
-            net = waiting.pop()
-            visited.add(net)
-            for owner, pin in readers[net]:
-                if (owner, pin) == wanted or pin == "SI" and owner in flops:
-                    found.add(owner if pin == "SI" else wanted)
-                elif owner in repeaters and pin == "A" and pins_of[owner].get("Y") not in visited | {None}:
-                    waiting.append(pins_of[owner]["Y"])
-        return found
-
-    seen, lengths = set(), []
-    for chain in range(CHAINS):
-        net, end = pins_of["PIN"].get(f"scan_in[{chain}]"), ("PIN", f"scan_out[{chain}]")
-        length = 0
-        while net is not None:
-            step = reached(net, end)
-            if end in step or len(step) != 1:
-                break
-            flop = step.pop()
-            if flop in seen:
-                faults.append(f"chain {chain} meets {flop} twice")
-                break
-            seen.add(flop)
-            length += 1
-            net = pins_of[flop].get("QN")
-        if length and not (net is not None and end in reached(net, end)):
-            faults.append(f"chain {chain} stops after {length} flops short of scan_out[{chain}]")
-        lengths.append(length)
-    if not any(lengths):
-        notes.append(f"scan chains are not stitched yet ({len(flops)} scan flops)")
-    else:
-        if seen != flops:
-            faults.append(f"{len(flops - seen)} scan flops are on no chain")
-        if max(lengths) - min(lengths) > 1:
-            faults.append(f"chains of {lengths} flops are not balanced")
-        notes.append(f"scan chains of {', '.join(map(str, lengths))} flops")
-    enables = [name for name in flops if "SE" not in pins_of[name]]
-    if enables:
-        faults.append(f"{len(enables)} scan flops have no scan enable, such as {enables[0]}")
-
     # Spares: a share of the cell area, and one of each kind within reach of every row
     spares = [cell for cell in standard if cell["name"].startswith("spare") and not cell["master"].startswith("TIE")]
-    spare_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in spares)
+    spare_area = sum(area(cell["box"]) for cell in spares)
     notes.append(f"spares {spare_area:.1f} um2, {100 * spare_area / cell_area:.2f}% of the cell area")
     if spare_area < SPARE_SHARE * cell_area:
         faults.append(f"spares take {100 * spare_area / cell_area:.2f}% of the cell area, under {100 * SPARE_SHARE:.0f}%")
@@ -256,11 +137,127 @@ def main():
         if far > SPARE_REACH:
             faults.append(f"a cell lies {far:.1f} um from the nearest spare {kind}, over {SPARE_REACH:g}")
 
+
+def check_top(layout, sizes, cells, floorplan, faults, notes):
+    # Banks: one row, in bank order from west to east, with narrow channels
+    banks = sorted((cell for cell in cells if cell["master"] == "pct_bank"), key=lambda cell: cell["box"][0])
+    names = [cell["name"] for cell in banks]
+    if len(banks) != BANKS:
+        faults.append(f"the top holds {len(banks)} banks, not {BANKS}")
+    if names != sorted(names, key=lambda name: [int(v) if v.isdigit() else v for v in re.split(r"(\d+)", name)]):
+        faults.append(f"the banks stand as {', '.join(names)} from west to east, not in bank order")
+    if len({round(cell['box'][1], 3) for cell in banks}) > 1 or len({cell["orient"] for cell in banks}) > 1:
+        faults.append("the banks do not stand in one row with one orientation")
+    channels = [right["box"][0] - left["box"][2] for left, right in zip(banks, banks[1:])]
+    if channels and (max(channels) > CHANNEL or min(channels) < 0):
+        faults.append(f"channels of {min(channels):.2f} to {max(channels):.2f} um between banks, not 0 to {CHANNEL:g}")
+    others = [cell["name"] for cell in cells if cell["kind"].startswith("BLOCK") and cell["master"] != "pct_bank"]
+    if others:
+        faults.append(f"{len(others)} macros besides the banks, such as {others[0]}")
+
+    # Keep-outs: no standard cell on a bank or its halo
+    halo_setting = re.search(r"set halo ([\d.]+)", open(floorplan).read())
+    if not halo_setting:
+        fail(CHECK, f"{floorplan} sets no halo")
+    halo = float(halo_setting[1])
+    halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (cell["box"] for cell in banks)]
+    standard = [cell for cell in cells if not cell["kind"].startswith("BLOCK")]
+    intruders = [cell["name"] for cell in standard if any(overlaps(cell["box"], box) for box in halos)]
+    if intruders:
+        faults.append(f"{len(intruders)} cells stand on a bank or its halo, such as {intruders[0]}")
+    cell_area = sum(area(cell["box"]) for cell in standard if not re.match(r"(FILLER|DECAP|TAPCELL)", cell["master"]))
+    notes.append(f"{len(banks)} banks, channels {min(channels, default=0):.2f} to {max(channels, default=0):.2f} um, "
+                 f"{cell_area:.0f} um2 of standard cells, die {layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, such as the bank's abstract")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    arguments = parser.parse_args()
+    if not os.path.isfile(arguments.def_file):
+        fail(CHECK, f"there is no file {arguments.def_file}")
+    layout = Layout(arguments.def_file)
+    if layout.design not in EDGES:
+        fail(CHECK, f"no floorplan plan for {layout.design}")
+    limits = f"signoff/{layout.design}.limits.toml"
+    flow = f"flow/{layout.design}"
+    for path in [limits, f"{flow}/setup.tcl", f"{flow}/floorplan.tcl"] + arguments.lef:
+        if not os.path.isfile(path):
+            fail(CHECK, f"there is no file {path}")
+    lefs = glob.glob(f"{arguments.platform}/lef/*.lef") + arguments.lef
+    if not lefs:
+        fail(CHECK, f"no LEF in {arguments.platform}/lef")
+    sizes = read_lef_sizes(lefs)
+    if layout.unplaced:
+        fail(CHECK, f"{layout.unplaced} components are not placed")
+    unknown = sorted({part["master"] for part in layout.components.values()} - set(sizes))
+    if unknown:
+        fail(CHECK, f"{unknown[0]} is in no LEF")
+    cells = [{"name": name, "master": part["master"], "orient": part["orient"], "kind": sizes[part["master"]][2],
+              "box": layout.box(name, sizes)} for name, part in layout.components.items()]
+    faults, notes = [], []
+    die = layout.die
+
+    outside = [cell["name"] for cell in cells if cell["box"][0] < die[0] - 1e-3 or cell["box"][1] < die[1] - 1e-3
+               or cell["box"][2] > die[2] + 1e-3 or cell["box"][3] > die[3] + 1e-3]
+    if outside:
+        faults.append(f"{len(outside)} instances lie outside the die, such as {outside[0]}")
+    floorplan = f"{flow}/floorplan.tcl"
+    if layout.design == "pct_bank":
+        check_bank(layout, sizes, cells, floorplan, faults, notes)
+    else:
+        check_top(layout, sizes, cells, floorplan, faults, notes)
+
+    # Pins: each under one of the flow's constraints, on the plan's edge, signals on M4 and M5
+    constraints, placed = pin_constraints(floorplan)
+    for name, pin in layout.pins.items():
+        x, y = pin["x"], pin["y"]
+        side = {abs(y - die[3]): "north", abs(y - die[1]): "south", abs(x - die[0]): "west", abs(x - die[2]): "east"}
+        edge = side[min(side)]
+        if pin["supply"]:
+            if pin["layer"] != SUPPLY_LAYER[layout.design]:
+                faults.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_LAYER[layout.design]}")
+            continue
+        matched = {constrained for constrained, patterns in constraints
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+        if not matched and name not in placed:
+            faults.append(f"pin {name} matches no pin constraint of the flow")
+        elif len(matched) > 1:
+            faults.append(f"pin {name} matches constraints on the {' and '.join(sorted(matched))} edges")
+        wanted = next((edge for edge, pattern in EDGES[layout.design].items() if re.match(pattern, name)), None)
+        if wanted is None:
+            faults.append(f"pin {name} belongs to no edge of the plan")
+        elif edge != wanted:
+            faults.append(f"pin {name} is on the {edge} edge, not the {wanted}")
+        if pin["layer"] not in ("M4", "M5"):
+            faults.append(f"pin {name} is on {pin['layer']}")
+
+    # Routing layers: the flow's, the limits' and what the layout holds
+    routing = tomllib.load(open(limits, "rb")).get("routing", {})
+    top = routing.get("top_layer", "M6")
+    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", open(f"{flow}/setup.tcl").read())
+    if not setting:
+        faults.append("the flow sets no signal and clock routing layers")
+    elif max(ORDER.index(setting[2]), ORDER.index(setting[4])) > ORDER.index(top):
+        faults.append(f"the flow routes up to {setting[2]} and {setting[4]}, above {top}")
+    high = sorted(layer for layer in layout.signal_layers if ORDER.index(layer) > ORDER.index(top))
+    if high:
+        faults.append(f"signal wires on {', '.join(high)}, above {top}")
+    supply_top = routing.get("top_supply_layer", "M9")
+    high = sorted(layer for layer in layout.special_layers if ORDER.index(layer) > ORDER.index(supply_top))
+    if high:
+        faults.append(f"supply wires on {', '.join(high)}, above {supply_top}")
+    grid = GRID_LAYERS[layout.design]
+    if layout.special_layers and not grid <= layout.special_layers:
+        faults.append(f"the power grid is on {', '.join(sorted(layout.special_layers))}, not {', '.join(sorted(grid))}")
+
     for note in notes:
-        print(f"check_floorplan: {note}")
+        print(f"{CHECK}: {note}")
     for fault in faults:
-        print(f"check_floorplan: FAIL {fault}")
-    print(f"check_floorplan: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+        print(f"{CHECK}: FAIL {fault}")
+    print(f"{CHECK}: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
     return 1 if faults else 0
 
 

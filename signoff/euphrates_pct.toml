@@ -81,7 +81,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Register port handshake between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_config.busy", "u_config.done"]
+from = ["u_reg_port.request", "u_reg_handshake.busy", "u_reg_handshake.done"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -91,11 +91,11 @@ reason = "held by the front end from before the request rises until the access e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.read_data"]
+from = ["u_reg_handshake.read_data"]
 reason = "held by the core side while done is high, and sampled once the synchronized done is high"
 
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+from = ["rst_n", "reg_rst_n", "u_reg_reset.stages"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; the core side of the register handshake takes the front end's synchronized reset through one more in clk"

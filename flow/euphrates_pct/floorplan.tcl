@@ -105,6 +105,6 @@ place_pins -hor_layers M4 -ver_layers M5
 
 # Scan flops
 # Every flop but the reset synchronizers takes the scan path.
-swap_scan_flops scan_en {u_core_reset.u_sync.* u_reg_reset.*}
+swap_scan_flops scan_en {u_core_reset.u_sync.* u_reg_reset.* u_reg_core_reset.*}
 
 write_db $build/2_1_floorplan.odb

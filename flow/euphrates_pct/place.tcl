@@ -21,12 +21,15 @@ set register_port_flops {}
 foreach cell [all_registers -clock reg_clk -cells] {
     lappend register_port_flops [get_full_name $cell]
 }
-stitch_scan_chains {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} 10.0 $core_flops
-stitch_scan_chains {scan_in[18]} {scan_out[18]} 10.0 $register_port_flops
+set synchronizers {*_sync.stages*}
+stitch_scan_chains {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} -members $core_flops -no_end $synchronizers
+stitch_scan_chains {scan_in[18]} {scan_out[18]} -members $register_port_flops -no_end $synchronizers
 
 # Repair
+# The spine's wires cross up to half the die, so they are buffered for timing here already.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 
 # Legalize
 detailed_placement

@@ -39,10 +39,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/4_cts_paths.rpt
 report_design_area
 
-# Early abstract for the top's floorplan; the routed bank replaces it
-file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/pct_bank.lef
-
 write_db $build/4_cts.odb
 write_def $build/4_cts.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/4_cts.v

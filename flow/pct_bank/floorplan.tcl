@@ -110,19 +110,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Acknowledgments, configuration, status and the tick enter on the north edge, lookups,
 # responses, clock and reset on the south edge, both across the middle between the columns.
 # Scan goes on the west edge below the first data memory, the only stretch of that edge free
-# of memories on the pin layer.
+# of memories on the pin layer. Each interface is named by its prefix, so that a port added to
+# it lands on its edge.
 set middle [format "%.3f-%.3f" [expr {$data_width + $gap}] [expr {$width - $data_width - $gap}]]
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
     return $names
 }
-set_io_pin_constraint -region top:$middle -pin_names [port_names \
-    {ack_valid ack_set* ack_tag* ack_path* ack_ecn ack_loss ack_rtt* ack_credit
-     cfg_weight_ecn* cfg_weight_rtt* cfg_weight_loss* cfg_gap* tick* stat_read stat_valid stat_word* ready}]
-set_io_pin_constraint -region bottom:$middle -pin_names [port_names \
-    {lkp_valid lkp_set* lkp_tag* lkp_flow* lkp_id* lkp_tick* lkp_seq* lkp_credit
-     rsp_valid rsp_data* rsp_seq* rsp_free rsp_credit rst_n}]
+set_io_pin_constraint -region top:$middle -pin_names [port_names {ack_* cfg_* tick* stat_* ready}]
+set_io_pin_constraint -region bottom:$middle -pin_names [port_names {lkp_* rsp_* rst_n}]
 set_io_pin_constraint -region left:1.0-[expr {$south - $halo - 1.0}] -pin_names [port_names {scan_en scan_in* scan_out*}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5

@@ -12,7 +12,9 @@ prepare_design
 global_placement -timing_driven -routability_driven -density 0.62
 
 # Scan chains by place
-stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+# The logic stands in a tall column between the memories, and the scan pins at its south-west
+# corner. Each chain goes north and comes back, so that neither end is far from its pin.
+stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} -columns 1
 
 # Repair
 estimate_parasitics -placement
@@ -57,6 +59,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/3_place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 20 -digits 1
+# The minimum tree's paths, against their bound 200 ps inside the clock
+report_checks -to [get_cells u_min_tree.*] -format end -group_path_count 3 -digits 1
+report_checks -from [get_cells u_min_tree.*] -format end -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $build/3_place.odb

@@ -1,4 +1,4 @@
-# pct_bank session setup at the slow corner
+# pct_bank session setup
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BANK_BUILD)
@@ -12,10 +12,12 @@ foreach memory $memories {
     read_lef $platform/lef/$memory.lef
 }
 
+# The layout steps run at SS. A timing view is written in a session of its own corner.
+set corner [expr {[info exists ::env(BANK_CORNER)] ? $::env(BANK_CORNER) : "SS"}]
 foreach vt {LVT RVT SLVT} {
-    foreach library [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                         OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                         SEQ_${vt}_SS_nldm_220123.lib] {
+    foreach library [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                         OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                         SEQ_${vt}_${corner}_nldm_220123.lib] {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
     }
 }

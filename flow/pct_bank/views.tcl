@@ -1,0 +1,26 @@
+# pct_bank views for the top level: abstract and timing model of one corner
+
+source [file dirname [info script]]/setup.tcl
+set stage $::env(BANK_VIEW_STAGE)
+set views $::env(BANK_VIEWS)
+read_db $build/$stage.odb
+
+# Clocks are ideal until the bank has its tree.
+if {![string match {[23]_*} $stage]} {
+    set ::clock_tree_built 1
+}
+prepare_design
+
+# Parasitics
+if {[string match {[56]_*} $stage]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# The constraints carry no driving cell, which the model would add to every arc.
+write_timing_model -library_name pct_bank_$corner -cell_name pct_bank $views/pct_bank_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/pct_bank.lef
+}
