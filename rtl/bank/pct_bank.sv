@@ -1,11 +1,11 @@
 // One bank of the path-congestion table.
 // Requests wait in one queue per stream and issue one per two-cycle slot in
-// arrival order. Each operation reads its set and flowlet word in R, merges
-// the pending write of the operation one slot ahead and selects its way in
-// M, and updates the set (U) for a write in W. A lookup works out its
-// flowlet entry in U from the word read in M, which the hold keeps exact,
-// is scored in S1 and S2 and reduced by the minimum tree. D picks the path
-// and loads the response, and the flowlet word is written in the next write
+// arrival order. The issue choice drives the macro addresses in R, and the
+// operation merges the pending write of the one a slot ahead and selects its
+// way in M, then updates the set (U) for a write in W. A lookup works out its
+// flowlet entry in U from the word read in M, which the hold keeps exact, is
+// scored in S1 and S2 and reduced by the minimum tree. D picks the path and
+// loads the response, and the flowlet word is written in the next write
 // cycle. Every port is registered at the bank boundary.
 module pct_bank #(
   parameter int SCORERS = 8,
@@ -150,8 +150,12 @@ module pct_bank #(
   logic                 odd_cycle;
   logic                 clearing;
   logic [7:0]           clear_address;
+  logic                 read_slot;
   logic                 queues_empty;
+  logic                 request_present;
   logic                 candidate_lkp;
+  logic                 scrub_pending;
+  logic                 credits_home;
   logic                 issue_ack;
   logic                 issue_lkp;
   logic                 issue_scrub;
@@ -167,8 +171,10 @@ module pct_bank #(
   logic [LKP_WIDTH-1:0] lkp_port_entry;
   logic [LKP_WIDTH-1:0] lkp_head;
   logic [LKP_WIDTH-1:0] lkp_issue_entry;
+  logic                 ack_queue_empty;
+  logic                 lkp_queue_empty;
   logic                 lkp_port_free;
-  logic                 busy;
+  logic                 ack_ahead;
 
   pct_bank_issue #(
     .QUEUE_DEPTH (QUEUE_DEPTH),
@@ -187,8 +193,12 @@ module pct_bank #(
     .clearing          (clearing),
     .clear_address     (clear_address),
     .ready             (ready),
+    .read_slot         (read_slot),
     .queues_empty      (queues_empty),
+    .request_present   (request_present),
     .candidate_lkp     (candidate_lkp),
+    .scrub_pending     (scrub_pending),
+    .credits_home      (credits_home),
     .issue_ack         (issue_ack),
     .issue_lkp         (issue_lkp),
     .issue_scrub       (issue_scrub),
@@ -213,7 +223,8 @@ module pct_bank #(
     .push      (push_ack),
     .push_data (ack_port_entry),
     .pop       (pop_ack),
-    .head      (ack_head)
+    .head      (ack_head),
+    .empty     (ack_queue_empty)
   );
 
   pct_bank_queue #(
@@ -225,7 +236,8 @@ module pct_bank #(
     .push      (push_lkp),
     .push_data (lkp_port_entry),
     .pop       (pop_lkp),
-    .head      (lkp_head)
+    .head      (lkp_head),
+    .empty     (lkp_queue_empty)
   );
 
   // issued request
@@ -246,7 +258,6 @@ module pct_bank #(
   logic [7:0]  lkp_issue_seq;
   logic        lkp_issue_free;
   logic [5:0]  issue_set;
-  logic        issue_tag_operation;
 
   assign ack_issue_entry = issue_from_queue ? ack_head : ack_port_entry;
   assign lkp_issue_entry = issue_from_queue ? lkp_head : lkp_port_entry;
@@ -256,107 +267,69 @@ module pct_bank #(
   // decision off these paths. Nothing reads them in a slot that issues
   // nothing.
   assign issue_set = candidate_lkp ? lkp_issue_set : ack_issue_set;
-  assign issue_tag_operation = issue_ack || issue_lkp;
 
-  // R stage
-  logic        r_ack;
-  logic        r_lkp;
-  logic        r_scrub;
-  logic [22:0] r_tag;
-  logic [15:0] r_time;
-  logic [11:0] r_flow_tag;
-  logic [11:0] r_id;
-  logic [7:0]  r_seq;
-  logic        r_free;
-  logic [2:0]  r_path;
-  logic        r_ecn_mark;
-  logic        r_loss;
-  logic        r_rtt_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      r_ack <= 1'b0;
-      r_lkp <= 1'b0;
-      r_scrub <= 1'b0;
-    end else begin
-      r_ack <= issue_ack;
-      r_lkp <= issue_lkp;
-      r_scrub <= issue_scrub;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    r_tag <= candidate_lkp ? lkp_issue_tag : ack_issue_tag;
-    r_time <= candidate_lkp ? lkp_issue_tick : ack_issue_rtt;
-    r_flow_tag <= lkp_issue_flow[19:8];
-    r_id <= lkp_issue_id;
-    r_seq <= lkp_issue_seq;
-    r_free <= lkp_issue_free;
-    r_path <= ack_issue_path;
-    r_ecn_mark <= ack_issue_ecn;
-    r_loss <= ack_issue_loss;
-    r_rtt_valid <= ack_issue_rtt_valid;
-  end
-
-  // macro controls: reads in even cycles, writes in odd cycles
-  logic [5:0]       set_address;
-  logic             tag_enable;
-  logic             tag_write;
-  logic [3:0]       data_enable;
-  logic [3:0]       data_write;
-  logic [7:0]       flowlet_address;
-  logic             flowlet_enable;
-  logic             flowlet_write;
+  // write cycle
+  // U and D fall in even cycles, so these registers hold the write of the
+  // odd cycle that follows.
+  logic             w_ack;
+  logic             w_tag_write;
+  logic [3:0]       w_data_write;
+  logic             w_flowlet_write;
+  logic [5:0]       w_set;
+  logic [7:0]       w_word;
   logic [5:0]       u_set;
+  logic             u_ack;
   logic             u_tag_operation;
   logic [3:0]       u_data_write;
   logic [7:0]       d_word;
   logic             d_flowlet_write;
 
   always_ff @(posedge clk) begin
-    if (clearing) begin
-      set_address <= clear_address[5:0];
-      flowlet_address <= clear_address;
-    end else if (odd_cycle) begin
-      set_address <= issue_set;
-      flowlet_address <= issue_word;
+    if (!rst_n_q) begin
+      w_ack <= 1'b0;
+      w_tag_write <= 1'b0;
+      w_data_write <= '0;
+      w_flowlet_write <= 1'b0;
     end else begin
-      set_address <= u_set;
-      flowlet_address <= d_word;
+      w_ack <= u_ack;
+      w_tag_write <= u_tag_operation;
+      w_data_write <= u_data_write;
+      w_flowlet_write <= d_flowlet_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      tag_enable <= 1'b0;
-      tag_write <= 1'b0;
-      data_enable <= '0;
-      data_write <= '0;
-      flowlet_enable <= 1'b0;
-      flowlet_write <= 1'b0;
-    end else if (clearing) begin
-      tag_enable <= 1'b1;
-      tag_write <= 1'b1;
-      data_enable <= '0;
-      data_write <= '0;
-      flowlet_enable <= 1'b1;
-      flowlet_write <= 1'b1;
-    end else if (odd_cycle) begin
-      tag_enable <= issue_tag_operation;
-      tag_write <= 1'b0;
-      data_enable <= {4{issue_tag_operation}};
-      data_write <= '0;
-      flowlet_enable <= issue_lkp || issue_scrub;
-      flowlet_write <= 1'b0;
-    end else begin
-      tag_enable <= u_tag_operation;
-      tag_write <= u_tag_operation;
-      data_enable <= u_data_write;
-      data_write <= u_data_write;
-      flowlet_enable <= d_flowlet_write;
-      flowlet_write <= d_flowlet_write;
-    end
+    w_set <= u_set;
+    w_word <= d_word;
   end
+
+  // macro controls
+  // The even cycle reads at the address of the issue choice, before the
+  // decision itself is known, because a read that issues nothing is harmless.
+  // The odd cycle writes from the registers above, and clearing writes in
+  // every cycle.
+  logic       tag_data_fetch;
+  logic       flowlet_fetch;
+  logic [5:0] set_address;
+  logic       tag_enable;
+  logic       tag_write;
+  logic [3:0] data_enable;
+  logic [3:0] data_write;
+  logic [7:0] flowlet_address;
+  logic       flowlet_enable;
+  logic       flowlet_write;
+
+  assign tag_data_fetch = read_slot && request_present;
+  assign flowlet_fetch = read_slot && ((request_present && candidate_lkp) || scrub_pending);
+
+  assign set_address = clearing ? clear_address[5:0] : (odd_cycle ? w_set : issue_set);
+  assign tag_enable = clearing || w_tag_write || tag_data_fetch;
+  assign tag_write = clearing || w_tag_write;
+  assign data_enable = w_data_write | {4{tag_data_fetch}};
+  assign data_write = w_data_write;
+  assign flowlet_address = clearing ? clear_address : (odd_cycle ? w_word : issue_word);
+  assign flowlet_enable = clearing || w_flowlet_write || flowlet_fetch;
+  assign flowlet_write = clearing || w_flowlet_write;
 
   // macros
   logic [3:0][27:0] tag_read;
@@ -395,7 +368,7 @@ module pct_bank #(
     .read_data  (flowlet_read)
   );
 
-  // M stage registers
+  // M stage registers: the issue decision and the issued operation
   logic        m_ack;
   logic        m_lkp;
   logic        m_scrub;
@@ -417,8 +390,9 @@ module pct_bank #(
   logic [3:0]  u_way;
 
   // The operation one slot ahead is in U while this one is in R, so the
-  // set compare is registered and the merge selects are ready in M.
-  assign same_set = (r_ack || r_lkp) && u_tag_operation && set_address == u_set;
+  // set compare is registered and the merge selects are ready in M. It is
+  // made whether or not anything issues, since M ignores it when empty.
+  assign same_set = u_tag_operation && issue_set == u_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -426,25 +400,25 @@ module pct_bank #(
       m_lkp <= 1'b0;
       m_scrub <= 1'b0;
     end else begin
-      m_ack <= r_ack;
-      m_lkp <= r_lkp;
-      m_scrub <= r_scrub;
+      m_ack <= issue_ack;
+      m_lkp <= issue_lkp;
+      m_scrub <= issue_scrub;
     end
   end
 
   always_ff @(posedge clk) begin
-    m_tag <= r_tag;
-    m_set <= set_address;
-    m_word <= flowlet_address;
-    m_time <= r_time;
-    m_flow_tag <= r_flow_tag;
-    m_id <= r_id;
-    m_seq <= r_seq;
-    m_free <= r_free;
-    m_path <= r_path;
-    m_ecn_mark <= r_ecn_mark;
-    m_loss <= r_loss;
-    m_rtt_valid <= r_rtt_valid;
+    m_tag <= candidate_lkp ? lkp_issue_tag : ack_issue_tag;
+    m_set <= issue_set;
+    m_word <= issue_word;
+    m_time <= candidate_lkp ? lkp_issue_tick : ack_issue_rtt;
+    m_flow_tag <= lkp_issue_flow[19:8];
+    m_id <= lkp_issue_id;
+    m_seq <= lkp_issue_seq;
+    m_free <= lkp_issue_free && credits_home;
+    m_path <= ack_issue_path;
+    m_ecn_mark <= ack_issue_ecn;
+    m_loss <= ack_issue_loss;
+    m_rtt_valid <= ack_issue_rtt_valid;
     m_merge <= same_set;
     m_way_merge <= {4{same_set}} & u_way;
   end
@@ -501,7 +475,6 @@ module pct_bank #(
   assign row_next = west_data | east_data | ({256{west_pick_pending || east_pick_pending}} & row_pending);
 
   // U stage registers
-  logic             u_ack;
   logic             u_lkp;
   logic             u_scrub;
   logic [255:0]     row;
@@ -585,8 +558,16 @@ module pct_bank #(
   assign u_data_write = {4{u_tag_operation && (u_ack || u_miss)}} & u_way;
 
   // The pending tags are zero while clearing, which writes them to every set.
+  // Clearing writes from its first cycle, so the reset zeroes them as well.
   always_ff @(posedge clk) begin
-    tag_pending <= clearing ? '0 : new_tag_words;
+    if (!rst_n_q || clearing) begin
+      tag_pending <= '0;
+    end else begin
+      tag_pending <= new_tag_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     row_pending <= updated_row;
   end
 
@@ -757,9 +738,9 @@ module pct_bank #(
     rsp_free <= d_free;
   end
 
-  // FW: the flowlet word is zero while clearing
+  // FW: the flowlet word is zero in reset and while clearing
   always_ff @(posedge clk) begin
-    if (clearing) begin
+    if (!rst_n_q || clearing) begin
       flowlet_pending <= '0;
     end else if (d_target) begin
       flowlet_pending <= {new_entry, d_other_entry};
@@ -768,11 +749,13 @@ module pct_bank #(
     end
   end
 
-  // A lookup finds the bank free when nothing waits, no older acknowledgment
-  // arrives with it and no request ahead is still early enough in the
-  // pipeline to hold it.
-  assign busy = r_ack || r_lkp || m_ack || m_lkp || u_ack || u_lkp || (|lane_lkp[LANE_STAGES-2:0]);
-  assign lkp_port_free = queues_empty && !busy && !(ack_valid_q && !lkp_first_q);
+  // free bank
+  // A lookup finds its bank free when no earlier acknowledgment waits, arrives
+  // ahead of it or is under way (M, U or W) as it arrives, and every response
+  // credit is home as it issues, which means every earlier lookup has left
+  // the egress.
+  assign ack_ahead = !ack_queue_empty || (ack_valid_q && !lkp_first_q) || m_ack || u_ack || w_ack;
+  assign lkp_port_free = !ack_ahead;
 
   // credits
   always_ff @(posedge clk) begin
@@ -805,5 +788,13 @@ module pct_bank #(
     .valid         (stat_valid),
     .word          (stat_word)
   );
+
+  // The order bits and the queues agree on whether anything waits, and a
+  // macro never reads and writes in one cycle. An unknown reset disables the
+  // checks as well as a low one.
+  queue_check: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    queues_empty == (ack_queue_empty && lkp_queue_empty));
+  port_check: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    !((tag_data_fetch || flowlet_fetch) && (clearing || w_tag_write || w_data_write != '0 || w_flowlet_write)));
 
 endmodule

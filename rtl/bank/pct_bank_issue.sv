@@ -1,10 +1,10 @@
 // Slot and issue control of a bank.
-// The bank works in two-cycle slots: issue is decided in the odd (write)
-// cycle, so the operation reads its macros in the following even cycle.
-// The oldest waiting request issues, as named by the order bits, unless the
-// slot belongs to the scrub, a lookup lacks a response credit, or its
-// flowlet word is still being written by a lookup of the last HOLD_SLOTS
-// slots. After reset the bank clears its tag and flowlet macros first.
+// The bank works in two-cycle slots. In the even (read) cycle the oldest
+// waiting or arriving request, as named by the order bits, is chosen, and
+// its addresses go to the macros in the same cycle. It issues unless a
+// pending scrub takes the slot, it is a lookup without a response credit,
+// or its flowlet word is still being written by a lookup of the last
+// HOLD_SLOTS slots. After reset the bank clears its tag and flowlet macros.
 module pct_bank_issue #(
   parameter int QUEUE_DEPTH = 4,
   parameter int RSP_CREDITS = 6,
@@ -26,10 +26,14 @@ module pct_bank_issue #(
   output logic       clearing,
   output logic [7:0] clear_address,
   output logic       ready,
+  output logic       read_slot,
   output logic       queues_empty,
 
   // issue
+  output logic       request_present,
   output logic       candidate_lkp,
+  output logic       scrub_pending,
+  output logic       credits_home,
   output logic       issue_ack,
   output logic       issue_lkp,
   output logic       issue_scrub,
@@ -45,7 +49,6 @@ module pct_bank_issue #(
   localparam int ORDER_WIDTH = $clog2(ORDER_DEPTH + 1);
   localparam int CREDIT_WIDTH = $clog2(RSP_CREDITS + 1);
 
-  logic                    decide;
   logic [ORDER_DEPTH-1:0]  order_bits;
   logic [ORDER_DEPTH-1:0]  order_bits_pushed;
   logic [ORDER_DEPTH-1:0]  order_bits_next;
@@ -54,16 +57,16 @@ module pct_bank_issue #(
   logic                    queued;
   logic                    both_arrive;
   logic                    arrival_lkp_first;
-  logic                    candidate;
   logic [7:0]              candidate_word;
   logic                    head_held;
   logic                    arrival_held;
   logic                    candidate_held;
   logic                    lkp_blocked;
+  logic                    scrub_takes_slot;
   logic                    request_go;
   logic [CREDIT_WIDTH-1:0] credit_count;
   logic [5:0]              slot_count;
-  logic                    scrub_due;
+  logic                    scrub_overdue;
   logic [7:0]              scrub_word;
   logic                    scrub_held;
   logic [HOLD_SLOTS-1:0]   writer_valid;
@@ -93,7 +96,7 @@ module pct_bank_issue #(
     end
   end
 
-  assign decide = odd_cycle && ready;
+  assign read_slot = !odd_cycle && ready;
 
   // candidate request
   // With nothing queued the older of the arrivals is the candidate. Both
@@ -101,8 +104,8 @@ module pct_bank_issue #(
   assign both_arrive = ack_arrival && lkp_arrival;
   assign arrival_lkp_first = lkp_arrival && (!ack_arrival || lkp_first);
   assign queues_empty = !queued;
+  assign request_present = queued || ack_arrival || lkp_arrival;
   assign candidate_lkp = queued ? order_bits[0] : arrival_lkp_first;
-  assign candidate = queued || ack_arrival || lkp_arrival;
   assign candidate_word = queued ? lkp_head_word : lkp_arrival_word;
 
   // flowlet hold, compared for both candidate words so that the late queue
@@ -127,13 +130,16 @@ module pct_bank_issue #(
   assign candidate_held = queued ? head_held : arrival_held;
 
   // issue decision
+  // A scrub yields to any request that waits or arrives until it has been
+  // pending for 64 slots, so it costs a request a slot only in a busy bank.
   assign lkp_blocked = credit_count == '0 || candidate_held;
-  assign issue_scrub = decide && scrub_due && !scrub_held;
-  assign request_go = decide && !issue_scrub && candidate && !(candidate_lkp && lkp_blocked);
+  assign scrub_takes_slot = scrub_pending && !scrub_held && (scrub_overdue || !request_present);
+  assign issue_scrub = read_slot && scrub_takes_slot;
+  assign request_go = read_slot && !scrub_takes_slot && request_present && !(candidate_lkp && lkp_blocked);
   assign issue_ack = request_go && !candidate_lkp;
   assign issue_lkp = request_go && candidate_lkp;
   assign issue_from_queue = queued;
-  assign issue_word = issue_scrub ? scrub_word : candidate_word;
+  assign issue_word = scrub_takes_slot ? scrub_word : candidate_word;
 
   // queue moves
   // Every arrival is written into its queue. A request that issues straight
@@ -177,6 +183,9 @@ module pct_bank_issue #(
   end
 
   // response credits
+  // A credit counts as home from the cycle it reaches the port register.
+  assign credits_home = (credit_count + CREDIT_WIDTH'(rsp_credit_return)) == CREDIT_WIDTH'(RSP_CREDITS);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= CREDIT_WIDTH'(RSP_CREDITS);
@@ -186,21 +195,26 @@ module pct_bank_issue #(
   end
 
   // scrub slots
+  // A scrub becomes pending every 64 slots. One still pending when the next
+  // comes due is overdue, and that next one is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_count <= '0;
-      scrub_due <= 1'b0;
+      scrub_pending <= 1'b0;
+      scrub_overdue <= 1'b0;
       scrub_word <= '0;
     end else begin
-      if (decide) begin
+      if (read_slot) begin
         slot_count <= slot_count + 6'd1;
       end
       if (issue_scrub) begin
-        scrub_due <= 1'b0;
+        scrub_pending <= 1'b0;
+        scrub_overdue <= 1'b0;
         scrub_word <= scrub_word + 8'd1;
       end
-      if (decide && slot_count == 6'd63) begin
-        scrub_due <= 1'b1;
+      if (read_slot && slot_count == 6'd63) begin
+        scrub_pending <= 1'b1;
+        scrub_overdue <= scrub_pending && !issue_scrub;
       end
     end
   end
@@ -209,13 +223,13 @@ module pct_bank_issue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writer_valid <= '0;
-    end else if (decide) begin
+    end else if (read_slot) begin
       writer_valid <= {writer_valid[HOLD_SLOTS-2:0], issue_lkp};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (read_slot) begin
       writer_word[0] <= candidate_word;
       for (int slot = 1; slot < HOLD_SLOTS; slot++) begin
         writer_word[slot] <= writer_word[slot-1];
@@ -223,9 +237,13 @@ module pct_bank_issue #(
     end
   end
 
-  credit_check: assert property (@(posedge clk) disable iff (!rst_n)
+  // Written with !== so that a reset that is still unknown in a four-state
+  // simulation disables the checks as well.
+  credit_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rsp_credit_return && !issue_lkp && credit_count == CREDIT_WIDTH'(RSP_CREDITS)));
-  order_check: assert property (@(posedge clk) disable iff (!rst_n)
+  order_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     order_count_next <= ORDER_WIDTH'(ORDER_DEPTH));
+  scrub_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(issue_scrub && request_present && !scrub_overdue));
 
 endmodule

@@ -8,7 +8,8 @@ module pct_bank_queue #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
-  output logic [WIDTH-1:0] head
+  output logic [WIDTH-1:0] head,
+  output logic             empty
 );
 
   localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -45,13 +46,15 @@ module pct_bank_queue #(
   end
 
   assign head = entries[read_pointer];
+  assign empty = count == '0;
 
   // The top sends a request only against a credit, so the queue never
   // overflows. An empty queue is popped only by a request that issues
-  // straight from the port register in the cycle it is pushed.
-  overflow_check: assert property (@(posedge clk) disable iff (!rst_n)
+  // straight from the port register in the cycle it is pushed. An unknown
+  // reset disables the checks too.
+  overflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-  underflow_check: assert property (@(posedge clk) disable iff (!rst_n)
+  underflow_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop && !push && count == '0));
 
 endmodule
