@@ -357,8 +357,8 @@ bits 9:3 of the record of the path given in the response. A lookup changes
 no record.
 
 The bank keeps ages exact up to 2^14 ticks past ``FLOWLET_GAP`` and treats
-older entries as expired at any gap: it scrubs every flowlet word every 512
-ticks, so last-seen times never wrap (see the plan document). This holds as
+older entries as expired at any gap: it scrubs every flowlet word at least
+once in 1,025 ticks, so last-seen times never wrap (see the plan document). This holds as
 long as every lookup waits inside the block for fewer than 2^14 ticks (about
 1.2 ms).
 
@@ -410,7 +410,8 @@ Throughput and latency
 
 The block accepts one acknowledgment and one lookup per cycle when their
 destinations spread over the banks and ``rsp_ready`` is held high. A bank
-takes one operation every second cycle, less one slot in 64 for its scrub.
+takes one operation every second cycle. A scrub takes an idle slot, or one
+slot in 128 when the bank is busy for that long.
 
 A lookup's latency is the number of ``clk`` edges from its accepting edge to
 the first edge at which its response is valid on the port. A lookup is said
