@@ -1,21 +1,66 @@
 {
   "top": "pct_bank",
-  "files": ["rtl/bank/*.sv"],
+  "files": [
+    "rtl/bank/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "euphrates_pct_tb",
-    "files": ["rtl/common/*.sv", "rtl/top/*.sv", "tb/pct_tb_pkg.sv", "tb/euphrates_pct_tb.sv"],
+    "files": [
+      "rtl/common/*.sv",
+      "rtl/top/*.sv",
+      "tb/pct_tb_pkg.sv",
+      "tb/euphrates_pct_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_bank_0",
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle_latency",
+      "+test=same_row",
+      "+test=flowlet",
+      "+test=replacement",
+      "+test=backpressure",
+      "+test=config",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=status_regs",
+      "+test=backpressure +seed=2",
+      "+test=config +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pct_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pct_bank.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pct_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,7 +14,7 @@ SIM_TIMEOUT := 300
 SIM_BANK_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/bank/*.sv)
 SIM_TOP_RTL = $(SIM_BANK_RTL) $(wildcard rtl/top/*.sv)
 SIM_CELLS := tb/asap7_icg.sv
-SIM_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
+SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 
 SIM_TOP_BIN := $(SIM_DIR)/obj-top/Veuphrates_pct_tb
 SIM_BANK_BIN := $(SIM_DIR)/obj-bank/Vpct_bank_tb
