@@ -70,3 +70,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The bank's own bench drives the tick directly, so it reaches the scrub and a 16-bit wrap
+[[extra_bench]]
+top = "pct_bank_tb"
+files = ["tb/pct_tb_pkg.sv", "tests/pct_bank_tb.sv"]
+plusargs = ["+seed=1"]

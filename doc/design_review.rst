@@ -1,0 +1,307 @@
+Design review
+=============
+
+The plan was reviewed three times before and during the first RTL, each
+time by reviewers who had no part in it and who got only the requirements
+and the plan. They worked concrete cases through it and reported faults that
+they could show. Each fault below has its failing case in short, its
+severity, what was done, and the test or run that covers it. Test names are
+runs of the top-level bench (``tb/euphrates_pct_tb.sv``, ``+test=NAME``),
+the bank's unit bench (``tests/pct_bank_tb.sv``) or the protocol models in
+``formal/``.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1
+     - Two lookups of one flow read the flowlet word four cycles apart; the
+       second misses the first one's write, which lands after its read, and
+       the flow goes out on two paths.
+     - high
+     - A lookup is held in its queue while a lookup to the same flowlet word
+       issued in the last three slots has not written (plan, "Flowlet
+       hold"). This replaces the history of written words.
+     - ``flowlet`` (one flow at every slot spacing up to four slots, alone
+       and between acknowledgments); ``formal/bank_pipeline.m``
+   * - 1.2
+     - Two flows share a flowlet word; the second writes the whole word back
+       with the first flow's old entry, since the memory has no write mask.
+     - high
+     - Decisions and writes work on whole words, and the hold covers the
+       word, so the second lookup reads the first one's entry.
+     - ``flowlet`` (two flows in one word within three slots; two new flows
+       choosing a victim in one word)
+   * - 1.3
+     - A registered ``rsp_ready`` either repeats a response or halves the
+       response rate.
+     - high
+     - ``rsp_ready`` drives the load enable of a two-entry output skid
+       buffer beside the pins directly.
+     - ``workload`` (rate with ``rsp_ready`` high); ``backpressure`` (random
+       ``rsp_ready``, every tag exactly once)
+   * - 1.4
+     - Status copies at the west end are old; a bit set between copy and
+       clear is lost.
+     - high
+     - Status words live in the banks; a read strobe captures the word and
+       clears exactly the captured bits, a set in the same cycle winning.
+     - ``status_regs``
+   * - 1.5
+     - A 16-bit last-seen time in cycles wraps every 72.8 us, so an idle
+       flow looks live again.
+     - high
+     - Times are in ticks of 64 cycles, the gap is at most 2^15 ticks, and
+       a scrub clamps the age of expired entries.
+     - ``tests/pct_bank_tb.sv`` (idle past one wrap, largest gap)
+   * - 1.6
+     - The respin's tie rule has no current path at the tree and no slack
+       for about 25 gates.
+     - high
+     - Tree nodes compare keys of score and priority; the current path read
+       in M is carried to the tree; the tree keeps 200 ps of setup reserve
+       at SS.
+     - placed timing of the bank at SS (see `Open items`_)
+   * - 1.7
+     - No register holds the chosen path's ECN fraction in D, so the
+       respin's saturation bit needs far more than 12 gates.
+     - high
+     - The chosen record's whole ECN fraction reaches D, and status bit 15
+       has its flip-flop in the base.
+     - the synthesized bank netlist (see `Open items`_)
+   * - 1.8
+     - A second scoring pass and egress collisions spend the 16-cycle
+       latency.
+     - medium
+     - Hash and dispatch in one cycle, empty queues bypassed, free lookups
+       served first at the egress.
+     - ``idle_latency``
+   * - 1.9
+     - After a core reset the block's time base restarts while echoed send
+       times continue, so an RTT sample wraps the smoothed RTT.
+     - medium
+     - The time base equals the NIC's count from ``rst_n``; a sample whose
+       difference has bit 31 set is dropped and others are clamped.
+     - ``core_reset`` (acknowledgments echoing send times from before the
+       reset)
+   * - 1.10
+     - The first bank estimate gave 55.3% utilization, not 54%.
+     - low
+     - The bank outline is derived from the first synthesis (plan,
+       "Floorplan").
+     - ``scripts/check_floorplan.py`` on the placed bank
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.1
+     - Banks learn the time only from lookup stamps, so an idle bank's scrub
+       finds age 0 and a flowlet idle for 4.66 ms looks live again.
+     - high
+     - The top broadcasts the current tick to every bank for the scrub,
+       which clamps ages above 49,152 ticks.
+     - ``tests/pct_bank_tb.sv`` (idle past one wrap)
+   * - 2.2
+     - The current path read in M misses an earlier lookup's flowlet write,
+       so the respin's tie rule would keep a stale path.
+     - high
+     - The flowlet hold makes the read in M exact.
+     - ``flowlet``; ``formal/bank_pipeline.m``
+   * - 2.3
+     - With oldest-first egress, a backlog from one bank makes free-bank
+       lookups wait 18 cycles, and a condition added to the plan hid it.
+     - high
+     - Free lookups are served first, oldest first; a response that has
+       waited 64 cycles goes first and holds ``lkp_ready`` low. The added
+       condition is gone from the target.
+     - ``idle_latency`` (twelve lookups to one bank, then lookups rotating
+       over the other seven)
+   * - 2.4
+     - The order between an acknowledgment and a later lookup of the same
+       destination was undefined, so no port-level model could check every
+       response.
+     - medium
+     - Within a bank, operations take effect in acceptance order,
+       acknowledgment first at the same edge (interface, "Order"); dispatch
+       and the bank's order bits keep it.
+     - ``same_row``; ``workload``; ``formal/credit.m``
+
+Third review, of the revised plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - The plan had no floorplan, power or clock sections, so the fit of
+       nine memories and the cells could not be shown.
+     - high
+     - Floorplan, spine timing, power and clock sections derived from the
+       first synthesis.
+     - bank and top placement; ``scripts/check_floorplan.py``
+   * - 3.2
+     - Dispatch never sent both streams to one bank in one cycle, which
+       caps the block at 1.875 operations per cycle.
+     - high
+     - A bank takes an acknowledgment and a lookup together, with
+       ``lkp_first`` giving their order.
+     - ``workload`` (``FIGURE throughput_pct``)
+   * - 3.3
+     - A free lookup could wait for a scrub and then for the hold behind
+       it, 21 to 22 cycles.
+     - high
+     - Scrubs no longer hold lookups; a lookup applies the scrub's clamp to
+       the word it writes.
+     - ``idle_latency``; ``flowlet``
+   * - 3.4
+     - A scrub that reads a word in the three slots after a lookup writes
+       the old word back over the lookup's entry.
+     - high
+     - A pending scrub waits while a lookup to its word is in flight.
+     - ``formal/bank_pipeline.m``; ``flowlet``
+   * - 3.5
+     - A configuration write reaches lookups accepted before its
+       ``reg_req`` rose, against the interface as then written.
+     - high
+     - The interface now gives the rule as built: a write applies to every
+       lookup accepted after its ``reg_ack``, and earlier ones may use
+       either value.
+     - ``config``
+   * - 3.6
+     - A core reset during a register read clears the held data, and
+       ``reg_ack`` can rise during the reset with 0.
+     - high
+     - The core side of the handshake is reset by ``reg_rst_n`` and not by
+       ``rst_n``, and its held data is never cleared by a core reset.
+     - ``core_reset``
+   * - 3.7
+     - A short ``rst_n`` pulse reset the top before the banks, so credits
+       and responses crossed the reset.
+     - medium
+     - The top's core logic takes its reset from a copy of the banks'
+       depth.
+     - ``core_reset``
+   * - 3.8
+     - Synchronous resets leave ready and valid high at the first edge
+       that samples ``rst_n`` low.
+     - medium
+     - The interface states it: they fall within four edges, and a
+       transfer at those edges is dropped by the reset.
+     - ``core_reset``
+   * - 3.9
+     - A status read cut off by ``reg_rst_n`` after the capture loses its
+       events.
+     - medium
+     - The interface states the loss.
+     - ``reg_reset``
+   * - 3.10
+     - With four scorers the stage table no longer held.
+     - medium
+     - The plan gives the four-scorer pipeline as built: D at cycle 8, a
+       four-slot hold, two more cycles of latency.
+     - no committed run: the bench can not override ``SCORERS`` (see
+       `Open items`_)
+   * - 3.11
+     - A two-entry skid buffer overflows unless the pin register counts as
+       an entry.
+     - medium
+     - It does, and ready is high only when the buffer can take all in
+       flight.
+     - ``backpressure``; ``workload``
+   * - 3.12
+     - Queue and credit depths were not derived.
+     - medium
+     - Four entries per stream and six response credits per bank, derived
+       from the credit loops (plan, "Order between streams").
+     - ``workload``; ``idle_latency``
+   * - 3.13
+     - The register block at the west end is 830 um from bank 7, twice the
+       one-cycle reach of the broadcast and status strobes.
+     - medium
+     - The register block sits in the middle of the north strip.
+     - top placement timing at SS
+   * - 3.14
+     - Synthesis removes status bit 15 and the low ECN bits, which the
+       respin needs.
+     - medium
+     - As 1.7.
+     - the synthesized bank netlist (see `Open items`_)
+   * - 3.15
+     - Stamp ages between the streams wrap after a long stall.
+     - low
+     - Relative order among the waiting entries, no stamps.
+     - ``backpressure``
+   * - 3.16
+     - At a wait of exactly 2^14 ticks the clamped age equals the largest
+       gap and reads as live.
+     - low
+     - The interface bounds the wait at fewer than 2^14 ticks.
+     - ``tests/test_model.py``
+   * - 3.17
+     - The ready outputs and ``rsp_ready`` have no budget.
+     - low
+     - No fault: each interface's budget applies to its signals in both
+       directions, and the SDC sets them.
+     - ``signoff run --early`` (sdc, constrained)
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4.1
+     - Read literally, the hold applied to queued operations only, so a
+       scrub one to three slots after a new flow's lookup read the empty
+       word, and wrote it back over the lookup's new entry at cycle 9.
+     - high
+     - A pending scrub is held like a lookup (plan, "Flowlet hold"); while
+       it waits a request may take the slot.
+     - ``formal/bank_pipeline.m`` (the unheld scrub gives this
+       counterexample); ``tests/pct_bank_tb.sv``
+
+Open items
+----------
+
+* 1.6 and 3.14, the respin's provisions. The tree keeps 224.7 ps at SS
+  after placement through a reasoned bound (runs/README.rst, run 04), and
+  the current path, the low ECN bits and status bit 15 survive synthesis
+  with a keep attribute. But the leaf priorities are constants in the base,
+  so synthesis folds the tree's priority compare into a plain score compare;
+  the tie rule's gates then have to rebuild an equality term. Whether that
+  fits in about 25 spare gates is not shown until the respin is tried.
+* 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
+  the committed benches can not override a parameter, so no committed run
+  covers it.
+* Timing so far is after global placement with ideal clocks. Routing, the
+  clock trees, IR drop and sign-off have not been run.
+
