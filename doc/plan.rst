@@ -376,23 +376,38 @@ buffers, spares, taps and ties, but no fill or decap) over the core area less
 the macros and their halos. The macros take about 60% of a bank, so counting
 them would hide the logic density that drives congestion. The target is 54%.
 
-.. list-table:: Bank outline, from the first synthesis
+.. list-table:: Bank outline, from synthesis
    :header-rows: 1
 
    * - Item
-     - Figure
-   * - cell area after synthesis (13,242 cells)
+     - First synthesis
+     - Latest CI run
+   * - cells after synthesis
+     - 13,242
+     - 14,034
+   * - standard-cell area after synthesis
      - 2,064 um2
-   * - scan flops' extra width, spares, taps, and 10% for the tree and repair
-     - grown by the floorplan script from the netlist
+     - about 1,940 um2
    * - memories with 2 um halos
      - 8,060 um2
+     - 8,060 um2
    * - bank outline at 54%
-     - 107.19 x 127.98 um (474 rows)
+     - 107.19 x 127.98 um
+     - 108.43 x 127.98 um
+   * - utilization after placement, with scan, spares and taps
+     - 50.7%
+     - 50.7%
 
-The first estimate was 117 x 128 um for 3,400 um2 of cells; synthesis gave
-fewer cells, so the bank is narrower. The height stays at 474 rows, so that
-the strips keep their widths whatever the cell count does.
+The floorplan script grows the netlist's area by the scan flops' extra width,
+one tap for every 25 um of row, 2.5% for spares and 10% for the tree, timing
+repair and the hold buffers at the memory inputs, and sizes the bank to 54%
+of that. The first estimate was 117 x 128 um for 3,400 um2 of cells;
+synthesis gave fewer cells, so the bank is narrower. The height stays at 474
+rows, so that the strips keep their widths whatever the cell count does.
+
+``SCORERS`` sets the bank's size most. At 8, the top of its range, a bank
+synthesizes to about 14,000 cells, and at 4 to about 12,400, both below the
+estimate of 24,000, so ``SCORERS`` is 8, the value nearest the estimate.
 
 Inside a bank the data memories stand in two columns against the west and
 east edges, ways 0 and 1 mirrored on the west side and ways 2 and 3 on the
@@ -412,17 +427,17 @@ the first data memory, the only stretch of that edge free of memory pins.
    * - Item
      - Figure
    * - eight banks
-     - 8 x 107.19 um
+     - 8 x 108.43 um
    * - seven channels between banks
      - 4 um each (the limit is 10 um)
    * - margins west and east
      - 2 um each
    * - die width
-     - about 890 um
+     - about 900 um (899.75 um in the latest CI run)
    * - north strip, bank row, south strip, margins
      - 12 + 128 + 16 + 2 x 2 um
    * - die height
-     - about 160 um, so the die is about 5.6:1
+     - about 160 um (160.65 um), so the die is about 5.6:1
 
 The north strip holds the acknowledgment spine (one 52-bit bus with a valid
 per bank), the configuration and tick broadcast, the status returns and the
