@@ -387,7 +387,7 @@ them would hide the logic density that drives congestion. The target is 54%.
      - 14,034
    * - standard-cell area after synthesis
      - 2,064 um2
-     - about 1,940 um2
+     - 1,919 um2
    * - memories with 2 um halos
      - 8,060 um2
      - 8,060 um2
