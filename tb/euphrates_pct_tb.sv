@@ -259,6 +259,8 @@ module euphrates_pct_tb;
   longint measure_start = NEVER;
   longint measure_end = NEVER;
   longint measured_ops = 0;
+  longint measured_acks = 0;
+  longint measured_lookups = 0;
   int     measured_max_latency = 0;
   int     max_latency = 0;
   bit     idle_check = 1'b0;
@@ -271,6 +273,14 @@ module euphrates_pct_tb;
   int     window_lookups = 0;
   int     window_new_choices = 0;
   int     window_decided = 0;
+  int     tie_scores = 0;
+  int     tie_scores_placed = 0;
+
+  // Saturated banks
+  longint saturation_start = NEVER;
+  longint saturation_end = NEVER;
+  int     saturation_acks [BANKS];
+  int     saturation_lookups [BANKS];
 
   // Free-bank estimate
   time_list bank_issue_estimate [BANKS];
@@ -776,7 +786,11 @@ module euphrates_pct_tb;
     process_bank(bank, 1'b0, '0, 1'b0);
     accepted_acks++;
     last_accept_edge = edge_number;
-    if (edge_number >= measure_start && edge_number < measure_end) measured_ops++;
+    if (edge_number >= measure_start && edge_number < measure_end) begin
+      measured_ops++;
+      measured_acks++;
+    end
+    if (edge_number >= saturation_start && edge_number < saturation_end) saturation_acks[bank]++;
     void'(ack_queue.pop_front());
   endfunction
 
@@ -813,7 +827,11 @@ module euphrates_pct_tb;
     bank_ops[bank].push(op);
     accepted_lookups++;
     last_accept_edge = edge_number;
-    if (edge_number >= measure_start && edge_number < measure_end) measured_ops++;
+    if (edge_number >= measure_start && edge_number < measure_end) begin
+      measured_ops++;
+      measured_lookups++;
+    end
+    if (edge_number >= saturation_start && edge_number < saturation_end) saturation_lookups[bank]++;
     void'(lkp_queue.pop_front());
   endfunction
 
@@ -1537,6 +1555,8 @@ module euphrates_pct_tb;
   // eight lookups visits every bank once in random order.
   task automatic test_workload();
     real         throughput;
+    real         ack_rate;
+    real         lookup_rate;
     int          ack_order [BANKS];
     int          lkp_order [BANKS];
     logic [31:0] dest;
@@ -1567,9 +1587,16 @@ module euphrates_pct_tb;
     clear_stimulus();
     wait_drained();
     throughput = 100.0 * real'(measured_ops) / (2.0 * real'(measure_end - measure_start));
+    ack_rate = 100.0 * real'(measured_acks) / real'(measure_end - measure_start);
+    lookup_rate = 100.0 * real'(measured_lookups) / real'(measure_end - measure_start);
     $display("FIGURE throughput_pct %0.2f", throughput);
     $display("FIGURE max_lookup_latency %0d", measured_max_latency);
+    $display("NOTE acknowledgments accepted in %0.2f%% of the cycles, lookups in %0.2f%%", ack_rate, lookup_rate);
     if (throughput < THROUGHPUT_LIMIT) fail($sformatf("throughput %0.2f%% with destinations spread over the banks", throughput));
+
+    // Each stream on its own has to keep its rate of one per cycle
+    if (ack_rate < THROUGHPUT_LIMIT) fail($sformatf("acknowledgments accepted in only %0.2f%% of the cycles", ack_rate));
+    if (lookup_rate < THROUGHPUT_LIMIT) fail($sformatf("lookups accepted in only %0.2f%% of the cycles", lookup_rate));
   endtask
 
   // Lookups to free banks, alone and against a backlog of responses
@@ -1812,7 +1839,128 @@ module euphrates_pct_tb;
         wait_drained();
       end
     end
+
+    score_ties();
   endtask
+
+  // Near ties under random weights. Five acknowledgments give each path of a
+  // destination a random ECN fraction and loss history. Before each lookup
+  // one more per path sets every smoothed RTT so that the eight scores land
+  // within eight RTT weights above a common target, in a random order, so a
+  // wrong bit anywhere in a score moves the choice. The RTT weight is small
+  // in the first sets, for tight ties, and large in the last, where the
+  // scores reach their top bits.
+  localparam int TIE_DESTS_PER_BANK = 2;
+  localparam int TIE_ROUNDS = 8;
+
+  task automatic score_ties();
+    logic [31:0] dests [$];
+    int          mark_pct [$];
+    config_t     weights;
+    int          set;
+    for (int weight_set = 0; weight_set < 3; weight_set++) begin
+      wait_quiet();
+      weights = CONFIG_RESET;
+      weights.weight_ecn = 8'(random32());
+      weights.weight_rtt = 8'(1 + random_below(weight_set == 0 ? 7 : (weight_set == 1 ? 31 : 255)));
+      weights.weight_loss = 8'(random32());
+      reg_write32(ADDR_WEIGHT_ECN, 32'(weights.weight_ecn));
+      reg_write32(ADDR_WEIGHT_RTT, 32'(weights.weight_rtt));
+      reg_write32(ADDR_WEIGHT_LOSS, 32'(weights.weight_loss));
+      wait_cycles(8);
+
+      // Fresh destinations outside the sets of the row cases, the two of a bank in different sets
+      dests.delete();
+      mark_pct.delete();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int i = 0; i < TIE_DESTS_PER_BANK; i++) begin
+          set = 14 + i * 25 + random_below(25);
+          dests.push_back(dest_in_set(b, set));
+        end
+      end
+      foreach (dests[d]) for (int p = 0; p < PATHS; p++) mark_pct.push_back(random_below(101));
+
+      for (int round = 0; round < 5; round++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          foreach (dests[d]) begin
+            push_ack(dests[d], p, chance(mark_pct[d * PATHS + p]), chance(50),
+                     send_time_for(weight_set == 2 ? 65536 + random_below(100000) : random_below(65536)));
+          end
+        end
+      end
+      wait_drained();
+
+      for (int round = 0; round < TIE_ROUNDS; round++) begin
+        tune_scores(dests, mark_pct, weights);
+        while (ack_queue.size() != 0) @(cycle_done);
+        foreach (dests[d]) push_lookup(dests[d], random_flow());
+        wait_drained();
+      end
+    end
+    $display("NOTE near ties: %0d of %0d path scores placed next to their target", tie_scores_placed, tie_scores);
+
+    wait_quiet();
+    reg_write32(ADDR_WEIGHT_ECN, 32'(CONFIG_RESET.weight_ecn));
+    reg_write32(ADDR_WEIGHT_RTT, 32'(CONFIG_RESET.weight_rtt));
+    reg_write32(ADDR_WEIGHT_LOSS, 32'(CONFIG_RESET.weight_loss));
+  endtask
+
+  // One acknowledgment per path, accepted one per edge from a planned edge on.
+  // Each sample is 8k + 4 cycles, so an acceptance up to three edges late
+  // still gives the planned RTT step of k.
+  function automatic void tune_scores(input logic [31:0] dests [$], input int mark_pct [$], input config_t weights);
+    logic [31:0] record;
+    bit          marks [$];
+    bit          losses [$];
+    int          samples [$];
+    longint      base [PATHS];
+    longint      target;
+    longint      highest;
+    longint      step;
+    int          ecn;
+    int          srtt;
+    int          bank;
+    int          way;
+    bit          mark;
+    bit          loss;
+    longint      first_edge;
+
+    foreach (dests[d]) begin
+      bank = dest_bank(dests[d]);
+      way = find_way(bank, dest_set(dests[d]), dests[d][31:9]);
+      highest = 0;
+      for (int p = 0; p < PATHS; p++) begin
+        record = way >= 0 ? way_record[bank][dest_set(dests[d])][way][p] : 32'd0;
+        mark = chance(mark_pct[d * PATHS + p]);
+        loss = chance(50);
+        marks.push_back(mark);
+        losses.push_back(loss);
+        ecn = int'(record[9:0]) - (int'(record[9:0]) >> 4) + (mark ? 64 : 0);
+        if (ecn > 1023) ecn = 1023;
+        srtt = int'(record[25:10]) - (int'(record[25:10]) >> 3);
+        base[p] = longint'(weights.weight_ecn) * ecn + longint'(weights.weight_rtt) * srtt
+                + longint'(weights.weight_loss) * $countones({record[30:26], loss});
+        if (base[p] > highest) highest = base[p];
+      end
+      target = highest + longint'(weights.weight_rtt) * random_below(1024);
+      for (int p = 0; p < PATHS; p++) begin
+        step = (target + random_below(8 * int'(weights.weight_rtt)) - base[p] + weights.weight_rtt - 1) / weights.weight_rtt;
+        tie_scores++;
+        if (step > 8191) step = 8191;
+        else tie_scores_placed++;
+        samples.push_back(8 * int'(step) + 4);
+      end
+    end
+
+    first_edge = edge_count + 3;
+    for (int p = 0; p < PATHS; p++) begin
+      foreach (dests[d]) begin
+        push_ack(dests[d], p, marks[d * PATHS + p], losses[d * PATHS + p],
+                 32'(first_edge + ack_queue.size() - release_edge) - 32'(samples[d * PATHS + p]),
+                 first_edge + ack_queue.size());
+      end
+    end
+  endfunction
 
   // Flowlet words under back-to-back lookups
   task automatic test_flowlet();
@@ -2082,6 +2230,67 @@ module euphrates_pct_tb;
     traffic_stop();
     wait_drained();
     rsp_ready_pct = 100;
+
+    // Every bank saturated once by each stream over the two seeds
+    ack_valid_pct = 100;
+    lkp_valid_pct = 100;
+    for (int b = 0; b < BANKS / 2; b++) begin
+      if (seed % 2 == 1) saturate(b, b + BANKS / 2);
+      else saturate(b + BANKS / 2, b);
+    end
+  endtask
+
+  // Acknowledgments to one bank and lookups to another in every cycle, with
+  // rsp_ready high. A bank kept busy gives one slot in 128 to its scrub, so
+  // a window of 1024 slots takes 1016 operations. The lookups rotate over
+  // four flowlet words so that none is held. The queues in front of the bank
+  // fill and drain by one operation as the window starts and ends, and a
+  // scrub whose word one of the lookups has just written waits a few slots,
+  // so each count may be off by two.
+  localparam int SATURATION_SLOTS = 1024;
+  localparam int SATURATION_TOLERANCE = 2;
+
+  task automatic saturate(input int ack_bank, input int lookup_bank);
+    logic [19:0] flow;
+    int          word;
+    int          rotation;
+    int          expected;
+    int          counts [2];
+    word = random_below(256);
+    rotation = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      saturation_acks[b] = 0;
+      saturation_lookups[b] = 0;
+    end
+    saturation_start = edge_count + 400;
+    saturation_end = saturation_start + 2 * SATURATION_SLOTS;
+    while (edge_count < saturation_end) begin
+      while (ack_queue.size() < 4) begin
+        push_ack(bank_pool[ack_bank].items[random_below(bank_pool[ack_bank].items.size())], random_below(PATHS), 1'b0,
+                 1'b0, send_time_for(100 + random_below(2000)));
+      end
+      while (lkp_queue.size() < 4) begin
+        flow = random_flow();
+        flow[7:0] = 8'(word + rotation % 4);
+        rotation++;
+        push_lookup(bank_pool[lookup_bank].items[random_below(bank_pool[lookup_bank].items.size())], flow);
+      end
+      @(cycle_done);
+    end
+    clear_stimulus();
+    wait_drained();
+
+    expected = SATURATION_SLOTS * 127 / 128;
+    counts[0] = saturation_acks[ack_bank];
+    counts[1] = saturation_lookups[lookup_bank];
+    $display("NOTE %0d slots saturated: bank %0d took %0d acknowledgments, bank %0d %0d lookups", SATURATION_SLOTS,
+             ack_bank, counts[0], lookup_bank, counts[1]);
+    if (counts[0] < expected - SATURATION_TOLERANCE || counts[0] > expected + SATURATION_TOLERANCE)
+      fail($sformatf("saturated bank %0d took %0d acknowledgments in %0d slots, expected %0d", ack_bank, counts[0],
+                     SATURATION_SLOTS, expected));
+    if (counts[1] < expected - SATURATION_TOLERANCE || counts[1] > expected + SATURATION_TOLERANCE)
+      fail($sformatf("saturated bank %0d took %0d lookups in %0d slots, expected %0d", lookup_bank, counts[1],
+                     SATURATION_SLOTS, expected));
   endtask
 
   // Records with a trade-off between paths: one path is low only in ECN, the
@@ -2450,6 +2659,8 @@ module euphrates_pct_tb;
     case (test_name)
       "workload":     watchdog_edges = 12000;
       "status_regs":  watchdog_edges = 30000;
+      "backpressure": watchdog_edges = 30000;
+      "same_row":     watchdog_edges = 30000;
       default:        watchdog_edges = 20000;
     endcase
 

@@ -1,4 +1,4 @@
-// Unit testbench of pct_bank: flowlet ages past the tick wrap and at the largest gap
+// Unit testbench of pct_bank: scrub slots, issue order, near-tie scores and flowlet ages past the tick wrap
 module pct_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -9,6 +9,8 @@ module pct_bank_tb;
   // covers about 11,400 ticks, well inside the 16,384 that the clamp allows.
   localparam int TICK_CYCLES = 3;
   localparam int RESPONSE_TIMEOUT = 200;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int RSP_CREDITS = 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -50,26 +52,34 @@ module pct_bank_tb;
 
   pct_bank dut (.*);
 
-  real    period_ns = 1.111;
-  longint cycle_count = 0;
-  longint true_tick = 0;
-  int     tick_phase = 0;
-  bit     tick_running = 1'b0;
-  int     error_count = 0;
-  int     checks = 0;
-  int     acks_sent = 0;
-  int     lookups_sent = 0;
-  int     ack_credits = 0;
-  int     lkp_credits = 0;
-  int     credits_owed = 0;
-  int     next_id = 0;
+  real         period_ns = 1.111;
+  longint      cycle_count = 0;
+  longint      true_tick = 0;
+  int          tick_phase = 0;
+  bit          tick_running = 1'b0;
+  int          error_count = 0;
+  int          checks = 0;
+  int          acks_sent = 0;
+  int          lookups_sent = 0;
+  int          ack_credits = 0;
+  int          lkp_credits = 0;
+  int          credits_owed = 0;
+  bit          hold_credits = 1'b0;
+  int          next_id = 0;
+  logic [31:0] random_state = 32'h2545_F491;
 
-  typedef struct packed {
-    logic [23:0] data;
-    logic [7:0]  seq;
-  } response_t;
+  // Cycle of the first ready, and the parity of the read cycles
+  longint      ready_cycle = -1;
+  int          read_parity = -1;
 
-  response_t responses[$];
+  // Credit pulses, by the cycle in which they are seen
+  longint      ack_credit_cycles[$];
+  longint      lkp_credit_cycles[$];
+
+  // Lookups waiting for their responses, in order
+  logic [23:0] expected_data[$];
+  logic [7:0]  expected_seq[$];
+  string       expected_label[$];
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
@@ -84,18 +94,20 @@ module pct_bank_tb;
     if (error_count <= 10) $display("ERROR cycle %0d tick %0d: %s", cycle_count, true_tick, text);
   endfunction
 
-  // Responses and credits, read at the falling edge
-  always @(negedge clk) begin
-    cycle_count++;
-    if (rst_n) begin
-      if (rsp_valid) begin
-        responses.push_back('{data: rsp_data, seq: rsp_seq});
-        credits_owed++;
-      end
-      if (ack_credit) ack_credits++;
-      if (lkp_credit) lkp_credits++;
-    end
-  end
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
 
   // Reference for the destinations and flows used here
   logic [31:0] records [longint];
@@ -120,9 +132,53 @@ module pct_bank_tb;
     return '{weight_ecn: cfg_weight_ecn, weight_rtt: cfg_weight_rtt, weight_loss: cfg_weight_loss, gap: cfg_gap};
   endfunction
 
-  // Inputs change at the falling edge; the tick moves on with the cycles
+  // Words kept for flows that stay idle past the wrap, and the words of the
+  // flows of the gap and wrap cases
+  function automatic bit reserved_word(input logic [7:0] word);
+    return word inside {8'h00, 8'hFF, 8'h55, 8'hAA, 8'h33, 8'hCC, 8'h0F, 8'hF0, 8'd10, 8'd20, 8'd30, 8'd40};
+  endfunction
+
+  function automatic logic [19:0] random_flow();
+    logic [19:0] flow;
+    flow = 20'(random32());
+    while (reserved_word(flow[7:0])) flow[7:0] = 8'(random32());
+    return flow;
+  endfunction
+
+  function automatic void check_response();
+    checks++;
+    if (expected_data.size() == 0) begin
+      fail($sformatf("response with no lookup: %s", response_text(rsp_data)));
+      return;
+    end
+    if (rsp_data != expected_data[0])
+      fail($sformatf("%s: got %s, expected %s", expected_label[0], response_text(rsp_data), response_text(expected_data[0])));
+    if (rsp_seq != expected_seq[0]) fail($sformatf("%s: rsp_seq %0d, expected %0d", expected_label[0], rsp_seq, expected_seq[0]));
+    void'(expected_data.pop_front());
+    void'(expected_seq.pop_front());
+    void'(expected_label.pop_front());
+  endfunction
+
+  // The one clocked step of the bench. Outputs are read at the falling edge,
+  // inputs change there, and the tick moves on with the cycles.
   task automatic step();
     @(negedge clk);
+    cycle_count++;
+    if (rst_n) begin
+      if (rsp_valid) begin
+        check_response();
+        credits_owed++;
+      end
+      if (ack_credit) begin
+        ack_credits++;
+        ack_credit_cycles.push_back(cycle_count);
+      end
+      if (lkp_credit) begin
+        lkp_credits++;
+        lkp_credit_cycles.push_back(cycle_count);
+      end
+      if (ready && ready_cycle < 0) ready_cycle = cycle_count;
+    end
     if (tick_running) begin
       tick_phase++;
       if (tick_phase == TICK_CYCLES) begin
@@ -133,39 +189,36 @@ module pct_bank_tb;
     tick = true_tick[15:0];
     ack_valid = 1'b0;
     lkp_valid = 1'b0;
-    rsp_credit = credits_owed > 0;
-    if (credits_owed > 0) credits_owed--;
+    rsp_credit = !hold_credits && credits_owed > 0;
+    if (rsp_credit) credits_owed--;
   endtask
 
   task automatic run_to_tick(input longint target);
     while (true_tick < target) step();
   endtask
 
-  task automatic send_ack(input int set, input logic [22:0] tag, input int path, input bit ecn);
+  // Request drivers: each drives its inputs for the cycle after the last step
+  function automatic void drive_ack(input int set, input logic [22:0] tag, input int path, input bit ecn,
+                                    input bit loss, input logic [15:0] rtt);
     longint key;
-    step();
     ack_valid = 1'b1;
     ack_set = 6'(set);
     ack_tag = tag;
     ack_path = 3'(path);
     ack_ecn = ecn;
-    ack_loss = 1'b0;
+    ack_loss = loss;
     ack_rtt_valid = 1'b1;
-    ack_rtt = 16'd400;
+    ack_rtt = rtt;
     key = dest_key(set, tag);
     touch(key);
-    records[key * PATHS + path] = record_update(records[key * PATHS + path], ecn, 1'b0, 1'b1, 16'd400);
+    records[key * PATHS + path] = record_update(records[key * PATHS + path], ecn, loss, 1'b1, rtt);
     acks_sent++;
-    repeat (12) step();
-  endtask
+  endfunction
 
-  // One lookup, driven in the current cycle and checked against the flowlet
-  // rule on true (unwrapped) ages
-  task automatic lookup(input int set, input logic [22:0] tag, input logic [19:0] flow, input string label,
-                        output longint seen_tick);
+  // The flowlet rule on true (unwrapped) ages
+  function automatic void drive_lookup(input int set, input logic [22:0] tag, input logic [19:0] flow,
+                                       input string label);
     longint      key;
-    logic [23:0] expected;
-    logic [7:0]  seq;
     logic [7:0]  word;
     logic [31:0] path_records [PATHS];
     longint      age [2];
@@ -173,12 +226,10 @@ module pct_bank_tb;
     int          match;
     int          victim;
     int          path;
-    int          waited;
     bit          new_destination;
     bit          new_flowlet;
     config_t     current;
 
-    seen_tick = true_tick;
     key = dest_key(set, tag);
     new_destination = !known.exists(key);
     touch(key);
@@ -202,44 +253,289 @@ module pct_bank_tb;
     end else begin
       path = best;
       new_flowlet = 1'b1;
-      victim = match >= 0 ? match : (!entry_valid[word][0] ? 0 : 1);
+      if (match >= 0) victim = match;
+      else if (!entry_valid[word][0]) victim = 0;
+      else if (!entry_valid[word][1]) victim = 1;
+      else if (age[0] > longint'(current.gap)) victim = 0;
+      else if (age[1] > longint'(current.gap)) victim = 1;
+      else victim = (age[1] > age[0]) ? 1 : 0;
       entry_valid[word][victim] = 1'b1;
       entry_partial[word][victim] = flow[19:8];
       entry_last[word][victim] = true_tick;
       entry_path[word][victim] = 3'(best);
     end
 
-    seq = 8'(lookups_sent);
-    expected = pack_response(12'(next_id), 3'(path), new_destination, new_flowlet, path_records[path][9:3]);
+    expected_data.push_back(pack_response(12'(next_id), 3'(path), new_destination, new_flowlet, path_records[path][9:3]));
+    expected_seq.push_back(8'(lookups_sent));
+    expected_label.push_back(label);
     lkp_valid = 1'b1;
     lkp_set = 6'(set);
     lkp_tag = tag;
     lkp_flow = flow;
     lkp_id = 12'(next_id);
     lkp_tick = true_tick[15:0];
-    lkp_seq = seq;
+    lkp_seq = 8'(lookups_sent);
     next_id = (next_id + 1) % 4096;
     lookups_sent++;
+  endfunction
 
+  task automatic wait_ack_room();
+    while (acks_sent - ack_credits >= QUEUE_DEPTH) step();
+  endtask
+
+  task automatic wait_lookup_room();
+    while (lookups_sent - lkp_credits >= QUEUE_DEPTH) step();
+  endtask
+
+  task automatic wait_responses();
+    int waited;
     waited = 0;
-    while (responses.size() == 0 && waited < RESPONSE_TIMEOUT) begin
+    while (expected_data.size() != 0 && waited < RESPONSE_TIMEOUT) begin
       step();
       waited++;
     end
-    checks++;
-    if (responses.size() == 0) begin
-      fail($sformatf("%s: no response", label));
-    end else begin
-      if (responses[0].data != expected)
-        fail($sformatf("%s: got %s, expected %s", label, response_text(responses[0].data), response_text(expected)));
-      if (responses[0].seq != seq) fail($sformatf("%s: rsp_seq %0d, expected %0d", label, responses[0].seq, seq));
-      void'(responses.pop_front());
+    if (expected_data.size() != 0) begin
+      fail($sformatf("%s: no response", expected_label[0]));
+      expected_data.delete();
+      expected_seq.delete();
+      expected_label.delete();
     end
-    $display("NOTE %s: %s", label, expected[16] ? "new flowlet" : "live flowlet");
+  endtask
+
+  // Nothing waits, nothing is under way and every credit is home
+  task automatic wait_idle();
+    wait_responses();
+    while (acks_sent != ack_credits || lookups_sent != lkp_credits || credits_owed != 0) step();
+    repeat (8) step();
+  endtask
+
+  task automatic send_ack(input int set, input logic [22:0] tag, input int path, input bit ecn);
+    step();
+    drive_ack(set, tag, path, ecn, 1'b0, 16'd400);
+    repeat (12) step();
+  endtask
+
+  // One lookup on its own, driven in the current cycle
+  task automatic lookup(input int set, input logic [22:0] tag, input logic [19:0] flow, input string label,
+                        output longint seen_tick);
+    string kind;
+    seen_tick = true_tick;
+    drive_lookup(set, tag, flow, label);
+    kind = expected_data[expected_data.size() - 1][16] ? "new flowlet" : "live flowlet";
+    wait_responses();
+    $display("NOTE %s: %s", label, kind);
+  endtask
+
+  // Saturated from the first slot after ready. A scrub comes due every 64
+  // slots and takes a slot once it has waited for 64, so in a bank that is
+  // never idle the slots numbered 128, 256 and 384 from the first one carry
+  // no request, and every other slot does.
+  localparam int SATURATION_SLOTS = 400;
+  localparam int SATURATION_SET = 50;
+  localparam logic [22:0] SATURATION_TAG = 23'h2A_5A5A;
+
+  function automatic string slot_list(input int slots [$]);
+    string text;
+    text = "";
+    foreach (slots[i]) text = {text, $sformatf(" %0d", slots[i])};
+    return text;
+  endfunction
+
+  task automatic saturate_from_ready();
+    longint first_slot_cycle;
+    longint slot;
+    longint previous;
+    int     skipped [$];
+    int     expected [$];
+
+    ack_credit_cycles.delete();
+    while (cycle_count < ready_cycle + 2 * SATURATION_SLOTS) begin
+      if (acks_sent - ack_credits < QUEUE_DEPTH) drive_ack(SATURATION_SET, SATURATION_TAG, random_below(PATHS), 1'b0, 1'b0, 16'd800);
+      step();
+    end
+    wait_idle();
+
+    // A credit seen in cycle c comes from an issue in the read cycle c - 1
+    read_parity = int'((ack_credit_cycles[0] - 1) % 2);
+    first_slot_cycle = (ready_cycle % 2 == read_parity) ? ready_cycle : ready_cycle + 1;
+    previous = -1;
+    foreach (ack_credit_cycles[i]) begin
+      if ((ack_credit_cycles[i] - 1) % 2 != read_parity) fail("saturation: an acknowledgment issued in a write cycle");
+      slot = (ack_credit_cycles[i] - 1 - first_slot_cycle) / 2;
+      if (previous >= 0) for (longint s = previous + 1; s < slot; s++) skipped.push_back(int'(s));
+      previous = slot;
+    end
+    for (int s = 128; s < previous; s += 128) expected.push_back(s);
+    if (previous < 3 * 128) fail($sformatf("bench: saturation ended at slot %0d", previous));
+    if (skipped != expected) begin
+      fail($sformatf("saturated bank skipped slots%s, expected%s", slot_list(skipped), slot_list(expected)));
+    end else begin
+      $display("NOTE saturated from ready to slot %0d, the scrub took slots%s", previous, slot_list(skipped));
+    end
+  endtask
+
+  // An acknowledgment right behind a lookup issues in the next slot, because
+  // only lookups wait for a flowlet write. The lookup port still holds the
+  // first lookup's flow then. A second lookup of the same word waits until
+  // the first one's write has landed, four slots after it issued.
+  task automatic ack_behind_lookup(input int set, input logic [22:0] tag);
+    logic [19:0] flow;
+    wait_idle();
+    ack_credit_cycles.delete();
+    lkp_credit_cycles.delete();
+    while ((cycle_count + 1) % 2 != read_parity) step();
+    flow = random_flow();
+    drive_lookup(set, tag, flow, "lookup ahead of an acknowledgment");
+    step();
+    step();
+    drive_ack(set, tag, 3, 1'b1, 1'b0, 16'd640);
+    step();
+    flow[19:8] = ~flow[19:8];
+    drive_lookup(set, tag, flow, "lookup of the word just written");
+    wait_idle();
+    if (lkp_credit_cycles.size() != 2 || ack_credit_cycles.size() != 1) begin
+      fail("bench: credits missing after an acknowledgment behind a lookup");
+    end else begin
+      if (ack_credit_cycles[0] != lkp_credit_cycles[0] + 2)
+        fail($sformatf("acknowledgment behind a lookup issued %0d cycles after it, not 2",
+                       ack_credit_cycles[0] - lkp_credit_cycles[0]));
+      if (lkp_credit_cycles[1] != lkp_credit_cycles[0] + 8)
+        fail($sformatf("lookup of a word being written issued %0d cycles after the writer, not 8",
+                       lkp_credit_cycles[1] - lkp_credit_cycles[0]));
+    end
+  endtask
+
+  // Acknowledgments need no response credit. With all six response credits
+  // out (the responses are taken, but no credit goes back), eight
+  // acknowledgments still issue one per slot.
+  task automatic acks_without_credits(input int set, input logic [22:0] tag);
+    longint start;
+    int     first_credit;
+    int     sent;
+    wait_idle();
+    hold_credits = 1'b1;
+    for (int i = 0; i < RSP_CREDITS; i++) begin
+      wait_lookup_room();
+      drive_lookup(set, tag, random_flow(), "lookup holding a response credit");
+      step();
+    end
+    wait_responses();
+    repeat (4) step();
+    first_credit = ack_credits;
+    start = cycle_count;
+    sent = 0;
+    while (ack_credits - first_credit < 8 && cycle_count < start + 40) begin
+      if (sent < 8 && acks_sent - ack_credits < QUEUE_DEPTH) begin
+        drive_ack(set, tag, sent, sent % 2 == 0, sent % 3 == 0, 16'(300 + 50 * sent));
+        sent++;
+      end
+      step();
+    end
+    if (ack_credits - first_credit != 8)
+      fail($sformatf("%0d of 8 acknowledgments issued while the response credits were out", ack_credits - first_credit));
+    hold_credits = 1'b0;
+    wait_idle();
+  endtask
+
+  // Near ties under random weights. Five acknowledgments give every path a
+  // random ECN fraction and loss history. Before each lookup one more per
+  // path sets its smoothed RTT so that the eight scores fall within eight RTT
+  // weights above a common target, in a random order, so a wrong bit in any
+  // score moves the choice. The RTT weight is small in the first sets, for
+  // tight ties, and large in the last, where the scores reach their top bits.
+  localparam int TIE_DESTS = 4;
+  localparam int TIE_ROUNDS = 8;
+
+  task automatic score_ties();
+    logic [22:0] tags [TIE_DESTS];
+    int          sets [TIE_DESTS];
+    int          mark_pct [TIE_DESTS][PATHS];
+    logic [31:0] record;
+    longint      base [PATHS];
+    longint      target;
+    longint      highest;
+    longint      step_size;
+    int          ecn;
+    int          srtt;
+    bit          marks [TIE_DESTS][PATHS];
+    bit          losses [TIE_DESTS][PATHS];
+    logic [15:0] samples [TIE_DESTS][PATHS];
+    config_t     weights;
+
+    for (int weight_set = 0; weight_set < 3; weight_set++) begin
+      wait_idle();
+      cfg_weight_ecn = 8'(random32());
+      cfg_weight_rtt = 8'(1 + random_below(weight_set == 0 ? 7 : (weight_set == 1 ? 31 : 255)));
+      cfg_weight_loss = 8'(random32());
+      repeat (4) step();
+      weights = settings();
+      for (int d = 0; d < TIE_DESTS; d++) begin
+        sets[d] = 16 + 4 * weight_set + d;
+        tags[d] = 23'(random32());
+        for (int p = 0; p < PATHS; p++) mark_pct[d][p] = random_below(101);
+      end
+
+      for (int round = 0; round < 5; round++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          for (int d = 0; d < TIE_DESTS; d++) begin
+            wait_ack_room();
+            drive_ack(sets[d], tags[d], p, chance(mark_pct[d][p]), chance(50),
+                      weight_set == 2 ? 16'hFFFF - 16'(random_below(4096)) : 16'(random32()));
+            step();
+          end
+        end
+      end
+
+      for (int round = 0; round < TIE_ROUNDS; round++) begin
+        for (int d = 0; d < TIE_DESTS; d++) begin
+          highest = 0;
+          for (int p = 0; p < PATHS; p++) begin
+            record = records[dest_key(sets[d], tags[d]) * PATHS + p];
+            marks[d][p] = chance(mark_pct[d][p]);
+            losses[d][p] = chance(50);
+            ecn = int'(record[9:0]) - (int'(record[9:0]) >> 4) + (marks[d][p] ? 64 : 0);
+            if (ecn > 1023) ecn = 1023;
+            srtt = int'(record[25:10]) - (int'(record[25:10]) >> 3);
+            base[p] = longint'(weights.weight_ecn) * ecn + longint'(weights.weight_rtt) * srtt
+                    + longint'(weights.weight_loss) * $countones({record[30:26], losses[d][p]});
+            if (base[p] > highest) highest = base[p];
+          end
+          target = highest + longint'(weights.weight_rtt) * random_below(1024);
+          for (int p = 0; p < PATHS; p++) begin
+            step_size = (target + random_below(8 * int'(weights.weight_rtt)) - base[p] + weights.weight_rtt - 1)
+                      / weights.weight_rtt;
+            if (step_size > 8191) step_size = 8191;
+            samples[d][p] = 16'(8 * step_size + random_below(8));
+          end
+        end
+        for (int p = 0; p < PATHS; p++) begin
+          for (int d = 0; d < TIE_DESTS; d++) begin
+            wait_ack_room();
+            drive_ack(sets[d], tags[d], p, marks[d][p], losses[d][p], samples[d][p]);
+            step();
+          end
+        end
+        for (int d = 0; d < TIE_DESTS; d++) begin
+          wait_lookup_room();
+          drive_lookup(sets[d], tags[d], random_flow(), $sformatf("near tie, weights %0d %0d %0d", weights.weight_ecn,
+                       weights.weight_rtt, weights.weight_loss));
+          step();
+        end
+        wait_responses();
+      end
+    end
+
+    wait_idle();
+    cfg_weight_ecn = CONFIG_RESET.weight_ecn;
+    cfg_weight_rtt = CONFIG_RESET.weight_rtt;
+    cfg_weight_loss = CONFIG_RESET.weight_loss;
+    repeat (4) step();
+    $display("NOTE near ties checked in %0d lookups", 3 * TIE_ROUNDS * TIE_DESTS);
   endtask
 
   localparam longint START_TICK = 100;
   localparam longint GAP_TICK = 1100;
+  localparam longint IDLE_TICK = 300;
 
   initial begin : main
     logic [22:0] tag_a;
@@ -248,6 +544,9 @@ module pct_bank_tb;
     logic [19:0] flow_old;
     logic [19:0] flow_at_gap;
     logic [19:0] flow_past_gap;
+    logic [19:0] idle_flows [8];
+    longint      idle_seen [8];
+    logic [7:0]  idle_words [8];
     int          set_a;
     int          set_b;
     longint      seen;
@@ -255,7 +554,9 @@ module pct_bank_tb;
     longint      seen_old;
     longint      seen_at_gap;
     longint      seen_past_gap;
+    int unsigned seed;
 
+    if ($value$plusargs("seed=%d", seed)) random_state ^= seed * 32'h9E37_79B9;
     foreach (entry_valid[w, e]) entry_valid[w][e] = 1'b0;
     repeat (8) step();
     rst_n = 1'b1;
@@ -275,6 +576,12 @@ module pct_bank_tb;
     flow_old = {12'h3C3, 8'd40};
     flow_at_gap = {12'h111, 8'd20};
     flow_past_gap = {12'h222, 8'd30};
+
+    // Slots and issue order, with the tick at 0
+    saturate_from_ready();
+    ack_behind_lookup(set_b + 1, tag_b);
+    acks_without_credits(set_b + 2, tag_a);
+
     true_tick = START_TICK;
     tick_running = 1'b1;
 
@@ -284,6 +591,15 @@ module pct_bank_tb;
     lookup(set_a, tag_a, flow_old, "flow to be left idle", seen_old);
     send_ack(set_a, tag_a, 1, 1'b1);
     send_ack(set_a, tag_a, 1, 1'b1);
+
+    // Flows left idle past the wrap in words that have every index bit at 0
+    // and at 1, so that a scrub that misses any word is seen
+    idle_words = '{8'h00, 8'hFF, 8'h55, 8'hAA, 8'h33, 8'hCC, 8'h0F, 8'hF0};
+    foreach (idle_words[i]) begin
+      run_to_tick(IDLE_TICK + 10 * i);
+      idle_flows[i] = {12'(random32()), idle_words[i]};
+      lookup(set_a, tag_a, idle_flows[i], $sformatf("flow to be left idle in word %0d", idle_words[i]), idle_seen[i]);
+    end
 
     // The largest gap: one flow returns exactly at it and one a tick later
     cfg_gap = GAP_LIMIT;
@@ -297,6 +613,8 @@ module pct_bank_tb;
     run_to_tick(seen_past_gap + 32769);
     lookup(set_b, tag_b, flow_past_gap, "age 32769 at gap 32768", seen);
     if (seen != seen_past_gap + 32769) fail("bench: lookup missed its tick");
+
+    score_ties();
 
     // Ages between the scrub's clamp and the wrap, and past the wrap, where
     // the 16-bit difference alone would show a live flow
@@ -312,10 +630,16 @@ module pct_bank_tb;
     run_to_tick(seen + 17);
     lookup(set_a, tag_a, flow_wrap, "age 17 at gap 16 after the wrap", seen);
 
+    foreach (idle_words[i]) begin
+      run_to_tick(idle_seen[i] + 65536 + 5);
+      lookup(set_a, tag_a, idle_flows[i], $sformatf("age 65541 at gap 16 in word %0d", idle_words[i]), seen);
+      if (seen != idle_seen[i] + 65536 + 5) fail("bench: lookup missed its tick");
+    end
+
     repeat (40) step();
     if (ack_credits != acks_sent) fail($sformatf("%0d ack credits for %0d acknowledgments", ack_credits, acks_sent));
     if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
-    if (responses.size() != 0) fail($sformatf("%0d responses with no lookup", responses.size()));
+    if (expected_data.size() != 0) fail($sformatf("%0d lookups never answered", expected_data.size()));
     $display("NOTE %0d lookups checked over %0d cycles", checks, cycle_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
