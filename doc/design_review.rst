@@ -302,6 +302,15 @@ Open items
 * 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
   the committed benches can not override a parameter, so no committed run
   covers it.
+* 2.3, the egress side is fixed, but the same traffic shows a second wait
+  at the ingress. The lookup stream is dispatched in order, so while twelve
+  lookups to one bank wait at the top for its queue, a lookup to a free bank
+  accepted behind them waits too: the ``idle_latency`` run prints a largest
+  latency of 23 cycles for the lookups rotating over the other seven banks
+  (``NOTE`` line, not held to the limit). The interface excludes such a
+  lookup from the 16-cycle bound. Per-bank lookup queues at the top would
+  remove the wait, since ``lkp_ready`` would then hold back only lookups not
+  yet accepted; that change is not made yet.
 * Timing so far is after global placement with ideal clocks. Routing, the
   clock trees, IR drop and sign-off have not been run.
 
