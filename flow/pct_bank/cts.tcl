@@ -4,39 +4,124 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/3_place.odb
 prepare_design
 
+# Fast corner
+# Hold is repaired at FF and setup at SS, so the fast libraries join the slow ones that the
+# setup reads, and each scene names its own set. The memories have one view for both.
+set scene_libraries {}
+foreach scene {SS FF} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach library [list AO_${vt}_${scene}_nldm_211120.lib.gz INVBUF_${vt}_${scene}_nldm_220122.lib.gz \
+                             OA_${vt}_${scene}_nldm_211120.lib.gz SIMPLE_${vt}_${scene}_nldm_211120.lib.gz \
+                             SEQ_${vt}_${scene}_nldm_220123.lib] {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_$library
+        }
+    }
+    if {$scene ne $corner} {
+        foreach file $files { read_liberty $file }
+    }
+    foreach memory $memories { lappend files $platform/lib/NLDM/$memory.lib }
+    dict set scene_libraries $scene $files
+}
+dict for {scene files} $scene_libraries {
+    define_scene $scene -liberty $files
+}
+
+# Port buffers
+# Hold buffers are put in before some loads of an input, and the port then drives logic too.
+# Each port gets a buffer of its own first, which later repair keeps.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Clock wires go on M5, whose resistance is a third of the platform's average.
 set_wire_rc -clock -layer M5
+
+# Memory clock pins
+# The tree builder would give the memories a tree of their own, balanced apart from the
+# registers. Their clock pins are taken off before the tree and hung on the register tree's
+# nearest leaf after it.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend memory_clocks $pin
+    $pin disconnect
+}
 
 # Tree
 # The skew bound keeps the builder from spending skew on timing, and the port registers
 # within reach of the mean arrival that the budgets count from.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -max_skew 30
-repair_clock_nets
+    -max_skew 30
+
+# Leaves of the register tree and their drivers' places
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    dict set leaves $net [list $x $y]
+}
+foreach pin $memory_clocks {
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set distance inf
+    dict for {net place} $leaves {
+        set length [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$length < $distance} {
+            set nearest $net
+            set distance $length
+        }
+    }
+    $pin connect $nearest
+    puts [format "clock: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$nearest getName] \
+        [ord::dbu_to_microns $distance]]
+}
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tree before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
 # Repair
-# The memories' inputs need about 50 ps of hold, which takes a few buffers per pin.
+# The memories' inputs need about 50 ps of hold at every corner, which takes a few buffers
+# per pin.
+set cells_before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap
+set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
+puts "repair: [expr {$cells_after_setup - $cells_before}] cells from setup repair,\
+    [expr {[llength [$block getInsts]] - $cells_after_setup}] from hold repair"
 detailed_placement
 check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-report_clock_skew
+report_clock_skew -setup
+report_clock_skew -hold
 report_clock_latency
+foreach scene {SS FF} {
+    puts "scene $scene"
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 3 -digits 1
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 3 -digits 1
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/4_cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 write_db $build/4_cts.odb

@@ -121,8 +121,21 @@ proc port_names {patterns} {
 set_io_pin_constraint -region top:$middle -pin_names [port_names {ack_* cfg_* tick* stat_* ready}]
 set_io_pin_constraint -region bottom:$middle -pin_names [port_names {lkp_* rsp_* rst_n}]
 set_io_pin_constraint -region left:1.0-[expr {$south - $halo - 1.0}] -pin_names [port_names {scan_en scan_in* scan_out*}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+# North and south pins are on M5, like the straps, so they keep 0.1 um clear of every strap
+# pair; pins placed against a strap end were shorted to it after routing. The clock pin takes
+# the middle of the gap between two pairs nearest the bank's middle.
+# The grid's offset places the first strap's centre, so a pair starts half a strap earlier.
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set strap_start [expr {$m5_strap_offset - $m5_strap_width / 2}]
+set excludes {}
+for {set x $strap_start} {$x < $width} {set x [expr {$x + $m5_strap_pitch}]} {
+    set range [format "%.3f-%.3f" [expr {max(0.0, $x - 0.1)}] [expr {min($width, $x + $strap_pair + 0.1)}]]
+    lappend excludes -exclude top:$range -exclude bottom:$range
+}
+set gap_middle [expr {$strap_start + $strap_pair + ($m5_strap_pitch - $strap_pair) / 2}]
+set clock_x [expr {$gap_middle + $m5_strap_pitch * round(($width / 2 - $gap_middle) / $m5_strap_pitch)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
 
 # Scan flops
 swap_scan_flops scan_en
