@@ -73,6 +73,16 @@ README.
      - not read
      - not routed
      - about 1,925
+   * - 06
+     - ff85174
+     - pct_bank
+     - clock tree, detailed route, extraction
+     - +38.0 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0 after global route
+     - 0
+     - 2,731 placed
 
 Run 01: first bank placement
 ----------------------------
@@ -167,3 +177,41 @@ repair:
 
 The bench's largest free-lookup latency fell from 16 to 13 cycles and the
 workload's largest latency from 24 to 20.
+
+Run 06: the bank's first routed layout
+--------------------------------------
+
+The clock tree hangs the memory clock pins on the register tree and uses M5's
+wire values; it came out at 148 to 160 ps of insertion delay at SS with
+11.6 ps of skew among the registers, and hold repair added about 1,400
+buffers. Global routing on M2 to M6 had no overflow. The first detailed route
+left 35 violations, 11 of them shorts, all at north and south pins that the
+floorplan had placed against the ends of the M5 supply straps, because pins
+were placed before the grid existed:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:rsp_data[18] net:VSS
+       bbox = (70.3920, 0.0000) - (70.4400, 0.0840) on Layer M5
+
+The floorplan now keeps every M5 pin 0.1 um clear of each strap pair, taking
+the grid's offset as the first strap's centre, and puts the clock pin in the
+middle of a gap. Detailed routing then finished with no violation in under a
+minute. The sign-off command's layout and timing checks on that layout
+(``--only slack,electrical,routing,placement,macros,grid``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: cell_area_um2=2731 wire_length_um=2.1646e+05 setup_slack_ns=0.037998 hold_slack_ns=0.009207
+
+Paths through the memories are estimates, since their timing views are
+typical only. Antennas, power, IR drop, DRC, LVS and the other checks were
+not run.
+
