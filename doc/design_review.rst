@@ -311,6 +311,8 @@ Open items
   lookup from the 16-cycle bound. Per-bank lookup queues at the top would
   remove the wait, since ``lkp_ready`` would then hold back only lookups not
   yet accepted; that change is not made yet.
-* Timing so far is after global placement with ideal clocks. Routing, the
-  clock trees, IR drop and sign-off have not been run.
+* The top's timing is after global placement with ideal clocks. The bank
+  has a first routed layout (runs/README.rst, run 06), but the top's clock
+  tree and routing, IR drop, DRC, LVS and the full sign-off runs have not
+  been made.
 
