@@ -12,8 +12,11 @@ if {![string match {[23]_*} $stage]} {
 prepare_design
 
 # Parasitics
+# Extracted wires reach the timer only once they are read back.
 if {[string match {[56]_*} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/pct_bank_$corner.spef
+    read_spef $views/pct_bank_$corner.spef
 } else {
     estimate_parasitics -placement
 }
