@@ -26,6 +26,7 @@ TOP_DEF := $(TOP)/3_place.def
 sources = python3 -c 'import glob, json, sys; \
 	files = [f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))]; \
 	print("\n".join(f for f in dict.fromkeys(files) if not f.startswith("rtl/macros/")))' $(1)
+BANK_RTL := $(wildcard rtl/bank/*.sv rtl/common/*.sv)
 RTL := $(wildcard rtl/*/*.sv)
 
 .PHONY: synth-bank synth-top floorplan pdn place cts bank-views image early early-bank early-top \
@@ -33,7 +34,7 @@ RTL := $(wildcard rtl/*/*.sv)
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
-$(BANK_NETLIST): designs/pct_bank.json constraints/pct_bank.sdc tools/synth.tcl $(RTL)
+$(BANK_NETLIST): designs/pct_bank.json constraints/pct_bank.sdc tools/synth.tcl $(BANK_RTL)
 	mkdir -p $(BANK)/synth
 	$(call sources,designs/pct_bank.json) > $(BANK)/synth/sources.txt
 	$(call synthesize,pct_bank,$(BANK)/synth,constraints/pct_bank.sdc,$(BANK)/synth/sources.txt)
@@ -77,12 +78,16 @@ $(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl
 # Views for the top level, from the bank's latest database. Each timing model is written in a
 # session of its own corner, from constraints without the driving cell, which the model would
 # otherwise count into every arc. The set is replaced only once all four files are written.
-BANK_VIEW_STAGE ?= 3_place
+# The stage is kept in a file that changes only with it, so that views of another stage are
+# rewritten even where they are newer than the database.
+BANK_VIEW_STAGE ?= 6_final
 BANK_VIEWS := $(BANK)/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/pct_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/pct_bank_$(corner).lib)
+BANK_VIEW_STAMP := $(BANK)/views.stage
+$(shell mkdir -p $(BANK); [ "$$(cat $(BANK_VIEW_STAMP) 2>/dev/null)" = "$(BANK_VIEW_STAGE)" ] || echo $(BANK_VIEW_STAGE) > $(BANK_VIEW_STAMP))
 
 bank-views: $(BANK_VIEW_FILES)
-$(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb flow/pct_bank/views.tcl flow/pct_bank/setup.tcl constraints/pct_bank.sdc
+$(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(BANK_VIEW_STAMP) flow/pct_bank/views.tcl flow/pct_bank/setup.tcl constraints/pct_bank.sdc
 	rm -rf $(BANK_VIEWS).new
 	mkdir -p $(BANK_VIEWS).new
 	sed '/set_driving_cell/d' constraints/pct_bank.sdc > $(BANK_VIEWS).new/pct_bank.sdc
@@ -124,7 +129,9 @@ early-bank: $(BANK_DEF)
 early-top: $(TOP_EARLY) $(BANK_VIEW_FILES)
 	signoff run signoff/euphrates_pct.toml --early $(TOP_EARLY)
 
-# What CI runs at every landing, in this order
+# What CI runs at every landing, in this order. The bank is not routed there, so the top is
+# placed on the views of the placed bank.
+ci: export BANK_VIEW_STAGE := 3_place
 ci:
 	$(MAKE) place
 	$(MAKE) equiv-bank

@@ -6,7 +6,7 @@ BANK_ROUTE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach memory,fakeram7_64x256 fakeram7_64x28 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
 BANK_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: bank-cts route bank-final bank-routed-image
+.PHONY: bank-cts route bank-eco bank-final bank-routed-image
 
 # The Makefile's own rule builds the tree; this is its name beside the later stages.
 bank-cts: $(BANK_ROUTE)/4_cts.odb
@@ -18,8 +18,15 @@ $(BANK_ROUTE)/5_1_grt.odb $(BANK_ROUTE)/5_route.odb &: $(BANK_ROUTE)/4_cts.odb f
 	test -f $(BANK_ROUTE)/5_route.odb
 	echo "router violations: $$(grep -c '^violation type' $(BANK_ROUTE)/5_route_drc.rpt)"
 
+# Timing ECO on the routed database: repair and reroute of the touched nets, or the database
+# unchanged when nothing is violated
+bank-eco: $(BANK_ROUTE)/5_2_eco.odb
+$(BANK_ROUTE)/5_2_eco.odb: $(BANK_ROUTE)/5_route.odb flow/pct_bank/timing_eco.tcl
+	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/timing_eco.tcl 2>&1 | tee $(BANK_ROUTE)/5_2_eco.log
+	test -f $@
+
 # Fill, final database and timing
-$(BANK_ROUTE)/6_final.def $(BANK_ROUTE)/6_final.odb &: $(BANK_ROUTE)/5_route.odb flow/pct_bank/finish.tcl
+$(BANK_ROUTE)/6_final.def $(BANK_ROUTE)/6_final.odb &: $(BANK_ROUTE)/5_2_eco.odb flow/pct_bank/finish.tcl
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/finish.tcl 2>&1 | tee $(BANK_ROUTE)/6_final.log
 	test -f $(BANK_ROUTE)/6_final.def
 

@@ -1,7 +1,7 @@
 # pct_bank fill, final database and timing
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
 prepare_design
 
