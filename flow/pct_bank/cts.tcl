@@ -100,6 +100,9 @@ set cells_before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
+# Hold buffers in front of the memories' inputs can be left driving more than their slew
+# allows, so slew and capacitance are repaired after them.
+repair_design
 puts "repair: [expr {$cells_after_setup - $cells_before}] cells from setup repair,\
     [expr {[llength [$block getInsts]] - $cells_after_setup}] from hold repair"
 detailed_placement

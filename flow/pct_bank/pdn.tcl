@@ -9,14 +9,19 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cells
-# The straps repeat every 5.4 um (20 rows), so each M1 rail is fed from M5 at least every
-# 5.4 um along the row; the top meets the bank on its M6 straps.
+# Each rail is doubled on M2 and the stack to M5 starts there. A stack straight from the
+# 18 nm M1 rail puts V1 cuts closer than the 30 nm corner spacing that the deck asks.
+# The M5 straps repeat every 2.7 um, so that a 64x28 memory, 14.6 um wide and fed only
+# where straps cross its M4 bars, gets five VDD and five VSS straps rather than two. The
+# top meets the bank on its M6 straps.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Memories

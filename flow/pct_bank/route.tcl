@@ -42,6 +42,7 @@ report_tns -max -digits 1
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10
+repair_design
 detailed_placement
 global_route -end_incremental
 

@@ -25,10 +25,10 @@ foreach memory $memories {
     read_liberty $platform/lib/NLDM/$memory.lib
 }
 
-# M5 straps: a VDD and VSS pair every 20 rows, drawn by pdn.tcl and kept clear by the pins
+# M5 straps: a VDD and VSS pair every 10 rows, drawn by pdn.tcl and kept clear by the pins
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 
 # Cells that repair may not pick

@@ -39,10 +39,12 @@ proc read_routed_parasitics {name} {
 read_routed_parasitics 5_2_eco_before
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
-puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_slack $hold_slack]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+    $setup_slack $hold_slack $electrical]
 
 set block [ord::get_db_block]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: no violation, the routed database is kept as it is"
 } else {
     # Repair
@@ -52,6 +54,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
         dict set places [$inst getName] [$inst getLocation]
     }
     global_route -start_incremental
+    repair_design
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin 5
     detailed_placement
@@ -76,8 +79,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 
     detailed_route -output_drc $build/5_2_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
     read_routed_parasitics 5_2_eco_after
-    puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps" \
-        [worst_slack max] [worst_slack min]]
+    puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+        [worst_slack max] [worst_slack min] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 
 # Reports
