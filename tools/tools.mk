@@ -15,3 +15,8 @@ synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(
 
 # Equivalence of a layout netlist with the RTL: $(call prove,TOP,SOURCES,NETLIST,STAGES,OUT)
 prove = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# Simulation in four states, with specify blocks off so that the kit's cell models run
+# without timing: $(call simulate,TOP,FILES,DEFINES,INCLUDE FOLDERS,LOG)
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify
+simulate = $(SIM_RUN) --top $(1) $(addprefix -D ,$(3)) $(addprefix +incdir+,$(4)) $(2) > $(5) 2>&1
