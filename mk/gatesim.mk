@@ -1,0 +1,73 @@
+# Scan shift runs on the layout netlists, and a four-state reset run of the RTL
+
+.PHONY: scan-sim-bank scan-sim-top reset-x
+
+GATESIM := $(BUILD)/gatesim
+GATESIM_TIMEOUT := 1800
+
+# The kit's cell models, read where they lie, and the memories' own models
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+MEMORY_MODELS = $(wildcard rtl/macros/*.sv)
+
+# Layouts under test. The chains are traced in the DEF and shifted through the netlist, so a
+# netlist that has lost a link fails against its layout. The top takes its final layout once
+# there is one, else its placement.
+SCAN_BANK_DEF ?= $(BUILD)/pct_bank/6_final.def
+SCAN_BANK_NETLIST ?= $(BUILD)/pct_bank/6_final.v
+SCAN_TOP_STAGE ?= $(if $(wildcard $(BUILD)/euphrates_pct/6_final.v),6_final,3_place)
+SCAN_TOP_DEF ?= $(BUILD)/euphrates_pct/$(SCAN_TOP_STAGE).def
+SCAN_TOP_NETLIST ?= $(BUILD)/euphrates_pct/$(SCAN_TOP_STAGE).v
+
+# RTL files that replace those of the same name in the reset run
+RESET_X_REPLACE ?=
+RESET_X_RTL = $(filter-out $(addprefix %/,$(notdir $(RESET_X_REPLACE))), \
+	$(wildcard rtl/common/*.sv) $(MEMORY_MODELS) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)) $(RESET_X_REPLACE)
+
+# A run passes when it exits 0 and prints BENCH PASS. An error or a failed assertion in the
+# design ends it with another status, and so do a missing input, a crash and the time-out.
+# $(call gatesim_run,NAME,TOP,FILES,DEFINES,INCLUDE FOLDERS,LOG)
+gatesim_run = start=$$(date +%s); \
+	timeout $(GATESIM_TIMEOUT) $(call simulate,$(2),$(3),$(4),$(5),$(6)); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(scan shift|chain |ERROR (chain|[0-9])|[0-9.]+ ns:|checked at|BENCH)' $(6) | head -n 40; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(6) && ! grep -q 'BENCH FAIL' $(6); then \
+		echo "PASS $(1) in $$seconds s"; \
+	else \
+		echo "FAIL $(1) (exit $$status) in $$seconds s, see $(6)"; exit 1; \
+	fi
+inputs_exist = for file in $(2); do test -f $$file || { echo "$(1): there is no $$file"; exit 1; }; done
+
+# The inputs are copied first, because the layout runs may rewrite them during a run.
+scan-sim-bank:
+	@$(call inputs_exist,$@,$(SCAN_BANK_DEF) $(SCAN_BANK_NETLIST))
+	mkdir -p $(GATESIM)/bank
+	cp $(SCAN_BANK_DEF) $(GATESIM)/bank/pct_bank.def
+	cp $(SCAN_BANK_NETLIST) $(GATESIM)/bank/pct_bank.v
+	python3 scripts/scan_chains.py --def $(GATESIM)/bank/pct_bank.def --out $(GATESIM)/bank/chains.svh
+	python3 scripts/cell_aliases.py --models $(CELL_MODEL_DIR) --out $(GATESIM)/bank/cells_vt.v $(GATESIM)/bank/pct_bank.v
+	@$(call gatesim_run,$@,scan_shift_tb,$(CELL_MODELS) $(GATESIM)/bank/cells_vt.v $(MEMORY_MODELS) \
+		$(GATESIM)/bank/pct_bank.v tests/scan_shift_tb.sv,,$(GATESIM)/bank,$(GATESIM)/bank/scan_shift.log)
+
+# The banks are their routed netlist, so that chains 0 to 15 run through their own chains.
+scan-sim-top:
+	@$(call inputs_exist,$@,$(SCAN_TOP_DEF) $(SCAN_TOP_NETLIST) $(SCAN_BANK_DEF) $(SCAN_BANK_NETLIST))
+	mkdir -p $(GATESIM)/top
+	cp $(SCAN_BANK_DEF) $(GATESIM)/top/pct_bank.def
+	cp $(SCAN_BANK_NETLIST) $(GATESIM)/top/pct_bank.v
+	cp $(SCAN_TOP_DEF) $(GATESIM)/top/euphrates_pct.def
+	cp $(SCAN_TOP_NETLIST) $(GATESIM)/top/euphrates_pct.v
+	python3 scripts/scan_chains.py --def $(GATESIM)/top/euphrates_pct.def --bank-def $(GATESIM)/top/pct_bank.def \
+		--out $(GATESIM)/top/chains.svh
+	python3 scripts/cell_aliases.py --models $(CELL_MODEL_DIR) --out $(GATESIM)/top/cells_vt.v \
+		$(GATESIM)/top/pct_bank.v $(GATESIM)/top/euphrates_pct.v
+	@$(call gatesim_run,$@,scan_shift_tb,$(CELL_MODELS) $(GATESIM)/top/cells_vt.v $(MEMORY_MODELS) \
+		$(GATESIM)/top/pct_bank.v $(GATESIM)/top/euphrates_pct.v \
+		tests/scan_shift_tb.sv,SCAN_TOP,$(GATESIM)/top,$(GATESIM)/top/scan_shift.log)
+
+# The clock gate is the kit's own cell model, which the RTL instantiates.
+reset-x:
+	@$(call inputs_exist,$@,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_X_REPLACE))
+	mkdir -p $(GATESIM)/reset
+	@$(call gatesim_run,$@,reset_x_tb,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_X_RTL) \
+		tests/reset_x_tb.sv,,,$(GATESIM)/reset/reset_x.log)
