@@ -413,19 +413,23 @@ destinations spread over the banks and ``rsp_ready`` is held high. A bank
 takes one operation every second cycle. A scrub takes an idle slot, or one
 slot in 128 when the bank is busy for that long.
 
+Lookups of one bank reach it in the order they were accepted. Lookups of
+different banks are not kept in order, and a lookup that waits at the top
+for its bank is passed by later lookups to other banks that can go. While a
+lookup waits there, ``lkp_ready`` admits a new lookup at most every second
+cycle.
+
 A lookup's latency is the number of ``clk`` edges from its accepting edge to
 the first edge at which its response is valid on the port. A lookup is said
 to find its bank free when every earlier lookup of its bank has been
 answered at the port, no earlier lookup is still waiting at the top for a
 queue entry in its bank, and its bank holds no earlier acknowledgment,
-waiting or under way, when it arrives there. The lookup stream is dispatched in
-order, so a lookup behind one that waits for a full bank waits too, and that
-wait is not bounded by this rule. Its latency is at most 16 cycles, whatever
-the responses of other banks are doing, as long as ``rsp_ready`` is high.
-To keep that bound, responses of lookups that found their bank free leave
-before others, oldest first. A response that has waited 64 cycles is then
-served first, and ``lkp_ready`` stays low while it waits, so no response
-waits for ever.
+waiting or under way, when it arrives there. Its latency is at most 16
+cycles, whatever the lookups and responses of other banks are doing, as long
+as ``rsp_ready`` is high. To keep that bound, responses of lookups that found
+their bank free leave before others, oldest first. A response that has
+waited 64 cycles is then served first, and ``lkp_ready`` stays low while it
+waits, so no response waits for ever.
 
 Reset and clearing
 ------------------

@@ -263,23 +263,47 @@ Ingress
 Each input stream has a register at its pins, then a two-entry skid buffer,
 because ``ack_ready`` and ``lkp_ready`` are registered. The pin register
 counts as a buffer entry: ready for the next cycle is high only when the
-buffer can take everything already in flight, and dispatch reads the pin
-register directly when the skid buffer is empty. The acknowledgment
-ingress turns the echoed send time into the RTT sample against the time base
-at the accepting edge. The lookup ingress stamps each lookup with its tick
-and an 8-bit acceptance sequence number.
+buffer can take everything already in flight, so a stream holds at most two
+requests at the top, and dispatch can take the one in the pin register
+directly. The acknowledgment ingress turns the echoed send time into the RTT
+sample against the time base at the accepting edge. The lookup ingress
+stamps each lookup with its tick and an 8-bit acceptance sequence number.
 
 Hash and dispatch
 ~~~~~~~~~~~~~~~~~
 
 Hash and dispatch take one cycle. The top holds, for each bank and stream,
 the free entries of that bank's input queue. A request is dispatched when its
-bank has a credit and no older request of the other stream that is still
-waiting at the top goes to the same bank. Both heads may go to one bank in
-one cycle, and ``lkp_first`` then gives their order, the acknowledgment
-being the older at the same edge. Age between the streams is kept as a
-relative order among the waiting entries, not as time stamps, so a long
-stall can not make an old entry look young.
+bank has a credit and no older request that is still waiting at the top goes
+to the same bank. Acknowledgments leave from the head of their stream, in
+order. For lookups, dispatch looks at both requests the ingress can hold and
+sends the younger when it can go, else the older. A lookup that has waited at
+the top never finds its bank free, because it waited for an earlier operation
+of its bank, while the lookup behind it may, so the younger takes the cycle.
+The older then loses at most two cycles, since ``lkp_ready`` admits a new
+lookup only every second cycle while one waits. The younger never passes a
+lookup of its own bank, so each bank still gets its lookups in acceptance
+order, while lookups of different banks leave in any order. A lookup to a free
+bank is therefore always dispatched in the cycle after the pin register takes
+it, whatever waits at the top for other banks.
+
+Per-bank lookup queues at the top would remove the wait as well, but they
+cost eight queues and a ready rule over all of them. With at most two lookups
+held at the top, a choice between two entries does the same. It adds a second
+credit check, a bank compare and a 2:1 multiplexer in front of the lookup
+bus, and the decision now arrives later at the lookup credit counters, which
+therefore choose between two counts computed early. Hash and dispatch still
+fit in one cycle.
+
+An acknowledgment and a lookup may go to one bank in one cycle, and
+``lkp_first`` then gives their order, the acknowledgment being the older at
+the same edge. Age between the streams is kept as a relative order among the
+waiting entries, not as time stamps, so a long stall can not make an old
+entry look young. Each entry counts the waiting requests of the other stream
+that are older than itself. These are always the first entries of the other
+stream, and a count falls only when one of them leaves. For an
+acknowledgment's count that is the lookup head, or the second lookup when
+both lookups are counted.
 
 Spine
 ~~~~~
@@ -334,7 +358,7 @@ A lookup accepted at edge e, to a free bank, with ``rsp_ready`` high:
    * - e
      - lookup pin register
    * - e+1
-     - dispatch register (hash and dispatch, skid buffer empty)
+     - dispatch register (hash and dispatch)
    * - e+2
      - bank input register; the R cycle follows if it is even
    * - e+3

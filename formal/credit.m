@@ -619,9 +619,17 @@ begin
          end;
 end;
 
+-- An older lookup of the same bank still waits at the top
+function OlderLookupSameBank(entry: 0..INGRESS_DEPTH-1): boolean;
+begin
+  return exists i: 0..INGRESS_DEPTH-1 do
+           i < entry & s.lkp_ingress[i].valid & s.lkp_ingress[i].bank = s.lkp_ingress[entry].bank
+         end;
+end;
+
 procedure Dispatch();
 var send_ack: boolean;
-    send_lkp: boolean;
+    pick: 0..INGRESS_DEPTH;
     bank: bank_t;
 begin
   for b: bank_t do
@@ -637,11 +645,20 @@ begin
     send_ack := s.ack_credit[bank] > 0
               & !OlderOtherStreamWaiting(s.lkp_ingress, s.ack_ingress[0].rank, bank);
   end;
-  send_lkp := false;
-  if s.lkp_ingress[0].valid then
-    bank := s.lkp_ingress[0].bank;
-    send_lkp := s.lkp_credit[bank] > 0
-              & !OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[0].rank, bank);
+
+  -- The younger of the two lookups goes first when both can, since the older
+  -- one has waited and so never found its bank free. A lookup never passes an
+  -- older one of its own bank.
+  pick := INGRESS_DEPTH;
+  for i := INGRESS_DEPTH-1 to 0 by -1 do
+    if pick = INGRESS_DEPTH & s.lkp_ingress[i].valid then
+      bank := s.lkp_ingress[i].bank;
+      if s.lkp_credit[bank] > 0
+         & !OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[i].rank, bank)
+         & !OlderLookupSameBank(i) then
+        pick := i;
+      end;
+    end;
   end;
 
   if send_ack then
@@ -655,13 +672,15 @@ begin
     undefine s.ack_ingress[INGRESS_DEPTH-1];
     s.ack_ingress[INGRESS_DEPTH-1].valid := false;
   end;
-  if send_lkp then
-    bank := s.lkp_ingress[0].bank;
+  if pick != INGRESS_DEPTH then
+    bank := s.lkp_ingress[pick].bank;
     s.lkp_credit[bank] := s.lkp_credit[bank] - 1;
     s.lkp_bus[bank].valid := true;
-    s.lkp_bus[bank].rank := s.lkp_ingress[0].rank;
+    s.lkp_bus[bank].rank := s.lkp_ingress[pick].rank;
     for i: 0..INGRESS_DEPTH-2 do
-      s.lkp_ingress[i] := s.lkp_ingress[i+1];
+      if i >= pick then
+        s.lkp_ingress[i] := s.lkp_ingress[i+1];
+      end;
     end;
     undefine s.lkp_ingress[INGRESS_DEPTH-1];
     s.lkp_ingress[INGRESS_DEPTH-1].valid := false;
@@ -850,6 +869,22 @@ cover "a lookup with a credit waits behind an older acknowledgment"
 cover "an acknowledgment with a credit waits behind an older lookup"
   s.ack_ingress[0].valid & s.ack_credit[s.ack_ingress[0].bank] > 0
   & OlderOtherStreamWaiting(s.lkp_ingress, s.ack_ingress[0].rank, s.ack_ingress[0].bank);
+
+cover "a lookup passes an older lookup that can not go"
+  s.lkp_ingress[0].valid & s.lkp_ingress[1].valid
+  & s.lkp_ingress[0].bank != s.lkp_ingress[1].bank
+  & (s.lkp_credit[s.lkp_ingress[0].bank] = 0
+     | OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[0].rank, s.lkp_ingress[0].bank))
+  & s.lkp_credit[s.lkp_ingress[1].bank] > 0
+  & !OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[1].rank, s.lkp_ingress[1].bank);
+
+cover "both lookups can go, and the younger goes first"
+  s.lkp_ingress[0].valid & s.lkp_ingress[1].valid
+  & s.lkp_ingress[0].bank != s.lkp_ingress[1].bank
+  & s.lkp_credit[s.lkp_ingress[0].bank] > 0
+  & !OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[0].rank, s.lkp_ingress[0].bank)
+  & s.lkp_credit[s.lkp_ingress[1].bank] > 0
+  & !OlderOtherStreamWaiting(s.ack_ingress, s.lkp_ingress[1].rank, s.lkp_ingress[1].bank);
 
 cover "a lookup waits in its bank for a response credit"
   exists b: bank_t do

@@ -75,7 +75,16 @@ module euphrates_pct (
   logic [11:0]      lkp_head_id;
   logic [15:0]      lkp_head_tick;
   logic [7:0]       lkp_head_seq;
+  logic             lkp_second_valid;
+  logic [1:0]       lkp_second_older;
+  logic [5:0]       lkp_second_set;
+  logic [22:0]      lkp_second_tag;
+  logic [19:0]      lkp_second_flow;
+  logic [11:0]      lkp_second_id;
+  logic [15:0]      lkp_second_tick;
+  logic [7:0]       lkp_second_seq;
   logic             lkp_pop;
+  logic             lkp_pop_second;
   logic             banks_ready;
   logic             response_overdue;
 
@@ -177,6 +186,7 @@ module euphrates_pct (
     .banks_ready    (banks_ready),
     .pop            (ack_pop),
     .lkp_pop        (lkp_pop),
+    .lkp_pop_second (lkp_pop_second),
     .lkp_stored     (lkp_stored),
     .pin_valid      (ack_pin_valid),
     .stored         (ack_stored),
@@ -204,6 +214,7 @@ module euphrates_pct (
     .banks_ready      (banks_ready),
     .response_overdue (response_overdue),
     .pop              (lkp_pop),
+    .pop_second       (lkp_pop_second),
     .ack_pop          (ack_pop),
     .ack_stored       (ack_stored),
     .ack_pin_valid    (ack_pin_valid),
@@ -211,13 +222,21 @@ module euphrates_pct (
     .head_valid       (lkp_head_valid),
     .head_bank        (lkp_head_bank),
     .head_older       (lkp_head_older),
-    .second_bank      (lkp_second_bank),
     .head_set         (lkp_head_set),
     .head_tag         (lkp_head_tag),
     .head_flow        (lkp_head_flow),
     .head_id          (lkp_head_id),
     .head_tick        (lkp_head_tick),
-    .head_seq         (lkp_head_seq)
+    .head_seq         (lkp_head_seq),
+    .second_valid     (lkp_second_valid),
+    .second_bank      (lkp_second_bank),
+    .second_older     (lkp_second_older),
+    .second_set       (lkp_second_set),
+    .second_tag       (lkp_second_tag),
+    .second_flow      (lkp_second_flow),
+    .second_id        (lkp_second_id),
+    .second_tick      (lkp_second_tick),
+    .second_seq       (lkp_second_seq)
   );
 
   pct_dispatch u_dispatch (
@@ -246,7 +265,16 @@ module euphrates_pct (
     .lkp_head_id        (lkp_head_id),
     .lkp_head_tick      (lkp_head_tick),
     .lkp_head_seq       (lkp_head_seq),
+    .lkp_second_valid   (lkp_second_valid),
+    .lkp_second_older   (lkp_second_older),
+    .lkp_second_set     (lkp_second_set),
+    .lkp_second_tag     (lkp_second_tag),
+    .lkp_second_flow    (lkp_second_flow),
+    .lkp_second_id      (lkp_second_id),
+    .lkp_second_tick    (lkp_second_tick),
+    .lkp_second_seq     (lkp_second_seq),
     .lkp_pop            (lkp_pop),
+    .lkp_pop_second     (lkp_pop_second),
     .bank_ack_credit    (bank_ack_credit),
     .bank_lkp_credit    (bank_lkp_credit),
     .bank_ready         (bank_ready),

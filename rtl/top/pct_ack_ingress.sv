@@ -13,6 +13,7 @@ module pct_ack_ingress (
 
   input  logic        pop,
   input  logic        lkp_pop,
+  input  logic        lkp_pop_second,
   input  logic [1:0]  lkp_stored,
 
   output logic        pin_valid,
@@ -79,22 +80,27 @@ module pct_ack_ingress (
   pct_ingress_queue #(
     .WIDTH (WIDTH)
   ) u_queue (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .pin_valid    (pin_valid),
-    .pin_bank     (bank),
-    .pin_payload  ({set, tag, pin_path, pin_ecn, pin_loss, rtt_valid, rtt}),
-    .pin_older    (lkp_stored),
-    .pop          (pop),
-    .other_pop    (lkp_pop),
-    .head_valid   (head_valid),
-    .head_bank    (head_bank),
-    .head_payload (head_payload),
-    .head_older   (head_older),
-    .second_bank  (second_bank),
-    .stored       (stored),
-    .stored_next  (stored_next)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .pin_valid        (pin_valid),
+    .pin_bank         (bank),
+    .pin_payload      ({set, tag, pin_path, pin_ecn, pin_loss, rtt_valid, rtt}),
+    .pin_older        (lkp_stored),
+    .pop              (pop),
+    .pop_second       (1'b0),
+    .other_pop        (lkp_pop),
+    .other_pop_second (lkp_pop_second),
+    .head_valid       (head_valid),
+    .head_bank        (head_bank),
+    .head_payload     (head_payload),
+    .head_older       (head_older),
+    .second_valid     (),
+    .second_bank      (second_bank),
+    .second_payload   (),
+    .second_older     (),
+    .stored           (stored),
+    .stored_next      (stored_next)
   );
 
   assign {head_set, head_tag, head_path, head_ecn, head_loss, head_rtt_valid, head_rtt} = head_payload;

@@ -1,9 +1,9 @@
 // Dispatch of both request streams to the banks on credit.
-// A head goes when its bank has a credit for its stream and no older request
-// of the other stream stays behind waiting for the same bank. Both heads may
-// go to one bank in the same cycle, and lkp_first then tells the bank that
-// the lookup is the older. Each stream drives one shared bus with a valid per
-// bank.
+// A request goes when its bank has a credit for its stream and no older
+// request of either stream stays behind waiting for the same bank. Of the two
+// oldest lookups the younger goes first when both can, and never past one to
+// its own bank. When an acknowledgment and a lookup go to one bank together,
+// lkp_first tells the bank whether the lookup is the older.
 module pct_dispatch (
   input  logic             clk,
   input  logic             reset,
@@ -32,7 +32,16 @@ module pct_dispatch (
   input  logic [11:0]      lkp_head_id,
   input  logic [15:0]      lkp_head_tick,
   input  logic [7:0]       lkp_head_seq,
+  input  logic             lkp_second_valid,
+  input  logic [1:0]       lkp_second_older,
+  input  logic [5:0]       lkp_second_set,
+  input  logic [22:0]      lkp_second_tag,
+  input  logic [19:0]      lkp_second_flow,
+  input  logic [11:0]      lkp_second_id,
+  input  logic [15:0]      lkp_second_tick,
+  input  logic [7:0]       lkp_second_seq,
   output logic             lkp_pop,
+  output logic             lkp_pop_second,
 
   input  logic [7:0]       bank_ack_credit,
   input  logic [7:0]       bank_lkp_credit,
@@ -65,12 +74,16 @@ module pct_dispatch (
   logic [7:0][2:0] lkp_credit;
   logic [7:0]      ack_credit_free;
   logic [7:0]      lkp_credit_free;
+  logic [7:0][2:0] lkp_credit_kept;
+  logic [7:0][2:0] lkp_credit_spent;
   logic [7:0]      ack_take;
   logic [7:0]      lkp_take;
   logic            ack_blocked;
   logic            lkp_blocked;
+  logic            lkp_second_blocked;
   logic            ack_go;
   logic            lkp_go;
+  logic            lkp_pass;
   logic            ack_bus_clk;
   logic            lkp_bus_clk;
 
@@ -90,24 +103,38 @@ module pct_dispatch (
     end
   end
 
-  // Ordering rule. Only the younger head can be blocked, because the older
-  // head has no older request of the other stream. An older head to the same
-  // bank stays behind only for want of a credit, so its credit stands in for
-  // its go and the two decisions form no loop.
-  assign ack_blocked = (ack_head_older != 2'd0 & lkp_head_bank == ack_head_bank & !lkp_credit_free[ack_head_bank]) | (ack_head_older[1] & lkp_second_bank == ack_head_bank);
+  // Ordering rule. Only a request younger than the other stream's head can
+  // be blocked. An older lookup head to the same bank stays behind for want of
+  // a credit or because the second lookup goes, and an older acknowledgment
+  // head only for want of a credit, so these stand in for their go and the
+  // decisions form no loop.
+  assign ack_blocked = (ack_head_older != 2'd0 & lkp_head_bank == ack_head_bank & (!lkp_credit_free[ack_head_bank] | lkp_pass)) | (ack_head_older[1] & lkp_second_bank == ack_head_bank);
   assign lkp_blocked = (lkp_head_older != 2'd0 & ack_head_bank == lkp_head_bank & !ack_credit_free[lkp_head_bank]) | (lkp_head_older[1] & ack_second_bank == lkp_head_bank);
+  assign lkp_second_blocked = (lkp_second_older != 2'd0 & ack_head_bank == lkp_second_bank & !ack_credit_free[lkp_second_bank]) | (lkp_second_older[1] & ack_second_bank == lkp_second_bank);
+
+  // A lookup that has waited never finds its bank free, and the one behind it
+  // may, so the second lookup goes ahead of the head whenever it can. The head
+  // then loses at most two cycles, because lkp_ready lets in a new lookup only
+  // every second cycle while one waits.
+  assign lkp_pass = lkp_second_valid & lkp_second_bank != lkp_head_bank & lkp_credit_free[lkp_second_bank] & !lkp_second_blocked;
 
   assign ack_go = ack_head_valid & ack_credit_free[ack_head_bank] & !ack_blocked;
-  assign lkp_go = lkp_head_valid & lkp_credit_free[lkp_head_bank] & !lkp_blocked;
+  assign lkp_go = lkp_head_valid & lkp_credit_free[lkp_head_bank] & !lkp_blocked & !lkp_pass;
   assign ack_pop = ack_go;
-  assign lkp_pop = lkp_go;
+  assign lkp_pop = lkp_go | lkp_pass;
+  assign lkp_pop_second = lkp_pass;
 
   // credits, one counter per bank and stream
   for (genvar k = 0; k < 8; k++) begin : gen_credit
     assign ack_take[k] = ack_go & (ack_head_bank == 3'(k));
-    assign lkp_take[k] = lkp_go & (lkp_head_bank == 3'(k));
+    assign lkp_take[k] = (lkp_go & (lkp_head_bank == 3'(k))) | (lkp_pass & (lkp_second_bank == 3'(k)));
     assign ack_credit_free[k] = ack_credit[k] != 3'd0;
     assign lkp_credit_free[k] = lkp_credit[k] != 3'd0;
+
+    // The take comes last in the cycle, so it selects between two counts
+    // that are ready early.
+    assign lkp_credit_kept[k] = lkp_credit[k] + {2'd0, lkp_credit_return[k]};
+    assign lkp_credit_spent[k] = lkp_credit_kept[k] - 3'd1;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -115,7 +142,7 @@ module pct_dispatch (
         lkp_credit[k] <= 3'd4;
       end else begin
         ack_credit[k] <= ack_credit[k] - {2'd0, ack_take[k]} + {2'd0, ack_credit_return[k]};
-        lkp_credit[k] <= lkp_credit[k] - {2'd0, lkp_take[k]} + {2'd0, lkp_credit_return[k]};
+        lkp_credit[k] <= lkp_take[k] ? lkp_credit_spent[k] : lkp_credit_kept[k];
       end
     end
 
@@ -145,14 +172,15 @@ module pct_dispatch (
     end
   end
 
-  // An older lookup is the lookup head, so the order bit is the same for
-  // every bank that gets both requests.
+  // The lookup that goes is older than the acknowledgment head when the head
+  // counts it among its older lookups.
   always_ff @(posedge clk) begin
-    lkp_first <= ack_head_older != 2'd0;
+    lkp_first <= lkp_pass ? ack_head_older[1] : ack_head_older != 2'd0;
   end
 
   // The buses load whenever a head waits, which keeps the gate enables off
-  // the dispatch decision. A blocked head reloads the same value.
+  // the dispatch decision. A bus that sends nothing loads a value no bank
+  // takes.
   pct_clock_gate u_ack_bus_gate (
     .clk         (clk),
     .enable      (ack_head_valid),
@@ -178,12 +206,12 @@ module pct_dispatch (
   );
 
   always_ff @(posedge lkp_bus_clk) begin
-    lkp_set <= lkp_head_set;
-    lkp_tag <= lkp_head_tag;
-    lkp_flow <= lkp_head_flow;
-    lkp_id <= lkp_head_id;
-    lkp_tick <= lkp_head_tick;
-    lkp_seq <= lkp_head_seq;
+    lkp_set <= lkp_pass ? lkp_second_set : lkp_head_set;
+    lkp_tag <= lkp_pass ? lkp_second_tag : lkp_head_tag;
+    lkp_flow <= lkp_pass ? lkp_second_flow : lkp_head_flow;
+    lkp_id <= lkp_pass ? lkp_second_id : lkp_head_id;
+    lkp_tick <= lkp_pass ? lkp_second_tick : lkp_head_tick;
+    lkp_seq <= lkp_pass ? lkp_second_seq : lkp_head_seq;
   end
 
 endmodule

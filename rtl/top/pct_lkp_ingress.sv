@@ -1,4 +1,5 @@
-// Lookup ingress: pin register, tick and sequence stamp, hash and skid buffer
+// Lookup ingress: pin register, tick and sequence stamp, hash and skid buffer.
+// Dispatch sees the two oldest lookups, so that one can pass the other.
 module pct_lkp_ingress (
   input  logic        clk,
   input  logic        reset,
@@ -13,6 +14,7 @@ module pct_lkp_ingress (
   input  logic        response_overdue,
 
   input  logic        pop,
+  input  logic        pop_second,
   input  logic        ack_pop,
   input  logic [1:0]  ack_stored,
   input  logic        ack_pin_valid,
@@ -21,13 +23,22 @@ module pct_lkp_ingress (
   output logic        head_valid,
   output logic [2:0]  head_bank,
   output logic [1:0]  head_older,
-  output logic [2:0]  second_bank,
   output logic [5:0]  head_set,
   output logic [22:0] head_tag,
   output logic [19:0] head_flow,
   output logic [11:0] head_id,
   output logic [15:0] head_tick,
-  output logic [7:0]  head_seq
+  output logic [7:0]  head_seq,
+
+  output logic        second_valid,
+  output logic [2:0]  second_bank,
+  output logic [1:0]  second_older,
+  output logic [5:0]  second_set,
+  output logic [22:0] second_tag,
+  output logic [19:0] second_flow,
+  output logic [11:0] second_id,
+  output logic [15:0] second_tick,
+  output logic [7:0]  second_seq
 );
 
   localparam int WIDTH = 85;
@@ -42,6 +53,7 @@ module pct_lkp_ingress (
   logic [22:0]      tag;
   logic [1:0]       older;
   logic [WIDTH-1:0] head_payload;
+  logic [WIDTH-1:0] second_payload;
   logic [1:0]       stored_next;
   logic             room;
 
@@ -83,25 +95,31 @@ module pct_lkp_ingress (
   pct_ingress_queue #(
     .WIDTH (WIDTH)
   ) u_queue (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .pin_valid    (pin_valid),
-    .pin_bank     (bank),
-    .pin_payload  ({set, tag, pin_flow, pin_id, tick_now, sequence_count}),
-    .pin_older    (older),
-    .pop          (pop),
-    .other_pop    (ack_pop),
-    .head_valid   (head_valid),
-    .head_bank    (head_bank),
-    .head_payload (head_payload),
-    .head_older   (head_older),
-    .second_bank  (second_bank),
-    .stored       (stored),
-    .stored_next  (stored_next)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .pin_valid        (pin_valid),
+    .pin_bank         (bank),
+    .pin_payload      ({set, tag, pin_flow, pin_id, tick_now, sequence_count}),
+    .pin_older        (older),
+    .pop              (pop),
+    .pop_second       (pop_second),
+    .other_pop        (ack_pop),
+    .other_pop_second (1'b0),
+    .head_valid       (head_valid),
+    .head_bank        (head_bank),
+    .head_payload     (head_payload),
+    .head_older       (head_older),
+    .second_valid     (second_valid),
+    .second_bank      (second_bank),
+    .second_payload   (second_payload),
+    .second_older     (second_older),
+    .stored           (stored),
+    .stored_next      (stored_next)
   );
 
   assign {head_set, head_tag, head_flow, head_id, head_tick, head_seq} = head_payload;
+  assign {second_set, second_tag, second_flow, second_id, second_tick, second_seq} = second_payload;
 
   // ready as for acknowledgments, and low while a response is overdue
   assign room = (stored_next == 2'd0) | (stored_next == 2'd1 & !lkp_ready);
