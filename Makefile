@@ -71,7 +71,7 @@ $(BANK_DEF) $(BANK)/3_place.odb &: $(BANK)/2_2_pdn.odb flow/pct_bank/place.tcl f
 
 # Clock tree and timing repair, outside CI
 cts: $(BANK)/4_cts.odb
-$(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl
+$(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl $(BANK_STAGE_COMMON)
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/cts.tcl 2>&1 | tee $(BANK)/4_cts.log
 	test -f $@
 
@@ -86,8 +86,13 @@ BANK_VIEW_FILES := $(BANK_VIEWS)/pct_bank.lef $(foreach corner,SS TT FF,$(BANK_V
 BANK_VIEW_STAMP := $(BANK)/views.stage
 $(shell mkdir -p $(BANK); [ "$$(cat $(BANK_VIEW_STAMP) 2>/dev/null)" = "$(BANK_VIEW_STAGE)" ] || echo $(BANK_VIEW_STAGE) > $(BANK_VIEW_STAMP))
 
+# The routed bank's abstract is trimmed to its outline with the shapes that stand past it added
+# back from its GDS (scripts/abstract_edges.py), so that the top reaches the edge pins.
+BANK_VIEW_GDS := $(if $(filter 6_final,$(BANK_VIEW_STAGE)),$(BANK)/6_final.gds)
+
 bank-views: $(BANK_VIEW_FILES)
-$(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(BANK_VIEW_STAMP) flow/pct_bank/views.tcl flow/pct_bank/setup.tcl constraints/pct_bank.sdc
+$(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(BANK_VIEW_STAMP) flow/pct_bank/views.tcl flow/pct_bank/setup.tcl constraints/pct_bank.sdc \
+		$(BANK_VIEW_GDS) scripts/abstract_edges.py
 	rm -rf $(BANK_VIEWS).new
 	mkdir -p $(BANK_VIEWS).new
 	sed '/set_driving_cell/d' constraints/pct_bank.sdc > $(BANK_VIEWS).new/pct_bank.sdc
@@ -97,6 +102,7 @@ $(BANK_VIEW_FILES) &: $(BANK)/$(BANK_VIEW_STAGE).odb $(BANK_VIEW_STAMP) flow/pct
 			|| { tail -20 $(BANK_VIEWS).new/$$corner.log; exit 1; }; \
 	done
 	for file in $(notdir $(BANK_VIEW_FILES)); do test -s $(BANK_VIEWS).new/$$file || { echo "views: no $$file"; exit 1; }; done
+	$(if $(BANK_VIEW_GDS),python3 scripts/abstract_edges.py --lef $(BANK_VIEWS).new/pct_bank.lef --gds $(BANK_VIEW_GDS))
 	mkdir -p $(BANK_VIEWS)
 	mv $(BANK_VIEWS).new/* $(BANK_VIEWS)/
 	rmdir $(BANK_VIEWS).new

@@ -4,6 +4,8 @@ BANK_ROUTE := $(BUILD)/pct_bank
 BANK_ROUTE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach memory,fakeram7_64x256 fakeram7_64x28 fakeram_256x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+# Scripts that every stage from the clock tree on sources besides its own
+BANK_STAGE_COMMON := flow/pct_bank/setup.tcl flow/common/stage.tcl
 BANK_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: bank-cts route bank-eco bank-final bank-routed-image
@@ -13,7 +15,7 @@ bank-cts: $(BANK_ROUTE)/4_cts.odb
 
 # Global and detailed routing. The script stops after global routing on a far setup miss.
 route: $(BANK_ROUTE)/5_route.odb
-$(BANK_ROUTE)/5_1_grt.odb $(BANK_ROUTE)/5_route.odb &: $(BANK_ROUTE)/4_cts.odb flow/pct_bank/route.tcl
+$(BANK_ROUTE)/5_1_grt.odb $(BANK_ROUTE)/5_route.odb &: $(BANK_ROUTE)/4_cts.odb flow/pct_bank/route.tcl $(BANK_STAGE_COMMON)
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/route.tcl 2>&1 | tee $(BANK_ROUTE)/5_route.log
 	test -f $(BANK_ROUTE)/5_route.odb
 	echo "router violations: $$(grep -c '^violation type' $(BANK_ROUTE)/5_route_drc.rpt)"
@@ -21,12 +23,12 @@ $(BANK_ROUTE)/5_1_grt.odb $(BANK_ROUTE)/5_route.odb &: $(BANK_ROUTE)/4_cts.odb f
 # Timing ECO on the routed database: repair and reroute of the touched nets, or the database
 # unchanged when nothing is violated
 bank-eco: $(BANK_ROUTE)/5_2_eco.odb
-$(BANK_ROUTE)/5_2_eco.odb: $(BANK_ROUTE)/5_route.odb flow/pct_bank/timing_eco.tcl
+$(BANK_ROUTE)/5_2_eco.odb: $(BANK_ROUTE)/5_route.odb flow/pct_bank/timing_eco.tcl flow/common/timing_eco.tcl $(BANK_STAGE_COMMON)
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/timing_eco.tcl 2>&1 | tee $(BANK_ROUTE)/5_2_eco.log
 	test -f $@
 
 # Fill, final database and timing
-$(BANK_ROUTE)/6_final.def $(BANK_ROUTE)/6_final.odb &: $(BANK_ROUTE)/5_2_eco.odb flow/pct_bank/finish.tcl
+$(BANK_ROUTE)/6_final.def $(BANK_ROUTE)/6_final.odb &: $(BANK_ROUTE)/5_2_eco.odb flow/pct_bank/finish.tcl $(BANK_STAGE_COMMON)
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/finish.tcl 2>&1 | tee $(BANK_ROUTE)/6_final.log
 	test -f $(BANK_ROUTE)/6_final.def
 

@@ -46,6 +46,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Supply feed points on the M9 straps (doc/plan.rst, Power)
+[power]
+# Feed points on a 40 um grid for each rail, each on the nearest M9 strap of
+# its net. Written by scripts/feed_points.py from the top's power grid.
+sources.VDD = [["M9", 18.760, 20.081], ["M9", 61.960, 20.081], ["M9", 105.160, 20.081], ["M9", 148.360, 20.081], ["M9", 180.760, 20.081], ["M9", 223.960, 20.081], ["M9", 267.160, 20.081], ["M9", 310.360, 20.081], ["M9", 342.760, 20.081], ["M9", 385.960, 20.081], ["M9", 429.160, 20.081], ["M9", 472.360, 20.081], ["M9", 515.560, 20.081], ["M9", 547.960, 20.081], ["M9", 591.160, 20.081], ["M9", 634.360, 20.081], ["M9", 677.560, 20.081], ["M9", 720.760, 20.081], ["M9", 753.160, 20.081], ["M9", 796.360, 20.081], ["M9", 839.560, 20.081], ["M9", 882.760, 20.081], ["M9", 18.760, 60.244], ["M9", 61.960, 60.244], ["M9", 105.160, 60.244], ["M9", 148.360, 60.244], ["M9", 180.760, 60.244], ["M9", 223.960, 60.244], ["M9", 267.160, 60.244], ["M9", 310.360, 60.244], ["M9", 342.760, 60.244], ["M9", 385.960, 60.244], ["M9", 429.160, 60.244], ["M9", 472.360, 60.244], ["M9", 515.560, 60.244], ["M9", 547.960, 60.244], ["M9", 591.160, 60.244], ["M9", 634.360, 60.244], ["M9", 677.560, 60.244], ["M9", 720.760, 60.244], ["M9", 753.160, 60.244], ["M9", 796.360, 60.244], ["M9", 839.560, 60.244], ["M9", 882.760, 60.244], ["M9", 18.760, 100.406], ["M9", 61.960, 100.406], ["M9", 105.160, 100.406], ["M9", 148.360, 100.406], ["M9", 180.760, 100.406], ["M9", 223.960, 100.406], ["M9", 267.160, 100.406], ["M9", 310.360, 100.406], ["M9", 342.760, 100.406], ["M9", 385.960, 100.406], ["M9", 429.160, 100.406], ["M9", 472.360, 100.406], ["M9", 515.560, 100.406], ["M9", 547.960, 100.406], ["M9", 591.160, 100.406], ["M9", 634.360, 100.406], ["M9", 677.560, 100.406], ["M9", 720.760, 100.406], ["M9", 753.160, 100.406], ["M9", 796.360, 100.406], ["M9", 839.560, 100.406], ["M9", 882.760, 100.406], ["M9", 18.760, 140.569], ["M9", 61.960, 140.569], ["M9", 105.160, 140.569], ["M9", 148.360, 140.569], ["M9", 180.760, 140.569], ["M9", 223.960, 140.569], ["M9", 267.160, 140.569], ["M9", 310.360, 140.569], ["M9", 342.760, 140.569], ["M9", 385.960, 140.569], ["M9", 429.160, 140.569], ["M9", 472.360, 140.569], ["M9", 515.560, 140.569], ["M9", 547.960, 140.569], ["M9", 591.160, 140.569], ["M9", 634.360, 140.569], ["M9", 677.560, 140.569], ["M9", 720.760, 140.569], ["M9", 753.160, 140.569], ["M9", 796.360, 140.569], ["M9", 839.560, 140.569], ["M9", 882.760, 140.569]]
+sources.VSS = [["M9", 15.960, 20.081], ["M9", 59.160, 20.081], ["M9", 102.360, 20.081], ["M9", 145.560, 20.081], ["M9", 188.760, 20.081], ["M9", 221.160, 20.081], ["M9", 264.360, 20.081], ["M9", 307.560, 20.081], ["M9", 350.760, 20.081], ["M9", 383.160, 20.081], ["M9", 426.360, 20.081], ["M9", 469.560, 20.081], ["M9", 512.760, 20.081], ["M9", 555.960, 20.081], ["M9", 588.360, 20.081], ["M9", 631.560, 20.081], ["M9", 674.760, 20.081], ["M9", 717.960, 20.081], ["M9", 761.160, 20.081], ["M9", 793.560, 20.081], ["M9", 836.760, 20.081], ["M9", 879.960, 20.081], ["M9", 15.960, 60.244], ["M9", 59.160, 60.244], ["M9", 102.360, 60.244], ["M9", 145.560, 60.244], ["M9", 188.760, 60.244], ["M9", 221.160, 60.244], ["M9", 264.360, 60.244], ["M9", 307.560, 60.244], ["M9", 350.760, 60.244], ["M9", 383.160, 60.244], ["M9", 426.360, 60.244], ["M9", 469.560, 60.244], ["M9", 512.760, 60.244], ["M9", 555.960, 60.244], ["M9", 588.360, 60.244], ["M9", 631.560, 60.244], ["M9", 674.760, 60.244], ["M9", 717.960, 60.244], ["M9", 761.160, 60.244], ["M9", 793.560, 60.244], ["M9", 836.760, 60.244], ["M9", 879.960, 60.244], ["M9", 15.960, 100.406], ["M9", 59.160, 100.406], ["M9", 102.360, 100.406], ["M9", 145.560, 100.406], ["M9", 188.760, 100.406], ["M9", 221.160, 100.406], ["M9", 264.360, 100.406], ["M9", 307.560, 100.406], ["M9", 350.760, 100.406], ["M9", 383.160, 100.406], ["M9", 426.360, 100.406], ["M9", 469.560, 100.406], ["M9", 512.760, 100.406], ["M9", 555.960, 100.406], ["M9", 588.360, 100.406], ["M9", 631.560, 100.406], ["M9", 674.760, 100.406], ["M9", 717.960, 100.406], ["M9", 761.160, 100.406], ["M9", 793.560, 100.406], ["M9", 836.760, 100.406], ["M9", 879.960, 100.406], ["M9", 15.960, 140.569], ["M9", 59.160, 140.569], ["M9", 102.360, 140.569], ["M9", 145.560, 140.569], ["M9", 188.760, 140.569], ["M9", 221.160, 140.569], ["M9", 264.360, 140.569], ["M9", 307.560, 140.569], ["M9", 350.760, 140.569], ["M9", 383.160, 140.569], ["M9", 426.360, 140.569], ["M9", 469.560, 140.569], ["M9", 512.760, 140.569], ["M9", 555.960, 140.569], ["M9", 588.360, 140.569], ["M9", 631.560, 140.569], ["M9", 674.760, 140.569], ["M9", 717.960, 140.569], ["M9", 761.160, 140.569], ["M9", 793.560, 140.569], ["M9", 836.760, 140.569], ["M9", 879.960, 140.569]]
+
 # The bank partition, hardened at its own level
 [[macro]]
 name = "pct_bank"
@@ -99,3 +106,4 @@ reason = "held by the core side while done is high, and sampled once the synchro
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "u_reg_reset.stages"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; the core side of the register handshake takes the front end's synchronized reset through one more in clk"
+

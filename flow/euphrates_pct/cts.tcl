@@ -1,10 +1,71 @@
 # euphrates_pct clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/stage.tcl
 read_db $build/3_place.odb
 prepare_design
+set_routing_layers -signal M2-M7 -clock M5-M7
+define_corner_scenes
 
-# The trunk runs along the south strip to the eight bank clock pins and is balanced against
-# the latency inside the banks, which only the routed bank's timing views give. Until the
-# tree is written this step stops, so that no later stage runs on ideal clocks by mistake.
-error "cts: the top-level clock tree is not implemented"
+set block [ord::get_db_block]
+set count [llength [$block getInsts]]
+
+# Port buffers
+buffer_ports -inputs -outputs
+detailed_placement
+set added [expr {[llength [$block getInsts]] - $count}]
+set count [llength [$block getInsts]]
+puts "ports: $added buffers"
+
+# Clock wires run on M6 along the strips and on M5 across them.
+set_wire_rc -clock -layers {M6 M5}
+
+# Trees
+# clk is balanced against the latency inside the banks, which their models give at the clock
+# pin (about 150 ps at SS), so the strip registers come out about that much later than the
+# bank pins. reg_clk gets a tree of its own. The builder's default for blocks this large gives
+# the nets into the bank pins double width and spacing too, which overflowed the gcells at the
+# bank's pin rows, so only the upper half of the tree gets the rule.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30 -apply_ndr half
+set added [expr {[llength [$block getInsts]] - $count}]
+set count [llength [$block getInsts]]
+puts "tree: $added buffers"
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Bank clock pins against the top's registers
+proc report_tree {} {
+    set banks {}
+    foreach pin [get_pins u_bank_*/clk] {
+        lappend banks [get_property $pin arrival_max_rise]
+    }
+    puts [format "clock: bank pins at %.1f to %.1f ps at SS, registers at %.1f ps mean at SS and %.1f ps at FF" \
+        [tcl::mathfunc::min {*}$banks] [tcl::mathfunc::max {*}$banks] \
+        [mean_clock_arrival clk SS] [mean_clock_arrival clk FF]]
+}
+report_tree
+
+# Repair
+repair_timing -setup -skip_pin_swap
+set added [expr {[llength [$block getInsts]] - $count}]
+set count [llength [$block getInsts]]
+puts "setup repair: $added cells"
+repair_timing -hold -hold_margin 10
+set added [expr {[llength [$block getInsts]] - $count}]
+puts "hold repair: $added cells"
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_tree
+report_stage $build/4_cts_paths.rpt
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/4_cts.v

@@ -26,6 +26,7 @@ set bank_height [ord::dbu_to_microns [$master getHeight]]
 set margin 2.16   ;# eight rows and forty sites between die edge and core, where the edge pins' wires turn
 set channel 3.996 ;# room for the scan wires to each bank's west edge and a column of rows, well under the 10 um limit
 set halo 0.54     ;# two rows between a bank and the nearest top row, so no top rail touches the bank's edge shapes
+set pin_band 1.62 ;# six rows north and south of a bank, where the wires of its edge pins turn along the strip
 set north 12.15   ;# 45 rows: about 190 wires cross its middle (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and ready at 21 each), half of its M4 and M6 tracks
 set south 16.2    ;# 60 rows: about 255 wires cross its middle (lookup spine 85, four banks' lookup, response and credit wires at 38 each, scan) beside the egress queues
 
@@ -73,14 +74,16 @@ foreach name $banks {
 # from both strips, and without these rows legalization moved it up to 65 um into either
 # strip, so that some of its paths crossed the bank row three times.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y $pin_band
 
-# Placement blockages over the banks and their halos
+# Placement blockages over the banks, their halos and the pin bands
+# With only the halo north and south, global routing overflowed M2 by a track or two in the
+# strips' rows next to the bank pins, where cells took the tracks that the pins' wires turn on.
 foreach name $banks {
     set box [[$block findInst $name] getBBox]
     create_blockage -region [list \
-        [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
-        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+        [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $pin_band}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $pin_band}]]
 }
 
 # Pins

@@ -15,10 +15,13 @@ set_voltage_domain -power VDD -ground VSS
 # no signals and are laid wide and dense.
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 2.72 -extend_to_core_ring
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 3.0 -extend_to_core_ring
-add_pdn_connect -grid top -layers {M1 M7}
+# The stack starts on the M2 rails, since one from the M1 rail breaks the V1 corner spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 # At the default pitch the V8 arrays fail the GDS check, so their cuts stand 114 nm apart.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -6,9 +6,13 @@ read_db $build/2_2_pdn.odb
 prepare_design
 
 # Placement
-# The strips are about 6% full. A target density of 0.6 keeps the ingress and egress logic
-# together at the middle of the die rather than spread along the strips.
-global_placement -timing_driven -density 0.6
+# The strips are about 6% full. A target density well below 1 keeps the ingress and egress
+# logic together at the middle of the die rather than spread along the strips. At 0.6 the first
+# route overflowed M2 and M3 by a few tracks at the middle of the south strip, where cells
+# stood closest, so the cells there are spread with a lower target and a site of padding on
+# each side.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -density 0.5
 
 # Scan chains by place
 # The banks' chains run straight to their own ports. The top's clk flops make two chains

@@ -33,3 +33,27 @@ proc prepare_design {} {
     set_dont_use $::dont_use
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# Slow and fast scenes, from the clock tree on
+# Hold is repaired at FF and setup at SS. Each scene names its own cell libraries and the
+# bank's model of the same corner.
+proc define_corner_scenes {} {
+    foreach scene {SS FF} {
+        set files {}
+        foreach vt {LVT RVT SLVT} {
+            foreach library [list AO_${vt}_${scene}_nldm_211120.lib.gz INVBUF_${vt}_${scene}_nldm_220122.lib.gz \
+                                 OA_${vt}_${scene}_nldm_211120.lib.gz SIMPLE_${vt}_${scene}_nldm_211120.lib.gz \
+                                 SEQ_${vt}_${scene}_nldm_220123.lib] {
+                lappend files $::platform/lib/NLDM/asap7sc7p5t_$library
+            }
+        }
+        if {$scene eq "SS"} {
+            lappend files $::env(BANK_LIB)
+        } else {
+            foreach file $files { read_liberty $file }
+            read_liberty $::env(BANK_FAST_LIB)
+            lappend files $::env(BANK_FAST_LIB)
+        }
+        define_scene $scene -liberty $files
+    }
+}

@@ -1,31 +1,11 @@
 # pct_bank clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/stage.tcl
 read_db $build/3_place.odb
 prepare_design
 
-# Fast corner
-# Hold is repaired at FF and setup at SS, so the fast libraries join the slow ones that the
-# setup reads, and each scene names its own set. The memories have one view for both.
-set scene_libraries {}
-foreach scene {SS FF} {
-    set files {}
-    foreach vt {LVT RVT SLVT} {
-        foreach library [list AO_${vt}_${scene}_nldm_211120.lib.gz INVBUF_${vt}_${scene}_nldm_220122.lib.gz \
-                             OA_${vt}_${scene}_nldm_211120.lib.gz SIMPLE_${vt}_${scene}_nldm_211120.lib.gz \
-                             SEQ_${vt}_${scene}_nldm_220123.lib] {
-            lappend files $platform/lib/NLDM/asap7sc7p5t_$library
-        }
-    }
-    if {$scene ne $corner} {
-        foreach file $files { read_liberty $file }
-    }
-    foreach memory $memories { lappend files $platform/lib/NLDM/$memory.lib }
-    dict set scene_libraries $scene $files
-}
-dict for {scene files} $scene_libraries {
-    define_scene $scene -liberty $files
-}
+define_corner_scenes
 
 # Port buffers
 # Hold buffers are put in before some loads of an input, and the port then drives logic too.
@@ -110,22 +90,7 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency
-foreach scene {SS FF} {
-    puts "scene $scene"
-    report_checks -scenes $scene -path_delay max -format end -group_path_count 3 -digits 1
-    report_checks -scenes $scene -path_delay min -format end -group_path_count 3 -digits 1
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/4_cts_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/4_cts_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage $build/4_cts_paths.rpt
 
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

@@ -1,30 +1,12 @@
 # pct_bank routing
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/stage.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 prepare_design
 
-# Fast corner
-set scene_libraries {}
-foreach scene {SS FF} {
-    set files {}
-    foreach vt {LVT RVT SLVT} {
-        foreach library [list AO_${vt}_${scene}_nldm_211120.lib.gz INVBUF_${vt}_${scene}_nldm_220122.lib.gz \
-                             OA_${vt}_${scene}_nldm_211120.lib.gz SIMPLE_${vt}_${scene}_nldm_211120.lib.gz \
-                             SEQ_${vt}_${scene}_nldm_220123.lib] {
-            lappend files $platform/lib/NLDM/asap7sc7p5t_$library
-        }
-    }
-    if {$scene ne $corner} {
-        foreach file $files { read_liberty $file }
-    }
-    foreach memory $memories { lappend files $platform/lib/NLDM/$memory.lib }
-    dict set scene_libraries $scene $files
-}
-dict for {scene files} $scene_libraries {
-    define_scene $scene -liberty $files
-}
+define_corner_scenes
 
 # Global route
 # Signals stay on M2 to M6 and the clock on M4 to M6, so that M7 over the bank is left to
@@ -48,21 +30,7 @@ global_route -end_incremental
 
 # Reports
 estimate_parasitics -global_routing
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency
-foreach scene {SS FF} {
-    puts "scene $scene"
-    report_checks -scenes $scene -path_delay max -format end -group_path_count 3 -digits 1
-    report_checks -scenes $scene -path_delay min -format end -group_path_count 3 -digits 1
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/5_1_grt_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage $build/5_1_grt_paths.rpt
 
 # A setup miss of more than 5% of the clock is left to the placement, not to the router.
 with_output_to_variable text { report_worst_slack -max -digits 1 }

@@ -67,3 +67,24 @@ proc check_constraints {} {
         error "constraints: [llength $faults] faults, such as [lindex $faults 0]"
     }
 }
+
+# Slow and fast scenes, from the clock tree on
+# Hold is repaired at FF and setup at SS, so the fast libraries join the slow ones that the
+# setup reads, and each scene names its own set. The memories have one view for both.
+proc define_corner_scenes {} {
+    foreach scene {SS FF} {
+        set files {}
+        foreach vt {LVT RVT SLVT} {
+            foreach library [list AO_${vt}_${scene}_nldm_211120.lib.gz INVBUF_${vt}_${scene}_nldm_220122.lib.gz \
+                                 OA_${vt}_${scene}_nldm_211120.lib.gz SIMPLE_${vt}_${scene}_nldm_211120.lib.gz \
+                                 SEQ_${vt}_${scene}_nldm_220123.lib] {
+                lappend files $::platform/lib/NLDM/asap7sc7p5t_$library
+            }
+        }
+        if {$scene ne $::corner} {
+            foreach file $files { read_liberty $file }
+        }
+        foreach memory $::memories { lappend files $::platform/lib/NLDM/$memory.lib }
+        define_scene $scene -liberty $files
+    }
+}

@@ -1,0 +1,89 @@
+# Timing ECO on a routed database, sourced by each level's timing_eco.tcl once the design and
+# its scenes are loaded. eco_top_layer names the level's highest signal layer.
+
+proc worst_slack {kind} {
+    with_output_to_variable text { report_worst_slack -$kind -digits 1 }
+    return [lindex $text end]
+}
+
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc read_routed_parasitics {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $::build/$name.spef
+    read_spef $::build/$name.spef
+}
+
+# Pins of each signal net, with the place, orientation and cell of their instances
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set items {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            lappend items [list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+# Timing on the extracted wires
+read_routed_parasitics 5_2_eco_before
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+set electrical [electrical_violations]
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+    $setup_slack $hold_slack $electrical]
+
+set block [ord::get_db_block]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    puts "eco: no violation, the routed database is kept as it is"
+} else {
+    # Repair
+    # Cells that keep their place, cell and pins keep their wires. Every other net loses its
+    # wires and is routed again from the updated guides.
+    set before [net_pins $block]
+    set count [llength [$block getInsts]]
+    # Each repair runs only for violations of its own. Buffering for wire length alone added
+    # about 500 cells at the top and took 45 ps of its setup slack. Hold buffers can leave
+    # slew faults of their own, so slew and capacitance come last.
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -skip_pin_swap
+    }
+    repair_timing -hold -hold_margin 5
+    if {[electrical_violations]} {
+        repair_design
+    }
+    detailed_placement
+    check_placement -verbose
+    puts "eco: [expr {[llength [$block getInsts]] - $count}] cells added"
+
+    set touched 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental
+
+    if {$touched} {
+        detailed_route -output_drc $build/5_2_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $eco_top_layer \
+            -verbose 1
+        read_routed_parasitics 5_2_eco_after
+    }
+    puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+        [worst_slack max] [worst_slack min] [electrical_violations]]
+}
+
+# Reports
+report_stage $build/5_2_eco_paths.rpt
+write_db $build/5_2_eco.odb
+write_def $build/5_2_eco.def
