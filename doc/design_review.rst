@@ -289,6 +289,94 @@ Found by the protocol models
      - ``formal/bank_pipeline.m`` (the unheld scrub gives this
        counterexample); ``tests/pct_bank_tb.sv``
 
+Review of the dispatch change
+-----------------------------
+
+Dispatch was changed so that a lookup may pass an older lookup of another
+bank (plan, "Hash and dispatch"). A reviewer with no part in it got only the
+requirements and the revised plan, worked cases through it by hand and in a
+small model of the plan's rules, and reported the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.1
+     - An acknowledgment X for bank 1 waits behind one for a full bank, and
+       lookup B for bank 1 waits behind X. A younger lookup C to bank 2 then
+       takes the lookup bus, B leaves a cycle after X, finds the bank's queue
+       empty and is answered after 19 cycles, although the plan says a
+       lookup that waited at the top never finds its bank free.
+     - high, as read from the plan
+     - No design change. The plan now states the interface's definition of
+       a free bank, under which B does not find its bank free, because X is
+       under way in bank 1 as B arrives. The bank's free flag follows the
+       same definition (no earlier acknowledgment waiting, arriving with the
+       lookup or under way, and every response credit home), so B gets no
+       egress priority either.
+     - ``hol_latency``, ``idle_latency`` (free lookups held to 16 cycles by
+       the interface's definition); ``formal/credit.m``
+   * - 5.2
+     - Two banks' lookups are not free and starve in the egress behind a
+       steady stream of free lookups. At 64 cycles each takes one output
+       cycle, and ``lkp_ready`` falls only then, with about ten free lookups
+       already in flight, which reach 17 and 18 cycles (24 with five busy
+       banks).
+     - high
+     - ``lkp_ready`` is now low from 48 cycles of waiting, while the
+       priority stays at 64, so the lookups in flight leave first
+       (``pct_response_queue``, ``pct_egress``).
+     - no bench run yet (see Open items)
+   * - 5.3
+     - "Free" is not defined in the plan, and with a bank-side reading a
+       lookup behind a flowlet hold, one without a response credit, one
+       behind unanswered responses of its bank, or one right after reset
+       exceeds 16 cycles.
+     - medium, as read from the plan
+     - No design change. Under the interface's definition none of these
+       finds its bank free, and no port accepts a transfer until every bank
+       has cleared. The plan now states the definition.
+     - ``flowlet``, ``backpressure``, ``core_reset``
+   * - 5.4
+     - The acknowledgment head's decision needs the older lookup's go,
+       which needs the younger's, which needs the acknowledgment's, so the
+       rule as written is a combinational loop.
+     - low
+     - The design takes the younger lookup's credit and order terms, not its
+       go, which is exact. The plan now says so.
+     - lint in every build; ``design`` and ``sdc`` checks of the sign-off
+       command
+   * - 5.5
+     - Ready is registered, so transfers are still accepted in the edges
+       after ``rst_n`` falls, while the reset travels through its pipeline.
+     - low
+     - No change. The interface states that ready falls within four edges,
+       that transfers at those edges take place and that they are dropped
+       with everything accepted before the reset takes effect.
+     - ``core_reset``
+   * - 5.6
+     - With a gap above 49,152 ticks the scrub's clamp makes an expired
+       flow look live again.
+     - medium, as read from the plan
+     - No change. A written gap is clamped to 32,768 ticks
+       (``doc/interface.rst``, configuration registers), which the clamp
+       allows for.
+     - ``status_regs`` (the gap clamp); ``tests/pct_bank_tb.sv`` (largest
+       gap)
+
+The reviewer's model also held these: each bank received its requests in
+acceptance order over 400 random runs, the ``lkp_first`` case in which the
+second lookup goes with an acknowledgment older than itself, the counts of
+older requests against the true order, a passed lookup losing at most one
+cycle, at most two lookups held at the top with full acceptance rates, no
+deadlock under long ``rsp_ready`` stalls, and the credit loops (5 and 12
+cycles).
+
 Open items
 ----------
 
@@ -302,15 +390,9 @@ Open items
 * 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
   the committed benches can not override a parameter, so no committed run
   covers it.
-* 2.3, the egress side is fixed, but the same traffic shows a second wait
-  at the ingress. The lookup stream is dispatched in order, so while twelve
-  lookups to one bank wait at the top for its queue, a lookup to a free bank
-  accepted behind them waits too: the ``idle_latency`` run prints a largest
-  latency of 23 cycles for the lookups rotating over the other seven banks
-  (``NOTE`` line, not held to the limit). The interface excludes such a
-  lookup from the 16-cycle bound. Per-bank lookup queues at the top would
-  remove the wait, since ``lkp_ready`` would then hold back only lookups not
-  yet accepted; that change is not made yet.
+* 5.2, the late-response rule has no bench run yet. The bench's workload and
+  ``hol_latency`` runs pass with it, but none builds the starving responses
+  of the failing case.
 * The top's timing is after global placement with ideal clocks. The bank
   has a first routed layout (runs/README.rst, run 06), but the top's clock
   tree and routing, IR drop, DRC, LVS and the full sign-off runs have not

@@ -428,8 +428,10 @@ waiting or under way, when it arrives there. Its latency is at most 16
 cycles, whatever the lookups and responses of other banks are doing, as long
 as ``rsp_ready`` is high. To keep that bound, responses of lookups that found
 their bank free leave before others, oldest first. A response that has
-waited 64 cycles is then served first, and ``lkp_ready`` stays low while it
-waits, so no response waits for ever.
+waited 64 cycles is then served first, so no response waits for ever. To
+keep such a response from delaying lookups that found their bank free,
+``lkp_ready`` is low while any response has waited 48 cycles or more, and the
+lookups already in flight leave before it reaches 64.
 
 Reset and clearing
 ------------------

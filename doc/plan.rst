@@ -277,15 +277,22 @@ the free entries of that bank's input queue. A request is dispatched when its
 bank has a credit and no older request that is still waiting at the top goes
 to the same bank. Acknowledgments leave from the head of their stream, in
 order. For lookups, dispatch looks at both requests the ingress can hold and
-sends the younger when it can go, else the older. A lookup that has waited at
-the top never finds its bank free, because it waited for an earlier operation
-of its bank, while the lookup behind it may, so the younger takes the cycle.
+sends the younger when it can go, else the older. A lookup finds its bank
+free (``doc/interface.rst``, "Throughput and latency") when every earlier lookup of its bank
+has been answered, none still waits at the top, and the bank holds no earlier
+acknowledgment, waiting or under way, as it arrives. A lookup that has waited
+at the top never finds its bank free, because it waited for an earlier
+operation of its bank, which is still in the bank when it arrives, while the
+lookup behind it may, so the younger takes the cycle.
 The older then loses at most two cycles, since ``lkp_ready`` admits a new
 lookup only every second cycle while one waits. The younger never passes a
 lookup of its own bank, so each bank still gets its lookups in acceptance
 order, while lookups of different banks leave in any order. A lookup to a free
 bank is therefore always dispatched in the cycle after the pin register takes
-it, whatever waits at the top for other banks.
+it, whatever waits at the top for other banks. The acknowledgment head's
+decision takes the second lookup's credit and order terms rather than its
+go, which is exact because a second lookup to the same bank as an older
+lookup head can not go anyway, so the decisions form no combinational loop.
 
 Per-bank lookup queues at the top would remove the wait as well, but they
 cost eight queues and a ready rule over all of them. With at most two lookups
@@ -320,9 +327,17 @@ credit. A bank
 issues a lookup only when it holds a response credit, so a stalled response
 never blocks its pipeline. The egress serves, in this order: a response that
 has waited 64 cycles; the oldest response whose lookup found its bank free;
-the oldest response. An empty queue is bypassed. While a response has waited
-64 cycles, ``lkp_ready`` is low. The output stage is a two-entry skid buffer
-beside the south pins, loaded under ``rsp_ready`` directly.
+the oldest response. An empty queue is bypassed. From the time a response
+has waited 48 cycles, ``lkp_ready`` is low. The 16 cycles left before it
+turns overdue let the lookups in flight, at most one accepted per cycle and
+about 12 cycles from the port to the egress, leave first, so an overdue
+response never takes the output from a lookup that found its bank free. With
+``lkp_ready`` low only from 64 cycles, the review of the dispatch change
+worked a case in which six responses of two busy banks starve behind a stream
+of free lookups and then each take one output cycle, which puts ten free
+lookups at 17 and 18 cycles.
+The output stage is a two-entry skid buffer beside the south pins, loaded
+under ``rsp_ready`` directly.
 
 Register port
 ~~~~~~~~~~~~~

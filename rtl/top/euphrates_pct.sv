@@ -86,7 +86,7 @@ module euphrates_pct (
   logic             lkp_pop;
   logic             lkp_pop_second;
   logic             banks_ready;
-  logic             response_overdue;
+  logic             response_late;
 
   // request buses to the banks
   logic [7:0]       bank_ack_valid;
@@ -212,7 +212,7 @@ module euphrates_pct (
     .lkp_ready        (lkp_ready),
     .tick_now         (time_now[21:6]),
     .banks_ready      (banks_ready),
-    .response_overdue (response_overdue),
+    .response_late    (response_late),
     .pop              (lkp_pop),
     .pop_second       (lkp_pop_second),
     .ack_pop          (ack_pop),
@@ -309,7 +309,7 @@ module euphrates_pct (
     .rsp_valid        (rsp_valid),
     .rsp_data         (rsp_data),
     .rsp_ready        (rsp_ready),
-    .response_overdue (response_overdue)
+    .response_late    (response_late)
   );
 
   pct_reg_port u_reg_port (

@@ -18,13 +18,14 @@ module pct_egress (
   output logic [23:0]      rsp_data,
   input  logic             rsp_ready,
 
-  output logic             response_overdue
+  output logic             response_late
 );
 
   logic [7:0]       head_valid;
   logic [7:0][23:0] head_data;
   logic [7:0][7:0]  head_seq;
   logic [7:0]       head_free;
+  logic [7:0]       head_late;
   logic [7:0]       head_overdue;
   logic [7:0][1:0]  head_class;
   logic [7:0][7:0]  beats;
@@ -62,6 +63,7 @@ module pct_egress (
       .head_data      (head_data[k]),
       .head_seq       (head_seq[k]),
       .head_free      (head_free[k]),
+      .head_late      (head_late[k]),
       .head_overdue   (head_overdue[k])
     );
 
@@ -112,7 +114,10 @@ module pct_egress (
     end
   end
 
-  assign response_overdue = head_overdue != 8'd0;
+  // New lookups are held off from 48 cycles on, so that the lookups already
+  // in flight have left before an overdue response takes the output at 64 and
+  // none of them waits behind it.
+  assign response_late = head_late != 8'd0;
 
   // Output skid buffer. rsp_ready is not registered at its pin, it loads the
   // output register directly. The egress pushes only while the skid register

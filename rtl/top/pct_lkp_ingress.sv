@@ -11,7 +11,7 @@ module pct_lkp_ingress (
 
   input  logic [15:0] tick_now,
   input  logic        banks_ready,
-  input  logic        response_overdue,
+  input  logic        response_late,
 
   input  logic        pop,
   input  logic        pop_second,
@@ -121,14 +121,14 @@ module pct_lkp_ingress (
   assign {head_set, head_tag, head_flow, head_id, head_tick, head_seq} = head_payload;
   assign {second_set, second_tag, second_flow, second_id, second_tick, second_seq} = second_payload;
 
-  // ready as for acknowledgments, and low while a response is overdue
+  // ready as for acknowledgments, and low while a response is late
   assign room = (stored_next == 2'd0) | (stored_next == 2'd1 & !lkp_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lkp_ready <= 1'b0;
     end else begin
-      lkp_ready <= banks_ready & room & !response_overdue;
+      lkp_ready <= banks_ready & room & !response_late;
     end
   end
 

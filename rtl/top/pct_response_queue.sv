@@ -1,7 +1,8 @@
 // Response queue of one bank in the egress, behind the spine register.
 // A response arriving at an empty queue is offered straight from the spine
-// register. Each stored response keeps its arrival time, and a sticky flag
-// marks it overdue once it has waited 64 cycles since it arrived there.
+// register. Each stored response keeps its arrival time, and sticky flags
+// mark it late once it has waited 48 cycles since it arrived there and
+// overdue once it has waited 64.
 module pct_response_queue (
   input  logic        clk,
   input  logic        reset,
@@ -18,6 +19,7 @@ module pct_response_queue (
   output logic [23:0] head_data,
   output logic [7:0]  head_seq,
   output logic        head_free,
+  output logic        head_late,
   output logic        head_overdue
 );
 
@@ -37,6 +39,7 @@ module pct_response_queue (
   logic [DEPTH-1:0] slot_write;
   logic [DEPTH-1:0] slot_clk;
   logic [WIDTH-1:0] slot_entry [DEPTH];
+  logic [DEPTH-1:0] slot_late;
   logic [DEPTH-1:0] slot_overdue;
   logic [WIDTH-1:0] stored_entry;
   logic [23:0]      stored_data;
@@ -89,8 +92,10 @@ module pct_response_queue (
 
     always_ff @(posedge clk) begin
       if (slot_write[i]) begin
+        slot_late[i] <= 1'b0;
         slot_overdue[i] <= 1'b0;
       end else begin
+        slot_late[i] <= slot_late[i] | (waited >= 7'd47);
         slot_overdue[i] <= slot_overdue[i] | (waited >= 7'd63);
       end
     end
@@ -131,6 +136,7 @@ module pct_response_queue (
   assign head_data = stored_any ? stored_data : arrival_data;
   assign head_seq = stored_any ? stored_seq : arrival_seq;
   assign head_free = stored_any ? stored_free : arrival_free;
+  assign head_late = stored_any & ((slot_late & read_slot) != '0);
   assign head_overdue = stored_any & ((slot_overdue & read_slot) != '0);
 
   // The bank's six response credits hold the spine register and the queue
