@@ -49,7 +49,7 @@
       "+test=reg_reset",
       "+test=status_regs",
       "+test=backpressure +seed=2",
-      "+test=config +seed=3"
+      "+test=hol_latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,7 +35,8 @@ one the response shows. Each run prints ``TRACE`` lines, which
        ``FIGURE idle_lookup_latency`` and fails above 16
    * - ``same_row``
      - two operations on one set at every spacing, acknowledgment and lookup
-       at one edge, miss then hit
+       at one edge, miss then hit; 90 ECN marks on one path, which take its
+       ECN fraction to the 1023 limit, read back through a live flowlet
    * - ``flowlet``
      - lookups of one flow at every slot spacing up to four slots, alone and
        between acknowledgments and other flows; two flows in one flowlet
@@ -44,20 +45,39 @@ one the response shows. Each run prints ``TRACE`` lines, which
      - more than four destinations in one set, SRRIP aging and allocation
    * - ``backpressure``, ``backpressure`` seed 2
      - random ``rsp_ready``; every tag answered exactly once
-   * - ``config``, ``config`` seed 3
-     - weights and gap changed in mid-traffic
+   * - ``config``
+     - weights and gap changed in mid-traffic, in two passes on fresh
+       destinations
    * - ``core_reset``
      - a core reset alone in mid-traffic, acknowledgments echoing send times
        from before it, a register access across it, and an access in the
-       first cycle that the ports are ready again
+       first cycle that the ports are ready again; status reads cut by a
+       core reset at every offset from 6 to 25 cycles after ``reg_req``
+       rises, which covers the read's whole time in the core domain
    * - ``reg_reset``
      - a register port reset alone with an access half done, and an access
        in the first cycle after it
    * - ``status_regs``
      - status events around clear-on-read reads, every register, unmapped
        addresses and the gap clamp
+   * - ``hol_latency``
+     - one bank kept saturated with lookups, and every third lookup to one of
+       the seven other banks whose earlier lookups have all been answered;
+       prints ``FIGURE hol_lookup_latency`` and fails above 16
 
-The twelve runs take about 2.4 s in the simulator after a two-minute build.
+The sign-off command takes at most twelve runs of a bench, so ``config``
+seed 3 runs only in ``make sim`` and in the bank's list, and ``hol_latency``
+takes its place in the top's list. ``config`` makes two passes, each on fresh
+destinations with its own random gaps, to make up for the lost seed. The
+twelve runs take about 2.5 s in the simulator after a two-minute build, and
+none takes more than 0.5 s.
+
+``hol_latency`` holds the lookup latency to the target of the block
+implementation specification (a path within 16 cycles when its bank is
+free) while another bank is saturated. The lookup ingress lets a lookup pass
+an older lookup of another bank, so a lookup to a free bank does not wait
+behind the saturated bank's lookups. The run passes with
+``FIGURE hol_lookup_latency 13``.
 ``workload`` also holds each stream's rate to 99%, and ``backpressure``
 saturates one bank with each stream in turn and counts its operations
 against the scrub rule.
@@ -68,8 +88,9 @@ Bank unit bench
 ``tests/pct_bank_tb.sv`` drives one ``pct_bank`` through its boundary ports
 and sets the tick directly. It takes a flow idle past one 16-bit tick wrap
 (the scrub must keep it expired) and tests the largest gap, 32,768 ticks,
-exactly at and one above. It runs in CI and as an extra bench of the bank's
-sign-off configuration.
+exactly at and one above. It also takes one path's ECN fraction to its
+limit. It runs in CI and as an extra bench of the bank's sign-off
+configuration.
 
 Reference model
 ---------------
@@ -132,6 +153,80 @@ that cover every index bit at 0 and 1.
        cycles or 100 s of top-level simulation. The bank's unit bench
        catches the same fault at its level.
 
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over every
+run of a level, counting both arms of each ``if`` and ``?:`` and each case
+item. Each level must reach 90% of both. The bank's figures come from the
+top-level runs, where its eight instances count as one module, together with
+its unit bench. Alone, the check takes about 2.5 minutes a level with four
+jobs, most of it in the instrumented build. ``make bench-check`` runs it at
+both levels beside the bench and mutant checks, and the whole target took
+21 minutes with four jobs.
+
+The figures below are from ``make bench-check SIGNOFF_JOBS=4``, which runs
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage``
+at each level, on the working tree with today's RTL, on which every run of
+``make sim`` passes. The first column is ``--only coverage`` with the
+committed bench on the same RTL, with no exclusions.
+
+.. list-table:: Coverage, lines / branches
+   :header-rows: 1
+
+   * - Level
+     - Committed bench
+     - Now
+     - Excluded points
+   * - ``pct_bank``
+     - 100.0% / 99.33%
+     - 100.0% (323 of 323) / 100.0% (149 of 149)
+     - none
+   * - ``euphrates_pct``
+     - 98.96% / 98.38%
+     - 100.0% (665 of 665) / 100.0% (304 of 304)
+     - 4 of 413
+
+Without its exclusions the top now misses four lines and three branch arms,
+all in the register port's state machines (99.40% of lines and 99.03% of
+branches). The top-level runs alone reach every line and branch of the
+bank.
+
+Two sequences were added for the points that the committed bench missed.
+The 90 ECN marks in ``same_row`` and in the bank unit bench take an ECN
+fraction to its 1023 limit, so the clamp in ``pct_bank_record_update`` is
+taken. The status reads cut by a core reset in ``core_reset`` take
+``pct_reg_handshake`` from ``ACCESS`` back to ``IDLE``.
+
+What no legal sequence at the ports can reach is excluded in the top's
+sign-off configuration, with the reason written there:
+
+.. list-table:: Coverage exclusions
+   :header-rows: 1
+
+   * - Module and line
+     - Why no port reaches it
+   * - ``pct_reg_port``, ``default`` arm of the state machine
+     - The state register leaves reset in ``IDLE`` and is only loaded with
+       its three named states, so the fourth code never occurs.
+   * - ``pct_reg_handshake``, ``default`` arm of the state machine
+     - The same holds for the core side's state register.
+   * - ``pct_reg_port``, ``PENDING`` waiting for ``busy`` and ``done`` to fall
+     - The requester holds ``reg_req`` until it samples ``reg_ack`` and then
+       drives it low for a cycle. The next access therefore enters
+       ``PENDING`` four ``reg_clk`` edges after the edge that raised
+       ``reg_ack``, and first reads the synchronized ``busy`` and ``done``
+       as they were at the third edge, 15 ns later. The core side drops both
+       within four ``clk`` cycles (4.4 ns) of ``request`` falling. A register
+       port reset holds the core side in reset until after the front end has
+       left it, so both are low then too. The exclusion matches the line,
+       so it also takes out the arm that is taken.
+
+Note that the 90% bar is loose for this bench. The ``reg_reset`` run alone
+reaches about 99% of the top's lines and 94% of its branches, so the figures
+are worth watching and not only the verdict. An exclusion that matches
+nothing fails the check, so one that the RTL has outgrown is seen at once.
+
 Layout checks
 -------------
 
@@ -144,5 +239,5 @@ synchronizer on a chain, and a broken link.
 Not run yet
 -----------
 
-Coverage, gate-level simulation, the scan shift simulation and the
-four-state reset simulation are part of the first full pass to GDS.
+Gate-level simulation, the scan shift simulation and the four-state reset
+simulation are part of the first full pass to GDS.

@@ -6,7 +6,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_PERIOD_NS := 1.111
 # A run is a test name, or NAME:SEED for another seed of the same test
 SIM_RUNS := workload idle_latency same_row flowlet replacement backpressure config core_reset reg_reset \
-	status_regs backpressure:2 config:3
+	status_regs backpressure:2 config:3 hol_latency
 SIM_TIMEOUT := 300
 
 # The RTL of the design description, the memories' own models, and a model of

@@ -11,9 +11,12 @@ trace-check: sim
 		echo "replay $$log"; python3 model/check_trace.py $$log || exit 1; \
 	done
 
-# The sign-off command's function checks on both levels, mutants included
+# The sign-off command's function checks on both levels, mutants and coverage included
+SIGNOFF_JOBS ?= 6
 bench-check:
-	signoff run signoff/pct_bank.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/pct_bank.function
-	signoff run signoff/euphrates_pct.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/euphrates_pct.function
+	signoff run signoff/pct_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/pct_bank.function
+	signoff run signoff/euphrates_pct.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/euphrates_pct.function
 
 test: model-test trace-check sim-bank bench-check ci

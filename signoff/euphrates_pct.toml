@@ -107,3 +107,18 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n", "u_reg_reset.stages"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; the core side of the register handshake takes the front end's synchronized reset through one more in clk"
 
+# Coverage exclusions: register port arms that no legal sequence at the ports reaches
+[[coverage.exclude]]
+module = "pct_reg_port"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only ever loaded with IDLE, PENDING or ISSUED, so the fourth code of its two bits never occurs"
+
+[[coverage.exclude]]
+module = "pct_reg_handshake"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only ever loaded with IDLE, ACCESS or FINISH, so the fourth code of its two bits never occurs"
+
+[[coverage.exclude]]
+module = "pct_reg_port"
+text = ["if (!busy_sync & !done_sync) begin"]
+reason = "the requester holds reg_req until it samples reg_ack and then drives it low for a cycle, so the next access enters PENDING four reg_clk edges after the edge that raised reg_ack, and PENDING first reads the core side's busy and done as sampled at the third of them (15 ns later at 200 MHz); the core side drops both within four clk cycles (4.4 ns at 900 MHz) of request falling. A register port reset holds the core side in reset until after the front end leaves it, so both are low then too"

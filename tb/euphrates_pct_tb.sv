@@ -109,6 +109,14 @@ module euphrates_pct_tb;
     end
   end
 
+  // The design's own assertions judge its state only once the first reset has acted, because
+  // a netlist run starts from random values and the reset reaches the logic through registers.
+  initial begin
+    $assertoff(0, dut);
+    repeat (8) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // The register clock starts at a seed-dependent phase so that runs see different alignments
   initial begin
     int unsigned phase_seed;
@@ -244,6 +252,7 @@ module euphrates_pct_tb;
   longint      tag_accept_edge [4096];
   longint      tag_first_valid [4096];
   bit          tag_free [4096];
+  bit          tag_hol [4096];
   bit          tag_expected_valid [4096];
   logic [23:0] tag_expected [4096];
   bit          tag_has_alternative [4096];
@@ -267,6 +276,10 @@ module euphrates_pct_tb;
   int     free_lookups = 0;
   longint last_ready_low_edge = 0;
   int     free_max_latency = 0;
+  bit     hol_check = 1'b0;
+  int     hol_busy = -1;
+  int     hol_lookups = 0;
+  int     hol_max_latency = 0;
   longint note_start = NEVER;
   longint note_end = NEVER;
   int     note_max_latency = 0;
@@ -821,6 +834,8 @@ module euphrates_pct_tb;
     tag_first_valid[tag] = 0;
     tag_expected_valid[tag] = 1'b0;
     tag_free[tag] = free_estimate(bank, edge_number, 1'b1);
+    tag_hol[tag] = hol_check && bank != hol_busy && bank_order[bank].items.size() == 0
+                   && edge_number - bank_last_ack[bank] >= FREE_AFTER_ACK && last_ready_low_edge <= edge_number;
     bank_order[bank].push(int'(tag));
     outstanding_count++;
     trace(edge_number, $sformatf("LKP %0d %016h", edge_number, data));
@@ -885,6 +900,11 @@ module euphrates_pct_tb;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("lookup tag 0x%03h accepted at edge %0d to free bank %0d took %0d cycles", tag,
                        tag_accept_edge[tag], bank, latency));
+    end
+    if (tag_hol[tag]) begin
+      hol_lookups++;
+      if (latency > hol_max_latency) hol_max_latency = latency;
+      tag_hol[tag] = 1'b0;
     end
 
     tag_outstanding[tag] = 1'b0;
@@ -1683,6 +1703,52 @@ module euphrates_pct_tb;
     $display("FIGURE idle_lookup_latency %0d", free_max_latency);
   endtask
 
+  // One bank kept saturated with lookups, and every third lookup to one of
+  // the other banks. Such a lookup is measured when its bank has no earlier
+  // lookup unanswered and no acknowledgment, so only the busy bank's lookups
+  // ahead of it in the ingress can hold it up.
+  localparam int HOL_CYCLES = 2000;
+  localparam int HOL_MIN_LOOKUPS = 100;
+
+  function automatic int next_free_bank(input int rotation);
+    int bank;
+    bit waiting;
+    for (int i = 0; i < BANKS - 1; i++) begin
+      bank = (hol_busy + 1 + (rotation + i) % (BANKS - 1)) % BANKS;
+      waiting = bank_order[bank].items.size() != 0;
+      foreach (lkp_queue[j]) if (dest_bank(lkp_queue[j].data[31:0]) == bank) waiting = 1'b1;
+      if (!waiting) return bank;
+    end
+    return hol_busy;
+  endfunction
+
+  task automatic test_hol_latency();
+    longint stop;
+    int     count;
+    int     bank;
+    hol_busy = random_below(BANKS);
+    hol_check = 1'b1;
+    count = 0;
+    stop = edge_count + HOL_CYCLES;
+    while (edge_count < stop) begin
+      while (lkp_queue.size() < 2) begin
+        bank = (count % 3 == 2) ? next_free_bank(count / 3) : hol_busy;
+        push_lookup(random_dest(bank), random_flow());
+        count++;
+      end
+      @(cycle_done);
+    end
+    clear_stimulus();
+    wait_drained();
+    hol_check = 1'b0;
+
+    $display("NOTE %0d lookups to free banks behind saturated bank %0d", hol_lookups, hol_busy);
+    $display("FIGURE hol_lookup_latency %0d", hol_max_latency);
+    if (hol_lookups < HOL_MIN_LOOKUPS) fail($sformatf("only %0d lookups to free banks were measured", hol_lookups));
+    if (hol_max_latency > LATENCY_LIMIT)
+      fail($sformatf("a lookup to a free bank behind saturated bank %0d took %0d cycles", hol_busy, hol_max_latency));
+  endtask
+
   // Two operations on one set at every spacing
   typedef struct packed {
     logic [31:0] dest;
@@ -1840,7 +1906,31 @@ module euphrates_pct_tb;
       end
     end
 
+    ecn_saturation();
     score_ties();
+  endtask
+
+  // A flow is set on path 0 of a new destination in every bank, and then 90
+  // marks on that path take its ECN fraction to the 1023 limit from the 74th
+  // on. The flow's next lookup is live, so its response shows that record.
+  localparam int SATURATION_MARKS = 90;
+
+  task automatic ecn_saturation();
+    logic [31:0] dests [BANKS];
+    logic [19:0] flows [BANKS];
+    for (int b = 0; b < BANKS; b++) begin
+      dests[b] = random_dest(b);
+      flows[b] = random_flow();
+      push_lookup(dests[b], flows[b]);
+    end
+    wait_drained();
+    for (int i = 0; i < SATURATION_MARKS; i++) begin
+      for (int b = 0; b < BANKS; b++) push_ack(dests[b], 0, 1'b1, 1'b0, send_time_for(200 + random_below(400)));
+      if (i % 30 == 29) foreach (dests[b]) push_lookup(dests[b], flows[b]);
+    end
+    wait_drained();
+    foreach (dests[b]) push_lookup(dests[b], flows[b]);
+    wait_drained();
   endtask
 
   // Near ties under random weights. Five acknowledgments give each path of a
@@ -2319,47 +2409,50 @@ module euphrates_pct_tb;
                     ADDR_WEIGHT_RTT, ADDR_WEIGHT_ECN, ADDR_WEIGHT_RTT, ADDR_WEIGHT_ECN, ADDR_WEIGHT_LOSS,
                     ADDR_WEIGHT_ECN, ADDR_WEIGHT_LOSS};
     write_values = '{255, 0, 1, 255, 0, 255, 128, 0, 0, 200, 64, 0};
-    next_write = 0;
 
-    reg_write32(ADDR_WEIGHT_ECN, 32'd255);
-    reg_write32(ADDR_WEIGHT_RTT, 32'd0);
-    reg_write32(ADDR_WEIGHT_LOSS, 32'd0);
-    reg_write32(ADDR_FLOWLET_GAP, 32'd24);
-    build_pools(3);
-    for (int b = 0; b < BANKS; b++) begin
-      foreach (bank_pool[b].items[i]) begin
-        for (int round = 0; round < 3; round++) begin
-          for (int path = 0; path < PATHS; path++) push_profile_ack(bank_pool[b].items[i], path);
+    // Two passes, each on fresh destinations with its own random gaps
+    for (int pass = 0; pass < 2; pass++) begin
+      next_write = 0;
+      reg_write32(ADDR_WEIGHT_ECN, 32'd255);
+      reg_write32(ADDR_WEIGHT_RTT, 32'd0);
+      reg_write32(ADDR_WEIGHT_LOSS, 32'd0);
+      reg_write32(ADDR_FLOWLET_GAP, 32'd24);
+      build_pools(3);
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (bank_pool[b].items[i]) begin
+          for (int round = 0; round < 3; round++) begin
+            for (int path = 0; path < PATHS; path++) push_profile_ack(bank_pool[b].items[i], path);
+          end
         end
       end
-    end
-    wait_drained();
+      wait_drained();
 
-    traffic_mode = 3;
-    traffic_ack_pct = 15;
-    traffic_lkp_pct = 90;
-    traffic_new_flow_pct = 85;
-    traffic_start();
-    wait_cycles(200);
-    for (int i = 0; i < 16; i++) begin
-      wait_cycles(30 + random_below(50));
-      rsp_ready_pct = i >= 8 ? 60 : 100;
-      if (i % 4 == 3) begin
-        hold_and_drain_lookups();
-        value = chance(50) ? 32'(random_below(40)) : random32();
-        reg_write32(ADDR_FLOWLET_GAP, value);
-        wait_cycles(3);
-        hold_lookups = 1'b0;
-      end else begin
-        reg_write32(write_addrs[next_write], write_values[next_write]);
-        next_write++;
+      traffic_mode = 3;
+      traffic_ack_pct = 15;
+      traffic_lkp_pct = 90;
+      traffic_new_flow_pct = 85;
+      traffic_start();
+      wait_cycles(200);
+      for (int i = 0; i < 16; i++) begin
+        wait_cycles(30 + random_below(50));
+        rsp_ready_pct = i >= 8 ? 60 : 100;
+        if (i % 4 == 3) begin
+          hold_and_drain_lookups();
+          value = chance(50) ? 32'(random_below(40)) : random32();
+          reg_write32(ADDR_FLOWLET_GAP, value);
+          wait_cycles(3);
+          hold_lookups = 1'b0;
+        end else begin
+          reg_write32(write_addrs[next_write], write_values[next_write]);
+          next_write++;
+        end
+        if (chance(40)) reg_read32(8'(4 * random_below(4)), value);
       end
-      if (chance(40)) reg_read32(8'(4 * random_below(4)), value);
+      traffic_stop();
+      traffic_mode = 0;
+      rsp_ready_pct = 100;
+      wait_drained();
     end
-    traffic_stop();
-    traffic_mode = 0;
-    rsp_ready_pct = 100;
-    wait_drained();
     $display("NOTE %0d lookups in configuration windows, %0d answered differently by the two values, %0d of them with the new",
              window_lookups, window_decided, window_new_choices);
   endtask
@@ -2441,6 +2534,24 @@ module euphrates_pct_tb;
     reg_wait(write_ticket, value);
     traffic_start();
     wait_cycles(200);
+
+    // Status reads cut by a core reset at every offset from the request
+    // through the read's time in the core domain. A read that the core had
+    // not carried out yet is carried out after the clearing.
+    traffic_stop();
+    wait_drained();
+    for (int offset = 6; offset < 26; offset++) begin
+      ticket = reg_start(1'b0, ADDR_BANK_STATUS + 8'(4 * (offset % BANKS)));
+      while (!(reg_state == REG_WAIT && reg_current.ticket == ticket)) @(cycle_done);
+      wait_cycles(offset);
+      core_reset_assert();
+      wait_reset_effect();
+      core_reset_release();
+      wait_core_ready();
+      reg_wait(ticket, value);
+    end
+    traffic_start();
+    wait_cycles(100);
 
     // The shortest reset, one edge, with the ports idle until it has taken effect
     quiet_reset = 1'b1;
@@ -2681,6 +2792,7 @@ module euphrates_pct_tb;
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
       "status_regs":  test_status_regs();
+      "hol_latency":  test_hol_latency();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_of_run();

@@ -437,6 +437,25 @@ module pct_bank_tb;
     wait_idle();
   endtask
 
+  // A flow is set on path 0 of a new destination, and then 90 marks on that
+  // path take its ECN fraction to the 1023 limit from the 74th on. The flow's
+  // next lookup is live, so its response shows the saturated record.
+  task automatic ecn_saturation(input int set, input logic [22:0] tag);
+    logic [19:0] flow;
+    longint      seen;
+    wait_idle();
+    flow = random_flow();
+    lookup(set, tag, flow, "flow set on path 0", seen);
+    for (int i = 0; i < 90; i++) begin
+      wait_ack_room();
+      drive_ack(set, tag, 0, 1'b1, 1'b0, 16'(200 + random_below(400)));
+      step();
+    end
+    wait_idle();
+    lookup(set, tag, flow, "live flow on a path whose ECN fraction is saturated", seen);
+    if (records[dest_key(set, tag) * PATHS][9:0] != 10'd1023) fail("bench: ECN fraction not saturated");
+  endtask
+
   // Near ties under random weights. Five acknowledgments give every path a
   // random ECN fraction and loss history. Before each lookup one more per
   // path sets its smoothed RTT so that the eight scores fall within eight RTT
@@ -581,6 +600,7 @@ module pct_bank_tb;
     saturate_from_ready();
     ack_behind_lookup(set_b + 1, tag_b);
     acks_without_credits(set_b + 2, tag_a);
+    ecn_saturation(set_b + 3, tag_b);
 
     true_tick = START_TICK;
     tick_running = 1'b1;
