@@ -508,12 +508,17 @@ drops from M8 and M9 through M7 onto those pins.
 The IR-drop limit of 3% per rail is shared as 1% inside a bank and 2% at the
 top. Bank power is about 50 mW (6 mW for each 64x256 memory, 1.5 mW for each
 64x28, 4 mW for the 256x64, and about 20 mW of logic), so the die draws about
-450 mW, or 3.2 W/mm2. A mesh of M9 straps fed under 16 um pads at a 50 um
-pitch per rail showed 1.3% of drop at 1.6 W/mm2 on this kit, and drop grows
-with power density and with the square of the pitch. The top is therefore fed
-at points on its M9 straps on a 40 um pitch for each rail, which gives about
-1.7%, inside the top's 2%. These are estimates until the first sign-off run
-measures the drop.
+450 mW, or 3.2 W/mm2. The top is fed at points on its M9 straps, each rail
+on a square grid, each point on the nearest strap of its net
+(``scripts/feed_points.py`` writes them into the sign-off configuration).
+An early estimate from a mesh on this kit (1.3% at 1.6 W/mm2 with a 50 um
+pitch, growing with power density and with the square of the pitch) gave
+about 1.7% at a 40 um pitch. The first sign-off run of the routed top
+measured 2.79% on VDD and 3.12% on VSS at 40 um, over the top's 2% share,
+with the worst drop where each bank draws its current and about 1.5% on
+average over the whole die. At a 20 um pitch per rail the top measured
+0.48% and 0.46% (``signoff --only ir``), so the top is fed on a 20 um pitch.
+Together with the bank's 0.91% that is 1.4% per rail, against 3%.
 
 Clock
 ~~~~~

@@ -48,10 +48,10 @@ load_ff = 5.0
 
 # Supply feed points on the M9 straps (doc/plan.rst, Power)
 [power]
-# Feed points on a 40 um grid for each rail, each on the nearest M9 strap of
+# Feed points on a 20 um grid for each rail, each on the nearest M9 strap of
 # its net. Written by scripts/feed_points.py from the top's power grid.
-sources.VDD = [["M9", 18.760, 20.081], ["M9", 61.960, 20.081], ["M9", 105.160, 20.081], ["M9", 148.360, 20.081], ["M9", 180.760, 20.081], ["M9", 223.960, 20.081], ["M9", 267.160, 20.081], ["M9", 310.360, 20.081], ["M9", 342.760, 20.081], ["M9", 385.960, 20.081], ["M9", 429.160, 20.081], ["M9", 472.360, 20.081], ["M9", 515.560, 20.081], ["M9", 547.960, 20.081], ["M9", 591.160, 20.081], ["M9", 634.360, 20.081], ["M9", 677.560, 20.081], ["M9", 720.760, 20.081], ["M9", 753.160, 20.081], ["M9", 796.360, 20.081], ["M9", 839.560, 20.081], ["M9", 882.760, 20.081], ["M9", 18.760, 60.244], ["M9", 61.960, 60.244], ["M9", 105.160, 60.244], ["M9", 148.360, 60.244], ["M9", 180.760, 60.244], ["M9", 223.960, 60.244], ["M9", 267.160, 60.244], ["M9", 310.360, 60.244], ["M9", 342.760, 60.244], ["M9", 385.960, 60.244], ["M9", 429.160, 60.244], ["M9", 472.360, 60.244], ["M9", 515.560, 60.244], ["M9", 547.960, 60.244], ["M9", 591.160, 60.244], ["M9", 634.360, 60.244], ["M9", 677.560, 60.244], ["M9", 720.760, 60.244], ["M9", 753.160, 60.244], ["M9", 796.360, 60.244], ["M9", 839.560, 60.244], ["M9", 882.760, 60.244], ["M9", 18.760, 100.406], ["M9", 61.960, 100.406], ["M9", 105.160, 100.406], ["M9", 148.360, 100.406], ["M9", 180.760, 100.406], ["M9", 223.960, 100.406], ["M9", 267.160, 100.406], ["M9", 310.360, 100.406], ["M9", 342.760, 100.406], ["M9", 385.960, 100.406], ["M9", 429.160, 100.406], ["M9", 472.360, 100.406], ["M9", 515.560, 100.406], ["M9", 547.960, 100.406], ["M9", 591.160, 100.406], ["M9", 634.360, 100.406], ["M9", 677.560, 100.406], ["M9", 720.760, 100.406], ["M9", 753.160, 100.406], ["M9", 796.360, 100.406], ["M9", 839.560, 100.406], ["M9", 882.760, 100.406], ["M9", 18.760, 140.569], ["M9", 61.960, 140.569], ["M9", 105.160, 140.569], ["M9", 148.360, 140.569], ["M9", 180.760, 140.569], ["M9", 223.960, 140.569], ["M9", 267.160, 140.569], ["M9", 310.360, 140.569], ["M9", 342.760, 140.569], ["M9", 385.960, 140.569], ["M9", 429.160, 140.569], ["M9", 472.360, 140.569], ["M9", 515.560, 140.569], ["M9", 547.960, 140.569], ["M9", 591.160, 140.569], ["M9", 634.360, 140.569], ["M9", 677.560, 140.569], ["M9", 720.760, 140.569], ["M9", 753.160, 140.569], ["M9", 796.360, 140.569], ["M9", 839.560, 140.569], ["M9", 882.760, 140.569]]
-sources.VSS = [["M9", 15.960, 20.081], ["M9", 59.160, 20.081], ["M9", 102.360, 20.081], ["M9", 145.560, 20.081], ["M9", 188.760, 20.081], ["M9", 221.160, 20.081], ["M9", 264.360, 20.081], ["M9", 307.560, 20.081], ["M9", 350.760, 20.081], ["M9", 383.160, 20.081], ["M9", 426.360, 20.081], ["M9", 469.560, 20.081], ["M9", 512.760, 20.081], ["M9", 555.960, 20.081], ["M9", 588.360, 20.081], ["M9", 631.560, 20.081], ["M9", 674.760, 20.081], ["M9", 717.960, 20.081], ["M9", 761.160, 20.081], ["M9", 793.560, 20.081], ["M9", 836.760, 20.081], ["M9", 879.960, 20.081], ["M9", 15.960, 60.244], ["M9", 59.160, 60.244], ["M9", 102.360, 60.244], ["M9", 145.560, 60.244], ["M9", 188.760, 60.244], ["M9", 221.160, 60.244], ["M9", 264.360, 60.244], ["M9", 307.560, 60.244], ["M9", 350.760, 60.244], ["M9", 383.160, 60.244], ["M9", 426.360, 60.244], ["M9", 469.560, 60.244], ["M9", 512.760, 60.244], ["M9", 555.960, 60.244], ["M9", 588.360, 60.244], ["M9", 631.560, 60.244], ["M9", 674.760, 60.244], ["M9", 717.960, 60.244], ["M9", 761.160, 60.244], ["M9", 793.560, 60.244], ["M9", 836.760, 60.244], ["M9", 879.960, 60.244], ["M9", 15.960, 100.406], ["M9", 59.160, 100.406], ["M9", 102.360, 100.406], ["M9", 145.560, 100.406], ["M9", 188.760, 100.406], ["M9", 221.160, 100.406], ["M9", 264.360, 100.406], ["M9", 307.560, 100.406], ["M9", 350.760, 100.406], ["M9", 383.160, 100.406], ["M9", 426.360, 100.406], ["M9", 469.560, 100.406], ["M9", 512.760, 100.406], ["M9", 555.960, 100.406], ["M9", 588.360, 100.406], ["M9", 631.560, 100.406], ["M9", 674.760, 100.406], ["M9", 717.960, 100.406], ["M9", 761.160, 100.406], ["M9", 793.560, 100.406], ["M9", 836.760, 100.406], ["M9", 879.960, 100.406], ["M9", 15.960, 140.569], ["M9", 59.160, 140.569], ["M9", 102.360, 140.569], ["M9", 145.560, 140.569], ["M9", 188.760, 140.569], ["M9", 221.160, 140.569], ["M9", 264.360, 140.569], ["M9", 307.560, 140.569], ["M9", 350.760, 140.569], ["M9", 383.160, 140.569], ["M9", 426.360, 140.569], ["M9", 469.560, 140.569], ["M9", 512.760, 140.569], ["M9", 555.960, 140.569], ["M9", 588.360, 140.569], ["M9", 631.560, 140.569], ["M9", 674.760, 140.569], ["M9", 717.960, 140.569], ["M9", 761.160, 140.569], ["M9", 793.560, 140.569], ["M9", 836.760, 140.569], ["M9", 879.960, 140.569]]
+sources.VDD = [["M9", 7.960, 10.041], ["M9", 29.560, 10.041], ["M9", 51.160, 10.041], ["M9", 72.760, 10.041], ["M9", 94.360, 10.041], ["M9", 105.160, 10.041], ["M9", 126.760, 10.041], ["M9", 148.360, 10.041], ["M9", 169.960, 10.041], ["M9", 191.560, 10.041], ["M9", 213.160, 10.041], ["M9", 234.760, 10.041], ["M9", 245.560, 10.041], ["M9", 267.160, 10.041], ["M9", 288.760, 10.041], ["M9", 310.360, 10.041], ["M9", 331.960, 10.041], ["M9", 353.560, 10.041], ["M9", 375.160, 10.041], ["M9", 385.960, 10.041], ["M9", 407.560, 10.041], ["M9", 429.160, 10.041], ["M9", 450.760, 10.041], ["M9", 472.360, 10.041], ["M9", 493.960, 10.041], ["M9", 504.760, 10.041], ["M9", 526.360, 10.041], ["M9", 547.960, 10.041], ["M9", 569.560, 10.041], ["M9", 591.160, 10.041], ["M9", 612.760, 10.041], ["M9", 634.360, 10.041], ["M9", 645.160, 10.041], ["M9", 666.760, 10.041], ["M9", 688.360, 10.041], ["M9", 709.960, 10.041], ["M9", 731.560, 10.041], ["M9", 753.160, 10.041], ["M9", 774.760, 10.041], ["M9", 785.560, 10.041], ["M9", 807.160, 10.041], ["M9", 828.760, 10.041], ["M9", 850.360, 10.041], ["M9", 871.960, 10.041], ["M9", 893.560, 10.041], ["M9", 7.960, 30.122], ["M9", 29.560, 30.122], ["M9", 51.160, 30.122], ["M9", 72.760, 30.122], ["M9", 94.360, 30.122], ["M9", 105.160, 30.122], ["M9", 126.760, 30.122], ["M9", 148.360, 30.122], ["M9", 169.960, 30.122], ["M9", 191.560, 30.122], ["M9", 213.160, 30.122], ["M9", 234.760, 30.122], ["M9", 245.560, 30.122], ["M9", 267.160, 30.122], ["M9", 288.760, 30.122], ["M9", 310.360, 30.122], ["M9", 331.960, 30.122], ["M9", 353.560, 30.122], ["M9", 375.160, 30.122], ["M9", 385.960, 30.122], ["M9", 407.560, 30.122], ["M9", 429.160, 30.122], ["M9", 450.760, 30.122], ["M9", 472.360, 30.122], ["M9", 493.960, 30.122], ["M9", 504.760, 30.122], ["M9", 526.360, 30.122], ["M9", 547.960, 30.122], ["M9", 569.560, 30.122], ["M9", 591.160, 30.122], ["M9", 612.760, 30.122], ["M9", 634.360, 30.122], ["M9", 645.160, 30.122], ["M9", 666.760, 30.122], ["M9", 688.360, 30.122], ["M9", 709.960, 30.122], ["M9", 731.560, 30.122], ["M9", 753.160, 30.122], ["M9", 774.760, 30.122], ["M9", 785.560, 30.122], ["M9", 807.160, 30.122], ["M9", 828.760, 30.122], ["M9", 850.360, 30.122], ["M9", 871.960, 30.122], ["M9", 893.560, 30.122], ["M9", 7.960, 50.203], ["M9", 29.560, 50.203], ["M9", 51.160, 50.203], ["M9", 72.760, 50.203], ["M9", 94.360, 50.203], ["M9", 105.160, 50.203], ["M9", 126.760, 50.203], ["M9", 148.360, 50.203], ["M9", 169.960, 50.203], ["M9", 191.560, 50.203], ["M9", 213.160, 50.203], ["M9", 234.760, 50.203], ["M9", 245.560, 50.203], ["M9", 267.160, 50.203], ["M9", 288.760, 50.203], ["M9", 310.360, 50.203], ["M9", 331.960, 50.203], ["M9", 353.560, 50.203], ["M9", 375.160, 50.203], ["M9", 385.960, 50.203], ["M9", 407.560, 50.203], ["M9", 429.160, 50.203], ["M9", 450.760, 50.203], ["M9", 472.360, 50.203], ["M9", 493.960, 50.203], ["M9", 504.760, 50.203], ["M9", 526.360, 50.203], ["M9", 547.960, 50.203], ["M9", 569.560, 50.203], ["M9", 591.160, 50.203], ["M9", 612.760, 50.203], ["M9", 634.360, 50.203], ["M9", 645.160, 50.203], ["M9", 666.760, 50.203], ["M9", 688.360, 50.203], ["M9", 709.960, 50.203], ["M9", 731.560, 50.203], ["M9", 753.160, 50.203], ["M9", 774.760, 50.203], ["M9", 785.560, 50.203], ["M9", 807.160, 50.203], ["M9", 828.760, 50.203], ["M9", 850.360, 50.203], ["M9", 871.960, 50.203], ["M9", 893.560, 50.203], ["M9", 7.960, 70.284], ["M9", 29.560, 70.284], ["M9", 51.160, 70.284], ["M9", 72.760, 70.284], ["M9", 94.360, 70.284], ["M9", 105.160, 70.284], ["M9", 126.760, 70.284], ["M9", 148.360, 70.284], ["M9", 169.960, 70.284], ["M9", 191.560, 70.284], ["M9", 213.160, 70.284], ["M9", 234.760, 70.284], ["M9", 245.560, 70.284], ["M9", 267.160, 70.284], ["M9", 288.760, 70.284], ["M9", 310.360, 70.284], ["M9", 331.960, 70.284], ["M9", 353.560, 70.284], ["M9", 375.160, 70.284], ["M9", 385.960, 70.284], ["M9", 407.560, 70.284], ["M9", 429.160, 70.284], ["M9", 450.760, 70.284], ["M9", 472.360, 70.284], ["M9", 493.960, 70.284], ["M9", 504.760, 70.284], ["M9", 526.360, 70.284], ["M9", 547.960, 70.284], ["M9", 569.560, 70.284], ["M9", 591.160, 70.284], ["M9", 612.760, 70.284], ["M9", 634.360, 70.284], ["M9", 645.160, 70.284], ["M9", 666.760, 70.284], ["M9", 688.360, 70.284], ["M9", 709.960, 70.284], ["M9", 731.560, 70.284], ["M9", 753.160, 70.284], ["M9", 774.760, 70.284], ["M9", 785.560, 70.284], ["M9", 807.160, 70.284], ["M9", 828.760, 70.284], ["M9", 850.360, 70.284], ["M9", 871.960, 70.284], ["M9", 893.560, 70.284], ["M9", 7.960, 90.366], ["M9", 29.560, 90.366], ["M9", 51.160, 90.366], ["M9", 72.760, 90.366], ["M9", 94.360, 90.366], ["M9", 105.160, 90.366], ["M9", 126.760, 90.366], ["M9", 148.360, 90.366], ["M9", 169.960, 90.366], ["M9", 191.560, 90.366], ["M9", 213.160, 90.366], ["M9", 234.760, 90.366], ["M9", 245.560, 90.366], ["M9", 267.160, 90.366], ["M9", 288.760, 90.366], ["M9", 310.360, 90.366], ["M9", 331.960, 90.366], ["M9", 353.560, 90.366], ["M9", 375.160, 90.366], ["M9", 385.960, 90.366], ["M9", 407.560, 90.366], ["M9", 429.160, 90.366], ["M9", 450.760, 90.366], ["M9", 472.360, 90.366], ["M9", 493.960, 90.366], ["M9", 504.760, 90.366], ["M9", 526.360, 90.366], ["M9", 547.960, 90.366], ["M9", 569.560, 90.366], ["M9", 591.160, 90.366], ["M9", 612.760, 90.366], ["M9", 634.360, 90.366], ["M9", 645.160, 90.366], ["M9", 666.760, 90.366], ["M9", 688.360, 90.366], ["M9", 709.960, 90.366], ["M9", 731.560, 90.366], ["M9", 753.160, 90.366], ["M9", 774.760, 90.366], ["M9", 785.560, 90.366], ["M9", 807.160, 90.366], ["M9", 828.760, 90.366], ["M9", 850.360, 90.366], ["M9", 871.960, 90.366], ["M9", 893.560, 90.366], ["M9", 7.960, 110.447], ["M9", 29.560, 110.447], ["M9", 51.160, 110.447], ["M9", 72.760, 110.447], ["M9", 94.360, 110.447], ["M9", 105.160, 110.447], ["M9", 126.760, 110.447], ["M9", 148.360, 110.447], ["M9", 169.960, 110.447], ["M9", 191.560, 110.447], ["M9", 213.160, 110.447], ["M9", 234.760, 110.447], ["M9", 245.560, 110.447], ["M9", 267.160, 110.447], ["M9", 288.760, 110.447], ["M9", 310.360, 110.447], ["M9", 331.960, 110.447], ["M9", 353.560, 110.447], ["M9", 375.160, 110.447], ["M9", 385.960, 110.447], ["M9", 407.560, 110.447], ["M9", 429.160, 110.447], ["M9", 450.760, 110.447], ["M9", 472.360, 110.447], ["M9", 493.960, 110.447], ["M9", 504.760, 110.447], ["M9", 526.360, 110.447], ["M9", 547.960, 110.447], ["M9", 569.560, 110.447], ["M9", 591.160, 110.447], ["M9", 612.760, 110.447], ["M9", 634.360, 110.447], ["M9", 645.160, 110.447], ["M9", 666.760, 110.447], ["M9", 688.360, 110.447], ["M9", 709.960, 110.447], ["M9", 731.560, 110.447], ["M9", 753.160, 110.447], ["M9", 774.760, 110.447], ["M9", 785.560, 110.447], ["M9", 807.160, 110.447], ["M9", 828.760, 110.447], ["M9", 850.360, 110.447], ["M9", 871.960, 110.447], ["M9", 893.560, 110.447], ["M9", 7.960, 130.528], ["M9", 29.560, 130.528], ["M9", 51.160, 130.528], ["M9", 72.760, 130.528], ["M9", 94.360, 130.528], ["M9", 105.160, 130.528], ["M9", 126.760, 130.528], ["M9", 148.360, 130.528], ["M9", 169.960, 130.528], ["M9", 191.560, 130.528], ["M9", 213.160, 130.528], ["M9", 234.760, 130.528], ["M9", 245.560, 130.528], ["M9", 267.160, 130.528], ["M9", 288.760, 130.528], ["M9", 310.360, 130.528], ["M9", 331.960, 130.528], ["M9", 353.560, 130.528], ["M9", 375.160, 130.528], ["M9", 385.960, 130.528], ["M9", 407.560, 130.528], ["M9", 429.160, 130.528], ["M9", 450.760, 130.528], ["M9", 472.360, 130.528], ["M9", 493.960, 130.528], ["M9", 504.760, 130.528], ["M9", 526.360, 130.528], ["M9", 547.960, 130.528], ["M9", 569.560, 130.528], ["M9", 591.160, 130.528], ["M9", 612.760, 130.528], ["M9", 634.360, 130.528], ["M9", 645.160, 130.528], ["M9", 666.760, 130.528], ["M9", 688.360, 130.528], ["M9", 709.960, 130.528], ["M9", 731.560, 130.528], ["M9", 753.160, 130.528], ["M9", 774.760, 130.528], ["M9", 785.560, 130.528], ["M9", 807.160, 130.528], ["M9", 828.760, 130.528], ["M9", 850.360, 130.528], ["M9", 871.960, 130.528], ["M9", 893.560, 130.528], ["M9", 7.960, 150.609], ["M9", 29.560, 150.609], ["M9", 51.160, 150.609], ["M9", 72.760, 150.609], ["M9", 94.360, 150.609], ["M9", 105.160, 150.609], ["M9", 126.760, 150.609], ["M9", 148.360, 150.609], ["M9", 169.960, 150.609], ["M9", 191.560, 150.609], ["M9", 213.160, 150.609], ["M9", 234.760, 150.609], ["M9", 245.560, 150.609], ["M9", 267.160, 150.609], ["M9", 288.760, 150.609], ["M9", 310.360, 150.609], ["M9", 331.960, 150.609], ["M9", 353.560, 150.609], ["M9", 375.160, 150.609], ["M9", 385.960, 150.609], ["M9", 407.560, 150.609], ["M9", 429.160, 150.609], ["M9", 450.760, 150.609], ["M9", 472.360, 150.609], ["M9", 493.960, 150.609], ["M9", 504.760, 150.609], ["M9", 526.360, 150.609], ["M9", 547.960, 150.609], ["M9", 569.560, 150.609], ["M9", 591.160, 150.609], ["M9", 612.760, 150.609], ["M9", 634.360, 150.609], ["M9", 645.160, 150.609], ["M9", 666.760, 150.609], ["M9", 688.360, 150.609], ["M9", 709.960, 150.609], ["M9", 731.560, 150.609], ["M9", 753.160, 150.609], ["M9", 774.760, 150.609], ["M9", 785.560, 150.609], ["M9", 807.160, 150.609], ["M9", 828.760, 150.609], ["M9", 850.360, 150.609], ["M9", 871.960, 150.609], ["M9", 893.560, 150.609]]
+sources.VSS = [["M9", 5.160, 10.041], ["M9", 26.760, 10.041], ["M9", 48.360, 10.041], ["M9", 69.960, 10.041], ["M9", 91.560, 10.041], ["M9", 113.160, 10.041], ["M9", 134.760, 10.041], ["M9", 145.560, 10.041], ["M9", 167.160, 10.041], ["M9", 188.760, 10.041], ["M9", 210.360, 10.041], ["M9", 231.960, 10.041], ["M9", 253.560, 10.041], ["M9", 275.160, 10.041], ["M9", 285.960, 10.041], ["M9", 307.560, 10.041], ["M9", 329.160, 10.041], ["M9", 350.760, 10.041], ["M9", 372.360, 10.041], ["M9", 393.960, 10.041], ["M9", 404.760, 10.041], ["M9", 426.360, 10.041], ["M9", 447.960, 10.041], ["M9", 469.560, 10.041], ["M9", 491.160, 10.041], ["M9", 512.760, 10.041], ["M9", 534.360, 10.041], ["M9", 545.160, 10.041], ["M9", 566.760, 10.041], ["M9", 588.360, 10.041], ["M9", 609.960, 10.041], ["M9", 631.560, 10.041], ["M9", 653.160, 10.041], ["M9", 674.760, 10.041], ["M9", 685.560, 10.041], ["M9", 707.160, 10.041], ["M9", 728.760, 10.041], ["M9", 750.360, 10.041], ["M9", 771.960, 10.041], ["M9", 793.560, 10.041], ["M9", 815.160, 10.041], ["M9", 825.960, 10.041], ["M9", 847.560, 10.041], ["M9", 869.160, 10.041], ["M9", 890.760, 10.041], ["M9", 5.160, 30.122], ["M9", 26.760, 30.122], ["M9", 48.360, 30.122], ["M9", 69.960, 30.122], ["M9", 91.560, 30.122], ["M9", 113.160, 30.122], ["M9", 134.760, 30.122], ["M9", 145.560, 30.122], ["M9", 167.160, 30.122], ["M9", 188.760, 30.122], ["M9", 210.360, 30.122], ["M9", 231.960, 30.122], ["M9", 253.560, 30.122], ["M9", 275.160, 30.122], ["M9", 285.960, 30.122], ["M9", 307.560, 30.122], ["M9", 329.160, 30.122], ["M9", 350.760, 30.122], ["M9", 372.360, 30.122], ["M9", 393.960, 30.122], ["M9", 404.760, 30.122], ["M9", 426.360, 30.122], ["M9", 447.960, 30.122], ["M9", 469.560, 30.122], ["M9", 491.160, 30.122], ["M9", 512.760, 30.122], ["M9", 534.360, 30.122], ["M9", 545.160, 30.122], ["M9", 566.760, 30.122], ["M9", 588.360, 30.122], ["M9", 609.960, 30.122], ["M9", 631.560, 30.122], ["M9", 653.160, 30.122], ["M9", 674.760, 30.122], ["M9", 685.560, 30.122], ["M9", 707.160, 30.122], ["M9", 728.760, 30.122], ["M9", 750.360, 30.122], ["M9", 771.960, 30.122], ["M9", 793.560, 30.122], ["M9", 815.160, 30.122], ["M9", 825.960, 30.122], ["M9", 847.560, 30.122], ["M9", 869.160, 30.122], ["M9", 890.760, 30.122], ["M9", 5.160, 50.203], ["M9", 26.760, 50.203], ["M9", 48.360, 50.203], ["M9", 69.960, 50.203], ["M9", 91.560, 50.203], ["M9", 113.160, 50.203], ["M9", 134.760, 50.203], ["M9", 145.560, 50.203], ["M9", 167.160, 50.203], ["M9", 188.760, 50.203], ["M9", 210.360, 50.203], ["M9", 231.960, 50.203], ["M9", 253.560, 50.203], ["M9", 275.160, 50.203], ["M9", 285.960, 50.203], ["M9", 307.560, 50.203], ["M9", 329.160, 50.203], ["M9", 350.760, 50.203], ["M9", 372.360, 50.203], ["M9", 393.960, 50.203], ["M9", 404.760, 50.203], ["M9", 426.360, 50.203], ["M9", 447.960, 50.203], ["M9", 469.560, 50.203], ["M9", 491.160, 50.203], ["M9", 512.760, 50.203], ["M9", 534.360, 50.203], ["M9", 545.160, 50.203], ["M9", 566.760, 50.203], ["M9", 588.360, 50.203], ["M9", 609.960, 50.203], ["M9", 631.560, 50.203], ["M9", 653.160, 50.203], ["M9", 674.760, 50.203], ["M9", 685.560, 50.203], ["M9", 707.160, 50.203], ["M9", 728.760, 50.203], ["M9", 750.360, 50.203], ["M9", 771.960, 50.203], ["M9", 793.560, 50.203], ["M9", 815.160, 50.203], ["M9", 825.960, 50.203], ["M9", 847.560, 50.203], ["M9", 869.160, 50.203], ["M9", 890.760, 50.203], ["M9", 5.160, 70.284], ["M9", 26.760, 70.284], ["M9", 48.360, 70.284], ["M9", 69.960, 70.284], ["M9", 91.560, 70.284], ["M9", 113.160, 70.284], ["M9", 134.760, 70.284], ["M9", 145.560, 70.284], ["M9", 167.160, 70.284], ["M9", 188.760, 70.284], ["M9", 210.360, 70.284], ["M9", 231.960, 70.284], ["M9", 253.560, 70.284], ["M9", 275.160, 70.284], ["M9", 285.960, 70.284], ["M9", 307.560, 70.284], ["M9", 329.160, 70.284], ["M9", 350.760, 70.284], ["M9", 372.360, 70.284], ["M9", 393.960, 70.284], ["M9", 404.760, 70.284], ["M9", 426.360, 70.284], ["M9", 447.960, 70.284], ["M9", 469.560, 70.284], ["M9", 491.160, 70.284], ["M9", 512.760, 70.284], ["M9", 534.360, 70.284], ["M9", 545.160, 70.284], ["M9", 566.760, 70.284], ["M9", 588.360, 70.284], ["M9", 609.960, 70.284], ["M9", 631.560, 70.284], ["M9", 653.160, 70.284], ["M9", 674.760, 70.284], ["M9", 685.560, 70.284], ["M9", 707.160, 70.284], ["M9", 728.760, 70.284], ["M9", 750.360, 70.284], ["M9", 771.960, 70.284], ["M9", 793.560, 70.284], ["M9", 815.160, 70.284], ["M9", 825.960, 70.284], ["M9", 847.560, 70.284], ["M9", 869.160, 70.284], ["M9", 890.760, 70.284], ["M9", 5.160, 90.366], ["M9", 26.760, 90.366], ["M9", 48.360, 90.366], ["M9", 69.960, 90.366], ["M9", 91.560, 90.366], ["M9", 113.160, 90.366], ["M9", 134.760, 90.366], ["M9", 145.560, 90.366], ["M9", 167.160, 90.366], ["M9", 188.760, 90.366], ["M9", 210.360, 90.366], ["M9", 231.960, 90.366], ["M9", 253.560, 90.366], ["M9", 275.160, 90.366], ["M9", 285.960, 90.366], ["M9", 307.560, 90.366], ["M9", 329.160, 90.366], ["M9", 350.760, 90.366], ["M9", 372.360, 90.366], ["M9", 393.960, 90.366], ["M9", 404.760, 90.366], ["M9", 426.360, 90.366], ["M9", 447.960, 90.366], ["M9", 469.560, 90.366], ["M9", 491.160, 90.366], ["M9", 512.760, 90.366], ["M9", 534.360, 90.366], ["M9", 545.160, 90.366], ["M9", 566.760, 90.366], ["M9", 588.360, 90.366], ["M9", 609.960, 90.366], ["M9", 631.560, 90.366], ["M9", 653.160, 90.366], ["M9", 674.760, 90.366], ["M9", 685.560, 90.366], ["M9", 707.160, 90.366], ["M9", 728.760, 90.366], ["M9", 750.360, 90.366], ["M9", 771.960, 90.366], ["M9", 793.560, 90.366], ["M9", 815.160, 90.366], ["M9", 825.960, 90.366], ["M9", 847.560, 90.366], ["M9", 869.160, 90.366], ["M9", 890.760, 90.366], ["M9", 5.160, 110.447], ["M9", 26.760, 110.447], ["M9", 48.360, 110.447], ["M9", 69.960, 110.447], ["M9", 91.560, 110.447], ["M9", 113.160, 110.447], ["M9", 134.760, 110.447], ["M9", 145.560, 110.447], ["M9", 167.160, 110.447], ["M9", 188.760, 110.447], ["M9", 210.360, 110.447], ["M9", 231.960, 110.447], ["M9", 253.560, 110.447], ["M9", 275.160, 110.447], ["M9", 285.960, 110.447], ["M9", 307.560, 110.447], ["M9", 329.160, 110.447], ["M9", 350.760, 110.447], ["M9", 372.360, 110.447], ["M9", 393.960, 110.447], ["M9", 404.760, 110.447], ["M9", 426.360, 110.447], ["M9", 447.960, 110.447], ["M9", 469.560, 110.447], ["M9", 491.160, 110.447], ["M9", 512.760, 110.447], ["M9", 534.360, 110.447], ["M9", 545.160, 110.447], ["M9", 566.760, 110.447], ["M9", 588.360, 110.447], ["M9", 609.960, 110.447], ["M9", 631.560, 110.447], ["M9", 653.160, 110.447], ["M9", 674.760, 110.447], ["M9", 685.560, 110.447], ["M9", 707.160, 110.447], ["M9", 728.760, 110.447], ["M9", 750.360, 110.447], ["M9", 771.960, 110.447], ["M9", 793.560, 110.447], ["M9", 815.160, 110.447], ["M9", 825.960, 110.447], ["M9", 847.560, 110.447], ["M9", 869.160, 110.447], ["M9", 890.760, 110.447], ["M9", 5.160, 130.528], ["M9", 26.760, 130.528], ["M9", 48.360, 130.528], ["M9", 69.960, 130.528], ["M9", 91.560, 130.528], ["M9", 113.160, 130.528], ["M9", 134.760, 130.528], ["M9", 145.560, 130.528], ["M9", 167.160, 130.528], ["M9", 188.760, 130.528], ["M9", 210.360, 130.528], ["M9", 231.960, 130.528], ["M9", 253.560, 130.528], ["M9", 275.160, 130.528], ["M9", 285.960, 130.528], ["M9", 307.560, 130.528], ["M9", 329.160, 130.528], ["M9", 350.760, 130.528], ["M9", 372.360, 130.528], ["M9", 393.960, 130.528], ["M9", 404.760, 130.528], ["M9", 426.360, 130.528], ["M9", 447.960, 130.528], ["M9", 469.560, 130.528], ["M9", 491.160, 130.528], ["M9", 512.760, 130.528], ["M9", 534.360, 130.528], ["M9", 545.160, 130.528], ["M9", 566.760, 130.528], ["M9", 588.360, 130.528], ["M9", 609.960, 130.528], ["M9", 631.560, 130.528], ["M9", 653.160, 130.528], ["M9", 674.760, 130.528], ["M9", 685.560, 130.528], ["M9", 707.160, 130.528], ["M9", 728.760, 130.528], ["M9", 750.360, 130.528], ["M9", 771.960, 130.528], ["M9", 793.560, 130.528], ["M9", 815.160, 130.528], ["M9", 825.960, 130.528], ["M9", 847.560, 130.528], ["M9", 869.160, 130.528], ["M9", 890.760, 130.528], ["M9", 5.160, 150.609], ["M9", 26.760, 150.609], ["M9", 48.360, 150.609], ["M9", 69.960, 150.609], ["M9", 91.560, 150.609], ["M9", 113.160, 150.609], ["M9", 134.760, 150.609], ["M9", 145.560, 150.609], ["M9", 167.160, 150.609], ["M9", 188.760, 150.609], ["M9", 210.360, 150.609], ["M9", 231.960, 150.609], ["M9", 253.560, 150.609], ["M9", 275.160, 150.609], ["M9", 285.960, 150.609], ["M9", 307.560, 150.609], ["M9", 329.160, 150.609], ["M9", 350.760, 150.609], ["M9", 372.360, 150.609], ["M9", 393.960, 150.609], ["M9", 404.760, 150.609], ["M9", 426.360, 150.609], ["M9", 447.960, 150.609], ["M9", 469.560, 150.609], ["M9", 491.160, 150.609], ["M9", 512.760, 150.609], ["M9", 534.360, 150.609], ["M9", 545.160, 150.609], ["M9", 566.760, 150.609], ["M9", 588.360, 150.609], ["M9", 609.960, 150.609], ["M9", 631.560, 150.609], ["M9", 653.160, 150.609], ["M9", 674.760, 150.609], ["M9", 685.560, 150.609], ["M9", 707.160, 150.609], ["M9", 728.760, 150.609], ["M9", 750.360, 150.609], ["M9", 771.960, 150.609], ["M9", 793.560, 150.609], ["M9", 815.160, 150.609], ["M9", 825.960, 150.609], ["M9", 847.560, 150.609], ["M9", 869.160, 150.609], ["M9", 890.760, 150.609]]
 
 # The bank partition, hardened at its own level
 [[macro]]
