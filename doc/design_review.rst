@@ -327,11 +327,16 @@ small model of the plan's rules, and reported the following.
        cycle, and ``lkp_ready`` falls only then, with about ten free lookups
        already in flight, which reach 17 and 18 cycles (24 with five busy
        banks).
-     - high
+     - high, as read from the plan
      - ``lkp_ready`` is now low from 48 cycles of waiting, while the
        priority stays at 64, so the lookups in flight leave first
-       (``pct_response_queue``, ``pct_egress``).
-     - no bench run yet (see Open items)
+       (``pct_response_queue``, ``pct_egress``). The case itself does not
+       arise at the ports: the bank marks a response free only with all its
+       response credits home, about once in 11 cycles, so free responses
+       alone never hold the output long enough to starve the others.
+     - ``hol_latency``, second phase (a backlog aged with ``rsp_ready`` low,
+       then free rounds; fails unless ``lkp_ready`` falls while it waits,
+       and fails on a copy with the old rule)
    * - 5.3
      - "Free" is not defined in the plan, and with a bank-side reading a
        lookup behind a flowlet hold, one without a response credit, one
@@ -390,11 +395,6 @@ Open items
 * 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
   the committed benches can not override a parameter, so no committed run
   covers it.
-* 5.2, the late-response rule has no bench run yet. The bench's workload and
-  ``hol_latency`` runs pass with it, but none builds the starving responses
-  of the failing case.
-* The top's timing is after global placement with ideal clocks. The bank
-  has a first routed layout (runs/README.rst, run 06), but the top's clock
-  tree and routing, IR drop, DRC, LVS and the full sign-off runs have not
-  been made.
-
+* The top's layout has passed every sign-off check but DRC, whose V6
+  spacing markers in the strip grid's via stacks were fixed in the grid
+  script (runs/README.rst, run 12).

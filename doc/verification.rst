@@ -63,7 +63,11 @@ one the response shows. Each run prints ``TRACE`` lines, which
    * - ``hol_latency``
      - one bank kept saturated with lookups, and every third lookup to one of
        the seven other banks whose earlier lookups have all been answered;
-       prints ``FIGURE hol_lookup_latency`` and fails above 16
+       then responses of three busy banks starved in the egress behind
+       rounds of free lookups to the other five; prints
+       ``FIGURE hol_lookup_latency`` and ``FIGURE starve_free_latency``,
+       fails above 16, and fails unless ``lkp_ready`` was held low while the
+       starved responses waited
 
 The sign-off command takes at most twelve runs of a bench, so ``config``
 seed 3 runs only in ``make sim`` and in the bank's list, and ``hol_latency``
@@ -78,6 +82,47 @@ free) while another bank is saturated. The lookup ingress lets a lookup pass
 an older lookup of another bank, so a lookup to a free bank does not wait
 behind the saturated bank's lookups. The run passes with
 ``FIGURE hol_lookup_latency 13``.
+
+The second phase of ``hol_latency`` covers responses that wait in the
+egress. Three neighbouring banks get six lookups of one flow each while
+``rsp_ready`` is low, and it stays low for 52 more cycles, so the oldest of
+these responses have waited about 48 cycles when it rises. Rounds of free
+lookups to the other five banks, one per bank every 14 cycles, then win the
+output while the backlog keeps waiting. The phase holds every lookup that
+finds its bank free to 16 cycles, checks that each starved lookup is answered
+exactly once, and fails unless ``lkp_ready`` was low in at least 8 cycles
+with a lookup offered while a starved response was still unanswered.
+
+The backlog is aged with ``rsp_ready`` low because free responses alone can
+not starve the others at this design's ports. A bank marks a response free
+only when all its response credits are home, which allows one free response
+per bank in about 11 cycles. A stream of one lookup per cycle over six banks,
+as in finding 5.2 of the design review, therefore gives no free response
+after its first round, and the other banks' responses leave by age.
+
+.. list-table:: Starvation phase, seed 1
+   :header-rows: 1
+
+   * - Design
+     - Largest free latency
+     - Cycles with ``lkp_ready`` low and a lookup offered
+     - Largest starved latency
+     - Result
+   * - as built (``lkp_ready`` low from 48 cycles)
+     - 13
+     - 13
+     - 81
+     - pass
+   * - copy with ``lkp_ready`` low only from 64 cycles
+     - 13
+     - 0
+     - 81
+     - fail
+
+The copy fails on the missing hold, not on latency. The free lookups of
+this phase leave within 13 cycles under both rules, so the 17 and 18 cycles
+of the review's case were not reproduced at the ports.
+
 ``workload`` also holds each stream's rate to 99%, and ``backpressure``
 saturates one bank with each stream in turn and counts its operations
 against the scrub rule.
@@ -130,7 +175,13 @@ that cover every index bit at 0 and 1.
      - 30/30, 20/20 (the bank's own bench alone: 93.3%, 75%)
    * - ``euphrates_pct``
      - 27/30, 15/20
-     - 28/30, 18/20
+     - 27/30, 18/20
+
+The top's figures with the new tests are from
+``signoff run signoff/euphrates_pct.toml --only mutants -j 4`` after the
+starvation phase was added to ``hol_latency``. Two more mutants were proved
+equivalent and two were set aside by the command's rule. The survivors are
+the four below and bank 5's overdue flag.
 
 .. list-table:: Survivors that no port-level test reaches
    :header-rows: 1
@@ -152,6 +203,14 @@ that cover every index bit at 0 and 1.
      - Seen only once an idle entry reaches 65,536 ticks, about 4.2 million
        cycles or 100 s of top-level simulation. The bank's unit bench
        catches the same fault at its level.
+   * - bank 5's egress queue with its overdue flag stuck at 1
+     - Bank 5's stored responses then leave ahead of free responses of other
+       banks, but each costs a free response at most one output cycle. With
+       the whole queue stuck, the worst free latency rises from 13 to 15
+       cycles in ``idle_latency`` and stays at 13 in ``hol_latency``. The
+       starvation phase does not see it either, because bank 5's backlog
+       then leaves first, before the free rounds reach the egress. It stays
+       open.
 
 Coverage
 --------

@@ -107,6 +107,22 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n", "u_reg_reset.stages"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; the core side of the register handshake takes the front end's synchronized reset through one more in clk"
 
+# Port bits that the interface leaves unused (doc/interface.rst)
+[[allow]]
+what = "unread_input"
+names = ["ack_data[69]", "ack_data[70]", "ack_data[71]", "ack_data[72]", "ack_data[73]", "ack_data[74]", "ack_data[75]", "ack_data[76]", "ack_data[77]", "ack_data[78]", "ack_data[79]", "ack_data[80]", "ack_data[81]", "ack_data[82]", "ack_data[83]", "ack_data[84]", "ack_data[85]", "ack_data[86]", "ack_data[87]", "ack_data[88]", "ack_data[89]", "ack_data[90]", "ack_data[91]", "ack_data[92]", "ack_data[93]", "ack_data[94]", "ack_data[95]"]
+reason = "reserved bits of the acknowledgment word, ignored by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register addresses are word addresses whose low two bits are ignored, and no register is wider than 16 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register is wider than 16 bits, so the upper read data bits read 0"
+
 # Coverage exclusions: register port arms that no legal sequence at the ports reaches
 [[coverage.exclude]]
 module = "pct_reg_port"

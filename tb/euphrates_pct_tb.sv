@@ -280,6 +280,11 @@ module euphrates_pct_tb;
   int     hol_busy = -1;
   int     hol_lookups = 0;
   int     hol_max_latency = 0;
+  bit     starve_watch [4096];
+  int     starve_answers [4096];
+  int     starve_open = 0;
+  int     starve_held = 0;
+  bit     starve_check = 1'b0;
   longint note_start = NEVER;
   longint note_end = NEVER;
   int     note_max_latency = 0;
@@ -857,6 +862,10 @@ module euphrates_pct_tb;
     int          position;
     tag = response[11:0];
     trace(edge_number, $sformatf("RSP %0d %06h", edge_number, response));
+    if (starve_watch[tag]) begin
+      starve_answers[tag]++;
+      if (starve_answers[tag] == 1) starve_open--;
+    end
     if (!tag_outstanding[tag]) begin
       fail($sformatf("response with no waiting lookup: %s", response_text(response)));
       return;
@@ -1092,6 +1101,7 @@ module euphrates_pct_tb;
 
     rsp_ready = !blocked && (rsp_ready_pct >= 100 || chance(rsp_ready_pct));
     if (!rsp_ready) last_ready_low_edge = next_edge;
+    if (starve_check && rsp_ready && lkp_valid && !lkp_ready && starve_open > 0) starve_held++;
     // rsp_valid may fall without a transfer from the moment rst_n falls
     if (core_up && rst_n && reset_in_effect && !release_pending) begin
       if (previous_rsp_valid && !previous_rsp_taken) begin
@@ -1747,6 +1757,84 @@ module euphrates_pct_tb;
     if (hol_lookups < HOL_MIN_LOOKUPS) fail($sformatf("only %0d lookups to free banks were measured", hol_lookups));
     if (hol_max_latency > LATENCY_LIMIT)
       fail($sformatf("a lookup to a free bank behind saturated bank %0d took %0d cycles", hol_busy, hol_max_latency));
+
+    starvation();
+  endtask
+
+  // Responses starved at the egress. Three banks get six lookups of one flow
+  // each while rsp_ready is low, and rsp_ready stays low until the oldest of
+  // them have waited about 48 cycles in the egress. Rounds of free lookups to
+  // the other five banks then start with rsp_ready high and win the output,
+  // so lkp_ready has to fall while the backlog waits, and every free lookup
+  // must still leave within 16 cycles. The backlog is aged with rsp_ready low
+  // because a bank's free flag needs all its response credits home, which
+  // allows one free response per bank in about 11 cycles, too few to hold the
+  // output from the backlog with rsp_ready high alone.
+  localparam int STARVE_BANKS = 3;
+  localparam int STARVE_LOOKUPS = 6;
+  localparam int STARVE_HOLD = 52;
+  localparam int STARVE_ROUNDS = 8;
+  localparam int STARVE_SPACING = 14;
+  localparam int STARVE_MIN_HELD = 8;
+
+  task automatic starvation();
+    int          busy [STARVE_BANKS];
+    int          others [$];
+    logic [31:0] dest;
+    logic [19:0] flow;
+    longint      start;
+    int          starved_max_latency;
+
+    wait_quiet();
+    busy[0] = random_below(BANKS);
+    for (int k = 1; k < STARVE_BANKS; k++) busy[k] = (busy[0] + k) % BANKS;
+    for (int b = 0; b < BANKS; b++) if (!(b inside {busy})) others.push_back(b);
+
+    // backlog
+    rsp_ready_pct = 0;
+    start = edge_count + 3;
+    foreach (busy[k]) begin
+      dest = random_dest(busy[k]);
+      flow = random_flow();
+      for (int i = 0; i < STARVE_LOOKUPS; i++) push_lookup(dest, flow, start + STARVE_LOOKUPS * k + i);
+    end
+    foreach (lkp_queue[i]) begin
+      starve_watch[lkp_queue[i].data[63:52]] = 1'b1;
+      starve_answers[lkp_queue[i].data[63:52]] = 0;
+    end
+    starve_open = lkp_queue.size();
+    while (lkp_queue.size() != 0) @(cycle_done);
+    wait_cycles(STARVE_HOLD);
+
+    // free rounds
+    free_lookups = 0;
+    free_max_latency = 0;
+    starve_held = 0;
+    idle_check = 1'b1;
+    starve_check = 1'b1;
+    rsp_ready_pct = 100;
+    start = edge_count + 2;
+    for (int round = 0; round < STARVE_ROUNDS; round++) begin
+      foreach (others[j]) push_lookup(random_dest(others[j]), random_flow(), start + STARVE_SPACING * round + j);
+    end
+    wait_drained();
+    idle_check = 1'b0;
+    starve_check = 1'b0;
+
+    starved_max_latency = 0;
+    for (int t = 0; t < 4096; t++) begin
+      if (!starve_watch[t]) continue;
+      if (starve_answers[t] != 1) fail($sformatf("starved lookup tag 0x%03h answered %0d times", t, starve_answers[t]));
+      if (int'(tag_first_valid[t] - tag_accept_edge[t]) > starved_max_latency)
+        starved_max_latency = int'(tag_first_valid[t] - tag_accept_edge[t]);
+      starve_watch[t] = 1'b0;
+    end
+    $display("NOTE starved responses of banks %0d to %0d: max latency %0d, lkp_ready low in %0d cycles with a lookup offered",
+             busy[0], busy[STARVE_BANKS - 1], starved_max_latency, starve_held);
+    $display("FIGURE starve_free_latency %0d", free_max_latency);
+    if (starve_held < STARVE_MIN_HELD)
+      fail($sformatf("lkp_ready was low in only %0d cycles with a lookup offered while responses starved", starve_held));
+    if (free_lookups < STARVE_ROUNDS * 3) fail($sformatf("only %0d lookups found their bank free", free_lookups));
   endtask
 
   // Two operations on one set at every spacing
