@@ -472,11 +472,11 @@ the first data memory, the only stretch of that edge free of memory pins.
    * - margins west and east
      - 2 um each
    * - die width
-     - about 900 um (899.75 um in the latest CI run)
+     - about 900 um (899.75 um)
    * - north strip, bank row, south strip, margins
-     - 12 + 128 + 16 + 2 x 2 um
+     - 13.2 + 128 + 17.3 + 2 x 2.2 um
    * - die height
-     - about 160 um (160.65 um), so the die is about 5.6:1
+     - about 163 um (162.81 um), so the die is about 5.5:1
 
 The north strip holds the acknowledgment spine (one 52-bit bus with a valid
 per bank), the configuration and tick broadcast, the status returns and the
@@ -484,7 +484,12 @@ register block, about 4,000 cells in all. The south strip is wider because it
 holds the lookup spine, eight 34-bit response returns converging on the
 egress, and the egress itself, about 3,000 cells at its middle. At the widest
 cross-section about 230 wires run side by side in the south strip, against
-more than 300 tracks on M4 alone in 16 um.
+more than 300 tracks on M4 alone in 16 um. Eight rows of each strip next to
+the banks are kept free of cells, because the wires of the bank pins turn
+along the strip there. The first routed layouts, with strips of 12.15 and
+16.2 um, left one or two gcell edges over their M2 tracks at the edge of
+that band in either strip (runs/README.rst, runs 09 and 12), so each strip
+has four more rows: 13.23 and 17.28 um.
 
 Spine timing
 ~~~~~~~~~~~~

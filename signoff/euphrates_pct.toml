@@ -50,8 +50,8 @@ load_ff = 5.0
 [power]
 # Feed points on a 20 um grid for each rail, each on the nearest M9 strap of
 # its net. Written by scripts/feed_points.py from the top's power grid.
-sources.VDD = [["M9", 7.960, 10.041], ["M9", 29.560, 10.041], ["M9", 51.160, 10.041], ["M9", 72.760, 10.041], ["M9", 94.360, 10.041], ["M9", 105.160, 10.041], ["M9", 126.760, 10.041], ["M9", 148.360, 10.041], ["M9", 169.960, 10.041], ["M9", 191.560, 10.041], ["M9", 213.160, 10.041], ["M9", 234.760, 10.041], ["M9", 245.560, 10.041], ["M9", 267.160, 10.041], ["M9", 288.760, 10.041], ["M9", 310.360, 10.041], ["M9", 331.960, 10.041], ["M9", 353.560, 10.041], ["M9", 375.160, 10.041], ["M9", 385.960, 10.041], ["M9", 407.560, 10.041], ["M9", 429.160, 10.041], ["M9", 450.760, 10.041], ["M9", 472.360, 10.041], ["M9", 493.960, 10.041], ["M9", 504.760, 10.041], ["M9", 526.360, 10.041], ["M9", 547.960, 10.041], ["M9", 569.560, 10.041], ["M9", 591.160, 10.041], ["M9", 612.760, 10.041], ["M9", 634.360, 10.041], ["M9", 645.160, 10.041], ["M9", 666.760, 10.041], ["M9", 688.360, 10.041], ["M9", 709.960, 10.041], ["M9", 731.560, 10.041], ["M9", 753.160, 10.041], ["M9", 774.760, 10.041], ["M9", 785.560, 10.041], ["M9", 807.160, 10.041], ["M9", 828.760, 10.041], ["M9", 850.360, 10.041], ["M9", 871.960, 10.041], ["M9", 893.560, 10.041], ["M9", 7.960, 30.122], ["M9", 29.560, 30.122], ["M9", 51.160, 30.122], ["M9", 72.760, 30.122], ["M9", 94.360, 30.122], ["M9", 105.160, 30.122], ["M9", 126.760, 30.122], ["M9", 148.360, 30.122], ["M9", 169.960, 30.122], ["M9", 191.560, 30.122], ["M9", 213.160, 30.122], ["M9", 234.760, 30.122], ["M9", 245.560, 30.122], ["M9", 267.160, 30.122], ["M9", 288.760, 30.122], ["M9", 310.360, 30.122], ["M9", 331.960, 30.122], ["M9", 353.560, 30.122], ["M9", 375.160, 30.122], ["M9", 385.960, 30.122], ["M9", 407.560, 30.122], ["M9", 429.160, 30.122], ["M9", 450.760, 30.122], ["M9", 472.360, 30.122], ["M9", 493.960, 30.122], ["M9", 504.760, 30.122], ["M9", 526.360, 30.122], ["M9", 547.960, 30.122], ["M9", 569.560, 30.122], ["M9", 591.160, 30.122], ["M9", 612.760, 30.122], ["M9", 634.360, 30.122], ["M9", 645.160, 30.122], ["M9", 666.760, 30.122], ["M9", 688.360, 30.122], ["M9", 709.960, 30.122], ["M9", 731.560, 30.122], ["M9", 753.160, 30.122], ["M9", 774.760, 30.122], ["M9", 785.560, 30.122], ["M9", 807.160, 30.122], ["M9", 828.760, 30.122], ["M9", 850.360, 30.122], ["M9", 871.960, 30.122], ["M9", 893.560, 30.122], ["M9", 7.960, 50.203], ["M9", 29.560, 50.203], ["M9", 51.160, 50.203], ["M9", 72.760, 50.203], ["M9", 94.360, 50.203], ["M9", 105.160, 50.203], ["M9", 126.760, 50.203], ["M9", 148.360, 50.203], ["M9", 169.960, 50.203], ["M9", 191.560, 50.203], ["M9", 213.160, 50.203], ["M9", 234.760, 50.203], ["M9", 245.560, 50.203], ["M9", 267.160, 50.203], ["M9", 288.760, 50.203], ["M9", 310.360, 50.203], ["M9", 331.960, 50.203], ["M9", 353.560, 50.203], ["M9", 375.160, 50.203], ["M9", 385.960, 50.203], ["M9", 407.560, 50.203], ["M9", 429.160, 50.203], ["M9", 450.760, 50.203], ["M9", 472.360, 50.203], ["M9", 493.960, 50.203], ["M9", 504.760, 50.203], ["M9", 526.360, 50.203], ["M9", 547.960, 50.203], ["M9", 569.560, 50.203], ["M9", 591.160, 50.203], ["M9", 612.760, 50.203], ["M9", 634.360, 50.203], ["M9", 645.160, 50.203], ["M9", 666.760, 50.203], ["M9", 688.360, 50.203], ["M9", 709.960, 50.203], ["M9", 731.560, 50.203], ["M9", 753.160, 50.203], ["M9", 774.760, 50.203], ["M9", 785.560, 50.203], ["M9", 807.160, 50.203], ["M9", 828.760, 50.203], ["M9", 850.360, 50.203], ["M9", 871.960, 50.203], ["M9", 893.560, 50.203], ["M9", 7.960, 70.284], ["M9", 29.560, 70.284], ["M9", 51.160, 70.284], ["M9", 72.760, 70.284], ["M9", 94.360, 70.284], ["M9", 105.160, 70.284], ["M9", 126.760, 70.284], ["M9", 148.360, 70.284], ["M9", 169.960, 70.284], ["M9", 191.560, 70.284], ["M9", 213.160, 70.284], ["M9", 234.760, 70.284], ["M9", 245.560, 70.284], ["M9", 267.160, 70.284], ["M9", 288.760, 70.284], ["M9", 310.360, 70.284], ["M9", 331.960, 70.284], ["M9", 353.560, 70.284], ["M9", 375.160, 70.284], ["M9", 385.960, 70.284], ["M9", 407.560, 70.284], ["M9", 429.160, 70.284], ["M9", 450.760, 70.284], ["M9", 472.360, 70.284], ["M9", 493.960, 70.284], ["M9", 504.760, 70.284], ["M9", 526.360, 70.284], ["M9", 547.960, 70.284], ["M9", 569.560, 70.284], ["M9", 591.160, 70.284], ["M9", 612.760, 70.284], ["M9", 634.360, 70.284], ["M9", 645.160, 70.284], ["M9", 666.760, 70.284], ["M9", 688.360, 70.284], ["M9", 709.960, 70.284], ["M9", 731.560, 70.284], ["M9", 753.160, 70.284], ["M9", 774.760, 70.284], ["M9", 785.560, 70.284], ["M9", 807.160, 70.284], ["M9", 828.760, 70.284], ["M9", 850.360, 70.284], ["M9", 871.960, 70.284], ["M9", 893.560, 70.284], ["M9", 7.960, 90.366], ["M9", 29.560, 90.366], ["M9", 51.160, 90.366], ["M9", 72.760, 90.366], ["M9", 94.360, 90.366], ["M9", 105.160, 90.366], ["M9", 126.760, 90.366], ["M9", 148.360, 90.366], ["M9", 169.960, 90.366], ["M9", 191.560, 90.366], ["M9", 213.160, 90.366], ["M9", 234.760, 90.366], ["M9", 245.560, 90.366], ["M9", 267.160, 90.366], ["M9", 288.760, 90.366], ["M9", 310.360, 90.366], ["M9", 331.960, 90.366], ["M9", 353.560, 90.366], ["M9", 375.160, 90.366], ["M9", 385.960, 90.366], ["M9", 407.560, 90.366], ["M9", 429.160, 90.366], ["M9", 450.760, 90.366], ["M9", 472.360, 90.366], ["M9", 493.960, 90.366], ["M9", 504.760, 90.366], ["M9", 526.360, 90.366], ["M9", 547.960, 90.366], ["M9", 569.560, 90.366], ["M9", 591.160, 90.366], ["M9", 612.760, 90.366], ["M9", 634.360, 90.366], ["M9", 645.160, 90.366], ["M9", 666.760, 90.366], ["M9", 688.360, 90.366], ["M9", 709.960, 90.366], ["M9", 731.560, 90.366], ["M9", 753.160, 90.366], ["M9", 774.760, 90.366], ["M9", 785.560, 90.366], ["M9", 807.160, 90.366], ["M9", 828.760, 90.366], ["M9", 850.360, 90.366], ["M9", 871.960, 90.366], ["M9", 893.560, 90.366], ["M9", 7.960, 110.447], ["M9", 29.560, 110.447], ["M9", 51.160, 110.447], ["M9", 72.760, 110.447], ["M9", 94.360, 110.447], ["M9", 105.160, 110.447], ["M9", 126.760, 110.447], ["M9", 148.360, 110.447], ["M9", 169.960, 110.447], ["M9", 191.560, 110.447], ["M9", 213.160, 110.447], ["M9", 234.760, 110.447], ["M9", 245.560, 110.447], ["M9", 267.160, 110.447], ["M9", 288.760, 110.447], ["M9", 310.360, 110.447], ["M9", 331.960, 110.447], ["M9", 353.560, 110.447], ["M9", 375.160, 110.447], ["M9", 385.960, 110.447], ["M9", 407.560, 110.447], ["M9", 429.160, 110.447], ["M9", 450.760, 110.447], ["M9", 472.360, 110.447], ["M9", 493.960, 110.447], ["M9", 504.760, 110.447], ["M9", 526.360, 110.447], ["M9", 547.960, 110.447], ["M9", 569.560, 110.447], ["M9", 591.160, 110.447], ["M9", 612.760, 110.447], ["M9", 634.360, 110.447], ["M9", 645.160, 110.447], ["M9", 666.760, 110.447], ["M9", 688.360, 110.447], ["M9", 709.960, 110.447], ["M9", 731.560, 110.447], ["M9", 753.160, 110.447], ["M9", 774.760, 110.447], ["M9", 785.560, 110.447], ["M9", 807.160, 110.447], ["M9", 828.760, 110.447], ["M9", 850.360, 110.447], ["M9", 871.960, 110.447], ["M9", 893.560, 110.447], ["M9", 7.960, 130.528], ["M9", 29.560, 130.528], ["M9", 51.160, 130.528], ["M9", 72.760, 130.528], ["M9", 94.360, 130.528], ["M9", 105.160, 130.528], ["M9", 126.760, 130.528], ["M9", 148.360, 130.528], ["M9", 169.960, 130.528], ["M9", 191.560, 130.528], ["M9", 213.160, 130.528], ["M9", 234.760, 130.528], ["M9", 245.560, 130.528], ["M9", 267.160, 130.528], ["M9", 288.760, 130.528], ["M9", 310.360, 130.528], ["M9", 331.960, 130.528], ["M9", 353.560, 130.528], ["M9", 375.160, 130.528], ["M9", 385.960, 130.528], ["M9", 407.560, 130.528], ["M9", 429.160, 130.528], ["M9", 450.760, 130.528], ["M9", 472.360, 130.528], ["M9", 493.960, 130.528], ["M9", 504.760, 130.528], ["M9", 526.360, 130.528], ["M9", 547.960, 130.528], ["M9", 569.560, 130.528], ["M9", 591.160, 130.528], ["M9", 612.760, 130.528], ["M9", 634.360, 130.528], ["M9", 645.160, 130.528], ["M9", 666.760, 130.528], ["M9", 688.360, 130.528], ["M9", 709.960, 130.528], ["M9", 731.560, 130.528], ["M9", 753.160, 130.528], ["M9", 774.760, 130.528], ["M9", 785.560, 130.528], ["M9", 807.160, 130.528], ["M9", 828.760, 130.528], ["M9", 850.360, 130.528], ["M9", 871.960, 130.528], ["M9", 893.560, 130.528], ["M9", 7.960, 150.609], ["M9", 29.560, 150.609], ["M9", 51.160, 150.609], ["M9", 72.760, 150.609], ["M9", 94.360, 150.609], ["M9", 105.160, 150.609], ["M9", 126.760, 150.609], ["M9", 148.360, 150.609], ["M9", 169.960, 150.609], ["M9", 191.560, 150.609], ["M9", 213.160, 150.609], ["M9", 234.760, 150.609], ["M9", 245.560, 150.609], ["M9", 267.160, 150.609], ["M9", 288.760, 150.609], ["M9", 310.360, 150.609], ["M9", 331.960, 150.609], ["M9", 353.560, 150.609], ["M9", 375.160, 150.609], ["M9", 385.960, 150.609], ["M9", 407.560, 150.609], ["M9", 429.160, 150.609], ["M9", 450.760, 150.609], ["M9", 472.360, 150.609], ["M9", 493.960, 150.609], ["M9", 504.760, 150.609], ["M9", 526.360, 150.609], ["M9", 547.960, 150.609], ["M9", 569.560, 150.609], ["M9", 591.160, 150.609], ["M9", 612.760, 150.609], ["M9", 634.360, 150.609], ["M9", 645.160, 150.609], ["M9", 666.760, 150.609], ["M9", 688.360, 150.609], ["M9", 709.960, 150.609], ["M9", 731.560, 150.609], ["M9", 753.160, 150.609], ["M9", 774.760, 150.609], ["M9", 785.560, 150.609], ["M9", 807.160, 150.609], ["M9", 828.760, 150.609], ["M9", 850.360, 150.609], ["M9", 871.960, 150.609], ["M9", 893.560, 150.609]]
-sources.VSS = [["M9", 5.160, 10.041], ["M9", 26.760, 10.041], ["M9", 48.360, 10.041], ["M9", 69.960, 10.041], ["M9", 91.560, 10.041], ["M9", 113.160, 10.041], ["M9", 134.760, 10.041], ["M9", 145.560, 10.041], ["M9", 167.160, 10.041], ["M9", 188.760, 10.041], ["M9", 210.360, 10.041], ["M9", 231.960, 10.041], ["M9", 253.560, 10.041], ["M9", 275.160, 10.041], ["M9", 285.960, 10.041], ["M9", 307.560, 10.041], ["M9", 329.160, 10.041], ["M9", 350.760, 10.041], ["M9", 372.360, 10.041], ["M9", 393.960, 10.041], ["M9", 404.760, 10.041], ["M9", 426.360, 10.041], ["M9", 447.960, 10.041], ["M9", 469.560, 10.041], ["M9", 491.160, 10.041], ["M9", 512.760, 10.041], ["M9", 534.360, 10.041], ["M9", 545.160, 10.041], ["M9", 566.760, 10.041], ["M9", 588.360, 10.041], ["M9", 609.960, 10.041], ["M9", 631.560, 10.041], ["M9", 653.160, 10.041], ["M9", 674.760, 10.041], ["M9", 685.560, 10.041], ["M9", 707.160, 10.041], ["M9", 728.760, 10.041], ["M9", 750.360, 10.041], ["M9", 771.960, 10.041], ["M9", 793.560, 10.041], ["M9", 815.160, 10.041], ["M9", 825.960, 10.041], ["M9", 847.560, 10.041], ["M9", 869.160, 10.041], ["M9", 890.760, 10.041], ["M9", 5.160, 30.122], ["M9", 26.760, 30.122], ["M9", 48.360, 30.122], ["M9", 69.960, 30.122], ["M9", 91.560, 30.122], ["M9", 113.160, 30.122], ["M9", 134.760, 30.122], ["M9", 145.560, 30.122], ["M9", 167.160, 30.122], ["M9", 188.760, 30.122], ["M9", 210.360, 30.122], ["M9", 231.960, 30.122], ["M9", 253.560, 30.122], ["M9", 275.160, 30.122], ["M9", 285.960, 30.122], ["M9", 307.560, 30.122], ["M9", 329.160, 30.122], ["M9", 350.760, 30.122], ["M9", 372.360, 30.122], ["M9", 393.960, 30.122], ["M9", 404.760, 30.122], ["M9", 426.360, 30.122], ["M9", 447.960, 30.122], ["M9", 469.560, 30.122], ["M9", 491.160, 30.122], ["M9", 512.760, 30.122], ["M9", 534.360, 30.122], ["M9", 545.160, 30.122], ["M9", 566.760, 30.122], ["M9", 588.360, 30.122], ["M9", 609.960, 30.122], ["M9", 631.560, 30.122], ["M9", 653.160, 30.122], ["M9", 674.760, 30.122], ["M9", 685.560, 30.122], ["M9", 707.160, 30.122], ["M9", 728.760, 30.122], ["M9", 750.360, 30.122], ["M9", 771.960, 30.122], ["M9", 793.560, 30.122], ["M9", 815.160, 30.122], ["M9", 825.960, 30.122], ["M9", 847.560, 30.122], ["M9", 869.160, 30.122], ["M9", 890.760, 30.122], ["M9", 5.160, 50.203], ["M9", 26.760, 50.203], ["M9", 48.360, 50.203], ["M9", 69.960, 50.203], ["M9", 91.560, 50.203], ["M9", 113.160, 50.203], ["M9", 134.760, 50.203], ["M9", 145.560, 50.203], ["M9", 167.160, 50.203], ["M9", 188.760, 50.203], ["M9", 210.360, 50.203], ["M9", 231.960, 50.203], ["M9", 253.560, 50.203], ["M9", 275.160, 50.203], ["M9", 285.960, 50.203], ["M9", 307.560, 50.203], ["M9", 329.160, 50.203], ["M9", 350.760, 50.203], ["M9", 372.360, 50.203], ["M9", 393.960, 50.203], ["M9", 404.760, 50.203], ["M9", 426.360, 50.203], ["M9", 447.960, 50.203], ["M9", 469.560, 50.203], ["M9", 491.160, 50.203], ["M9", 512.760, 50.203], ["M9", 534.360, 50.203], ["M9", 545.160, 50.203], ["M9", 566.760, 50.203], ["M9", 588.360, 50.203], ["M9", 609.960, 50.203], ["M9", 631.560, 50.203], ["M9", 653.160, 50.203], ["M9", 674.760, 50.203], ["M9", 685.560, 50.203], ["M9", 707.160, 50.203], ["M9", 728.760, 50.203], ["M9", 750.360, 50.203], ["M9", 771.960, 50.203], ["M9", 793.560, 50.203], ["M9", 815.160, 50.203], ["M9", 825.960, 50.203], ["M9", 847.560, 50.203], ["M9", 869.160, 50.203], ["M9", 890.760, 50.203], ["M9", 5.160, 70.284], ["M9", 26.760, 70.284], ["M9", 48.360, 70.284], ["M9", 69.960, 70.284], ["M9", 91.560, 70.284], ["M9", 113.160, 70.284], ["M9", 134.760, 70.284], ["M9", 145.560, 70.284], ["M9", 167.160, 70.284], ["M9", 188.760, 70.284], ["M9", 210.360, 70.284], ["M9", 231.960, 70.284], ["M9", 253.560, 70.284], ["M9", 275.160, 70.284], ["M9", 285.960, 70.284], ["M9", 307.560, 70.284], ["M9", 329.160, 70.284], ["M9", 350.760, 70.284], ["M9", 372.360, 70.284], ["M9", 393.960, 70.284], ["M9", 404.760, 70.284], ["M9", 426.360, 70.284], ["M9", 447.960, 70.284], ["M9", 469.560, 70.284], ["M9", 491.160, 70.284], ["M9", 512.760, 70.284], ["M9", 534.360, 70.284], ["M9", 545.160, 70.284], ["M9", 566.760, 70.284], ["M9", 588.360, 70.284], ["M9", 609.960, 70.284], ["M9", 631.560, 70.284], ["M9", 653.160, 70.284], ["M9", 674.760, 70.284], ["M9", 685.560, 70.284], ["M9", 707.160, 70.284], ["M9", 728.760, 70.284], ["M9", 750.360, 70.284], ["M9", 771.960, 70.284], ["M9", 793.560, 70.284], ["M9", 815.160, 70.284], ["M9", 825.960, 70.284], ["M9", 847.560, 70.284], ["M9", 869.160, 70.284], ["M9", 890.760, 70.284], ["M9", 5.160, 90.366], ["M9", 26.760, 90.366], ["M9", 48.360, 90.366], ["M9", 69.960, 90.366], ["M9", 91.560, 90.366], ["M9", 113.160, 90.366], ["M9", 134.760, 90.366], ["M9", 145.560, 90.366], ["M9", 167.160, 90.366], ["M9", 188.760, 90.366], ["M9", 210.360, 90.366], ["M9", 231.960, 90.366], ["M9", 253.560, 90.366], ["M9", 275.160, 90.366], ["M9", 285.960, 90.366], ["M9", 307.560, 90.366], ["M9", 329.160, 90.366], ["M9", 350.760, 90.366], ["M9", 372.360, 90.366], ["M9", 393.960, 90.366], ["M9", 404.760, 90.366], ["M9", 426.360, 90.366], ["M9", 447.960, 90.366], ["M9", 469.560, 90.366], ["M9", 491.160, 90.366], ["M9", 512.760, 90.366], ["M9", 534.360, 90.366], ["M9", 545.160, 90.366], ["M9", 566.760, 90.366], ["M9", 588.360, 90.366], ["M9", 609.960, 90.366], ["M9", 631.560, 90.366], ["M9", 653.160, 90.366], ["M9", 674.760, 90.366], ["M9", 685.560, 90.366], ["M9", 707.160, 90.366], ["M9", 728.760, 90.366], ["M9", 750.360, 90.366], ["M9", 771.960, 90.366], ["M9", 793.560, 90.366], ["M9", 815.160, 90.366], ["M9", 825.960, 90.366], ["M9", 847.560, 90.366], ["M9", 869.160, 90.366], ["M9", 890.760, 90.366], ["M9", 5.160, 110.447], ["M9", 26.760, 110.447], ["M9", 48.360, 110.447], ["M9", 69.960, 110.447], ["M9", 91.560, 110.447], ["M9", 113.160, 110.447], ["M9", 134.760, 110.447], ["M9", 145.560, 110.447], ["M9", 167.160, 110.447], ["M9", 188.760, 110.447], ["M9", 210.360, 110.447], ["M9", 231.960, 110.447], ["M9", 253.560, 110.447], ["M9", 275.160, 110.447], ["M9", 285.960, 110.447], ["M9", 307.560, 110.447], ["M9", 329.160, 110.447], ["M9", 350.760, 110.447], ["M9", 372.360, 110.447], ["M9", 393.960, 110.447], ["M9", 404.760, 110.447], ["M9", 426.360, 110.447], ["M9", 447.960, 110.447], ["M9", 469.560, 110.447], ["M9", 491.160, 110.447], ["M9", 512.760, 110.447], ["M9", 534.360, 110.447], ["M9", 545.160, 110.447], ["M9", 566.760, 110.447], ["M9", 588.360, 110.447], ["M9", 609.960, 110.447], ["M9", 631.560, 110.447], ["M9", 653.160, 110.447], ["M9", 674.760, 110.447], ["M9", 685.560, 110.447], ["M9", 707.160, 110.447], ["M9", 728.760, 110.447], ["M9", 750.360, 110.447], ["M9", 771.960, 110.447], ["M9", 793.560, 110.447], ["M9", 815.160, 110.447], ["M9", 825.960, 110.447], ["M9", 847.560, 110.447], ["M9", 869.160, 110.447], ["M9", 890.760, 110.447], ["M9", 5.160, 130.528], ["M9", 26.760, 130.528], ["M9", 48.360, 130.528], ["M9", 69.960, 130.528], ["M9", 91.560, 130.528], ["M9", 113.160, 130.528], ["M9", 134.760, 130.528], ["M9", 145.560, 130.528], ["M9", 167.160, 130.528], ["M9", 188.760, 130.528], ["M9", 210.360, 130.528], ["M9", 231.960, 130.528], ["M9", 253.560, 130.528], ["M9", 275.160, 130.528], ["M9", 285.960, 130.528], ["M9", 307.560, 130.528], ["M9", 329.160, 130.528], ["M9", 350.760, 130.528], ["M9", 372.360, 130.528], ["M9", 393.960, 130.528], ["M9", 404.760, 130.528], ["M9", 426.360, 130.528], ["M9", 447.960, 130.528], ["M9", 469.560, 130.528], ["M9", 491.160, 130.528], ["M9", 512.760, 130.528], ["M9", 534.360, 130.528], ["M9", 545.160, 130.528], ["M9", 566.760, 130.528], ["M9", 588.360, 130.528], ["M9", 609.960, 130.528], ["M9", 631.560, 130.528], ["M9", 653.160, 130.528], ["M9", 674.760, 130.528], ["M9", 685.560, 130.528], ["M9", 707.160, 130.528], ["M9", 728.760, 130.528], ["M9", 750.360, 130.528], ["M9", 771.960, 130.528], ["M9", 793.560, 130.528], ["M9", 815.160, 130.528], ["M9", 825.960, 130.528], ["M9", 847.560, 130.528], ["M9", 869.160, 130.528], ["M9", 890.760, 130.528], ["M9", 5.160, 150.609], ["M9", 26.760, 150.609], ["M9", 48.360, 150.609], ["M9", 69.960, 150.609], ["M9", 91.560, 150.609], ["M9", 113.160, 150.609], ["M9", 134.760, 150.609], ["M9", 145.560, 150.609], ["M9", 167.160, 150.609], ["M9", 188.760, 150.609], ["M9", 210.360, 150.609], ["M9", 231.960, 150.609], ["M9", 253.560, 150.609], ["M9", 275.160, 150.609], ["M9", 285.960, 150.609], ["M9", 307.560, 150.609], ["M9", 329.160, 150.609], ["M9", 350.760, 150.609], ["M9", 372.360, 150.609], ["M9", 393.960, 150.609], ["M9", 404.760, 150.609], ["M9", 426.360, 150.609], ["M9", 447.960, 150.609], ["M9", 469.560, 150.609], ["M9", 491.160, 150.609], ["M9", 512.760, 150.609], ["M9", 534.360, 150.609], ["M9", 545.160, 150.609], ["M9", 566.760, 150.609], ["M9", 588.360, 150.609], ["M9", 609.960, 150.609], ["M9", 631.560, 150.609], ["M9", 653.160, 150.609], ["M9", 674.760, 150.609], ["M9", 685.560, 150.609], ["M9", 707.160, 150.609], ["M9", 728.760, 150.609], ["M9", 750.360, 150.609], ["M9", 771.960, 150.609], ["M9", 793.560, 150.609], ["M9", 815.160, 150.609], ["M9", 825.960, 150.609], ["M9", 847.560, 150.609], ["M9", 869.160, 150.609], ["M9", 890.760, 150.609]]
+sources.VDD = [["M9", 7.960, 10.176], ["M9", 29.560, 10.176], ["M9", 51.160, 10.176], ["M9", 72.760, 10.176], ["M9", 94.360, 10.176], ["M9", 105.160, 10.176], ["M9", 126.760, 10.176], ["M9", 148.360, 10.176], ["M9", 169.960, 10.176], ["M9", 191.560, 10.176], ["M9", 213.160, 10.176], ["M9", 234.760, 10.176], ["M9", 245.560, 10.176], ["M9", 267.160, 10.176], ["M9", 288.760, 10.176], ["M9", 310.360, 10.176], ["M9", 331.960, 10.176], ["M9", 353.560, 10.176], ["M9", 375.160, 10.176], ["M9", 385.960, 10.176], ["M9", 407.560, 10.176], ["M9", 429.160, 10.176], ["M9", 450.760, 10.176], ["M9", 472.360, 10.176], ["M9", 493.960, 10.176], ["M9", 504.760, 10.176], ["M9", 526.360, 10.176], ["M9", 547.960, 10.176], ["M9", 569.560, 10.176], ["M9", 591.160, 10.176], ["M9", 612.760, 10.176], ["M9", 634.360, 10.176], ["M9", 645.160, 10.176], ["M9", 666.760, 10.176], ["M9", 688.360, 10.176], ["M9", 709.960, 10.176], ["M9", 731.560, 10.176], ["M9", 753.160, 10.176], ["M9", 774.760, 10.176], ["M9", 785.560, 10.176], ["M9", 807.160, 10.176], ["M9", 828.760, 10.176], ["M9", 850.360, 10.176], ["M9", 871.960, 10.176], ["M9", 893.560, 10.176], ["M9", 7.960, 30.527], ["M9", 29.560, 30.527], ["M9", 51.160, 30.527], ["M9", 72.760, 30.527], ["M9", 94.360, 30.527], ["M9", 105.160, 30.527], ["M9", 126.760, 30.527], ["M9", 148.360, 30.527], ["M9", 169.960, 30.527], ["M9", 191.560, 30.527], ["M9", 213.160, 30.527], ["M9", 234.760, 30.527], ["M9", 245.560, 30.527], ["M9", 267.160, 30.527], ["M9", 288.760, 30.527], ["M9", 310.360, 30.527], ["M9", 331.960, 30.527], ["M9", 353.560, 30.527], ["M9", 375.160, 30.527], ["M9", 385.960, 30.527], ["M9", 407.560, 30.527], ["M9", 429.160, 30.527], ["M9", 450.760, 30.527], ["M9", 472.360, 30.527], ["M9", 493.960, 30.527], ["M9", 504.760, 30.527], ["M9", 526.360, 30.527], ["M9", 547.960, 30.527], ["M9", 569.560, 30.527], ["M9", 591.160, 30.527], ["M9", 612.760, 30.527], ["M9", 634.360, 30.527], ["M9", 645.160, 30.527], ["M9", 666.760, 30.527], ["M9", 688.360, 30.527], ["M9", 709.960, 30.527], ["M9", 731.560, 30.527], ["M9", 753.160, 30.527], ["M9", 774.760, 30.527], ["M9", 785.560, 30.527], ["M9", 807.160, 30.527], ["M9", 828.760, 30.527], ["M9", 850.360, 30.527], ["M9", 871.960, 30.527], ["M9", 893.560, 30.527], ["M9", 7.960, 50.878], ["M9", 29.560, 50.878], ["M9", 51.160, 50.878], ["M9", 72.760, 50.878], ["M9", 94.360, 50.878], ["M9", 105.160, 50.878], ["M9", 126.760, 50.878], ["M9", 148.360, 50.878], ["M9", 169.960, 50.878], ["M9", 191.560, 50.878], ["M9", 213.160, 50.878], ["M9", 234.760, 50.878], ["M9", 245.560, 50.878], ["M9", 267.160, 50.878], ["M9", 288.760, 50.878], ["M9", 310.360, 50.878], ["M9", 331.960, 50.878], ["M9", 353.560, 50.878], ["M9", 375.160, 50.878], ["M9", 385.960, 50.878], ["M9", 407.560, 50.878], ["M9", 429.160, 50.878], ["M9", 450.760, 50.878], ["M9", 472.360, 50.878], ["M9", 493.960, 50.878], ["M9", 504.760, 50.878], ["M9", 526.360, 50.878], ["M9", 547.960, 50.878], ["M9", 569.560, 50.878], ["M9", 591.160, 50.878], ["M9", 612.760, 50.878], ["M9", 634.360, 50.878], ["M9", 645.160, 50.878], ["M9", 666.760, 50.878], ["M9", 688.360, 50.878], ["M9", 709.960, 50.878], ["M9", 731.560, 50.878], ["M9", 753.160, 50.878], ["M9", 774.760, 50.878], ["M9", 785.560, 50.878], ["M9", 807.160, 50.878], ["M9", 828.760, 50.878], ["M9", 850.360, 50.878], ["M9", 871.960, 50.878], ["M9", 893.560, 50.878], ["M9", 7.960, 71.229], ["M9", 29.560, 71.229], ["M9", 51.160, 71.229], ["M9", 72.760, 71.229], ["M9", 94.360, 71.229], ["M9", 105.160, 71.229], ["M9", 126.760, 71.229], ["M9", 148.360, 71.229], ["M9", 169.960, 71.229], ["M9", 191.560, 71.229], ["M9", 213.160, 71.229], ["M9", 234.760, 71.229], ["M9", 245.560, 71.229], ["M9", 267.160, 71.229], ["M9", 288.760, 71.229], ["M9", 310.360, 71.229], ["M9", 331.960, 71.229], ["M9", 353.560, 71.229], ["M9", 375.160, 71.229], ["M9", 385.960, 71.229], ["M9", 407.560, 71.229], ["M9", 429.160, 71.229], ["M9", 450.760, 71.229], ["M9", 472.360, 71.229], ["M9", 493.960, 71.229], ["M9", 504.760, 71.229], ["M9", 526.360, 71.229], ["M9", 547.960, 71.229], ["M9", 569.560, 71.229], ["M9", 591.160, 71.229], ["M9", 612.760, 71.229], ["M9", 634.360, 71.229], ["M9", 645.160, 71.229], ["M9", 666.760, 71.229], ["M9", 688.360, 71.229], ["M9", 709.960, 71.229], ["M9", 731.560, 71.229], ["M9", 753.160, 71.229], ["M9", 774.760, 71.229], ["M9", 785.560, 71.229], ["M9", 807.160, 71.229], ["M9", 828.760, 71.229], ["M9", 850.360, 71.229], ["M9", 871.960, 71.229], ["M9", 893.560, 71.229], ["M9", 7.960, 91.581], ["M9", 29.560, 91.581], ["M9", 51.160, 91.581], ["M9", 72.760, 91.581], ["M9", 94.360, 91.581], ["M9", 105.160, 91.581], ["M9", 126.760, 91.581], ["M9", 148.360, 91.581], ["M9", 169.960, 91.581], ["M9", 191.560, 91.581], ["M9", 213.160, 91.581], ["M9", 234.760, 91.581], ["M9", 245.560, 91.581], ["M9", 267.160, 91.581], ["M9", 288.760, 91.581], ["M9", 310.360, 91.581], ["M9", 331.960, 91.581], ["M9", 353.560, 91.581], ["M9", 375.160, 91.581], ["M9", 385.960, 91.581], ["M9", 407.560, 91.581], ["M9", 429.160, 91.581], ["M9", 450.760, 91.581], ["M9", 472.360, 91.581], ["M9", 493.960, 91.581], ["M9", 504.760, 91.581], ["M9", 526.360, 91.581], ["M9", 547.960, 91.581], ["M9", 569.560, 91.581], ["M9", 591.160, 91.581], ["M9", 612.760, 91.581], ["M9", 634.360, 91.581], ["M9", 645.160, 91.581], ["M9", 666.760, 91.581], ["M9", 688.360, 91.581], ["M9", 709.960, 91.581], ["M9", 731.560, 91.581], ["M9", 753.160, 91.581], ["M9", 774.760, 91.581], ["M9", 785.560, 91.581], ["M9", 807.160, 91.581], ["M9", 828.760, 91.581], ["M9", 850.360, 91.581], ["M9", 871.960, 91.581], ["M9", 893.560, 91.581], ["M9", 7.960, 111.932], ["M9", 29.560, 111.932], ["M9", 51.160, 111.932], ["M9", 72.760, 111.932], ["M9", 94.360, 111.932], ["M9", 105.160, 111.932], ["M9", 126.760, 111.932], ["M9", 148.360, 111.932], ["M9", 169.960, 111.932], ["M9", 191.560, 111.932], ["M9", 213.160, 111.932], ["M9", 234.760, 111.932], ["M9", 245.560, 111.932], ["M9", 267.160, 111.932], ["M9", 288.760, 111.932], ["M9", 310.360, 111.932], ["M9", 331.960, 111.932], ["M9", 353.560, 111.932], ["M9", 375.160, 111.932], ["M9", 385.960, 111.932], ["M9", 407.560, 111.932], ["M9", 429.160, 111.932], ["M9", 450.760, 111.932], ["M9", 472.360, 111.932], ["M9", 493.960, 111.932], ["M9", 504.760, 111.932], ["M9", 526.360, 111.932], ["M9", 547.960, 111.932], ["M9", 569.560, 111.932], ["M9", 591.160, 111.932], ["M9", 612.760, 111.932], ["M9", 634.360, 111.932], ["M9", 645.160, 111.932], ["M9", 666.760, 111.932], ["M9", 688.360, 111.932], ["M9", 709.960, 111.932], ["M9", 731.560, 111.932], ["M9", 753.160, 111.932], ["M9", 774.760, 111.932], ["M9", 785.560, 111.932], ["M9", 807.160, 111.932], ["M9", 828.760, 111.932], ["M9", 850.360, 111.932], ["M9", 871.960, 111.932], ["M9", 893.560, 111.932], ["M9", 7.960, 132.283], ["M9", 29.560, 132.283], ["M9", 51.160, 132.283], ["M9", 72.760, 132.283], ["M9", 94.360, 132.283], ["M9", 105.160, 132.283], ["M9", 126.760, 132.283], ["M9", 148.360, 132.283], ["M9", 169.960, 132.283], ["M9", 191.560, 132.283], ["M9", 213.160, 132.283], ["M9", 234.760, 132.283], ["M9", 245.560, 132.283], ["M9", 267.160, 132.283], ["M9", 288.760, 132.283], ["M9", 310.360, 132.283], ["M9", 331.960, 132.283], ["M9", 353.560, 132.283], ["M9", 375.160, 132.283], ["M9", 385.960, 132.283], ["M9", 407.560, 132.283], ["M9", 429.160, 132.283], ["M9", 450.760, 132.283], ["M9", 472.360, 132.283], ["M9", 493.960, 132.283], ["M9", 504.760, 132.283], ["M9", 526.360, 132.283], ["M9", 547.960, 132.283], ["M9", 569.560, 132.283], ["M9", 591.160, 132.283], ["M9", 612.760, 132.283], ["M9", 634.360, 132.283], ["M9", 645.160, 132.283], ["M9", 666.760, 132.283], ["M9", 688.360, 132.283], ["M9", 709.960, 132.283], ["M9", 731.560, 132.283], ["M9", 753.160, 132.283], ["M9", 774.760, 132.283], ["M9", 785.560, 132.283], ["M9", 807.160, 132.283], ["M9", 828.760, 132.283], ["M9", 850.360, 132.283], ["M9", 871.960, 132.283], ["M9", 893.560, 132.283], ["M9", 7.960, 152.634], ["M9", 29.560, 152.634], ["M9", 51.160, 152.634], ["M9", 72.760, 152.634], ["M9", 94.360, 152.634], ["M9", 105.160, 152.634], ["M9", 126.760, 152.634], ["M9", 148.360, 152.634], ["M9", 169.960, 152.634], ["M9", 191.560, 152.634], ["M9", 213.160, 152.634], ["M9", 234.760, 152.634], ["M9", 245.560, 152.634], ["M9", 267.160, 152.634], ["M9", 288.760, 152.634], ["M9", 310.360, 152.634], ["M9", 331.960, 152.634], ["M9", 353.560, 152.634], ["M9", 375.160, 152.634], ["M9", 385.960, 152.634], ["M9", 407.560, 152.634], ["M9", 429.160, 152.634], ["M9", 450.760, 152.634], ["M9", 472.360, 152.634], ["M9", 493.960, 152.634], ["M9", 504.760, 152.634], ["M9", 526.360, 152.634], ["M9", 547.960, 152.634], ["M9", 569.560, 152.634], ["M9", 591.160, 152.634], ["M9", 612.760, 152.634], ["M9", 634.360, 152.634], ["M9", 645.160, 152.634], ["M9", 666.760, 152.634], ["M9", 688.360, 152.634], ["M9", 709.960, 152.634], ["M9", 731.560, 152.634], ["M9", 753.160, 152.634], ["M9", 774.760, 152.634], ["M9", 785.560, 152.634], ["M9", 807.160, 152.634], ["M9", 828.760, 152.634], ["M9", 850.360, 152.634], ["M9", 871.960, 152.634], ["M9", 893.560, 152.634]]
+sources.VSS = [["M9", 5.160, 10.176], ["M9", 26.760, 10.176], ["M9", 48.360, 10.176], ["M9", 69.960, 10.176], ["M9", 91.560, 10.176], ["M9", 113.160, 10.176], ["M9", 134.760, 10.176], ["M9", 145.560, 10.176], ["M9", 167.160, 10.176], ["M9", 188.760, 10.176], ["M9", 210.360, 10.176], ["M9", 231.960, 10.176], ["M9", 253.560, 10.176], ["M9", 275.160, 10.176], ["M9", 285.960, 10.176], ["M9", 307.560, 10.176], ["M9", 329.160, 10.176], ["M9", 350.760, 10.176], ["M9", 372.360, 10.176], ["M9", 393.960, 10.176], ["M9", 404.760, 10.176], ["M9", 426.360, 10.176], ["M9", 447.960, 10.176], ["M9", 469.560, 10.176], ["M9", 491.160, 10.176], ["M9", 512.760, 10.176], ["M9", 534.360, 10.176], ["M9", 545.160, 10.176], ["M9", 566.760, 10.176], ["M9", 588.360, 10.176], ["M9", 609.960, 10.176], ["M9", 631.560, 10.176], ["M9", 653.160, 10.176], ["M9", 674.760, 10.176], ["M9", 685.560, 10.176], ["M9", 707.160, 10.176], ["M9", 728.760, 10.176], ["M9", 750.360, 10.176], ["M9", 771.960, 10.176], ["M9", 793.560, 10.176], ["M9", 815.160, 10.176], ["M9", 825.960, 10.176], ["M9", 847.560, 10.176], ["M9", 869.160, 10.176], ["M9", 890.760, 10.176], ["M9", 5.160, 30.527], ["M9", 26.760, 30.527], ["M9", 48.360, 30.527], ["M9", 69.960, 30.527], ["M9", 91.560, 30.527], ["M9", 113.160, 30.527], ["M9", 134.760, 30.527], ["M9", 145.560, 30.527], ["M9", 167.160, 30.527], ["M9", 188.760, 30.527], ["M9", 210.360, 30.527], ["M9", 231.960, 30.527], ["M9", 253.560, 30.527], ["M9", 275.160, 30.527], ["M9", 285.960, 30.527], ["M9", 307.560, 30.527], ["M9", 329.160, 30.527], ["M9", 350.760, 30.527], ["M9", 372.360, 30.527], ["M9", 393.960, 30.527], ["M9", 404.760, 30.527], ["M9", 426.360, 30.527], ["M9", 447.960, 30.527], ["M9", 469.560, 30.527], ["M9", 491.160, 30.527], ["M9", 512.760, 30.527], ["M9", 534.360, 30.527], ["M9", 545.160, 30.527], ["M9", 566.760, 30.527], ["M9", 588.360, 30.527], ["M9", 609.960, 30.527], ["M9", 631.560, 30.527], ["M9", 653.160, 30.527], ["M9", 674.760, 30.527], ["M9", 685.560, 30.527], ["M9", 707.160, 30.527], ["M9", 728.760, 30.527], ["M9", 750.360, 30.527], ["M9", 771.960, 30.527], ["M9", 793.560, 30.527], ["M9", 815.160, 30.527], ["M9", 825.960, 30.527], ["M9", 847.560, 30.527], ["M9", 869.160, 30.527], ["M9", 890.760, 30.527], ["M9", 5.160, 50.878], ["M9", 26.760, 50.878], ["M9", 48.360, 50.878], ["M9", 69.960, 50.878], ["M9", 91.560, 50.878], ["M9", 113.160, 50.878], ["M9", 134.760, 50.878], ["M9", 145.560, 50.878], ["M9", 167.160, 50.878], ["M9", 188.760, 50.878], ["M9", 210.360, 50.878], ["M9", 231.960, 50.878], ["M9", 253.560, 50.878], ["M9", 275.160, 50.878], ["M9", 285.960, 50.878], ["M9", 307.560, 50.878], ["M9", 329.160, 50.878], ["M9", 350.760, 50.878], ["M9", 372.360, 50.878], ["M9", 393.960, 50.878], ["M9", 404.760, 50.878], ["M9", 426.360, 50.878], ["M9", 447.960, 50.878], ["M9", 469.560, 50.878], ["M9", 491.160, 50.878], ["M9", 512.760, 50.878], ["M9", 534.360, 50.878], ["M9", 545.160, 50.878], ["M9", 566.760, 50.878], ["M9", 588.360, 50.878], ["M9", 609.960, 50.878], ["M9", 631.560, 50.878], ["M9", 653.160, 50.878], ["M9", 674.760, 50.878], ["M9", 685.560, 50.878], ["M9", 707.160, 50.878], ["M9", 728.760, 50.878], ["M9", 750.360, 50.878], ["M9", 771.960, 50.878], ["M9", 793.560, 50.878], ["M9", 815.160, 50.878], ["M9", 825.960, 50.878], ["M9", 847.560, 50.878], ["M9", 869.160, 50.878], ["M9", 890.760, 50.878], ["M9", 5.160, 71.229], ["M9", 26.760, 71.229], ["M9", 48.360, 71.229], ["M9", 69.960, 71.229], ["M9", 91.560, 71.229], ["M9", 113.160, 71.229], ["M9", 134.760, 71.229], ["M9", 145.560, 71.229], ["M9", 167.160, 71.229], ["M9", 188.760, 71.229], ["M9", 210.360, 71.229], ["M9", 231.960, 71.229], ["M9", 253.560, 71.229], ["M9", 275.160, 71.229], ["M9", 285.960, 71.229], ["M9", 307.560, 71.229], ["M9", 329.160, 71.229], ["M9", 350.760, 71.229], ["M9", 372.360, 71.229], ["M9", 393.960, 71.229], ["M9", 404.760, 71.229], ["M9", 426.360, 71.229], ["M9", 447.960, 71.229], ["M9", 469.560, 71.229], ["M9", 491.160, 71.229], ["M9", 512.760, 71.229], ["M9", 534.360, 71.229], ["M9", 545.160, 71.229], ["M9", 566.760, 71.229], ["M9", 588.360, 71.229], ["M9", 609.960, 71.229], ["M9", 631.560, 71.229], ["M9", 653.160, 71.229], ["M9", 674.760, 71.229], ["M9", 685.560, 71.229], ["M9", 707.160, 71.229], ["M9", 728.760, 71.229], ["M9", 750.360, 71.229], ["M9", 771.960, 71.229], ["M9", 793.560, 71.229], ["M9", 815.160, 71.229], ["M9", 825.960, 71.229], ["M9", 847.560, 71.229], ["M9", 869.160, 71.229], ["M9", 890.760, 71.229], ["M9", 5.160, 91.581], ["M9", 26.760, 91.581], ["M9", 48.360, 91.581], ["M9", 69.960, 91.581], ["M9", 91.560, 91.581], ["M9", 113.160, 91.581], ["M9", 134.760, 91.581], ["M9", 145.560, 91.581], ["M9", 167.160, 91.581], ["M9", 188.760, 91.581], ["M9", 210.360, 91.581], ["M9", 231.960, 91.581], ["M9", 253.560, 91.581], ["M9", 275.160, 91.581], ["M9", 285.960, 91.581], ["M9", 307.560, 91.581], ["M9", 329.160, 91.581], ["M9", 350.760, 91.581], ["M9", 372.360, 91.581], ["M9", 393.960, 91.581], ["M9", 404.760, 91.581], ["M9", 426.360, 91.581], ["M9", 447.960, 91.581], ["M9", 469.560, 91.581], ["M9", 491.160, 91.581], ["M9", 512.760, 91.581], ["M9", 534.360, 91.581], ["M9", 545.160, 91.581], ["M9", 566.760, 91.581], ["M9", 588.360, 91.581], ["M9", 609.960, 91.581], ["M9", 631.560, 91.581], ["M9", 653.160, 91.581], ["M9", 674.760, 91.581], ["M9", 685.560, 91.581], ["M9", 707.160, 91.581], ["M9", 728.760, 91.581], ["M9", 750.360, 91.581], ["M9", 771.960, 91.581], ["M9", 793.560, 91.581], ["M9", 815.160, 91.581], ["M9", 825.960, 91.581], ["M9", 847.560, 91.581], ["M9", 869.160, 91.581], ["M9", 890.760, 91.581], ["M9", 5.160, 111.932], ["M9", 26.760, 111.932], ["M9", 48.360, 111.932], ["M9", 69.960, 111.932], ["M9", 91.560, 111.932], ["M9", 113.160, 111.932], ["M9", 134.760, 111.932], ["M9", 145.560, 111.932], ["M9", 167.160, 111.932], ["M9", 188.760, 111.932], ["M9", 210.360, 111.932], ["M9", 231.960, 111.932], ["M9", 253.560, 111.932], ["M9", 275.160, 111.932], ["M9", 285.960, 111.932], ["M9", 307.560, 111.932], ["M9", 329.160, 111.932], ["M9", 350.760, 111.932], ["M9", 372.360, 111.932], ["M9", 393.960, 111.932], ["M9", 404.760, 111.932], ["M9", 426.360, 111.932], ["M9", 447.960, 111.932], ["M9", 469.560, 111.932], ["M9", 491.160, 111.932], ["M9", 512.760, 111.932], ["M9", 534.360, 111.932], ["M9", 545.160, 111.932], ["M9", 566.760, 111.932], ["M9", 588.360, 111.932], ["M9", 609.960, 111.932], ["M9", 631.560, 111.932], ["M9", 653.160, 111.932], ["M9", 674.760, 111.932], ["M9", 685.560, 111.932], ["M9", 707.160, 111.932], ["M9", 728.760, 111.932], ["M9", 750.360, 111.932], ["M9", 771.960, 111.932], ["M9", 793.560, 111.932], ["M9", 815.160, 111.932], ["M9", 825.960, 111.932], ["M9", 847.560, 111.932], ["M9", 869.160, 111.932], ["M9", 890.760, 111.932], ["M9", 5.160, 132.283], ["M9", 26.760, 132.283], ["M9", 48.360, 132.283], ["M9", 69.960, 132.283], ["M9", 91.560, 132.283], ["M9", 113.160, 132.283], ["M9", 134.760, 132.283], ["M9", 145.560, 132.283], ["M9", 167.160, 132.283], ["M9", 188.760, 132.283], ["M9", 210.360, 132.283], ["M9", 231.960, 132.283], ["M9", 253.560, 132.283], ["M9", 275.160, 132.283], ["M9", 285.960, 132.283], ["M9", 307.560, 132.283], ["M9", 329.160, 132.283], ["M9", 350.760, 132.283], ["M9", 372.360, 132.283], ["M9", 393.960, 132.283], ["M9", 404.760, 132.283], ["M9", 426.360, 132.283], ["M9", 447.960, 132.283], ["M9", 469.560, 132.283], ["M9", 491.160, 132.283], ["M9", 512.760, 132.283], ["M9", 534.360, 132.283], ["M9", 545.160, 132.283], ["M9", 566.760, 132.283], ["M9", 588.360, 132.283], ["M9", 609.960, 132.283], ["M9", 631.560, 132.283], ["M9", 653.160, 132.283], ["M9", 674.760, 132.283], ["M9", 685.560, 132.283], ["M9", 707.160, 132.283], ["M9", 728.760, 132.283], ["M9", 750.360, 132.283], ["M9", 771.960, 132.283], ["M9", 793.560, 132.283], ["M9", 815.160, 132.283], ["M9", 825.960, 132.283], ["M9", 847.560, 132.283], ["M9", 869.160, 132.283], ["M9", 890.760, 132.283], ["M9", 5.160, 152.634], ["M9", 26.760, 152.634], ["M9", 48.360, 152.634], ["M9", 69.960, 152.634], ["M9", 91.560, 152.634], ["M9", 113.160, 152.634], ["M9", 134.760, 152.634], ["M9", 145.560, 152.634], ["M9", 167.160, 152.634], ["M9", 188.760, 152.634], ["M9", 210.360, 152.634], ["M9", 231.960, 152.634], ["M9", 253.560, 152.634], ["M9", 275.160, 152.634], ["M9", 285.960, 152.634], ["M9", 307.560, 152.634], ["M9", 329.160, 152.634], ["M9", 350.760, 152.634], ["M9", 372.360, 152.634], ["M9", 393.960, 152.634], ["M9", 404.760, 152.634], ["M9", 426.360, 152.634], ["M9", 447.960, 152.634], ["M9", 469.560, 152.634], ["M9", 491.160, 152.634], ["M9", 512.760, 152.634], ["M9", 534.360, 152.634], ["M9", 545.160, 152.634], ["M9", 566.760, 152.634], ["M9", 588.360, 152.634], ["M9", 609.960, 152.634], ["M9", 631.560, 152.634], ["M9", 653.160, 152.634], ["M9", 674.760, 152.634], ["M9", 685.560, 152.634], ["M9", 707.160, 152.634], ["M9", 728.760, 152.634], ["M9", 750.360, 152.634], ["M9", 771.960, 152.634], ["M9", 793.560, 152.634], ["M9", 815.160, 152.634], ["M9", 825.960, 152.634], ["M9", 847.560, 152.634], ["M9", 869.160, 152.634], ["M9", 890.760, 152.634]]
 
 # The bank partition, hardened at its own level
 [[macro]]

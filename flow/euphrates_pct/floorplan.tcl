@@ -26,9 +26,11 @@ set bank_height [ord::dbu_to_microns [$master getHeight]]
 set margin 2.16   ;# eight rows and forty sites between die edge and core, where the edge pins' wires turn
 set channel 3.996 ;# room for the scan wires to each bank's west edge and a column of rows, well under the 10 um limit
 set halo 0.54     ;# two rows between a bank and the nearest top row, so no top rail touches the bank's edge shapes
-set pin_band 1.62 ;# six rows north and south of a bank, where the wires of its edge pins turn along the strip
-set north 12.15   ;# 45 rows: about 190 wires cross its middle (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and ready at 21 each), half of its M4 and M6 tracks
-set south 16.2    ;# 60 rows: about 255 wires cross its middle (lookup spine 85, four banks' lookup, response and credit wires at 38 each, scan) beside the egress queues
+set pin_band 2.16 ;# eight rows north and south of a bank, where the wires of its edge pins turn along the strip
+set north 13.23   ;# 49 rows: about 190 wires cross its middle (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and ready at 21 each), half of its M4 and M6 tracks, and the pin band
+set south 17.28   ;# 64 rows: about 255 wires cross its middle (lookup spine 85, four banks' lookup, response and credit wires at 38 each, scan) beside the egress queues, and the pin band
+# With 45 and 60 rows, global routing left one or two gcell edges over their M2 tracks at the
+# edge of a pin band in either strip, wherever the band was put, so each strip has four more.
 
 # Die and core
 set core_width [expr {8 * $bank_width + 7 * $channel}]

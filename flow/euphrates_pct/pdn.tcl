@@ -20,8 +20,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -off
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 3.0 -extend_to_core_ring
 # The stack starts on the M2 rails, since one from the M1 rail breaks the V1 corner spacing.
+# Its V6 cuts need the same wider pitch as the arrays onto the banks below.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # At the default pitch the V8 arrays fail the GDS check, so their cuts stand 114 nm apart.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -42,8 +42,9 @@ estimate_parasitics -global_routing
 report_stage $build/5_1_grt_paths.rpt
 
 # Overflow and a setup miss of more than 3% of the clock are left to placement and the tree,
-# not to the detailed router. The congestion report lists each gcell edge with its usage
-# against the derated capacity.
+# not to the detailed router. The congestion report lists each gcell edge that is over the
+# derated capacity, with its usage and its whole track capacity, and overflow here counts
+# the tracks beyond the whole capacity.
 set overflow 0
 if {[file exists $build/5_1_congestion.rpt]} {
     set report [open $build/5_1_congestion.rpt]
