@@ -1,5 +1,6 @@
 # Timing ECO on a routed database, sourced by each level's timing_eco.tcl once the design and
-# its scenes are loaded. eco_top_layer names the level's highest signal layer.
+# its scenes are loaded. eco_top_layer names the level's highest signal layer, and
+# eco_hold_margin the hold slack in ps that the level keeps on the router's extraction.
 
 proc worst_slack {kind} {
     with_output_to_variable text { report_worst_slack -$kind -digits 1 }
@@ -41,7 +42,7 @@ puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew or c
     $setup_slack $hold_slack $electrical]
 
 set block [ord::get_db_block]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
     puts "eco: no violation, the routed database is kept as it is"
 } else {
     # Repair
@@ -56,7 +57,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     if {$setup_slack < 0} {
         repair_timing -setup -skip_pin_swap
     }
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $eco_hold_margin
     if {[electrical_violations]} {
         repair_design
     }

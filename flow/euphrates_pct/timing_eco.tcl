@@ -9,4 +9,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 define_corner_scenes
 
 set eco_top_layer M7
+# The top's sign-off extraction read hold on a scan input path 8.7 ps lower than the router's
+# (+5.0 against -3.7 ps), so the top keeps 10 ps.
+set eco_hold_margin 10
 source [file dirname [info script]]/../common/timing_eco.tcl

@@ -8,4 +8,6 @@ prepare_design
 define_corner_scenes
 
 set eco_top_layer M6
+# The bank's sign-off extraction reads hold within 1 ps of the router's.
+set eco_hold_margin 5
 source [file dirname [info script]]/../common/timing_eco.tcl
