@@ -537,3 +537,51 @@ clock pins hang on the register tree rather than on a tree of their own.
 ``reg_clk`` enters on the west edge and clocks only the register port front
 end.
 
+In the routed layout the top's tree reaches the bank clock pins at 225 to
+237 ps and the top's registers at 361 ps on average at SS, while the bank's
+own tree adds 100 to 130 ps behind its pin. Across every path between a top
+register and a bank register the two arrivals differ by at most 31 ps at SS
+and 32 ps at FF, inside the 60 ps that the spine budget allows
+(``make flat-timing`` on the layouts of runs 10 and 12).
+
+RTL freeze and die outline
+--------------------------
+
+The RTL is frozen at commit a815d70, the last commit that changed
+``rtl/``. From there on an RTL change needs a reason from a report, a review
+or a failing test, and it is recorded in ``runs/`` with that reason.
+
+At the freeze the die outline follows from the bank at 54% utilization, as
+this plan defines it. The floorplan script sizes the bank from its
+synthesized area with the allowances above. On the routed bank the cells
+that count take 2,768 um2 of the 5,097 um2 of core left beside the memories
+and their halos, which is 54.3% (``make check-targets`` on the layout of the
+bank's sign-off run). The die is then fixed by the bank, the channels, the
+strips and the margins:
+
+.. list-table:: Die outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - bank
+     - 108.432
+     - 127.980
+     - 13,877.1
+   * - die: 8 banks, 7 channels of 3.996 um, 2 margins of 2.16 um
+     - 899.748
+     -
+     -
+   * - die: margin, south strip 16.2 um, bank, north strip 12.15 um, margin
+     -
+     - 162.810
+     -
+   * - die
+     - 899.748
+     - 162.810
+     - 146,488.0
+
+The die is 5.5:1, and its area of 146,488.0 um2 (0.1465 mm2) is a sign-off
+goal from the freeze on.

@@ -295,8 +295,97 @@ edited DEF: a pin with no constraint, ``lkp_first`` on the wrong edge, a data
 memory's orientation flipped, a chain ending on a synchronizer, a reset
 synchronizer on a chain, and a broken link.
 
-Not run yet
------------
+Gate-level and reset runs
+-------------------------
 
-Gate-level simulation, the scan shift simulation and the four-state reset
-simulation are part of the first full pass to GDS.
+The sign-off command runs every bench run on the synthesized and the routed
+netlists of each level, from three random starts and from all ones. The
+design's own assertions are switched on only after eight edges of the first
+reset, because the top's reset reaches its logic through pipeline
+registers and the state before that is arbitrary.
+
+``make scan-sim-bank`` and ``make scan-sim-top`` shift a pattern through every
+chain of the routed netlists, in four states with the kit's cell models, and
+check it at the far end: the bank's two chains, and at the top the sixteen
+chains that run through the banks, the two chains of the top's ``clk``
+flops and the ``reg_clk`` chain. The chains are traced in the DEF, so a
+netlist that has lost a link fails against its layout. The runs were seen to
+fail on a bank netlist with one link cut (1,588 of 4,790 bits wrong), on a
+top netlist with two chains' links swapped and on one with a link cut.
+``make reset-x`` runs the RTL in four states and fails when any control
+output is unknown after either reset; it was seen to fail with the reset
+taken out of ``pct_ingress_queue`` and of ``pct_reg_port``.
+
+Project checks
+--------------
+
+Two make targets cover what the sign-off command leaves out. Both read the
+outputs of the last sign-off run of each level, so ``make signoff`` runs them
+after both levels.
+
+``make flat-timing`` times the top with all eight banks flat, in one layout
+session for each mode (``func``, ``shift``) and corner (SS, FF). Every bank
+copy gets the bank's netlist and its extracted parasitics under its instance
+path, and the top's constraints apply, so a path from a spine register into a
+bank is timed with both clock trees as built. A session fails on negative
+setup or hold slack, on a loaded driver without parasitics, and on a clock
+skew above 60 ps between two registers that a path joins across the bank
+boundary, which is the allowance of the spine budget in the plan. The four
+sessions take about a minute.
+
+``make check-targets`` holds the routed layouts, both sign-off reports, the
+flat timing summary and the testbench's logs to the remaining targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured on
+   * - bank utilization
+     - 54%, to the whole percent
+     - standard cells without fill or decap, over the core less the
+       memories and their 2 um halos
+   * - channels between banks
+     - at most 10 um
+     - the top's layout
+   * - SLVT share
+     - at most 28% of cells
+     - eight banks and the top, without fill, decap and taps
+   * - spare area
+     - at least 2% of the bank's standard-cell area
+     - cells of the spare clusters, tie cells left out
+   * - spare reach
+     - 20 um to a spare of each kind
+     - every point of the bank's rows, on a 0.5 um grid
+   * - static IR drop
+     - 3% per rail
+     - the bank's and the top's worst drop from their sign-off reports,
+       added
+   * - clock skew between levels
+     - 60 ps
+     - all four flat timing runs
+   * - latency
+     - 16 cycles
+     - ``idle_lookup_latency`` and ``hol_lookup_latency`` of runs that
+       passed
+   * - throughput
+     - 100% of one acknowledgment and one lookup per cycle
+     - ``throughput_pct`` of ``workload``
+
+Points without a row (the memories, their halos and the corners beside them)
+hold no cell that a spare could replace, so the reach over the whole core is
+printed but not judged. The IR drop adds each level's worst drop, which need
+not lie at the same place, so it overstates the drop. Each check was seen to
+fail on a bad copy of its input: a bank SPEF missing or short of 40 nets, a
+clock period of 800 ps, a weak clock buffer in front of one bank, spares
+removed, cells turned SLVT, banks moved apart, the placed bank's DEF (50.6%
+utilization), a report without its ``ir`` section, and bench logs with a
+latency of 17 or a throughput of 99.5%. The figures of the latest runs are in
+the README and in runs/README.rst.
+
+Not run
+-------
+
+The bench has no run with ``SCORERS`` = 4, since a run can not override a
+parameter.
