@@ -395,6 +395,5 @@ Open items
 * 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
   the committed benches can not override a parameter, so no committed run
   covers it.
-* The top's layout has passed every sign-off check but DRC, whose V6
-  spacing markers in the strip grid's via stacks were fixed in the grid
-  script (runs/README.rst, run 12).
+* Both levels' routed layouts pass the sign-off command (runs/README.rst,
+  runs 10 and 12), but the respin that 1.6 and 1.7 provide for is not made.

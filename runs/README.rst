@@ -83,6 +83,67 @@ README.
      - 0 after global route
      - 0
      - 2,731 placed
+   * - 07
+     - 419b7b4
+     - pct_bank
+     - first full sign-off run
+     - +38.0 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0 after global route
+     - 48 (V1.S.3)
+     - 2,731 placed
+   * - 08
+     - 3386cfe
+     - pct_bank
+     - grid with M2 rails and M5 straps every 2.7 um
+     - +24.9 (router's extraction)
+     - 0
+     - +9.5
+     - 0 after global route
+     - 0
+     - 2,722
+   * - 09
+     - 0f450d5
+     - euphrates_pct
+     - clock tree, routing, ECO, merged GDS
+     - +77.9 (router's extraction, SS)
+     - 0
+     - +13.3 (FF)
+     - none beyond the tracks, 2 gcell edges over the derated capacity
+     - 7,276, then 0
+     - 114,001 with the banks
+   * - 10
+     - ff0a0d7
+     - pct_bank
+     - full sign-off run, then gate-level runs again
+     - +30.4 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0 after global route
+     - 0
+     - 2,722
+   * - 11
+     - afeced6
+     - euphrates_pct
+     - IR drop at two feed pitches
+     - not read
+     - not read
+     - not read
+     - as run 09
+     - not run
+     - as run 09
+   * - 12
+     - 5f40917
+     - euphrates_pct
+     - full sign-off runs, then the V6 pitch, taller strips and hold margin
+     - +87.9 (sign-off, SS)
+     - 0
+     - +11.1 (sign-off, FF)
+     - none beyond the tracks
+     - 30,041 (V6.S.1-2-3), then 0
+     - 2,743 of the top's own cells
+
 
 Run 01: first bank placement
 ----------------------------
@@ -214,4 +275,184 @@ minute. The sign-off command's layout and timing checks on that layout
 Paths through the memories are estimates, since their timing views are
 typical only. Antennas, power, IR drop, DRC, LVS and the other checks were
 not run.
+
+Run 07: the bank's first full sign-off run
+------------------------------------------
+
+The first complete ``signoff run`` of the bank, on run 06's layout, failed
+four checks and passed the rest (setup +38.0 ps at SS, hold +9.2 ps at FF,
+power 63.6 mW, lines 100% and branches 99.3%, mutants 93.3% and 75%):
+
+.. code-block:: text
+
+   FAIL  gatesim   bench assertion at the first clock edge in every run
+   FAIL  drc       48 markers of V1.S.3
+   FAIL  ir        1.66% on VDD, 1.46% on VSS (at most 1)
+   FAIL  record    no runs/signoff.csv
+
+The V1.S.3 markers sat where the grid stacked vias from the M1 rails
+straight to M5, and the worst drop sat at the 64x28 tag memories, which had
+only two M5 straps over them. The gate-level failure was read at first as an
+effect of RTL then being edited, and was found in run 10.
+
+Run 08: the bank's grid
+-----------------------
+
+The grid now doubles the rails on M2 and starts the stacks there, and the M5
+straps stand every 2.7 um, so every memory has several pairs over it. The
+sign-off layout checks (``--only drc,ir,grid,routing,slack,electrical,lvs,
+placement,macros``) then passed DRC and IR drop (0.911%, 6.38 mV, at a tag
+memory) but failed on three hold buffers in front of the memories whose
+slew was over the limit. Timing repair now ends with a slew and capacitance
+repair after the hold buffers, and the ECO stage repairs what is left.
+
+Run 09: the top's first routed layout
+-------------------------------------
+
+The top's first global route overflowed M2 by three tracks beside the bank
+pins and at the middle of the south strip:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       comment: capacity:12 usage:13 congestion:1
+       bbox = (266.1900, 148.7700) - (266.7600, 149.3400)
+
+A lower placement density (0.5) with a site of padding moved the hot spots
+but did not remove them, since the cells next to the bank pins took the M2
+tracks on which the pins' wires turn along the strip. Six rows north and south
+of each bank are now kept free of cells, and global routing then had no edge
+over its track capacity (two gcell edges stay over the capacity kept for the
+detailed router, with free tracks). One run was stopped by a congestion
+report left from an earlier run, which the router does not rewrite when it
+finds no congestion; the script now deletes it first.
+
+Detailed routing then left 7,276 violations, all at the bank pins:
+
+.. code-block:: text
+
+   5,259 on M6, 1,128 on M5, 814 on V6, all within 0.1 um of a bank's
+   north or south edge
+
+The bank's abstract covered each layer with one rectangle that reached 23 nm
+past the bank's outline, because the M5 strap ends stand out that far, so it
+covered the edge pins too, and the router reached them from above through the
+obstruction. The abstract is now trimmed to the outline, and the 172 shapes
+that really stand outside are added back from the bank's GDS
+(``scripts/abstract_edges.py``). Detailed routing then ended with no
+violation. The ECO stage found hold at -8.0 ps on the extracted wires,
+added 1,407 cells and routed 2,970 nets again, and ended at +77.9 ps setup and
++13.3 ps hold. The merged GDS holds the bank's layout in all eight instances.
+The clock tree puts the bank clock pins at 209 to 215 ps and the top's
+registers at 344 ps on average at SS, about as late as the bank's own
+registers behind their pins.
+
+Run 10: the bank's full sign-off run, and the gate-level runs
+---------------------------------------------------------------
+
+On the bank's current layout every check passed but one:
+
+.. code-block:: text
+
+   FAIL  gatesim  0 of 24 items passed
+     fail synth/test=workload: %Error: pct_dispatch.sv:152: Assertion failed
+       in euphrates_pct_tb.dut.u_dispatch.gen_credit[1]
+   figures: setup_slack_ns=0.030439 hold_slack_ns=0.009136 power_mw=63.636
+
+The gate-level runs start every register from random values, and the top's
+reset reaches its logic through pipeline registers, so for the first edges
+the design's own assertions judged random credit counts. The bench now
+switches the design's assertions on only after eight edges of the first
+reset. ``--only gatesim`` then passed 24 of 24, and the next full run of the
+bank ended in SIGNOFF PASS, with its figures recorded in runs/signoff.csv.
+
+Run 11: the top's IR drop
+-------------------------
+
+The top's first sign-off IR run (``--only ir,slack``), fed at points on a
+40 um pitch per rail, gave 2.79% on VDD and 3.12% on VSS against the top's
+2% share, with the worst drop where each bank draws its current and 1.5% on
+average over the die. On a 20 um pitch per rail it gave 0.48% and 0.46%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed pitch
+     - VDD
+     - VSS
+     - Bank and top together
+   * - 40 um
+     - 2.79%
+     - 3.12%
+     - 4.03%
+   * - 20 um
+     - 0.48%
+     - 0.46%
+     - 1.39%
+
+Run 12: the top's full sign-off runs
+------------------------------------
+
+The first complete ``signoff run`` of the top failed seven checks. Four of
+them came from a bench that was being edited at the time and reached
+inside the design, so it did not build for the gate-level, power, IR and
+mutant runs. The other three were the design's own:
+
+.. code-block:: text
+
+   FAIL  structure  16 constant outputs: reg_rdata[16] ... ;
+                    45 unread inputs: ack_data[69] ...
+   FAIL  drc        rule/V6.S.1-2-3: 30041 of 'Min. spacing between V6 : 45nm'
+                    at (473.94, 12.69) in euphrates_pct
+
+The constant and unread bits are the ones that the interface leaves unused
+(reserved acknowledgment bits, the low address bits, data above bit 15), and
+they are now listed with that reason. The V6 markers lay in the via stacks
+from the strips' M2 rails to the M7 straps, drawn at the default cut pitch;
+those stacks now take the 78 nm pitch of the arrays onto the banks. With that
+change the routes moved, and global routing left one or two gcell edges
+over their M2 tracks at the edge of a bank pin band, in the north strip with
+a band of six rows and in the south strip with one of eight. Each strip
+therefore got four more rows (13.23 and 17.28 um), which moved the die from
+899.75 x 160.65 um to 899.75 x 162.81 um, and global routing then had no
+edge over its tracks.
+
+The second run, on that layout, passed structure, power, IR drop and the
+gate-level runs, and failed hold by 3.7 ps at FF on one path:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003727 ns (at least 0), scan_in[17] to
+        u_core_reset.gen_bank[0].reset_n$_DFF_P_/SI; 1 of 8799 endpoints miss
+
+The router's extraction had given that path +5.0 ps, so the top's ECO now
+repairs hold to 10 ps on the router's extraction, where the bank keeps 5 ps
+(its sign-off hold is within 1 ps of the router's). The ECO added 1,636
+cells and ended at +85.5 ps setup and +15.1 ps hold. The second run was
+stopped during DRC, and the third ran on the final layout:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed   (VDD 0.50%, VSS 0.40%, at most 2)
+   PASS  mutants      2 of 2 items passed   (27 of 30, 18 of 20)
+   PASS  drc          3 of 3 items passed   (306 of the die's 1530 windows)
+   FAIL  levels       pct_bank: no run of its own has judged this GDS
+   figures: setup_slack_ns=0.087904 hold_slack_ns=0.011069
+            die_area_um2=1.4649e+05 cell_area_um2=2743.3 synth_cells=8804
+
+Every check of the top passed but levels. The flows had been rebuilt since
+the bank's own run, and the bank's GDS, whose DEF and netlist came out the
+same, carries the time it was written, so the top no longer saw a bank run
+on the GDS it merged. After the bank's run was repeated on the
+rebuilt GDS (SIGNOFF PASS again, with the same figures), ``--only levels``
+passed, and a last full run of the top ended in SIGNOFF PASS, 29 checks
+passed, with the figures above and the block's power, 516 mW at TT on the
+workload, now that each bank counts with its own run. Both levels' figures
+are in runs/signoff.csv.
+
+The flat timing across the levels (``make flat-timing``) on these layouts
+passed in both modes at SS and FF: setup +30.4 ps at SS (the bank's own
+worst path), hold +9.1 ps at FF, and at most 31 ps at SS and 32 ps at FF
+between the clock arrivals of a top register and a bank register on one path.
 

@@ -1,4 +1,23 @@
 name,figure,value
+euphrates_pct,bench_cycles,4306
+euphrates_pct,bench_hol_lookup_latency,13
+euphrates_pct,bench_idle_lookup_latency,13
+euphrates_pct,bench_max_lookup_latency,20
+euphrates_pct,bench_starve_free_latency,13
+euphrates_pct,bench_throughput_pct,100
+euphrates_pct,cell_area_um2,2743.3
+euphrates_pct,core_area_um2,141916
+euphrates_pct,die_area_um2,146488
+euphrates_pct,excepted_endpoints,192
+euphrates_pct,exceptions,9
+euphrates_pct,hold_slack_ns,0.011069
+euphrates_pct,max_delays_ns,6.111
+euphrates_pct,period_ns,1.111
+euphrates_pct,power_mw,516.357
+euphrates_pct,setup_slack_ns,0.087904
+euphrates_pct,synth_cells,8804
+euphrates_pct,timed_endpoints,17736
+euphrates_pct,wire_length_um,375802
 pct_bank,bench_cycles,4306
 pct_bank,bench_idle_lookup_latency,13
 pct_bank,bench_max_lookup_latency,20
