@@ -1,7 +1,9 @@
 # Euphrates-PCT top level: limits from the block implementation specification
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Planned size: twice the first synthesis of the top's own logic (8,804 cells); the
+# specification's estimate of about 15,000 was corrected to it.
+cells = 18000
 
 [limits]
 ir_drop_pct = 2.0
@@ -58,3 +60,9 @@ min = 99.0
 [[goal]]
 figure = "bench_idle_lookup_latency"
 max = 16
+
+# Outline at RTL freeze: 899.748 x 162.810 um, eight partitions at 54% utilization in one row
+# with 4 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 146500

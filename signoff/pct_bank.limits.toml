@@ -1,7 +1,9 @@
 # Euphrates-PCT bank partition: limits from the block implementation specification
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned size: twice the first synthesis at SCORERS = 8, the top of its range (14,025 cells);
+# the specification's estimate of about 24,000 a partition was corrected to it.
+cells = 28000
 
 [limits]
 ir_drop_pct = 1.0
@@ -26,3 +28,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 108.432 x 127.980 um, from 54% utilization with spare cells included
+[[goal]]
+figure = "die_area_um2"
+max = 13880
