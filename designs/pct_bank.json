@@ -1,7 +1,8 @@
 {
   "top": "pct_bank",
   "files": [
-    "rtl/bank/*.sv"
+    "rtl/bank/*.sv",
+    "rtl/common/pct_tie_low.sv"
   ],
   "inc": [],
   "clocks": [

@@ -13,7 +13,7 @@ SIM_TIMEOUT := 300
 # the one library cell that the RTL instantiates
 SIM_BANK_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/bank/*.sv)
 SIM_TOP_RTL = $(SIM_BANK_RTL) $(wildcard rtl/top/*.sv)
-SIM_CELLS := tb/asap7_icg.sv
+SIM_CELLS := tb/asap7_icg.sv tb/asap7_tie.sv
 SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 
 SIM_TOP_BIN := $(SIM_DIR)/obj-top/Veuphrates_pct_tb

@@ -76,3 +76,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "pct_bank_tb"
 files = ["tb/pct_tb_pkg.sv", "tests/pct_bank_tb.sv"]
 plusargs = ["+seed=1"]
+
+[[allow]]
+what = "constant_output"
+names = ["stat_word[15]"]
+reason = "bit 15 of the status word is reserved in the base revision and reads 0 from its own tie cell, which the metal-only respin replaces by the sticky ECN bit's read gate"

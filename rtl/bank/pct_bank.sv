@@ -709,9 +709,10 @@ module pct_bank #(
   logic [15:0] d_entry_time;
   logic [31:0] d_other_entry;
   logic [2:0]  chosen_path;
-  // The response takes bits 9:3 of the ECN fraction.
+  // The response takes bits 9:3 of the ECN fraction. The respin's status
+  // bit reads all ten, so the whole fraction is kept.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  chosen_ecn;
+  (* keep *) logic [9:0] chosen_ecn;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] new_entry;
 
@@ -783,7 +784,6 @@ module pct_bank #(
     .clk           (clk),
     .rst_n         (rst_n_q),
     .events        (status_events),
-    .ecn_saturated (1'b0),
     .read          (stat_read_q),
     .valid         (stat_valid),
     .word          (stat_word)

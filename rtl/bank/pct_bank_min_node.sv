@@ -1,25 +1,30 @@
 // One node of the minimum tree: the lower key {score, priority} wins
+// The right input's priority is 0 and the left input's is the tie input,
+// which the base ties low, so the left (lower-numbered) side wins a tie.
+// The respin drives the tie input high where the right side holds the
+// flow's current path.
 module pct_bank_min_node (
   input  logic [24:0] left_score,
-  input  logic [2:0]  left_priority,
   input  logic [2:0]  left_path,
   input  logic [9:0]  left_ecn,
   input  logic [24:0] right_score,
-  input  logic [2:0]  right_priority,
   input  logic [2:0]  right_path,
   input  logic [9:0]  right_ecn,
   output logic [24:0] score,
-  output logic [2:0]  priority_out,
   output logic [2:0]  path,
   output logic [9:0]  ecn
 );
 
+  logic prefer_right;
   logic take_right;
 
-  assign take_right = {right_score, right_priority} < {left_score, left_priority};
+  pct_tie_low u_prefer_right (
+    .low (prefer_right)
+  );
+
+  assign take_right = {right_score, 1'b0} < {left_score, prefer_right};
 
   assign score = take_right ? right_score : left_score;
-  assign priority_out = take_right ? right_priority : left_priority;
   assign path = take_right ? right_path : left_path;
   assign ecn = take_right ? right_ecn : left_ecn;
 

@@ -2,9 +2,9 @@
 // With eight scorers the tree takes T1 (8 to 2) and T2 (2 to 1). With four,
 // the row comes in two passes one cycle apart: each pass goes through T1
 // (4 to 2) and T2 (2 to 1), the first winner waits a cycle, and T3 compares
-// the two. Every node compares {score, priority}, and the priority is the
-// path number. The flow's current path rides along with the first pass for
-// the tie rule of a later revision.
+// the two. Every node compares {score, priority}, and the left input, which
+// holds the lower path numbers, wins a tie. The flow's current path rides
+// along with the first pass for the tie rule of a later revision.
 //
 // The base revision reads neither the current path's valid bit nor the low
 // bits of best_ecn, so those registers carry keep attributes. Without them
@@ -30,23 +30,19 @@ module pct_bank_min_tree #(
 
   if (SCORERS == 8) begin : g_eight
     logic [3:0][24:0] level1_score;
-    logic [3:0][2:0]  level1_priority;
     logic [3:0][2:0]  level1_path;
     logic [3:0][9:0]  level1_ecn;
     logic [1:0][24:0] level2_score;
-    logic [1:0][2:0]  level2_priority;
     logic [1:0][2:0]  level2_path;
     logic [1:0][9:0]  level2_ecn;
     logic [1:0][24:0] t1_score;
-    logic [1:0][2:0]  t1_priority;
     logic [1:0][2:0]  t1_path;
     logic [1:0][9:0]  t1_ecn;
     (* keep *) logic [2:0] t1_current_path;
     (* keep *) logic       t1_current_valid;
-    // The root's score and priority are not needed past the tree.
+    // The root's score is not needed past the tree.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24:0]      root_score;
-    logic [2:0]       root_priority;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]       root_path;
     logic [9:0]       root_ecn;
@@ -59,32 +55,35 @@ module pct_bank_min_tree #(
     for (genvar node = 0; node < 4; node++) begin : g_level1
       pct_bank_min_node u_node (
         .left_score     (leaf_score[2*node]),
-        .left_priority  (leaf_path[2*node]),
         .left_path      (leaf_path[2*node]),
         .left_ecn       (leaf_ecn[2*node]),
         .right_score    (leaf_score[2*node+1]),
-        .right_priority (leaf_path[2*node+1]),
         .right_path     (leaf_path[2*node+1]),
         .right_ecn      (leaf_ecn[2*node+1]),
         .score          (level1_score[node]),
-        .priority_out   (level1_priority[node]),
         .path           (level1_path[node]),
         .ecn            (level1_ecn[node])
       );
     end
 
+    // The respin's tie rule at level two compares the path of each right-hand
+    // level-one winner with the current path, so their low path bits are kept
+    // by name.
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *) logic [1:0] level1_odd_pick;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     for (genvar node = 0; node < 2; node++) begin : g_level2
+      assign level1_odd_pick[node] = level1_path[2*node+1][0];
+
       pct_bank_min_node u_node (
         .left_score     (level1_score[2*node]),
-        .left_priority  (level1_priority[2*node]),
         .left_path      (level1_path[2*node]),
         .left_ecn       (level1_ecn[2*node]),
         .right_score    (level1_score[2*node+1]),
-        .right_priority (level1_priority[2*node+1]),
         .right_path     (level1_path[2*node+1]),
         .right_ecn      (level1_ecn[2*node+1]),
         .score          (level2_score[node]),
-        .priority_out   (level2_priority[node]),
         .path           (level2_path[node]),
         .ecn            (level2_ecn[node])
       );
@@ -92,7 +91,6 @@ module pct_bank_min_tree #(
 
     always_ff @(posedge clk) begin
       t1_score <= level2_score;
-      t1_priority <= level2_priority;
       t1_path <= level2_path;
       t1_ecn <= level2_ecn;
       t1_current_path <= current_path_in;
@@ -102,15 +100,12 @@ module pct_bank_min_tree #(
     // T2
     pct_bank_min_node u_root (
       .left_score     (t1_score[0]),
-      .left_priority  (t1_priority[0]),
       .left_path      (t1_path[0]),
       .left_ecn       (t1_ecn[0]),
       .right_score    (t1_score[1]),
-      .right_priority (t1_priority[1]),
       .right_path     (t1_path[1]),
       .right_ecn      (t1_ecn[1]),
       .score          (root_score),
-      .priority_out   (root_priority),
       .path           (root_path),
       .ecn            (root_ecn)
     );
@@ -123,34 +118,28 @@ module pct_bank_min_tree #(
     end
   end else if (SCORERS == 4) begin : g_four
     logic [1:0][24:0] level1_score;
-    logic [1:0][2:0]  level1_priority;
     logic [1:0][2:0]  level1_path;
     logic [1:0][9:0]  level1_ecn;
     logic [1:0][24:0] t1_score;
-    logic [1:0][2:0]  t1_priority;
     logic [1:0][2:0]  t1_path;
     logic [1:0][9:0]  t1_ecn;
     (* keep *) logic [2:0] t1_current_path;
     (* keep *) logic       t1_current_valid;
     logic [24:0]      level2_score;
-    logic [2:0]       level2_priority;
     logic [2:0]       level2_path;
     logic [9:0]       level2_ecn;
     logic [24:0]      t2_score;
-    logic [2:0]       t2_priority;
     logic [2:0]       t2_path;
     logic [9:0]       t2_ecn;
     (* keep *) logic [2:0] t2_current_path;
     (* keep *) logic       t2_current_valid;
     logic [24:0]      first_score;
-    logic [2:0]       first_priority;
     logic [2:0]       first_path;
     logic [9:0]       first_ecn;
     (* keep *) logic [2:0] first_current_path;
     (* keep *) logic       first_current_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24:0]      final_score;
-    logic [2:0]       final_priority;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]       final_path;
     logic [9:0]       final_ecn;
@@ -163,15 +152,12 @@ module pct_bank_min_tree #(
     for (genvar node = 0; node < 2; node++) begin : g_level1
       pct_bank_min_node u_node (
         .left_score     (leaf_score[2*node]),
-        .left_priority  (leaf_path[2*node]),
         .left_path      (leaf_path[2*node]),
         .left_ecn       (leaf_ecn[2*node]),
         .right_score    (leaf_score[2*node+1]),
-        .right_priority (leaf_path[2*node+1]),
         .right_path     (leaf_path[2*node+1]),
         .right_ecn      (leaf_ecn[2*node+1]),
         .score          (level1_score[node]),
-        .priority_out   (level1_priority[node]),
         .path           (level1_path[node]),
         .ecn            (level1_ecn[node])
       );
@@ -179,7 +165,6 @@ module pct_bank_min_tree #(
 
     always_ff @(posedge clk) begin
       t1_score <= level1_score;
-      t1_priority <= level1_priority;
       t1_path <= level1_path;
       t1_ecn <= level1_ecn;
       t1_current_path <= current_path_in;
@@ -189,22 +174,18 @@ module pct_bank_min_tree #(
     // T2
     pct_bank_min_node u_level2 (
       .left_score     (t1_score[0]),
-      .left_priority  (t1_priority[0]),
       .left_path      (t1_path[0]),
       .left_ecn       (t1_ecn[0]),
       .right_score    (t1_score[1]),
-      .right_priority (t1_priority[1]),
       .right_path     (t1_path[1]),
       .right_ecn      (t1_ecn[1]),
       .score          (level2_score),
-      .priority_out   (level2_priority),
       .path           (level2_path),
       .ecn            (level2_ecn)
     );
 
     always_ff @(posedge clk) begin
       t2_score <= level2_score;
-      t2_priority <= level2_priority;
       t2_path <= level2_path;
       t2_ecn <= level2_ecn;
       t2_current_path <= t1_current_path;
@@ -214,7 +195,6 @@ module pct_bank_min_tree #(
     // first pass waits for the second
     always_ff @(posedge clk) begin
       first_score <= t2_score;
-      first_priority <= t2_priority;
       first_path <= t2_path;
       first_ecn <= t2_ecn;
       first_current_path <= t2_current_path;
@@ -224,15 +204,12 @@ module pct_bank_min_tree #(
     // T3
     pct_bank_min_node u_final (
       .left_score     (first_score),
-      .left_priority  (first_priority),
       .left_path      (first_path),
       .left_ecn       (first_ecn),
       .right_score    (t2_score),
-      .right_priority (t2_priority),
       .right_path     (t2_path),
       .right_ecn      (t2_ecn),
       .score          (final_score),
-      .priority_out   (final_priority),
       .path           (final_path),
       .ecn            (final_ecn)
     );
