@@ -21,24 +21,35 @@ set master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [ord::dbu_to_microns [$master getWidth]]
 set bank_height [ord::dbu_to_microns [$master getHeight]]
 
-# Strips, channels and margins
-# Every size is a whole number of rows (0.27 um) or sites (0.054 um).
+# Die, strips, channels and margins
+# The die was frozen with the RTL at 899.748 x 162.810 um (doc/plan.rst, "RTL freeze and die
+# outline"), from the bank's frozen outline of 108.432 x 127.980 um. A bank abstract of
+# another size stops the floorplan. Every size is a whole number of rows (0.27 um) or
+# sites (0.054 um).
+set die_width 899.748
+set die_height 162.810
+set frozen_bank {108.432 127.980}
+if {abs($bank_width - [lindex $frozen_bank 0]) > 0.001 || abs($bank_height - [lindex $frozen_bank 1]) > 0.001} {
+    error [format "floorplan: the bank abstract is %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+        $bank_width $bank_height {*}$frozen_bank]
+}
 set margin 2.16   ;# eight rows and forty sites between die edge and core, where the edge pins' wires turn
-set channel 3.996 ;# room for the scan wires to each bank's west edge and a column of rows, well under the 10 um limit
 set halo 0.54     ;# two rows between a bank and the nearest top row, so no top rail touches the bank's edge shapes
 set pin_band 2.16 ;# eight rows north and south of a bank, where the wires of its edge pins turn along the strip
-set north 13.23   ;# 49 rows: about 190 wires cross its middle (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and ready at 21 each), half of its M4 and M6 tracks, and the pin band
 set south 17.28   ;# 64 rows: about 255 wires cross its middle (lookup spine 85, four banks' lookup, response and credit wires at 38 each, scan) beside the egress queues, and the pin band
 # With 45 and 60 rows, global routing left one or two gcell edges over their M2 tracks at the
 # edge of a pin band in either strip, wherever the band was put, so each strip has four more.
-
-# Die and core
-set core_width [expr {8 * $bank_width + 7 * $channel}]
-set core_height [expr {$south + $bank_height + $north}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, banks %.3f x %.3f um" \
-    $die_width $die_height $core_width $core_height $bank_width $bank_height]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+# The north strip takes the rest of the height: 49 rows, for about 190 wires across its middle
+# (ack spine 51, configuration and tick 56, four banks' ack_valid, ack_credit, stat_* and
+# ready at 21 each), half of its M4 and M6 tracks, and the pin band.
+set north [expr {$core_height - $south - $bank_height}]
+# The channels take the rest of the width: 3.996 um, room for the scan wires to each bank's
+# west edge and a column of rows, well under the 10 um limit.
+set channel [expr {($core_width - 8 * $bank_width) / 7}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, banks %.3f x %.3f um, channels %.3f um, north strip %.3f um" \
+    $die_width $die_height $core_width $core_height $bank_width $bank_height $channel $north]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
     -site asap7sc7p5t

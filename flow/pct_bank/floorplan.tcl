@@ -14,12 +14,16 @@ proc area_of {master} {
 }
 
 # Outline
+# The outline was frozen with the RTL at 108.432 x 127.980 um (doc/plan.rst, "RTL freeze and
+# die outline"), so that a netlist change moves no memory or pin. The width that the netlist
+# needs is still worked out here, and the floorplan stops if it no longer fits.
 # Utilization counts standard cells over the core less the memories and their halos, and it
 # must reach no more than 54% with the clock tree, repair buffers, spares and taps in. The
 # netlist's own area grows by the scan flops' extra width, and we hold back 10% for the tree,
 # timing repair and the hold buffers at the memory inputs, 2.5% for spares and one tap for
-# every 25 um of row. That lands near 52% once the tree is built, and leaves two points for
-# repair after routing.
+# every 25 um of row.
+set width 108.432
+set height 127.980
 set cells 0.0
 set scan 0.0
 foreach inst [$block getInsts] {
@@ -31,27 +35,26 @@ foreach inst [$block getInsts] {
     }
 }
 set halo 2.0
-# The die leaves the banks 128 um between the strips, which is 474 rows.
-set height [expr {474 * 0.27}]
 set tap [area_of [$db findMaster TAPCELL_ASAP7_75t_R]]
 set memories 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
-    set width [ord::dbu_to_microns [$master getWidth]]
+    set wide [ord::dbu_to_microns [$master getWidth]]
     set tall [ord::dbu_to_microns [$master getHeight]]
     # Column memories stand against the core's edge and have a halo on three sides.
     set sides [expr {[$master getName] eq "fakeram_256x64" ? 2 : 1}]
-    set memories [expr {$memories + ($width + $sides * $halo) * ($tall + 2 * $halo)}]
+    set memories [expr {$memories + ($wide + $sides * $halo) * ($tall + 2 * $halo)}]
 }
-set width 110.0
-for {set round 0} {$round < 3} {incr round} {
-    set taps [expr {474 * (ceil($width / 25.0) + 3) * $tap}]
-    set needed [expr {($cells * 1.125 + $scan + $taps) / 0.54}]
-    set width [expr {0.054 * ceil(($needed + $memories) / $height / 0.054)}]
+set rows [expr {round($height / 0.27)}]
+set taps [expr {$rows * (ceil($width / 25.0) + 3) * $tap}]
+set needed [expr {($cells * 1.125 + $scan + $taps) / 0.54}]
+set fit [expr {0.054 * ceil(($needed + $memories) / $height / 0.054)}]
+puts [format "outline: %.3f x %.3f um, cells %.0f um2, scan %.0f um2, taps %.0f um2, memories with halos %.0f um2, width needed at 54%% %.3f um" \
+    $width $height $cells $scan $taps $memories $fit]
+if {$fit > $width} {
+    error [format "floorplan: the netlist needs %.3f um of width at 54%% utilization, more than the frozen %.3f um" $fit $width]
 }
-puts [format "outline: %.2f x %.2f um, cells %.0f um2, scan %.0f um2, taps %.0f um2, memories with halos %.0f um2" \
-    $width $height $cells $scan $taps $memories]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
