@@ -45,6 +45,7 @@ $(BANK_ROUTE)/6_final.gds: $(BANK_ROUTE)/6_final.def $(BANK_ROUTE)/klayout.lyt
 		-rd tech_file=$(BANK_ROUTE)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BANK_ROUTE)/6_gds.log 2>&1 || { tail -20 $(BANK_ROUTE)/6_gds.log; exit 1; }
 	! grep -E "^\[ERROR\]|[Ww]arning.*(LEF|via)" $(BANK_ROUTE)/6_gds.log
+	python3 scripts/gds_time.py $@
 
 bank-final: $(BANK_ROUTE)/6_final.gds
 

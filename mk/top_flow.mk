@@ -106,6 +106,7 @@ $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/klayout.lyt $
 		-rd tech_file=$(TOP_LAYOUT)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/6_gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/6_gds.log; exit 1; }
 	! grep -E "^\[ERROR\]|[Ww]arning.*(LEF|via)" $(TOP_LAYOUT)/6_gds.log
+	python3 scripts/gds_time.py $@
 	$(call check_merged_gds,$@,$(TOP_CELL_GDS))
 
 # Every bank instance must carry the bank's layout, and every standard cell its library's
