@@ -4,8 +4,9 @@
 # halos, one at each given place, and more wherever a stretch of row is still farther than
 # reach from every cluster. Every input is tied low by the cluster's own tie cell, so an
 # ECO cuts the tie above M1 and wires the cell in. Gates are dont_touch so that repair leaves
-# them; the flop is not, since a dont_touch flop stops the tree builder.
-proc add_spare_clusters {pitch reach masters extra_points share} {
+# them; the flop is not, since a dont_touch flop stops the tree builder. A cluster holds the
+# same number of each gate, less or more for the masters given in weights.
+proc add_spare_clusters {pitch reach masters extra_points share {weights {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set core [$block getCoreArea]
@@ -75,7 +76,7 @@ proc add_spare_clusters {pitch reach masters extra_points share} {
         set placed [list $cell]
         foreach name $masters {
             set master [$db findMaster $name]
-            set count [expr {[string match SDF* $name] ? 1 : $copies}]
+            set count [expr {[string match SDF* $name] ? 1 : max(1, $copies + ([dict exists $weights $name] ? [dict get $weights $name] : 0))}]
             for {set copy 0} {$copy < $count} {incr copy} {
                 set cell [odb::dbInst_create $block $master spare_${index}_[string tolower [lindex [split $name _] 0]]_$copy]
                 foreach term [$cell getITerms] {
@@ -103,8 +104,8 @@ proc add_spare_clusters {pitch reach masters extra_points share} {
         }
         incr index
     }
-    puts [format "spares: %d clusters of %d copies, %.1f um2, %.2f%% of %.0f um2" \
-        $index $copies $added [expr {100.0 * $added / $cells}] $cells]
+    puts [format "spares: %d clusters of %d copies (%s), %.1f um2, %.2f%% of %.0f um2" \
+        $index $copies $weights $added [expr {100.0 * $added / $cells}] $cells]
     return $points
 }
 

@@ -16,6 +16,11 @@ global_placement -timing_driven -routability_driven -density 0.62
 # corner. Each chain goes north and comes back, so that neither end is far from its pin.
 stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} -columns 1
 
+# Respin provisions
+# The metal-only respin wires spare gates to the chosen ECN fraction, so repair may neither
+# rebuild nor rename its nets (doc/plan.rst, "Respin").
+set_dont_touch [get_nets {chosen_ecn[*]}]
+
 # Repair
 estimate_parasitics -placement
 repair_design
@@ -25,7 +30,9 @@ repair_design
 # off the memories leave gaps, which more clusters fill to 15 um, so that every cell keeps
 # 20 um once legalization has spread them. One more sits in the middle of the minimum tree,
 # whose path choice the respin changes. They take 2.5% of the cell area now, so that they
-# still hold 2% once the tree and repair have added their cells.
+# still hold 2% once the tree and repair have added their cells. A cluster holds one buffer
+# and one OAI22 fewer than of the other gates: the respin's trial (doc/plan.rst, "Respin")
+# used neither, and their area keeps the bank at its 54% utilization.
 set count 0
 set sum_x 0.0
 set sum_y 0.0
@@ -40,7 +47,8 @@ if {!$count} { error "spares: no cell of the minimum tree matches u_min_tree.*" 
 set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 puts [format "spares: minimum tree of %d cells centred at %.1f %.1f" $count {*}$middle]
 add_spare_clusters 25.0 15.0 {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
-    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L} [list $middle] 0.025
+    AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L} [list $middle] 0.025 \
+    {BUFx2_ASAP7_75t_L -1 OAI22x1_ASAP7_75t_L -1}
 
 # Legalize
 detailed_placement

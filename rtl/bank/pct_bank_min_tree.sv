@@ -3,11 +3,12 @@
 // the row comes in two passes one cycle apart: each pass goes through T1
 // (4 to 2) and T2 (2 to 1), the first winner waits a cycle, and T3 compares
 // the two. Every node compares {score, priority}, and the left input, which
-// holds the lower path numbers, wins a tie. The flow's current path rides
-// along with the first pass for the tie rule of a later revision.
+// holds the lower path numbers, wins a tie unless the tie rule is on and the
+// right input holds the flow's current path. The current path rides along
+// with the first pass. With four scorers the tie rule is not built.
 //
-// The base revision reads neither the current path's valid bit nor the low
-// bits of best_ecn, so those registers carry keep attributes. Without them
+// The base revision does not read the low bits of best_ecn, so those
+// registers carry keep attributes, as do the current path's. Without them
 // synthesis removes them, and a metal-only change could not reach them.
 module pct_bank_min_tree #(
   parameter int SCORERS = 8
@@ -27,6 +28,22 @@ module pct_bank_min_tree #(
 );
 
   logic [SCORERS-1:0][2:0] leaf_path;
+
+  // Tie rule switch
+  // The base revision keeps the tie rule off with a register that loads a tie
+  // cell's 0. The rule's gates are then built and timed like the rest of the
+  // tree, which a constant would hide from timing, and the respin turns the
+  // rule on by driving that one net high from a spare cell.
+  logic tie_rule_set;
+  (* keep *) logic tie_rule;
+
+  pct_tie_low u_tie_rule (
+    .low (tie_rule_set)
+  );
+
+  always_ff @(posedge clk) begin
+    tie_rule <= tie_rule_set;
+  end
 
   if (SCORERS == 8) begin : g_eight
     logic [3:0][24:0] level1_score;
@@ -60,22 +77,16 @@ module pct_bank_min_tree #(
         .right_score    (leaf_score[2*node+1]),
         .right_path     (leaf_path[2*node+1]),
         .right_ecn      (leaf_ecn[2*node+1]),
+        .tie_rule       (tie_rule),
+        .current_path   (current_path_in),
+        .current_valid  (current_valid_in),
         .score          (level1_score[node]),
         .path           (level1_path[node]),
         .ecn            (level1_ecn[node])
       );
     end
 
-    // The respin's tie rule at level two compares the path of each right-hand
-    // level-one winner with the current path, so their low path bits are kept
-    // by name.
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [1:0] level1_odd_pick;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     for (genvar node = 0; node < 2; node++) begin : g_level2
-      assign level1_odd_pick[node] = level1_path[2*node+1][0];
-
       pct_bank_min_node u_node (
         .left_score     (level1_score[2*node]),
         .left_path      (level1_path[2*node]),
@@ -83,6 +94,9 @@ module pct_bank_min_tree #(
         .right_score    (level1_score[2*node+1]),
         .right_path     (level1_path[2*node+1]),
         .right_ecn      (level1_ecn[2*node+1]),
+        .tie_rule       (tie_rule),
+        .current_path   (current_path_in),
+        .current_valid  (current_valid_in),
         .score          (level2_score[node]),
         .path           (level2_path[node]),
         .ecn            (level2_ecn[node])
@@ -105,6 +119,9 @@ module pct_bank_min_tree #(
       .right_score    (t1_score[1]),
       .right_path     (t1_path[1]),
       .right_ecn      (t1_ecn[1]),
+      .tie_rule       (tie_rule),
+      .current_path   (t1_current_path),
+      .current_valid  (t1_current_valid),
       .score          (root_score),
       .path           (root_path),
       .ecn            (root_ecn)
@@ -157,6 +174,9 @@ module pct_bank_min_tree #(
         .right_score    (leaf_score[2*node+1]),
         .right_path     (leaf_path[2*node+1]),
         .right_ecn      (leaf_ecn[2*node+1]),
+        .tie_rule       (1'b0),
+        .current_path   (3'd0),
+        .current_valid  (1'b0),
         .score          (level1_score[node]),
         .path           (level1_path[node]),
         .ecn            (level1_ecn[node])
@@ -179,6 +199,9 @@ module pct_bank_min_tree #(
       .right_score    (t1_score[1]),
       .right_path     (t1_path[1]),
       .right_ecn      (t1_ecn[1]),
+      .tie_rule       (1'b0),
+      .current_path   (3'd0),
+      .current_valid  (1'b0),
       .score          (level2_score),
       .path           (level2_path),
       .ecn            (level2_ecn)
@@ -209,6 +232,9 @@ module pct_bank_min_tree #(
       .right_score    (t2_score),
       .right_path     (t2_path),
       .right_ecn      (t2_ecn),
+      .tie_rule       (1'b0),
+      .current_path   (3'd0),
+      .current_valid  (1'b0),
       .score          (final_score),
       .path           (final_path),
       .ecn            (final_ecn)
