@@ -20,3 +20,8 @@ prove = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 # without timing: $(call simulate,TOP,FILES,DEFINES,INCLUDE FOLDERS,LOG)
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify
 simulate = $(SIM_RUN) --top $(1) $(addprefix -D ,$(3)) $(addprefix +incdir+,$(4)) $(2) > $(5) 2>&1
+
+# Synthesis of ECO logic onto the spare cells' masters alone:
+# $(call synthesize_spares,TOP,OUT,SOURCE,SDC,CELLS)
+synthesize_spares = $(SYNTH) tools/synth_spares.tcl $(1) $(2) $(3) $(4) "$(5)" > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
