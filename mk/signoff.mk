@@ -1,25 +1,67 @@
-# The whole sign-off, outside CI: both levels rebuilt to GDS, the sign-off command on each, then
-# the project's own checks. A level that fails to build stops the run. Every other step runs
-# whatever the ones before it gave, and the target fails at the end if any of them failed, so
-# one run shows every miss. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# The whole sign-off, outside CI: both levels of both revisions rebuilt to GDS, the sign-off
+# command on each of the four, then the project's own checks on each revision. A level that
+# fails to build stops the run. Every other step runs whatever the ones before it gave, and the
+# target fails at the end if any of them failed, so one run shows every miss.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-respin signoff-build
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
-signoff:
+# Inputs of the respin's own checks: its sign-off runs' layouts and parasitics, its routed
+# bank, and its simulator runs
+RESPIN_CHECKS = FLAT_TOP_NETLIST=$(BUILD)/signoff/euphrates_pct_respin/layout/final.v \
+	FLAT_TOP_SPEF=$(BUILD)/signoff/euphrates_pct_respin/parasitics/%.spef \
+	FLAT_BANK_NETLIST=$(BUILD)/signoff/pct_bank_respin/layout/final.v \
+	FLAT_BANK_SPEF=$(BUILD)/signoff/pct_bank_respin/parasitics/%.spef \
+	FLAT_DIR=$(BUILD)/checks/flat_respin FLAT_SUMMARY=$(BUILD)/checks/flat_respin_summary.rpt \
+	TARGET_BANK_DEF=$(BUILD)/signoff/pct_bank_respin/layout/final.def \
+	TARGET_TOP_DEF=$(BUILD)/signoff/euphrates_pct_respin/layout/final.def \
+	TARGET_BANK_LEF=$(BUILD)/pct_bank_respin/views/pct_bank.lef \
+	TARGET_BANK_REPORT=$(BUILD)/signoff/pct_bank_respin/report.json \
+	TARGET_TOP_REPORT=$(BUILD)/signoff/euphrates_pct_respin/report.json \
+	'TARGET_SIM_LOGS=$(BUILD)/sim-respin/*.log' \
+	SCAN_BANK_DEF=$(BUILD)/pct_bank_respin/6_final.def SCAN_BANK_NETLIST=$(BUILD)/pct_bank_respin/6_final.v \
+	GATESIM=$(BUILD)/gatesim_respin \
+	'RESET_X_REPLACE=$(addprefix $(RESPIN_SRC)/rtl/bank/,pct_bank.sv pct_bank_min_tree.sv pct_bank_status.sv)'
+
+signoff-build:
 	$(MAKE) bank-final bank-views
 	$(MAKE) top-final
+	$(MAKE) respin
+	$(MAKE) views
+	$(MAKE) views VIEWS_REVISION=respin VIEWS_BANK_LAYOUT=$(BUILD)/pct_bank_respin \
+		VIEWS_TOP_GDS=$(BUILD)/euphrates_pct_respin/6_final.gds
+
+# One step a line: NAME|COMMAND
+SIGNOFF_STEPS = \
+	"pct_bank|signoff run signoff/pct_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"euphrates_pct|signoff run signoff/euphrates_pct.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"pct_bank_respin|signoff run signoff/pct_bank_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"euphrates_pct_respin|signoff run signoff/euphrates_pct_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"sim|$(MAKE) sim" \
+	"scan-sim-bank|$(MAKE) scan-sim-bank" \
+	"scan-sim-top|$(MAKE) scan-sim-top" \
+	"reset-x|$(MAKE) reset-x" \
+	"flat-timing|$(MAKE) flat-timing" \
+	"check-targets|$(MAKE) check-targets" \
+	"sim-respin|$(MAKE) sim-respin sim-bank-respin" \
+	"scan-sim-bank-respin|$(MAKE) scan-sim-bank $(RESPIN_CHECKS)" \
+	"scan-sim-top-respin|$(MAKE) scan-sim-top $(RESPIN_CHECKS)" \
+	"reset-x-respin|$(MAKE) reset-x $(RESPIN_CHECKS)" \
+	"flat-timing-respin|$(MAKE) flat-timing $(RESPIN_CHECKS)" \
+	"check-targets-respin|$(MAKE) check-targets $(RESPIN_CHECKS)"
+
+signoff: signoff-build
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_SUMMARY); \
-	for step in "signoff run signoff/pct_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-		"signoff run signoff/euphrates_pct.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-		"$(MAKE) sim" "$(MAKE) scan-sim-bank" "$(MAKE) scan-sim-top" "$(MAKE) reset-x" \
-		"$(MAKE) flat-timing" "$(MAKE) check-targets"; do \
-		echo "== $$step"; \
-		if $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); fi; \
+	for step in $(SIGNOFF_STEPS); do \
+		name=$${step%%|*}; command=$${step#*|}; start=$$(date +%s); \
+		echo "== $$name: $$command"; \
+		if eval "$$command"; then result=PASS; else result=FAIL; fi; \
+		echo "$$result $$name ($$(( $$(date +%s) - start )) s)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "== summary"; cat $(SIGNOFF_SUMMARY); \
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

@@ -80,4 +80,4 @@ plusargs = ["+seed=1"]
 [[allow]]
 what = "constant_output"
 names = ["stat_word[15]"]
-reason = "bit 15 of the status word is reserved in the base revision and reads 0 from its own tie cell, which the metal-only respin replaces by the sticky ECN bit's read gate"
+reason = "bit 15 of the status word is reserved in the base revision and reads 0 from its own tie cell, whose net the metal-only respin gives to the sticky ECN bit's spare flop"

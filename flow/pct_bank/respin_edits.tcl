@@ -83,12 +83,16 @@ proc respin_spares {} {
     return $spares
 }
 
-# A spare is free while every input is still on its cluster's tie net.
+# A spare is free while its output drives nothing and every input is still on its cluster's
+# tie net. A spare used as a constant keeps its input on the tie, so its output tells.
 proc respin_free {inst} {
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_tie_* [$net getName]]} { return 0 }
+        if {[$iterm isOutputSignal]} {
+            if {[$iterm getNet] ne "NULL"} { return 0 }
+        } elseif {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match spare_tie_* [$net getName]]} { return 0 }
+        }
     }
     return 1
 }
