@@ -27,6 +27,8 @@ TARGET_BANK_LEF ?= $(BUILD)/pct_bank/views/pct_bank.lef
 TARGET_BANK_REPORT ?= $(BUILD)/signoff/pct_bank/report.json
 TARGET_TOP_REPORT ?= $(BUILD)/signoff/euphrates_pct/report.json
 TARGET_SIM_LOGS ?= $(BUILD)/sim/*.log
+# A metal-only change's mapping, whose spares are in use and count no more
+TARGET_USED_SPARES ?=
 
 .PHONY: flat-timing check-targets
 
@@ -62,4 +64,5 @@ flat-timing:
 check-targets:
 	python3 scripts/check_targets.py --bank-def $(TARGET_BANK_DEF) --top-def $(TARGET_TOP_DEF) \
 		--bank-lef $(TARGET_BANK_LEF) --bank-report $(TARGET_BANK_REPORT) --top-report $(TARGET_TOP_REPORT) \
-		--flat-summary $(FLAT_SUMMARY) --sim-logs '$(TARGET_SIM_LOGS)'
+		--flat-summary $(FLAT_SUMMARY) --sim-logs '$(TARGET_SIM_LOGS)' \
+		$(if $(TARGET_USED_SPARES),--used-spares $(TARGET_USED_SPARES))

@@ -22,7 +22,7 @@ RESPIN_CHECKS = FLAT_TOP_NETLIST=$(BUILD)/signoff/euphrates_pct_respin/layout/fi
 	TARGET_BANK_LEF=$(BUILD)/pct_bank_respin/views/pct_bank.lef \
 	TARGET_BANK_REPORT=$(BUILD)/signoff/pct_bank_respin/report.json \
 	TARGET_TOP_REPORT=$(BUILD)/signoff/euphrates_pct_respin/report.json \
-	'TARGET_SIM_LOGS=$(BUILD)/sim-respin/*.log' \
+	'TARGET_SIM_LOGS=$(BUILD)/sim-respin/*.log' TARGET_USED_SPARES=$(BUILD)/pct_bank_respin/respin_map.csv \
 	SCAN_BANK_DEF=$(BUILD)/pct_bank_respin/6_final.def SCAN_BANK_NETLIST=$(BUILD)/pct_bank_respin/6_final.v \
 	GATESIM=$(BUILD)/gatesim_respin \
 	'RESET_X_REPLACE=$(addprefix $(RESPIN_SRC)/rtl/bank/,pct_bank.sv pct_bank_min_tree.sv pct_bank_status.sv)'

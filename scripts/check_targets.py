@@ -158,12 +158,32 @@ def spare_kinds(place):
     return sorted({name.split("_")[0].lower() for name in masters.split()})
 
 
+# Spares that a metal-only change has put to use, which count as logic from then on
+USED_SPARES = set()
+
+
+def read_used_spares(path):
+    """The spare column of an ECO's mapping: gate, master, spare, then its place and distance."""
+    used = set()
+    with open(need(path)) as mapping:
+        for number, line in enumerate(mapping, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.strip() for field in line.split(",")]
+            if len(fields) != 6 or not SPARE.match(fields[2]):
+                raise Unreadable(f"{path}:{number}: not a mapping line: {line.strip()}")
+            used.add(fields[2])
+    if not used:
+        raise Unreadable(f"{path} names no spare")
+    return used
+
+
 def spares(cells):
-    """Spare gates and flops by kind; the clusters' tie cells are no spares."""
+    """Spare gates and flops by kind that are still free; the clusters' tie cells are no spares."""
     found = {}
     for cell in cells:
         name = SPARE.match(cell["name"])
-        if name:
+        if name and cell["name"] not in USED_SPARES:
             found.setdefault(name[2], []).append(cell)
     return found
 
@@ -342,7 +362,10 @@ def main():
     parser.add_argument("--flat-summary", required=True)
     parser.add_argument("--sim-logs", required=True, help="the testbench's logs, as a glob")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--used-spares", help="an ECO's mapping of gates to spares, whose spares no longer count")
     arguments = parser.parse_args()
+    if arguments.used_spares:
+        USED_SPARES.update(read_used_spares(arguments.used_spares))
 
     results = []
 

@@ -189,17 +189,31 @@ if {[dict size $anchor] < [dict size $gates]} { respin_fail "gates with no base 
 # Spare choice
 # Gates go in order of their distance to the nearest free spare of their master, the
 # farthest first, so that no gate loses a near spare to one that has others close by.
+# The nearest free spare of a list to a point. A cluster keeps its last free spare of each
+# master while another cluster has one, so that every point of the bank stays within reach
+# of a free spare of each kind after the change.
 proc respin_nearest {inst_list point taken} {
-    set best ""
-    set best_distance inf
+    set left [dict create]
     foreach inst $inst_list {
         if {[dict exists $taken [$inst getName]] || ![respin_free $inst]} continue
-        set box [$inst getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+        regexp {^spare_(\d+)_} [$inst getName] -> cluster
+        dict incr left $cluster
+    }
+    foreach keep_last {1 0} {
+        set best ""
+        set best_distance inf
+        foreach inst $inst_list {
+            if {[dict exists $taken [$inst getName]] || ![respin_free $inst]} continue
+            regexp {^spare_(\d+)_} [$inst getName] -> cluster
+            if {$keep_last && [dict get $left $cluster] < 2} continue
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
         }
+        if {$best ne ""} break
     }
     list $best $best_distance
 }
