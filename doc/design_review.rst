@@ -382,16 +382,149 @@ cycle, at most two lookups held at the top with full acceptance rates, no
 deadlock under long ``rsp_ready`` stalls, and the credit loops (5 and 12
 cycles).
 
+Respin provisions after the freeze
+----------------------------------
+
+A review of the frozen base and the respin's trial on the base's spares
+(plan, "Respin"; runs/README.rst, run 14) changed the base after the RTL
+freeze. Each change keeps the base's function. The failing cases below come
+from that review and from the trial's routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6.1
+     - The base held the sticky ECN bit's flop and its read register, kept
+       with the set input tied low. The specification adds that bit in the
+       respin as one spare flop and about 12 gates, so the base carried two
+       flops that serve no function and the respin would have had nothing
+       to add.
+     - medium
+     - Both flops are removed. Bit 15 reads 0 from its own tie cell, the
+       chosen record's whole ECN fraction stays in D by name, and the respin
+       puts the bit into one spare scan flop that drives ``stat_word[15]``
+       directly.
+     - ``status_regs``; the respin's runs and sign-off
+   * - 6.2
+     - With constant leaf priorities synthesis folds each node's priority
+       compare into a plain score compare, so the tie rule would need an
+       equality term a node. With a live tie input at the compare's lowest
+       bit and the rule's decode in spare gates, the T1 registers missed the
+       tree's bound (period less 200 ps) by 650 ps, and by 273 ps once the
+       current path came decoded from the base: the tie input enters a
+       ripple compare at its first stage, after x1 spares with cluster
+       wiring.
+     - high
+     - The rule's gates are built into every node of the base and fed by a
+       switch register that loads a tie cell's 0, so the rule is off and
+       timing sees its paths. The respin turns it on with one spare
+       inverter. The tree keeps +64.9 ps against its bound with the rule's
+       gates in.
+     - run 14; the respin's ``tie_rule`` runs and sign-off at SS
+   * - 6.3
+     - A tie cell's constant hides the gates behind it from timing: with
+       the rule gated by a tie cell in each node, repair left those paths
+       untouched and the respin read -512 ps.
+     - high
+     - The switch is a register, as in 6.2.
+     - run 14
+   * - 6.4
+     - Repair renamed a net that the respin joins (a level-one pick), so
+       the ECO could not find it.
+     - medium
+     - Placement sets ``dont_touch`` on the nets the respin joins (the
+       chosen ECN fraction).
+     - the ECO stage, which stops on a missing net
+   * - 6.5
+     - Bit 15 through a spare NOR2 after the flop missed the bank's 300 ps
+       output budget by 9 ps, and putting the flop in the chain after the
+       status valid register slowed ``stat_valid`` by 4 ps past its budget.
+     - medium
+     - The flop holds the bit inverted and its output drives the pin; it
+       joins the chain and clock leaf of the scan flop nearest to it.
+     - run 14: ``stat_word[15]`` +73.7 ps, every path met
+
+Review of the respin's plan
+---------------------------
+
+A reviewer with no part in the design got the requirements, the plan, the
+respin's plan (plan, "Respin", with the tree and the status word), the RTL
+patches, the respin's logic and the ECO's edit script, and worked cases
+through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1
+     - The ECO took each gate's nearest free spare, so the D stage's cluster
+       gave up all three NAND2. After the change a point of the bank was
+       26.9 um from a free NAND2, against the 20 um target.
+     - medium
+     - A cluster keeps its last free spare of each master while another
+       cluster has one, and ``check-targets`` counts only free spares for
+       the respin. A spare used as a constant (its input left on the tie)
+       is no longer taken as free.
+     - ``check-targets`` on the respin: 15.7 um for NAND2
+   * - 7.2
+     - With four scorers every node gets the rule off, so the tie rule
+       patch changes nothing there, and the ECO names the D-stage register
+       of the eight-scorer pipeline.
+     - medium
+     - No change. The respin is made on the delivered design, with
+       ``SCORERS`` = 8; doc/interface.rst states that the respin's tie rule
+       holds for eight scorers only.
+     - doc/interface.rst, respin section
+   * - 7.3
+     - Bit 15 is read from its flop in the cycle after the strobe, so its
+       window ends one cycle later than bits 6:0 of the same word: an event
+       in the strobe's cycle is returned by this read for bit 15 and by the
+       next read for the others.
+     - low
+     - Kept, as one flop can not capture in the strobe's cycle. The window
+       is stated in doc/interface.rst and the reference model, and a
+       directed run sets the bit in that cycle.
+     - ``respin_status``
+   * - 7.4
+     - The spare mix's change saves about 6.6 um2, which can not bring a
+       bank at 54.5% under 54.5%.
+     - low
+     - The 54.5% was an intermediate layout. With the rule's gates in and
+       the trimmed mix the bank is at 53.6% and its spares at 2.25% (run
+       14).
+     - ``check-targets``
+   * - 7.5
+     - In the base the rule is off, so a mutant of its gates behaves like
+       the base and no base test can kill it.
+     - low
+     - The respin's benches run those gates live; the base's mutant run is
+       read for such survivors (doc/verification.rst).
+     - mutants of the base and the respin's runs
+   * - 7.6
+     - In the base ``stat_word[15]`` is a constant, so the top's eight paths
+       from a bank's bit 15 to its status register were never timed or
+       repaired, and they become real in the respin.
+     - low
+     - Measured: bank 7's path keeps +22.9 ps at SS with the respun bank's
+       model on the base top's routed layout, and the respin's top sign-off
+       times all eight.
+     - the respin's top sign-off
+
 Open items
 ----------
 
-* 1.6 and 3.14, the respin's provisions. The tree keeps 224.7 ps at SS
-  after placement through a reasoned bound (runs/README.rst, run 04), and
-  the current path, the low ECN bits and status bit 15 survive synthesis
-  with a keep attribute. But the leaf priorities are constants in the base,
-  so synthesis folds the tree's priority compare into a plain score compare;
-  the tie rule's gates then have to rebuild an equality term. Whether that
-  fits in about 25 spare gates is not shown until the respin is tried.
+* 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
 * 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
   the committed benches can not override a parameter, so no committed run
   covers it.

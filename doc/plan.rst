@@ -215,14 +215,19 @@ Scoring and the minimum tree
 
 ``SCORERS`` scorers (planned 8, range 4 to 8) compute the score given in
 doc/interface.rst over two cycles. The minimum tree compares keys of score and
-priority, where the priority in the base revision is the path number, so a
-tie goes to the lowest-numbered path. With four scorers every lookup is
+priority. At each node the right input, which holds the higher path numbers,
+has priority 0, and the left input's priority is the node's tie input. The
+tie input is set when the tie rule is on and the right input holds the
+flow's current path, which rides along with the row from M. In the base
+revision a switch register in the tree keeps the rule off, so a tie goes to
+the lowest-numbered path; the respin turns it on (see `Respin`_). With four
+scorers the rule is not built. With four scorers every lookup is
 scored in two passes a cycle apart, and the tree adds a stage to join them,
 so D moves to cycle 8, the flowlet write to cycle 9 and the hold covers four
 slots. The slot rate stays the same, but a flow's back-to-back lookups wait
 one slot more, and latency grows by two cycles. Other values than 4 and 8
-stop elaboration. The tree and the path choice keep a setup reserve of at least 200 ps
-at the slow corner for the respin's tie rule.
+stop elaboration. The tree and the path choice keep a setup reserve of at
+least 200 ps at the slow corner, with the tie rule's gates in their paths.
 
 Scrub
 ~~~~~
@@ -243,10 +248,10 @@ Status word
 
 Status bits are set in D (lookups) or U (acknowledgments). ``stat_read``
 captures the word into ``stat_word`` and clears the bits it captured, while a
-set in the same cycle wins. Bit 15 has its flip-flop and read path in the
-base revision, with its set input tied low, and the chosen record's whole
-10-bit ECN fraction reaches D, so the respin's saturation bit is a change of
-a few gates. Synthesis keeps these registers.
+set in the same cycle wins. Bit 15 is reserved and reads 0 from a tie cell of
+its own. The chosen record's whole 10-bit ECN fraction reaches D and is kept
+there by name, so the respin's saturation bit is one spare flop and a few
+gates (see `Respin`_).
 
 Clearing
 ~~~~~~~~
@@ -585,3 +590,93 @@ strips and the margins:
 
 The die is 5.5:1, and its area of 146,488.0 um2 (0.1465 mm2) is a sign-off
 goal from the freeze on.
+
+Respin
+------
+
+The respin carries two changes into every bank as a metal-only change on the
+base's routed layout: the tie rule of the minimum tree and the sticky ECN
+status bit 15 (their behaviour is in doc/interface.rst). Both are written as
+RTL patches in ``eco/``, which ``make respin-src`` applies to a copy of the
+tree, and as one block of logic on the base's nets,
+``eco/pct_bank_respin_logic.sv``. Synthesis maps that block onto the spare
+cells' own masters, and ``flow/pct_bank/respin_edits.tcl`` wires each of its
+gates into the nearest free spare of the same master on the base's final
+database. ``make bank-respin-trial`` does the mapping alone and changes
+nothing.
+
+Tie rule
+~~~~~~~~
+
+Each tree node takes the right input on a score tie when the rule is on and
+the right input holds the flow's current path (plan, "Minimum tree"). The
+rule's gates are part of the base. A switch register in the tree loads the
+output of a tie cell, so the rule is off, and since a register and not a
+constant feeds the gates, synthesis, placement and repair time them like the
+rest of the tree. The respin drives the switch register's input high from
+one spare inverter whose input stays on its cluster's tie.
+
+We built it so after trying the rule as spare gates on the tree's paths
+first (runs/README.rst, run 14). With the decode of the current path and the
+level-two compare of the level-one pick in spares, the paths into the T1
+registers missed the tree's bound of the period less 200 ps by 273 ps, and
+the period itself by 73 ps. The level-one picks come late in the cycle, the
+spare gates are x1 cells with cluster wiring, and the tie input enters the
+compare at its least significant bit, where the synthesized compare ripples
+from. Built into the base, the rule costs nothing in the respin, and the tree
+keeps its reserve.
+
+Sticky ECN status bit
+~~~~~~~~~~~~~~~~~~~~~
+
+Bit 15 is one spare scan flop. It holds the bit inverted, because a spare
+scan flop has only an inverted output, and that output drives
+``stat_word[15]`` directly after the base's tie cell gives up the net. Its
+input is the saturation of the chosen record's ECN fraction in D (all ten
+bits and a lookup), the bit itself while no read is out, and the core reset,
+in 13 spare gates. The flop joins the clock leaf and scan chain of the
+nearest base scan flop whose output feeds the next scan input, so a bank's
+chain grows by one flop and no clock buffer is added.
+
+.. list-table:: Spares of the respin on the base layout (run 14)
+   :header-rows: 1
+
+   * - Change
+     - Gates
+     - Masters
+     - Distance to the logic joined
+   * - tie rule
+     - 1
+     - INVx2
+     - 2.3 um
+   * - sticky bit 15
+     - 13 and one flop
+     - 6 NAND2, 4 NOR2, 2 INVx2, 1 AOI22, SDFHx1
+     - 3.3 to 27.8 um, mean 10.5 um; flop 7.4 um
+
+The full mapping, gate by gate with its spare and place, is written to
+``build/pct_bank_respin/respin_map.csv`` by each run.
+
+.. list-table:: Timing of the respin's paths at SS and FF (run 14)
+   :header-rows: 1
+
+   * - Path
+     - SS slack (ps)
+     - FF hold slack (ps)
+   * - into the T1 registers, with the rule on (bound: period less 200 ps)
+     - +64.6
+     - unchanged
+   * - sticky flop input (D)
+     - +94.9
+     - +89.9
+   * - ``stat_word[15]`` against the bank's 300 ps output budget
+     - +73.7
+     - +67.5
+   * - scan path into and out of the new flop
+     - +800.7
+     - +33.5
+
+The spare mix changed with the trial: each cluster now holds two buffers, two
+OAI22 and three of each other gate. The respin uses neither of the first two,
+and their area pays for the tie rule's gates in the base, which keeps the
+bank at its 54% utilization.

@@ -1,5 +1,5 @@
-# The whole sign-off, outside CI: both levels of both revisions rebuilt to GDS, the sign-off
-# command on each of the four, then the project's own checks on each revision. A level that
+# The whole sign-off, outside CI: both levels of both revisions rebuilt to GDS, then for the
+# base and then the respin the sign-off command on each level and the project's own checks. A level that
 # fails to build stops the run. Every other step runs whatever the ones before it gave, and the
 # target fails at the end if any of them failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
@@ -39,14 +39,14 @@ signoff-build:
 SIGNOFF_STEPS = \
 	"pct_bank|signoff run signoff/pct_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"euphrates_pct|signoff run signoff/euphrates_pct.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"pct_bank_respin|signoff run signoff/pct_bank_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"euphrates_pct_respin|signoff run signoff/euphrates_pct_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"sim|$(MAKE) sim" \
 	"scan-sim-bank|$(MAKE) scan-sim-bank" \
 	"scan-sim-top|$(MAKE) scan-sim-top" \
 	"reset-x|$(MAKE) reset-x" \
 	"flat-timing|$(MAKE) flat-timing" \
 	"check-targets|$(MAKE) check-targets" \
+	"pct_bank_respin|signoff run signoff/pct_bank_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+	"euphrates_pct_respin|signoff run signoff/euphrates_pct_respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	"sim-respin|$(MAKE) sim-respin sim-bank-respin" \
 	"scan-sim-bank-respin|$(MAKE) scan-sim-bank $(RESPIN_CHECKS)" \
 	"scan-sim-top-respin|$(MAKE) scan-sim-top $(RESPIN_CHECKS)" \

@@ -143,6 +143,16 @@ README.
      - none beyond the tracks
      - 30,041 (V6.S.1-2-3), then 0
      - 2,743 of the top's own cells
+   * - 14
+     - 3c26cd9 to ffbc729
+     - pct_bank and its respin
+     - the respin's spare trial: ECO on the routed base bank, six layouts
+     - -649.7 (respin, T1 bound), then +29.0
+     - -38,482, then 0
+     - +9.6
+     - none
+     - 0
+     - 2,734 of cells that count (53.6%)
 
 
 Run 01: first bank placement
@@ -456,3 +466,69 @@ passed in both modes at SS and FF: setup +30.4 ps at SS (the bank's own
 worst path), hold +9.1 ps at FF, and at most 31 ps at SS and 32 ps at FF
 between the clock arrivals of a top register and a bank register on one path.
 
+Run 14: the respin's spare trial
+--------------------------------
+
+The respin's two changes were tried as an ECO on the routed base bank
+(``make bank-respin``) before the base was signed off, each time on a base
+rebuilt with the provisions of the try before. Figures are the router's
+extraction at SS against the tree's bound of the period less 200 ps, which
+the constraints put on every path into the tree's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base provision
+     - Respin in spares
+     - Worst respin path
+     - Slack (ps)
+   * - tie input live at each node's compare, lowest bit
+     - 37 gates: current path decode, level-two pick compare, sticky bit
+     - ``tree_current_path_in`` to ``u_min_tree.g_eight.t1_ecn[19]``
+     - -649.7
+   * - current path decoded in the base
+     - 28 gates
+     - the decode (an AND4x1 with 16 fF of new wire) into the level-one
+       compare's ripple, then the level-two spares
+     - -360.1 (-273.4 through spares)
+   * - the rule's gates in each node, switched by a tie cell
+     - 15 gates
+     - through the now-live rule, which repair had left alone
+     - -512.3
+   * - the rule's gates switched by a register that loads a tie cell
+     - 15 gates, the tie rule one inverter
+     - ``stat_word[15]`` through a spare NOR2 (bank output budget)
+     - -9.2
+   * - as above, bit 15 held inverted in its flop
+     - 14 gates and the flop
+     - the flop's input, after 7 spare gates and 60 um of wire
+     - -18.0, then +94.9 with the flop half way
+   * - as above, the flop on the nearest chain
+     - 14 gates and the flop
+     - none of the respin's; worst path of the bank
+     - +29.0, hold +9.6
+
+The tie input enters the synthesized compare at the first stage of its
+ripple, and the spares are x1 cells with cluster wiring, so no mapping of
+the rule's decode onto spares met the period behind the late level-one
+picks: the path was still 73 ps over the period with the current path
+decoded in the base. With the rule built into the base behind a register,
+the tree keeps +64.9 ps against its bound with the rule's gates in, in the
+base and in the respin alike, and the respin turns it on with one inverter.
+A constant from a tie cell in place of the register hid the rule's paths
+from timing, and repair never sized them (-512.3 ps once live).
+
+The first complete respin put bit 15 through a spare NOR2 after the flop
+and missed the bank's 300 ps output budget; holding the bit inverted lets
+the flop's own output drive the pin (+73.7 ps). Put beside the status valid
+register, the flop and its logic loaded that register's output, and
+``stat_valid`` missed its budget by 4.1 ps; taking the chain and clock leaf
+of the scan flop nearest the spare flop left every path met. The design
+review of the respin's plan then showed the ECO emptying the D stage's
+cluster of NAND2 (26.9 um from a free NAND2 afterwards); keeping each
+cluster's last free spare of a master gave 15.7 um at no cost in timing.
+
+On the final base, the ECO uses 14 spare gates and one spare scan flop,
+routes 0 violations, and leaves setup +29.0 ps and hold +9.6 ps on the
+router's extraction. The base itself is at 53.6% utilization with 2.25% of
+spares.
