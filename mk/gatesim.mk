@@ -65,9 +65,10 @@ scan-sim-top:
 		$(GATESIM)/top/pct_bank.v $(GATESIM)/top/euphrates_pct.v \
 		tests/scan_shift_tb.sv,SCAN_TOP,$(GATESIM)/top,$(GATESIM)/top/scan_shift.log)
 
-# The clock gate is the kit's own cell model, which the RTL instantiates.
+# The clock gate and the tie cell are the kit's own cell models, which the RTL instantiates.
+RESET_X_CELLS = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 reset-x:
-	@$(call inputs_exist,$@,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_X_REPLACE))
+	@$(call inputs_exist,$@,$(RESET_X_CELLS) $(RESET_X_REPLACE))
 	mkdir -p $(GATESIM)/reset
-	@$(call gatesim_run,$@,reset_x_tb,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_X_RTL) \
+	@$(call gatesim_run,$@,reset_x_tb,$(RESET_X_CELLS) $(RESET_X_RTL) \
 		tests/reset_x_tb.sv,,,$(GATESIM)/reset/reset_x.log)

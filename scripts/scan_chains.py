@@ -23,8 +23,11 @@ def scan_ports(layout, direction):
 def trace(layout, chain, bank_chains):
     """The length of one chain, and whether scan_out shows the inverse of scan_in.
     A bank on the way counts with the length and inversion of its own chain."""
+    # A spare scan flop is in a chain once a metal-only change has taken its scan input off
+    # its cluster's tie.
     flops = {name for name, part in layout.components.items()
-             if part["master"].startswith("SDFH") and not name.startswith("spare")}
+             if part["master"].startswith("SDFH")
+             and not (name.startswith("spare") and layout.net_of[name].get("SI", "").startswith("spare_tie"))}
     banks = {name for name, part in layout.components.items() if part["master"] == "pct_bank"}
     end = ("PIN", f"scan_out[{chain}]")
 
