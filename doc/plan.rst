@@ -636,7 +636,10 @@ input is the saturation of the chosen record's ECN fraction in D (all ten
 bits and a lookup), the bit itself while no read is out, and the core reset,
 in 13 spare gates. The flop joins the clock leaf and scan chain of the
 nearest base scan flop whose output feeds the next scan input, so a bank's
-chain grows by one flop and no clock buffer is added.
+chain grows by one flop and no clock buffer is added. Since the flop itself
+is the read-out, ``stat_word[15]`` shows the bit in every cycle, not only
+while ``stat_valid`` is high as the other bits do; the top takes a bank's
+word only with its ``stat_valid``, so the register port sees no difference.
 
 .. list-table:: Spares of the respin on the base layout (run 14)
    :header-rows: 1
