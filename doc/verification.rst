@@ -32,7 +32,9 @@ one the response shows. Each run prints ``TRACE`` lines, which
    * - ``idle_latency``
      - lookups to free banks, alone, after a burst to busy banks and against
        a backlog built while ``rsp_ready`` was low; prints
-       ``FIGURE idle_lookup_latency`` and fails above 16
+       ``FIGURE idle_lookup_latency`` and fails above 16; then the egress
+       order of free and stored responses, checked response by response in
+       48 rounds (see `Mutants`_)
    * - ``same_row``
      - two operations on one set at every spacing, acknowledgment and lookup
        at one edge, miss then hit; 90 ECN marks on one path, which take its
@@ -73,7 +75,7 @@ The sign-off command takes at most twelve runs of a bench, so ``config``
 seed 3 runs only in ``make sim`` and in the bank's list, and ``hol_latency``
 takes its place in the top's list. ``config`` makes two passes, each on fresh
 destinations with its own random gaps, to make up for the lost seed. The
-twelve runs take about 2.5 s in the simulator after a two-minute build, and
+twelve runs take about 2.6 s in the simulator after a two-minute build, and
 none takes more than 0.5 s.
 
 ``hol_latency`` holds the lookup latency to the target of the block
@@ -175,42 +177,55 @@ that cover every index bit at 0 and 1.
      - 30/30, 20/20 (the bank's own bench alone: 93.3%, 75%)
    * - ``euphrates_pct``
      - 27/30, 15/20
-     - 27/30, 18/20
+     - 29/30, 18/20
 
 The top's figures with the new tests are from
 ``signoff run signoff/euphrates_pct.toml --only mutants -j 4`` after the
-starvation phase was added to ``hol_latency``. Two more mutants were proved
-equivalent and two were set aside by the command's rule. The survivors are
-the four below and bank 5's overdue flag.
+egress order phase was added to ``idle_latency``. Two more mutants were
+proved equivalent and two were set aside by the command's rule. The
+survivors are the three below.
 
-.. list-table:: Survivors that no port-level test reaches
+The egress order phase answers two survivors of the earlier draw, bank 5's
+egress queue with the overdue flag of one slot stuck at 1 and bank 1's
+acknowledgment queue with ``empty`` stuck at 1. Both only change which
+response the egress takes next, and the latency bound never saw them, so
+the phase checks the order itself. In each of its 48 rounds ``rsp_ready``
+is low while free lookups to two banks fill the output stage, five lookups
+go to a busy bank, two banks get an acknowledgment and one edge later a
+lookup, and the last three banks get a free lookup each. When
+``rsp_ready`` rises, every response waits in the egress, and each one that
+leaves must be the oldest of the waiting free responses, as long as one
+waits. The busy bank's second response then sits once in each of its
+queue's six slots, and every bank gets its acknowledgment in both cycles
+of its slot. Copies of the RTL with the acknowledgment fault, or with the
+overdue flag stuck in any one of the six slots, fail the run, while the
+design as built answers every round in the specified order.
+
+.. list-table:: Survivors of the top's draw
    :header-rows: 1
 
    * - Mutant
-     - Why no test sees it
-   * - bank 1's acknowledgment queue ``empty`` stuck at 1
-     - It only marks a lookup with an acknowledgment queued ahead as free,
-       so that lookup may leave the egress a cycle ahead of another bank's
-       free response. Order between banks is free, and the worst free
-       latency stays at 15 cycles.
-   * - bank 3's flowlet word index bit 6 inverted
-     - Every read, write and hold compare uses the same inverted word, so
-       the words are only renumbered; only the scrub's visiting order
-       changes, which nothing specifies.
+     - Why the bench does not see it
+   * - bank 3's lookup flow bit 6 inverted in its port register
+     - Every read, write and hold compare of the bank's lookups uses the
+       same inverted word, so the words are only renumbered. The scrub counts
+       words on its own and visits them in another order, which moves only
+       clamps of entries older than 49,152 ticks, expired at any gap, and
+       the slot that an overdue scrub takes in a saturated bank. Neither is
+       seen at the ports, and the 4.2-million-cycle run of the next row
+       passes on it as well.
    * - bank 7's next scrub-pending value inverted
-     - Equivalent: it differs only in write cycles, where nothing reads it.
-   * - bank 4's scrubs never write
-     - Seen only once an idle entry reaches 65,536 ticks, about 4.2 million
-       cycles or 100 s of top-level simulation. The bank's unit bench
-       catches the same fault at its level.
-   * - bank 5's egress queue with its overdue flag stuck at 1
-     - Bank 5's stored responses then leave ahead of free responses of other
-       banks, but each costs a free response at most one output cycle. With
-       the whole queue stuck, the worst free latency rises from 13 to 15
-       cycles in ``idle_latency`` and stays at 13 in ``hol_latency``. The
-       starvation phase does not see it either, because bank 5's backlog
-       then leaves first, before the free rounds reach the egress. It stays
-       open.
+     - Equivalent, although the proof does not finish in the command's
+       time. The flag is then wrong only in the second cycle of each slot,
+       where it alternates, and everything that reads it is gated by the
+       read cycle.
+   * - bank 4's scrubs never write (the scrub lane held in reset)
+     - Seen only once an idle entry reaches 65,536 ticks and its 16-bit
+       last-seen time wraps. A directed run that lets every bank's flows
+       stand idle that long (4.2 million cycles) caught it, but took 75 s
+       in the simulator, more than the 40 s that the sign-off command allows
+       for all runs together, so the bench does not carry it. The bank's
+       unit bench catches the same fault at its level.
 
 Coverage
 --------

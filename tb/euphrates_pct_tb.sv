@@ -294,6 +294,19 @@ module euphrates_pct_tb;
   int     tie_scores = 0;
   int     tie_scores_placed = 0;
 
+  // Egress order. A watched lookup is classed at acceptance, and while
+  // order_check is set every response must be the oldest free head, as long
+  // as any bank's oldest unanswered lookup is a free one.
+  localparam int CLASS_UNKNOWN = 0;
+  localparam int CLASS_FREE = 1;
+  localparam int CLASS_BUSY = 2;
+
+  int     order_intent [4096];
+  int     order_class [4096];
+  bit     order_check = 1'b0;
+  int     order_contested = 0;
+  int     order_unclassed = 0;
+
   // Saturated banks
   longint saturation_start = NEVER;
   longint saturation_end = NEVER;
@@ -839,6 +852,7 @@ module euphrates_pct_tb;
     tag_first_valid[tag] = 0;
     tag_expected_valid[tag] = 1'b0;
     tag_free[tag] = free_estimate(bank, edge_number, 1'b1);
+    if (order_intent[tag] != CLASS_UNKNOWN) order_class[tag] = order_classify(tag, bank, edge_number);
     tag_hol[tag] = hol_check && bank != hol_busy && bank_order[bank].items.size() == 0
                    && edge_number - bank_last_ack[bank] >= FREE_AFTER_ACK && last_ready_low_edge <= edge_number;
     bank_order[bank].push(int'(tag));
@@ -853,6 +867,47 @@ module euphrates_pct_tb;
     end
     if (edge_number >= saturation_start && edge_number < saturation_end) saturation_lookups[bank]++;
     void'(lkp_queue.pop_front());
+  endfunction
+
+  // A lookup meant to find its bank free keeps that class only if the free
+  // estimate agrees. One meant to find it busy needs an earlier lookup of
+  // its bank unanswered, which the phase keeps so until well after the
+  // lookup reached the bank, or an acknowledgment of its bank accepted at
+  // the same edge or the one before.
+  function automatic int order_classify(input logic [11:0] tag, input int bank, input longint edge_number);
+    int result;
+    result = CLASS_UNKNOWN;
+    if (order_intent[tag] == CLASS_FREE && tag_free[tag]) result = CLASS_FREE;
+    if (order_intent[tag] == CLASS_BUSY && (bank_order[bank].items.size() != 0 || edge_number - bank_last_ack[bank] <= 1))
+      result = CLASS_BUSY;
+    if (result == CLASS_UNKNOWN) order_unclassed++;
+    order_intent[tag] = CLASS_UNKNOWN;
+    return result;
+  endfunction
+
+  // Free responses leave before the others, oldest first
+  function automatic void check_egress_order(input logic [11:0] tag);
+    int    head;
+    int    oldest_free;
+    bit    busy_waits;
+    string kind;
+    oldest_free = -1;
+    busy_waits = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_order[b].items.size() == 0) continue;
+      head = bank_order[b].items[0];
+      if (order_class[head] == CLASS_BUSY) busy_waits = 1'b1;
+      if (order_class[head] == CLASS_FREE && (oldest_free < 0 || tag_accept_edge[head] < tag_accept_edge[oldest_free]))
+        oldest_free = head;
+    end
+    if (oldest_free < 0) return;
+    if (busy_waits) order_contested++;
+    if (oldest_free == int'(tag)) return;
+    kind = order_class[tag] == CLASS_BUSY ? "busy" : (order_class[tag] == CLASS_FREE ? "free" : "unclassed");
+    if (order_class[tag] == CLASS_BUSY || tag_accept_edge[tag] > tag_accept_edge[oldest_free])
+      fail($sformatf("response tag 0x%03h (bank %0d %s, accepted at edge %0d) left before tag 0x%03h (bank %0d free, accepted at edge %0d)",
+                     tag, tag_bank[tag], kind, tag_accept_edge[tag], oldest_free, tag_bank[oldest_free],
+                     tag_accept_edge[oldest_free]));
   endfunction
 
   function automatic void take_response(input logic [23:0] response, input longint edge_number);
@@ -871,6 +926,7 @@ module euphrates_pct_tb;
       return;
     end
     bank = tag_bank[tag];
+    if (order_check) check_egress_order(tag);
     if (bank_order[bank].items[0] != int'(tag)) begin
       fail($sformatf("bank %0d answered tag 0x%03h before tag 0x%03h, an older lookup", bank, tag,
                      bank_order[bank].items[0]));
@@ -1711,6 +1767,89 @@ module euphrates_pct_tb;
 
     if (free_lookups < 80) fail($sformatf("only %0d lookups found their bank free", free_lookups));
     $display("FIGURE idle_lookup_latency %0d", free_max_latency);
+
+    egress_order();
+  endtask
+
+  // Egress order of free and stored responses. With rsp_ready low, free
+  // lookups to banks A and A' fill the output stage, five lookups go to a
+  // busy bank one every second edge, two banks get an acknowledgment and one
+  // edge later a lookup, and the last three banks get a free lookup each.
+  // When rsp_ready rises every response waits in the egress: the busy bank's
+  // first one and the last three must leave before all the others. The busy
+  // bank keeps its role for six rounds, and its five stored responses a round
+  // move its queue's write slot by five, so its second response, the first
+  // that is not free, sits once in each slot. Rounds start on alternate edge
+  // parities, so every bank also gets its acknowledgment once in the odd
+  // cycle of its slot, where it is still queued when the lookup arrives.
+  // The output stage is taken to hold at most two responses, so only the
+  // lookups of A and A' are picked before rsp_ready rises.
+  localparam int ORDER_ROUNDS = 48;
+  localparam int ORDER_SETTLE = 18;
+
+  // A round may take this long from its first acceptance to the rise, so
+  // that no response nears 64 cycles of waiting before it leaves.
+  localparam int ORDER_LONGEST = 40;
+
+  function automatic void order_lookup(input logic [31:0] dest, input int intent, input longint not_before);
+    push_lookup(dest, random_flow(), not_before);
+    order_intent[lkp_queue[lkp_queue.size() - 1].data[63:52]] = intent;
+  endfunction
+
+  task automatic egress_order();
+    int          role [7];
+    int          busy;
+    int          turn;
+    int          tags [$];
+    logic [31:0] dest;
+    logic [31:0] busy_dest;
+    longint      start;
+    longint      rise;
+
+    wait_quiet();
+    order_contested = 0;
+    order_unclassed = 0;
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      busy = round / 6;
+      turn = (round % 6 + busy) % 7;
+      for (int i = 0; i < 7; i++) role[i] = (busy + 1 + (turn + i) % 7) % BANKS;
+      rsp_ready_pct = 0;
+      start = edge_count + 3;
+      if (start % 2 != round % 2) start++;
+
+      // A and A', the busy bank with the two pairs in between, the last three
+      order_lookup(random_dest(role[0]), CLASS_FREE, start);
+      order_lookup(random_dest(role[1]), CLASS_FREE, start + 1);
+      busy_dest = random_dest(busy);
+      for (int i = 0; i < 5; i++) begin
+        order_lookup(busy_dest, i == 0 ? CLASS_FREE : CLASS_BUSY, start + 4 + 2 * i);
+        if (i == 1 || i == 3) begin
+          dest = random_dest(role[2 + i / 2]);
+          push_ack(dest, random_below(PATHS), 1'b0, 1'b0, send_time_for(200), start + 4 + 2 * i);
+          order_lookup(dest, CLASS_BUSY, start + 5 + 2 * i);
+        end
+      end
+      for (int i = 0; i < 3; i++) order_lookup(random_dest(role[4 + i]), CLASS_FREE, start + 13 + i);
+      tags.delete();
+      foreach (lkp_queue[i]) tags.push_back(int'(lkp_queue[i].data[63:52]));
+
+      while (lkp_queue.size() != 0 || ack_queue.size() != 0) @(cycle_done);
+      rise = edge_count + ORDER_SETTLE;
+      if (rise - tag_accept_edge[tags[0]] > ORDER_LONGEST)
+        fail($sformatf("bench: egress order round %0d took %0d cycles to accept its lookups", round,
+                       edge_count - tag_accept_edge[tags[0]]));
+      wait_edge(rise);
+      order_check = 1'b1;
+      rsp_ready_pct = 100;
+      wait_drained();
+      order_check = 1'b0;
+      foreach (tags[i]) order_class[tags[i]] = CLASS_UNKNOWN;
+      wait_cycles(8);
+    end
+    $display("NOTE egress order: %0d responses left while free and busy heads waited together, %0d lookups not classed",
+             order_contested, order_unclassed);
+    if (order_contested < 4 * ORDER_ROUNDS)
+      fail($sformatf("only %0d responses left while free and busy heads waited together", order_contested));
   endtask
 
   // One bank kept saturated with lookups, and every third lookup to one of
@@ -2840,6 +2979,8 @@ module euphrates_pct_tb;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     for (int t = 0; t < 4096; t++) begin
+      order_intent[t] = CLASS_UNKNOWN;
+      order_class[t] = CLASS_UNKNOWN;
       tag_busy[t] = 1'b0;
       tag_outstanding[t] = 1'b0;
       tag_expected_valid[t] = 1'b0;
