@@ -36,7 +36,9 @@
       "build/respin/src/tb/pct_tb_pkg.sv",
       "build/respin/src/tb/euphrates_pct_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/respin/src/tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=idle_latency",
@@ -49,7 +51,10 @@
       "+test=reg_reset",
       "+test=status_regs",
       "+test=backpressure +seed=2",
-      "+test=hol_latency"
+      "+test=hol_latency",
+      "+test=respin_tie",
+      "+test=respin_status",
+      "+test=respin_reset"
     ]
   },
   "spec": "doc/interface.rst",

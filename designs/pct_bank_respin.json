@@ -25,7 +25,9 @@
       "build/respin/src/tb/pct_tb_pkg.sv",
       "build/respin/src/tb/euphrates_pct_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/respin/src/tb"
+    ],
     "instance": "dut.u_bank_0",
     "plusargs": [
       "+test=workload",
@@ -39,7 +41,10 @@
       "+test=reg_reset",
       "+test=status_regs",
       "+test=backpressure +seed=2",
-      "+test=config +seed=3"
+      "+test=config +seed=3",
+      "+test=respin_tie",
+      "+test=respin_status",
+      "+test=respin_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,10 @@ fully enough to build a checking model from. The figures that the
 implementation derives (queue depths, pipeline stages) are in the plan
 document, doc/plan.rst.
 
+Two revisions are delivered: the base and a metal-only respin. Everything in
+this document describes the base, and holds for the respin as well, except
+where `Metal-only respin`_ says otherwise.
+
 Clocks and resets
 -----------------
 
@@ -238,7 +242,8 @@ on a core reset, so software writes them again after one.
      - read 0
    * - 15
      - reserved
-     - reads 0 in the base revision
+     - reads 0 in the base revision; ``ECN_SATURATED`` in the respin (see
+       `ECN saturation bit`_)
 
 A bit is set by an operation in the cycle the operation is decided inside the
 bank, and stays set until a read of ``BANK_STATUS[k]`` returns it. A read
@@ -331,7 +336,9 @@ through the flowlet table:
    score(p) = WEIGHT_ECN * ecn(p) + WEIGHT_RTT * srtt(p) + WEIGHT_LOSS * popcount(loss(p))
 
 The score is 25 bits wide and never overflows. The *best* path is the one
-with the lowest score, and of equal scores the lowest-numbered path.
+with the lowest score, and of equal scores the lowest-numbered path. (The
+respin changes the choice between equal scores for some new flowlets, see
+`Tie rule`_.)
 
 The flowlet table has 256 words per bank, each with two entries. An entry
 holds a valid bit, a 12-bit partial flow tag, a 16-bit last-seen time in
@@ -383,8 +390,9 @@ the same holds for the replacement state and the flowlet table. A sequential
 model that applies the accepted operations in this order predicts every
 response and status bit.
 
-Responses to lookups in different banks may leave in any order. Responses
-from one bank leave in the order of their lookups.
+Responses to lookups in different banks leave in the order given under
+`Throughput and latency`_. Responses from one bank leave in the order of
+their lookups.
 
 Configuration changes
 ---------------------
@@ -421,15 +429,24 @@ cycle.
 
 A lookup's latency is the number of ``clk`` edges from its accepting edge to
 the first edge at which its response is valid on the port. A lookup is said
-to find its bank free when every earlier lookup of its bank has been
-answered at the port, no earlier lookup is still waiting at the top for a
+to find its bank free when every earlier lookup of its bank has been taken
+by the output stage (its response is on ``rsp_data``, waits behind it there,
+or has been answered), no earlier lookup is still waiting at the top for a
 queue entry in its bank, and its bank holds no earlier acknowledgment,
 waiting or under way, when it arrives there. Its latency is at most 16
 cycles, whatever the lookups and responses of other banks are doing, as long
-as ``rsp_ready`` is high. To keep that bound, responses of lookups that found
-their bank free leave before others, oldest first. A response that has
-waited 64 cycles is then served first, so no response waits for ever. To
-keep such a response from delaying lookups that found their bank free,
+as ``rsp_ready`` is high.
+
+To keep that bound, the output stage holds the response on ``rsp_data`` and
+at most one response picked to follow it. In each cycle in which it has
+room, the egress picks one of the responses that have reached it: first one
+that has waited 64 cycles in its egress queue, counted from the cycle it was
+stored there (a response taken on arrival never waits), else the oldest
+response whose lookup found its bank free, else the oldest response. Oldest
+means the earliest accepted lookup. While ``rsp_ready`` is low at most two
+responses are picked, and once it is high the rest follow one a cycle in
+this order, so no response waits for ever. To keep a response that has
+waited long from delaying lookups that found their bank free,
 ``lkp_ready`` is low while any response has waited 48 cycles or more, and the
 lookups already in flight leave before it reaches 64.
 
@@ -470,6 +487,116 @@ Neither reset affects the other domain's logic, and a reset of either
 domain never makes a port accept a transfer while the logic behind it is in
 reset or clearing.
 
+Metal-only respin
+-----------------
+
+The respin is the base with two changes in every bank: a tie rule in the
+choice of a new flowlet's path, and a sticky status bit that reports a
+lookup given a path with a saturated ECN fraction. The ports, the timing at
+the ports, the register map and every other rule of this document are those
+of the base. The statements in this section hold for the respin only.
+
+Tie rule
+~~~~~~~~
+
+A lookup's *current path* is the path held in the flowlet entry that it
+matches (valid, with the lookup's partial tag). A lookup that starts a new
+flowlet and matches an entry is one whose entry has expired. For such a
+lookup the respin chooses:
+
+* the current path, if its score equals the lowest score of the eight;
+* else the best path of the base, the lowest-numbered path of lowest score.
+
+A new flowlet that matches no entry takes the base's best path, the
+lowest-numbered of equal scores. A live flowlet gives its entry's path, as
+in the base. Either way the path chosen is the one in the response, in
+``ecn_level`` and in the entry written.
+
+The current path is the path given to the latest earlier lookup of the same
+flow (``lkp_data[51:32]``) in the same bank, whatever its destination, as
+long as no other flow has taken that entry since. It is exact for every
+lookup accepted before, even in the cycle before: the bank holds a lookup
+while an earlier lookup that writes the same flowlet word is still on its
+way (plan document, "Flowlet hold"), so the entry is read with that write
+in it. A core reset clears the flowlet table, so no lookup matches an entry
+written before it.
+
+For example, let a destination's paths 0 and 3 have an ECN fraction of 64,
+the other six 124, and every smoothed RTT and loss history 0, at the reset
+weights. A flow whose entry holds path 3 then gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup
+     - Base
+     - Respin
+   * - the flow, its entry expired
+     - path 0
+     - path 3
+   * - a new flow, no entry matched
+     - path 0
+     - path 0
+   * - the flow again, within the gap
+     - path 0 (live)
+     - path 3 (live)
+   * - the flow, expired again after one more ECN mark on path 3
+     - path 0
+     - path 0
+
+A destination that is new has eight neutral records, which all tie, so an
+expired flow keeps its path on it in the respin where the base gives path 0.
+
+The rule holds for the delivered banks, which have eight scorers. A bank
+built with four scorers keeps the base's rule.
+
+ECN saturation bit
+~~~~~~~~~~~~~~~~~~
+
+In the respin bit 15 of ``BANK_STATUS[k]`` is ``ECN_SATURATED``. It is set
+when a lookup of bank k is given a path whose record has an ECN fraction of
+1023, all ten bits set. The path is the one in the response, from a live
+flowlet or chosen by score, and the record is the one the lookup was scored
+on, with every earlier acknowledgment in it (see `Order`_). An
+``ecn_level`` of 127 does not by itself mean saturation, since fractions
+1016 to 1022 give it too. An acknowledgment never sets the bit, and neither
+does a lookup whose destination was new, because its records are neutral.
+From 0, the 73rd ECN mark in a row takes a fraction to 1023.
+
+The bit is clear on read like bits 6:0, and every lookup that sets it is
+reported by exactly one read. The rules of `Status reads`_ hold for it. A
+read takes bit 15 one ``clk`` cycle later than bits 6:0 and clears it in
+that later cycle. Let c be the cycle in which the bank captures bits 6:0 for
+a read. The events of one lookup are all decided in one cycle, and they are
+returned as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup decided in
+     - Its bits 6:0
+     - Its bit 15
+   * - a cycle before c
+     - this read
+     - this read
+   * - cycle c
+     - the next read
+     - this read
+   * - cycle c + 1 or later
+     - the next read
+     - the next read
+
+So a set in the cycle in which bit 15 is captured stays for the next read.
+A lookup's bit 15 is never returned by a later read than its
+``NEW_FLOWLET``, ``LKP_MISS`` or ``EVICT`` bit, but it may be returned by
+the read before. The bit is read in ``reg_rdata[15]``, and bits 14:7 still
+read 0. A write to a status word changes nothing.
+
+A core reset clears the bit with the rest of the status word. A read carried
+out after the reset returns it clear until a lookup after the reset is given
+a saturated path. A register port reset does not touch the bit, and a read
+cut off by one after the bank captured its word loses bit 15 with the rest.
+
 Cases where requests meet
 -------------------------
 
@@ -501,3 +628,8 @@ Cases where requests meet
      - carried out at most once, with no ``reg_ack``
    * - a configuration write and lookups in flight
      - see `Configuration changes`_
+   * - respin: a status read and a saturated choice in one cycle
+     - see `ECN saturation bit`_; a choice in the cycle in which bit 15 is
+       captured is kept for the next read
+   * - respin: a new flowlet right behind the same flow's previous lookup
+     - its current path is the path that lookup gave

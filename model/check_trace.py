@@ -8,8 +8,8 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pct_model import (BANKS, STATUS_BITS, STATUS_MASK, PathCongestionTable,
-                       Response, fold, lookup_fields)
+from pct_model import (BANKS, BASE, REVISIONS, STATUS_WIDTH, PathCongestionTable, Response,
+                       fold, lookup_fields, status_bits, status_mask)
 
 # Events of one edge are applied in this order. A response at an edge answers a
 # lookup from an earlier edge, so it goes before lookups that may reuse its tag,
@@ -21,7 +21,8 @@ FIELDS = ("path", "new_destination", "new_flowlet", "ecn_level")
 
 
 class Replay:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        self.revision = revision
         self.failures = 0
         self.passed = 0
         self.responses = 0
@@ -60,9 +61,9 @@ class Replay:
         self.outstanding.clear()
         for queue in self.bank_queues:
             queue.clear()
-        self.model = PathCongestionTable()
+        self.model = PathCongestionTable(self.revision)
         self.reset_edge = edge
-        self.returned_reads = [[0] * STATUS_BITS for _ in range(BANKS)]
+        self.returned_reads = [[0] * STATUS_WIDTH for _ in range(BANKS)]
 
     def time_base(self, line_number, edge):
         if self.reset_edge is None:
@@ -140,7 +141,7 @@ class Replay:
         if not 0 <= bank < BANKS:
             self.fail(line_number, f"status read of bank {bank}")
             return
-        if word & ~STATUS_MASK:
+        if word & ~status_mask(self.revision):
             self.fail(line_number, f"status word 0x{word:04x} of bank {bank} has reserved bits set")
         if self.model is None:
             if word:
@@ -150,7 +151,7 @@ class Replay:
         # Each event is returned by exactly one read, so no more reads can
         # return a bit than there were events of its kind. The read window
         # leaves the exact word open.
-        for bit in range(STATUS_BITS):
+        for bit in status_bits(self.revision):
             if not (word >> bit) & 1:
                 continue
             self.returned_reads[bank][bit] += 1
@@ -189,6 +190,8 @@ class Replay:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logfile")
+    parser.add_argument("--revision", choices=REVISIONS, default=BASE,
+                        help="revision whose behaviour the trace is held to (default: %(default)s)")
     arguments = parser.parse_args()
 
     try:
@@ -199,7 +202,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    replay = Replay()
+    replay = Replay(arguments.revision)
     trace_lines = 0
     for line_number, line in enumerate(lines, 1):
         words = line.split()

@@ -12,6 +12,11 @@ FLOWLET_ENTRIES = 2
 TICK_SHIFT = 6
 GAP_LIMIT = 32768
 
+# The base and the metal-only respin (tie rule, sticky ECN status bit)
+BASE = "base"
+RESPIN = "respin"
+REVISIONS = (BASE, RESPIN)
+
 # register map
 WEIGHT_ECN = 0x00
 WEIGHT_RTT = 0x04
@@ -29,8 +34,20 @@ LOSS = 3
 ECN = 4
 RTT_DROP = 5
 NEW_FLOWLET = 6
+ECN_SATURATED = 15
 STATUS_BITS = 7
 STATUS_MASK = (1 << STATUS_BITS) - 1
+STATUS_WIDTH = 16
+ECN_SATURATED_MASK = 1 << ECN_SATURATED
+
+
+def status_bits(revision=BASE):
+    """Positions of the status bits that a revision sets."""
+    return tuple(range(STATUS_BITS)) + ((ECN_SATURATED,) if revision == RESPIN else ())
+
+
+def status_mask(revision=BASE):
+    return sum(1 << bit for bit in status_bits(revision))
 
 
 # destination hash
@@ -81,9 +98,13 @@ def score(record, weight_ecn, weight_rtt, weight_loss):
             + weight_loss * bin(record.loss).count("1"))
 
 
-def best_path(records, weight_ecn, weight_rtt, weight_loss):
+def best_path(records, weight_ecn, weight_rtt, weight_loss, current=None):
+    """Lowest score, and of equal scores the current path if given, else the lowest-numbered."""
     scores = [score(r, weight_ecn, weight_rtt, weight_loss) for r in records]
-    return min(range(PATHS), key=lambda p: (scores[p], p))
+    best = min(range(PATHS), key=lambda p: (scores[p], p))
+    if current is not None and scores[current] == scores[best]:
+        return current
+    return best
 
 
 # table entries
@@ -155,9 +176,16 @@ class PathCongestionTable:
     wrapped. They are reduced to 32 bits for the RTT sample, while flowlet
     ages use whole tick differences, which the block keeps exact through
     its scrub.
+
+    The revision is the base unless RESPIN is given. A status read is
+    either atomic (read_status) or split in two at the bank's cycles
+    (start_status_read, finish_status_read).
     """
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -166,7 +194,8 @@ class PathCongestionTable:
         self.flowlets = [[[FlowletEntry() for _ in range(FLOWLET_ENTRIES)]
                           for _ in range(FLOWLET_WORDS)] for _ in range(BANKS)]
         self.status = [0] * BANKS
-        self.event_counts = [[0] * STATUS_BITS for _ in range(BANKS)]
+        self.captured = [None] * BANKS
+        self.event_counts = [[0] * STATUS_WIDTH for _ in range(BANKS)]
 
     # register port
 
@@ -187,8 +216,21 @@ class PathCongestionTable:
         return 0
 
     def read_status(self, bank):
-        word = self.status[bank]
-        self.status[bank] = 0
+        self.start_status_read(bank)
+        return self.finish_status_read(bank)
+
+    # A read returns bits 6:0 as they stand at the start of the cycle in
+    # which the read strobe reaches the bank, and the respin's bit 15 as it
+    # stands one cycle later. An event in that cycle, between the two calls,
+    # is returned by this read in bit 15 and by the next read in bits 6:0.
+    def start_status_read(self, bank):
+        self.captured[bank] = self.status[bank] & STATUS_MASK
+        self.status[bank] &= ~STATUS_MASK
+
+    def finish_status_read(self, bank):
+        word = self.captured[bank] | (self.status[bank] & ECN_SATURATED_MASK)
+        self.status[bank] &= ~ECN_SATURATED_MASK
+        self.captured[bank] = None
         return word
 
     def _event(self, bank, bit):
@@ -255,12 +297,15 @@ class PathCongestionTable:
         way, hit = self._find(bank, set_index, tag)
         if not hit:
             self._event(bank, LKP_MISS)
-        best = best_path(way.records, self.registers[WEIGHT_ECN],
-                         self.registers[WEIGHT_RTT], self.registers[WEIGHT_LOSS])
 
         entries = self.flowlets[bank][fields["word"]]
         matched = next((e for e in entries
                         if e.valid and e.partial_tag == fields["partial_tag"]), None)
+
+        # The respin keeps the matched entry's path on a tie
+        current = matched.path if self.revision == RESPIN and matched is not None else None
+        best = best_path(way.records, self.registers[WEIGHT_ECN],
+                         self.registers[WEIGHT_RTT], self.registers[WEIGHT_LOSS], current)
 
         if matched is not None and tick - matched.last_seen <= gap:
             matched.last_seen = tick
@@ -275,6 +320,8 @@ class PathCongestionTable:
             path = best
             new_flowlet = 1
             self._event(bank, NEW_FLOWLET)
+        if self.revision == RESPIN and way.records[path].ecn == 1023:
+            self._event(bank, ECN_SATURATED)
 
         response = Response(tag=fields["tag"], path=path, new_destination=0 if hit else 1,
                             new_flowlet=new_flowlet,

@@ -76,6 +76,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[extra_bench]]
 top = "pct_bank_tb"
 files = ["build/respin/src/tb/pct_tb_pkg.sv", "build/respin/src/tests/pct_bank_tb.sv"]
+inc = ["build/respin/src/tests"]
 plusargs = ["+seed=1"]
 
 # The respin changes wiring above M1 and nothing else: every base cell keeps its place and

@@ -438,3 +438,286 @@ def test_missing_file_fails():
     code, output = replay("absent.trace")
     assert code != 0
     assert "cannot read" in output
+
+
+# respin: tie rule
+
+def dropped_ack(destination, path, ecn=1):
+    """An acknowledgment whose RTT sample is dropped, so that only the ECN fraction moves."""
+    return ack(destination, path, ecn=ecn, send_time=0x40000000)
+
+
+def tie_setup(revision, current, partner):
+    """Flow 0x123 of word 7 is set on path current, which then ties with path partner.
+
+    Every path below current is marked first, so the flow's first lookup takes
+    current. Current and partner then hold one mark, every other path two.
+    """
+    model = PathCongestionTable(revision)
+    for path in range(current):
+        model.accept_ack(0, dropped_ack(0x3, path))
+    assert flow_lookup(model, 0, 0x123).path == current
+    for path in range(pct.PATHS):
+        marks = (1 if path in (current, partner) else 2) - (1 if path < current else 0)
+        for _ in range(marks):
+            model.accept_ack(0, dropped_ack(0x3, path))
+    records = model.records_of(0x3)
+    assert records[current] == records[partner] == Record(ecn=64)
+    assert all(records[p].ecn == 124 for p in range(pct.PATHS) if p not in (current, partner))
+    return model
+
+
+def test_best_path_with_current():
+    records = [Record(ecn=5) for _ in range(8)]
+    records[2] = records[6] = Record(ecn=1)
+    assert pct.best_path(records, 32, 1, 128) == 2
+    assert pct.best_path(records, 32, 1, 128, current=6) == 6
+    assert pct.best_path(records, 32, 1, 128, current=2) == 2
+    # a current path above the minimum changes nothing
+    assert pct.best_path(records, 32, 1, 128, current=4) == 2
+
+
+@pytest.mark.parametrize("current, partner", [(1, 0), (3, 2), (3, 0), (6, 4), (7, 0), (5, 2), (7, 5), (4, 1)])
+def test_expired_flow_keeps_its_path_on_a_tie(current, partner):
+    base = tie_setup(pct.BASE, current, partner)
+    respin = tie_setup(pct.RESPIN, current, partner)
+
+    # age 17 is above the gap of 16, so the flowlet is new
+    assert flow_lookup(base, ticks(17), 0x123) == Response(0, partner, 0, 1, 8)
+    assert flow_lookup(respin, ticks(17), 0x123) == Response(0, current, 0, 1, 8)
+    assert base.flowlets[3][7][0].path == partner
+    assert respin.flowlets[3][7][0].path == current
+
+
+def test_tie_without_matched_entry_takes_lowest():
+    for revision in pct.REVISIONS:
+        model = tie_setup(revision, 5, 2)
+        assert flow_lookup(model, ticks(17), 0x456) == Response(0, 2, 0, 1, 8)
+        assert flow_lookup(model, ticks(17), 0x789, word=8) == Response(0, 2, 0, 1, 8)
+
+
+def test_current_path_above_the_minimum_is_left():
+    model = tie_setup(pct.RESPIN, 3, 2)
+    model.accept_ack(0, dropped_ack(0x3, 3))
+    assert flow_lookup(model, ticks(17), 0x123).path == 2
+
+
+def test_live_flow_ignores_the_tie_rule():
+    model = tie_setup(pct.RESPIN, 4, 1)
+    model.accept_ack(0, dropped_ack(0x3, 4))
+    assert flow_lookup(model, ticks(16), 0x123) == Response(0, 4, 0, 0, 15)
+
+
+def test_current_path_follows_the_previous_lookup():
+    # path 1 is taken at tick 0, path 2 after the flow expires, and then a
+    # tie between 2 and 0 keeps 2, the path the flow was given last
+    model = PathCongestionTable(pct.RESPIN)
+    model.accept_ack(0, dropped_ack(0x3, 0))
+    assert flow_lookup(model, 0, 0x123).path == 1
+    model.accept_ack(0, dropped_ack(0x3, 1))
+    model.accept_ack(0, dropped_ack(0x3, 1))
+    assert flow_lookup(model, ticks(17), 0x123).path == 2
+    model.accept_ack(0, dropped_ack(0x3, 2))
+    for path in range(3, 8):
+        model.accept_ack(0, dropped_ack(0x3, path))
+        model.accept_ack(0, dropped_ack(0x3, path))
+    assert flow_lookup(model, ticks(34), 0x123).path == 2
+
+
+def test_new_destination_keeps_the_current_path():
+    # the neutral records of a new destination all tie
+    for revision, path in ((pct.BASE, 0), (pct.RESPIN, 3)):
+        model = tie_setup(revision, 3, 0)
+        assert flow_lookup(model, ticks(17), 0x123, destination=pct.unfold(3, 5, 0x77)) == Response(0, path, 1, 1, 0)
+
+
+def test_reset_forgets_the_current_path():
+    model = tie_setup(pct.RESPIN, 3, 0)
+    model.reset()
+    assert flow_lookup(model, ticks(17), 0x123).path == 0
+
+
+# respin: sticky ECN status bit
+
+def saturate(model, path=0, marks=90):
+    for _ in range(marks):
+        model.accept_ack(0, dropped_ack(0x3, path))
+    model.read_status(3)
+
+
+def test_ecn_reaches_1023_at_the_73rd_mark():
+    record = Record()
+    fractions = []
+    for _ in range(80):
+        pct.update_record(record, 1, 0, None)
+        fractions.append(record.ecn)
+    assert fractions.index(1023) == 72
+    assert fractions[65:72] == list(range(1016, 1023))
+
+
+def test_saturated_live_path_sets_bit_15():
+    for revision, word in ((pct.BASE, 0x0000), (pct.RESPIN, 0x8000)):
+        model = PathCongestionTable(revision)
+        assert flow_lookup(model, 0, 0x123).path == 0
+        saturate(model)
+        assert flow_lookup(model, 0, 0x123) == Response(0, 0, 0, 0, 127)
+        assert model.read_status(3) == word
+        assert model.read_status(3) == 0
+
+
+def test_saturated_new_flowlet_sets_bit_15_with_new_flowlet():
+    model = PathCongestionTable(pct.RESPIN)
+    for path in range(8):
+        saturate(model, path)
+    assert flow_lookup(model, 0, 0x123) == Response(0, 0, 0, 1, 127)
+    assert model.read_status(3) == 0x8040
+
+
+def test_unsaturated_choice_sets_no_bit_15():
+    model = PathCongestionTable(pct.RESPIN)
+    saturate(model, path=0)
+    # path 0 is saturated, but the new flow takes path 1
+    assert flow_lookup(model, 0, 0x123).path == 1
+    assert model.read_status(3) == 0x0040
+
+    # 1022 reads as ECN level 127 but is not saturated
+    model = PathCongestionTable(pct.RESPIN)
+    flow_lookup(model, 0, 0x123)
+    saturate(model, marks=72)
+    assert model.records_of(0x3)[0].ecn == 1022
+    assert flow_lookup(model, 0, 0x123).ecn_level == 127
+    assert model.read_status(3) == 0
+    model.accept_ack(0, dropped_ack(0x3, 0))
+    flow_lookup(model, 0, 0x123)
+    assert model.read_status(3) == 0x8000 | (1 << pct.ECN) | (1 << pct.RTT_DROP)
+
+
+def test_bit_15_is_sticky_until_read():
+    model = PathCongestionTable(pct.RESPIN)
+    flow_lookup(model, 0, 0x123)
+    saturate(model)
+    flow_lookup(model, 0, 0x123)
+    flow_lookup(model, 0, 0x123)
+    assert model.event_counts[3][pct.ECN_SATURATED] == 2
+    model.accept_ack(0, ack(0x3, 1, ecn=0, send_time=0))
+    assert model.read_status(3) == 0x8000
+    assert model.read_status(3) == 0
+    assert model.read_register(0x20 + 4 * 3) == 0
+
+
+def test_event_in_the_strobe_cycle_and_in_the_read_out_cycle():
+    model = PathCongestionTable(pct.RESPIN)
+    for path in range(8):
+        saturate(model, path)
+    flow_lookup(model, 0, 0x123)
+    model.read_status(3)
+
+    # a new flowlet on the saturated path in the strobe cycle: bit 15 now, bit 6 next
+    model.start_status_read(3)
+    flow_lookup(model, ticks(17), 0x123)
+    assert model.finish_status_read(3) == 0x8000
+    assert model.read_status(3) == 0x0040
+
+    # one in the read-out cycle is kept whole for the next read
+    model.start_status_read(3)
+    model.finish_status_read(3)
+    flow_lookup(model, ticks(34), 0x123)
+    assert model.read_status(3) == 0x8040
+
+
+def test_split_read_in_the_base_returns_the_same_word():
+    model = PathCongestionTable()
+    flow_lookup(model, 0, 0x123)
+    model.start_status_read(3)
+    flow_lookup(model, ticks(17), 0x123)
+    assert model.finish_status_read(3) == 0x0042
+    assert model.read_status(3) == 0x0040
+
+
+def test_core_reset_clears_bit_15():
+    model = PathCongestionTable(pct.RESPIN)
+    flow_lookup(model, 0, 0x123)
+    saturate(model)
+    flow_lookup(model, 0, 0x123)
+    assert model.status[3] == 0x8000
+    model.reset()
+    assert model.read_status(3) == 0
+    assert model.event_counts[3][pct.ECN_SATURATED] == 0
+
+
+def test_unknown_revision():
+    with pytest.raises(ValueError):
+        PathCongestionTable("metal")
+
+
+# respin: trace replay
+
+def trace_text(lines):
+    return "".join(f"TRACE {line}\n" for line in lines)
+
+
+def respin_trace():
+    """A tie kept on the current path, then a saturated live flow read back in bit 15."""
+    lines = ["RUN respin", "RESET 100"]
+    edge = 110
+    lines.append(f"ACK {edge} {dropped_ack(0x3, 0):024x}")
+    lines.append(f"LKP 120 {lookup(0x3, 7, 0x123, tag=1):016x}")
+    lines.append(f"RSP 135 {Response(1, 1, 0, 1, 0).pack():06x}")
+    edge = 140
+    for path in [1] + [p for p in range(2, 8) for _ in range(2)]:
+        lines.append(f"ACK {edge} {dropped_ack(0x3, path):024x}")
+        edge += 1
+    # tick 18, age 18 above the gap of 16
+    lines.append(f"LKP 1252 {lookup(0x3, 7, 0x123, tag=2):016x}")
+    lines.append(f"LKP 1253 {lookup(0x3, 8, 0x456, tag=3):016x}")
+    lines.append(f"RSP 1265 {Response(2, 1, 0, 1, 8).pack():06x}")
+    lines.append(f"RSP 1267 {Response(3, 0, 0, 1, 8).pack():06x}")
+    edge = 1300
+    for _ in range(90):
+        lines.append(f"ACK {edge} {dropped_ack(0x3, 1):024x}")
+        edge += 1
+    lines.append(f"LKP {edge} {lookup(0x3, 7, 0x123, tag=4):016x}")
+    lines.append(f"RSP {edge + 12} {Response(4, 1, 0, 0, 127).pack():06x}")
+    lines.append("STAT 3 8070")
+    lines.append("STAT 3 0000")
+    return lines
+
+
+def replay_text(tmp_path, lines, *options):
+    log = tmp_path / "run.log"
+    log.write_text(trace_text(lines))
+    result = subprocess.run([sys.executable, str(CHECKER), str(log), *options],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+def test_respin_trace_passes_only_as_respin(tmp_path):
+    code, output = replay_text(tmp_path, respin_trace(), "--revision", "respin")
+    assert code == 0, output
+    assert output.splitlines()[-1] == "4 passed, 0 failed"
+
+    code, output = replay_text(tmp_path, respin_trace())
+    assert code != 0
+    assert "tag 0x002 at edge 1265, lookup at edge 1252: path 1 (expected 0)" in output
+    assert "0x8070 of bank 3 has reserved bits set" in output
+
+
+def test_base_traces_pass_as_base_by_default(tmp_path):
+    code, output = replay("good.trace")
+    assert code == 0, output
+    result = subprocess.run([sys.executable, str(CHECKER), "--revision", "base", str(CASES / "good.trace")],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout
+
+
+def test_respin_bit_15_needs_an_event(tmp_path):
+    lines = respin_trace()
+    lines.insert(lines.index("STAT 3 8070"), "STAT 3 8000")
+    code, output = replay_text(tmp_path, lines, "--revision", "respin")
+    assert code != 0
+    assert "status bit 15 of bank 3 returned with no unreported event (1 events, 2 reads)" in output
+
+    lines = respin_trace()
+    lines[lines.index("STAT 3 8070")] = "STAT 3 4070"
+    code, output = replay_text(tmp_path, lines, "--revision", "respin")
+    assert "0x4070 of bank 3 has reserved bits set" in output
