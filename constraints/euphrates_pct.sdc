@@ -27,6 +27,15 @@ if {$mode ne "flow"} {
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
+# Reserved status bit
+# In the base revision bit 15 of each bank's status word is a tie cell's 0, so the banks'
+# models have no arc for it and it never changes. The respin drives it from a register, and
+# its sign-off configuration and views set RESPIN to 1.
+set respin [expr {[info exists ::env(RESPIN)] ? $::env(RESPIN) : 0}]
+if {!$respin} {
+    set_case_analysis 0 [get_pins {u_bank_*/stat_word[15]}]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -174,7 +174,8 @@ that cover every index bit at 0 and 1.
      - With the new tests
    * - ``pct_bank``
      - 29/30, 17/20
-     - 30/30, 20/20 (the bank's own bench alone: 93.3%, 75%)
+     - 30/30, 20/20 (the bank's own bench alone: 93.3%, 75%); 28/30, 20/20
+       once the tie rule's gates were built into the base
    * - ``euphrates_pct``
      - 27/30, 15/20
      - 29/30, 18/20
@@ -226,6 +227,52 @@ design as built answers every round in the specified order.
        in the simulator, more than the 40 s that the sign-off command allows
        for all runs together, so the bench does not carry it. The bank's
        unit bench catches the same fault at its level.
+
+The bank's two survivors since the tie rule's gates went into the base
+(``current_valid`` stuck at 1 in a level-one node, and one bit of the
+current path stuck at 1 in a level-two compare) sit behind the rule's
+switch register, which loads 0 in the base. No sequence at the ports of the
+base reaches them. The respin's benches run those gates live (see
+`Respin`_).
+
+Respin
+------
+
+The respin's benches are the base's with ``eco/verify_respin.patch``
+applied to a copy of the tree. The top-level bench's own model follows the
+respin's tie rule and status bit 15, and three runs are added; the bank's
+unit bench adds the respin's ties and captures of bit 15 at each cycle
+around a read. ``make sim-respin sim-bank-respin`` runs the base's 13 runs
+and the three new ones on the patched tree, each replayed with
+``check_trace.py --revision respin``. All 16 pass, and so does the bank
+bench.
+
+.. list-table:: The respin's own runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``respin_tie``
+     - ties between the current path and a lower-numbered path at every
+       level of the tree, three-way ties, ties with no matched entry, a live
+       flow, the current path leaving the tie, a new destination, and a
+       lookup one edge behind another of its flow, which needs the flowlet
+       hold
+   * - ``respin_status``
+     - a saturated ECN fraction sets bit 15 and a read clears it, 1022 sets
+       nothing, two lookups before one read, and lookups swept around a read
+       so that some are returned by it and some kept for the next
+   * - ``respin_reset``
+     - a core reset with bit 15 set, idle and with lookups in flight, reads
+       right after the clearing, and the bit set again afterwards
+
+Nine broken copies of the respin's RTL were tried. The bank bench fails on
+all nine and the top runs on eight. The ninth captures bit 15 in the same
+cycle as bits 6:0; it still reports every event exactly once, so nothing
+at the ports tells it apart, and only the bank bench's check of the capture
+cycle sees it. The trace replay is weaker than the bench on status bits: it
+checks that no read returns a bit without an event, so a missing bit 15 is
+left to the bench.
 
 Coverage
 --------

@@ -11,8 +11,8 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
 # Inputs of the respin's own checks: its sign-off runs' layouts and parasitics, its routed
-# bank, and its simulator runs
-RESPIN_CHECKS = FLAT_TOP_NETLIST=$(BUILD)/signoff/euphrates_pct_respin/layout/final.v \
+# bank, and its simulator runs. RESPIN=1 lets the constraints time the banks' bit 15.
+RESPIN_CHECKS = RESPIN=1 FLAT_TOP_NETLIST=$(BUILD)/signoff/euphrates_pct_respin/layout/final.v \
 	FLAT_TOP_SPEF=$(BUILD)/signoff/euphrates_pct_respin/parasitics/%.spef \
 	FLAT_BANK_NETLIST=$(BUILD)/signoff/pct_bank_respin/layout/final.v \
 	FLAT_BANK_SPEF=$(BUILD)/signoff/pct_bank_respin/parasitics/%.spef \

@@ -26,7 +26,8 @@ VIEWS_FILES := $(VIEWS_DIR)/euphrates_pct.gds $(VIEWS_DIR)/euphrates_pct.v $(VIE
 	$(VIEWS_DIR)/pct_bank.lef $(VIEWS_TOP_TIMING) $(VIEWS_SDC) $(VIEWS_DIR)/pin_order.csv \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pct_bank_$(corner).lib $(VIEWS_DIR)/pct_bank_$(corner).spef)
 
-VIEWS_ENV = VIEWS_TOP_ODB=$(VIEWS_TOP_ODB) THREADS=$(THREADS)
+# The respin's constraints time each bank's status bit 15 (constraints/euphrates_pct.sdc).
+VIEWS_ENV = VIEWS_TOP_ODB=$(VIEWS_TOP_ODB) THREADS=$(THREADS) RESPIN=$(if $(filter respin,$(VIEWS_REVISION)),1,0)
 
 .PHONY: views pin-order
 

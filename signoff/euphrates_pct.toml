@@ -107,15 +107,6 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n", "u_reg_reset.stages"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; the core side of the register handshake takes the front end's synchronized reset through one more in clk"
 
-# Bit 15 of each bank's status word is reserved in the base revision and comes from a tie
-# cell, so the bank's model has no arc for it and the pin reads as asynchronous. It never
-# changes. The respin drives it from a register, and its own configuration times it.
-[[crossing]]
-scheme = "static"
-from = ["u_bank_*.stat_word"]
-to = ["u_config.stat_word"]
-reason = "bit 15 of a bank's status word is a constant 0 from a tie cell in the base revision; the bank's other status bits leave registers and are timed"
-
 # Port bits that the interface leaves unused (doc/interface.rst)
 [[allow]]
 what = "unread_input"

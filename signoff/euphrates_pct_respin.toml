@@ -7,13 +7,16 @@ synth = "build/euphrates_pct/synth/euphrates_pct.v"
 def = "build/euphrates_pct/6_final.def"
 gds = "build/euphrates_pct_respin/6_final.gds"
 
+# Each bank's status bit 15 is a register in the respin (constraints/euphrates_pct.sdc).
 [[mode]]
 name = "func"
 sdc = ["constraints/euphrates_pct.sdc"]
+vars = { RESPIN = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/euphrates_pct.sdc"]
+vars = { RESPIN = "1" }
 
 # The kit's corners, in the threshold flavours that the netlist uses
 [[corner]]
