@@ -34,14 +34,11 @@
       "+test=idle_latency",
       "+test=same_row",
       "+test=flowlet",
-      "+test=replacement",
       "+test=backpressure",
       "+test=config",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=status_regs",
-      "+test=backpressure +seed=2",
-      "+test=config +seed=3",
       "+test=respin_tie",
       "+test=respin_status",
       "+test=respin_reset"

@@ -30,7 +30,8 @@ set respin_ports {
     saturated               {flop QN}
     saturated_next_n        {flop D}
 }
-# The new flop's output is bit 15 of the status word: it takes over this tie cell's net.
+# The new flop's output is bit 15 of the status word: through a spare buffer, it takes over
+# this tie cell's net.
 set respin_flop_output_tie u_status.u_reserved.u_tie
 # The new flop goes near this register, whose output feeds its logic
 set respin_flop_anchor {u_status.valid$_DFF_P_}
@@ -283,6 +284,26 @@ foreach inst [$block getInsts] {
 }
 if {$neighbour eq ""} { respin_fail "no scan flop to join" }
 
+# The flop reaches its output pin through a spare buffer, as every output of the bank has one,
+# taken half way between the flop and the pin.
+set status_net [[respin_iterm [respin_inst $respin_flop_output_tie] L] getNet]
+set pin_point ""
+foreach bterm [$status_net getBTerms] {
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+if {$pin_point eq ""} { respin_fail "[$status_net getName] reaches no port" }
+set buffer_point [list [expr {([lindex $flop_center 0] + [lindex $pin_point 0]) / 2}] \
+                       [expr {([lindex $flop_center 1] + [lindex $pin_point 1]) / 2}]]
+set buffers {}
+dict for {master list} $spares {
+    if {[string match BUF* $master]} { lappend buffers {*}$list }
+}
+lassign [respin_nearest $buffers $buffer_point $taken] buffer buffer_distance
+if {$buffer eq ""} { respin_fail "no free spare buffer for [$status_net getName]" }
+
 # Mapping report
 set report [open $::env(BANK_RESPIN_MAP) w]
 puts $report "# Respin gate mapping on [file tail $::env(BANK_RESPIN_BASE)], written by flow/pct_bank/respin_edits.tcl"
@@ -301,6 +322,9 @@ foreach name [lsort -dictionary [dict keys $choice]] {
 set box [$flop getBBox]
 puts $report [format "saturated, %s, %s, %.2f, %.2f, %.2f" [[$flop getMaster] getName] [$flop getName] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $flop_distance]]
+set box [$buffer getBBox]
+puts $report [format "status_buffer, %s, %s, %.2f, %.2f, %.2f" [[$buffer getMaster] getName] [$buffer getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $buffer_distance]]
 close $report
 puts [format "respin: %d gates and 1 flop on spares, mean distance %.1f um, farthest %.1f um, flop %.1f um from its point between %s and its input gate, %.1f um from its scan neighbour %s" \
     [dict size $choice] [expr {$total / [dict size $choice]}] $farthest [ord::dbu_to_microns $flop_distance] $respin_flop_anchor \
@@ -344,9 +368,9 @@ foreach {port source} $respin_ports {
 # the neighbour's QN fed the next scan input, which now takes the new flop's QN.
 set flop_net [dict create]
 set output_tie [respin_iterm [respin_inst $respin_flop_output_tie] L]
-set qn_net [$output_tie getNet]
-respin_touch $qn_net
+respin_touch $status_net
 $output_tie disconnect
+set qn_net [odb::dbNet_create $block respin_saturated]
 set d_net [odb::dbNet_create $block respin_saturated_next_n]
 dict set flop_net QN $qn_net
 dict set flop_net D $d_net
@@ -363,6 +387,9 @@ respin_connect [respin_iterm $flop SI] $neighbour_qn
 respin_connect [respin_iterm $flop D] $d_net
 respin_connect [respin_iterm $flop QN] $qn_net
 respin_connect $next_scan $qn_net
+$buffer setDoNotTouch 0
+respin_connect [respin_iterm $buffer A] $qn_net
+respin_connect [respin_iterm $buffer Y] $status_net
 puts "respin: [$flop getName] on clock net [[[respin_iterm $flop CLK] getNet] getName], scan after [$neighbour getName], before [[$next_scan getInst] getName]"
 
 # Gates
