@@ -1,6 +1,6 @@
-# Synthesis at the slow corner: gatesyn tools/synth.tcl TOP OUT SDC SOURCES [BLACKBOXES]
+# Synthesis at the slow corner: gatesyn tools/synth.tcl TOP OUT SDC SOURCES [BLACKBOXES] [NAME=VALUE..]
 
-lassign $argv top out sdc sources blackboxes
+lassign $argv top out sdc sources blackboxes parameters
 file mkdir $out
 set platform $::env(PLATFORM_DIR)
 
@@ -44,6 +44,7 @@ foreach line [split [read $handle] \n] {
 close $handle
 set options [list -top $top]
 foreach box $blackboxes { lappend options -blackbox $box }
+foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl {*}$options {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc

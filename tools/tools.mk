@@ -9,8 +9,8 @@ EQUIV := eqcheck
 # Layout session: OpenROAD's command line
 PNR_RUN = $(PNR) -exit -no_init -threads $(PLACE_THREADS)
 
-# Synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES)
-synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" > $(2)/synth.log 2>&1 \
+# Synthesis: $(call synthesize,TOP,OUT,SDC,SOURCES,BLACKBOXES,PARAMETERS), a parameter as NAME=VALUE
+synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" "$(6)" > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # Equivalence of a layout netlist with the RTL: $(call prove,TOP,SOURCES,NETLIST,STAGES,OUT)
