@@ -7,6 +7,8 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 PLACE_THREADS ?= 8
+# Scorers per bank for the bank bench and synth-bank-scorers; the delivered RTL has 8
+SCORERS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -130,20 +132,21 @@ check-floorplan-top: $(TOP_DEF) $(BANK_VIEW_FILES)
 # checked on its placed layout, or on its netlist with TOP_EARLY=$(TOP_NETLIST).
 TOP_EARLY ?= $(TOP_DEF)
 early: early-bank early-top
+# Without -j the command takes every core of the machine.
 early-bank: $(BANK_DEF)
-	signoff run signoff/pct_bank.toml --early $(BANK_DEF)
+	signoff run signoff/pct_bank.toml --early $(BANK_DEF) -j $(SIGNOFF_JOBS)
 early-top: $(TOP_EARLY) $(BANK_VIEW_FILES)
-	signoff run signoff/euphrates_pct.toml --early $(TOP_EARLY)
+	signoff run signoff/euphrates_pct.toml --early $(TOP_EARLY) -j $(SIGNOFF_JOBS)
 
-# What CI runs at every landing, in this order. The bank is not routed there, so the top is
-# placed on the views of the placed bank.
-ci: export BANK_VIEW_STAGE := 3_place
+# What CI runs at every landing. The bank is not routed there, so the top is placed on the views
+# of the placed bank. One make runs all the steps, with the stage on its command line, because
+# the stage also picks the views' prerequisites. Under make -j every step is then built once.
+.PHONY: ci-steps
+
 ci:
-	$(MAKE) place
-	$(MAKE) equiv-bank
-	$(MAKE) top-place
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) BANK_VIEW_STAGE=3_place ci-steps
+
+ci-steps: place equiv-bank top-place check-floorplan early-bank early-top
 
 # The bank's views stay, so that the top can be rebuilt without the bank.
 clean-bank:

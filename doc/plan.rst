@@ -450,8 +450,12 @@ synthesis gave fewer cells, so the bank is narrower. The height stays at 474
 rows, so that the strips keep their widths whatever the cell count does.
 
 ``SCORERS`` sets the bank's size most. At 8, the top of its range, a bank
-synthesizes to about 14,000 cells, and at 4 to about 12,400, both below the
-estimate of 24,000, so ``SCORERS`` is 8, the value nearest the estimate.
+synthesizes to 13,996 cells with 2,134 um2 of standard cells, and at 4 to
+11,714 cells with 1,842 um2 (run 13), both below the estimate of 24,000, so
+``SCORERS`` is 8, the value nearest the estimate. The bank's unit bench
+passes at 4 as well. Its lookups of different flowlet words still issue one
+per slot there, because the two passes fill the two cycles of the slot, so
+the lookup rate does not halve as the specification expects.
 
 Inside a bank the data memories stand in two columns against the west and
 east edges, ways 0 and 1 mirrored on the west side and ways 2 and 3 on the

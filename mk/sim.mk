@@ -14,10 +14,17 @@ SIM_TIMEOUT := 300
 SIM_BANK_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard rtl/bank/*.sv)
 SIM_TOP_RTL = $(SIM_BANK_RTL) $(wildcard rtl/top/*.sv)
 SIM_CELLS := tb/asap7_icg.sv tb/asap7_tie.sv
-SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
+# The runs are short, so the C++ is compiled without optimization. That takes
+# a third of the build time of -Os, and the runs take a few seconds more.
+SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 
 SIM_TOP_BIN := $(SIM_DIR)/obj-top/Veuphrates_pct_tb
-SIM_BANK_BIN := $(SIM_DIR)/obj-bank/Vpct_bank_tb
+
+# The bank bench at another SCORERS value (make sim-bank SCORERS=4) builds and logs apart
+SIM_BANK_SCORERS := $(filter-out 8,$(SCORERS))
+SIM_BANK_NAME := bank$(if $(SIM_BANK_SCORERS),-scorers$(SIM_BANK_SCORERS))
+SIM_BANK_BIN := $(SIM_DIR)/obj-$(SIM_BANK_NAME)/Vpct_bank_tb
 
 # A run passes when the last line it prints itself is BENCH PASS (the
 # simulator's own closing lines start with "- ") and no error came before it
@@ -31,9 +38,9 @@ $(SIM_TOP_BIN): $(SIM_TOP_RTL) $(SIM_CELLS) tb/pct_tb_pkg.sv tb/euphrates_pct_tb
 
 $(SIM_BANK_BIN): $(SIM_BANK_RTL) $(SIM_CELLS) tb/pct_tb_pkg.sv tests/pct_bank_tb.sv
 	mkdir -p $(SIM_DIR)
-	$(SIM_BUILD) --top-module pct_bank_tb --Mdir $(SIM_DIR)/obj-bank \
-		$(SIM_CELLS) tb/pct_tb_pkg.sv $(SIM_BANK_RTL) tests/pct_bank_tb.sv > $(SIM_DIR)/build-bank.txt 2>&1 \
-		|| { tail -n 40 $(SIM_DIR)/build-bank.txt; exit 1; }
+	$(SIM_BUILD) --top-module pct_bank_tb --Mdir $(dir $@) $(if $(SIM_BANK_SCORERS),-DBANK_SCORERS=$(SIM_BANK_SCORERS)) \
+		$(SIM_CELLS) tb/pct_tb_pkg.sv $(SIM_BANK_RTL) tests/pct_bank_tb.sv > $(SIM_DIR)/build-$(SIM_BANK_NAME).txt 2>&1 \
+		|| { tail -n 40 $(SIM_DIR)/build-$(SIM_BANK_NAME).txt; exit 1; }
 
 # Each run's log is kept as $(SIM_DIR)/RUN.log
 sim: $(SIM_TOP_BIN)
@@ -51,11 +58,12 @@ sim: $(SIM_TOP_BIN)
 	test -z "$$failed"
 
 sim-bank: $(SIM_BANK_BIN)
-	@mkdir -p $(SIM_DIR)/bank
-	@log=$(SIM_DIR)/bank/pct_bank.log; \
+	@mkdir -p $(SIM_DIR)/$(SIM_BANK_NAME)
+	@log=$(SIM_DIR)/$(SIM_BANK_NAME)/pct_bank.log; \
 	timeout $(SIM_TIMEOUT) $(SIM_BANK_BIN) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	if $(call sim_passed,$$log); then \
-		echo "PASS pct_bank"; \
+		echo "PASS pct_bank$(if $(SIM_BANK_SCORERS), at SCORERS = $(SIM_BANK_SCORERS))"; \
 	else \
-		echo "FAIL pct_bank, see $$log"; grep -m 5 -e ERROR -e '%Error' $$log; exit 1; \
+		echo "FAIL pct_bank$(if $(SIM_BANK_SCORERS), at SCORERS = $(SIM_BANK_SCORERS)), see $$log"; \
+		grep -m 5 -e ERROR -e '%Error' $$log; exit 1; \
 	fi

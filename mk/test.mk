@@ -1,6 +1,7 @@
 # The README's test command: reference model, simulations, sign-off function checks and the flow
 
-.PHONY: test model-test trace-check bench-check
+.PHONY: test test-steps model-test trace-check bench-check bench-check-bank bench-check-top \
+	synth-bank-scorers
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -13,10 +14,34 @@ trace-check: sim
 
 # The sign-off command's function checks on both levels, mutants and coverage included
 SIGNOFF_JOBS ?= 6
-bench-check:
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
+bench-check: bench-check-bank bench-check-top
+bench-check-bank:
 	signoff run signoff/pct_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/pct_bank.function
-	signoff run signoff/euphrates_pct.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+bench-check-top:
+	signoff run signoff/euphrates_pct.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_TOP_JOBS) \
 		--out $(BUILD)/signoff/euphrates_pct.function
 
-test: model-test trace-check sim-bank bench-check ci
+# A test run keeps to six threads. Make runs two steps at a time: the top's function checks, the
+# longest step, start first with four threads, and every other step has two. Each step's output
+# is printed in one piece when it ends.
+TEST_THREADS ?= 2
+TEST_TOP_JOBS ?= 4
+
+test:
+	$(MAKE) -j 2 --output-sync=target BANK_VIEW_STAGE=3_place THREADS=$(TEST_THREADS) \
+		PLACE_THREADS=$(TEST_THREADS) SIGNOFF_JOBS=$(TEST_THREADS) SIGNOFF_TOP_JOBS=$(TEST_TOP_JOBS) test-steps
+
+test-steps: bench-check-top bench-check-bank ci-steps model-test trace-check sim-bank
+
+# The bank at another SCORERS value, beside the delivered netlist: make synth-bank-scorers SCORERS=4
+BANK_SCORERS_SYNTH := $(BUILD)/pct_bank/scorers$(SCORERS)/synth
+
+synth-bank-scorers: $(BANK_SCORERS_SYNTH)/pct_bank.v
+$(BANK_SCORERS_SYNTH)/pct_bank.v: designs/pct_bank.json constraints/pct_bank.sdc tools/synth.tcl \
+		$(wildcard rtl/bank/*.sv rtl/common/*.sv)
+	mkdir -p $(BANK_SCORERS_SYNTH)
+	$(call sources,designs/pct_bank.json) > $(BANK_SCORERS_SYNTH)/sources.txt
+	$(call synthesize,pct_bank,$(BANK_SCORERS_SYNTH),constraints/pct_bank.sdc,$(BANK_SCORERS_SYNTH)/sources.txt,,SCORERS=$(SCORERS))
+	cat $(BANK_SCORERS_SYNTH)/results.rpt $(BANK_SCORERS_SYNTH)/vt_mix.rpt

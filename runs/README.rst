@@ -143,6 +143,16 @@ README.
      - none beyond the tracks
      - 30,041 (V6.S.1-2-3), then 0
      - 2,743 of the top's own cells
+   * - 13
+     - 8c55a55
+     - pct_bank at ``SCORERS`` = 4
+     - synthesis and the unit bench (record in 13_scorers4.rst)
+     - -213.6 (synthesis, ideal clocks)
+     - -19,904 (synthesis)
+     - not read
+     - not placed
+     - not placed
+     - 1,842
    * - 14
      - 3c26cd9 to ffbc729
      - pct_bank and its respin

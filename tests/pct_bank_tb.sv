@@ -1,13 +1,15 @@
-// Unit testbench of pct_bank: scrub slots, issue order, near-tie scores and flowlet ages past the tick wrap
+// Unit testbench of pct_bank: scrub slots, issue order and rate, near-tie scores and flowlet ages past the tick wrap
 module pct_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
   import pct_tb_pkg::*;
 
-  // One tick every three cycles: a scrub pass of at most 34,304 cycles then
-  // covers about 11,400 ticks, well inside the 16,384 that the clamp allows.
+  // One tick every three cycles while the tick counts: a scrub pass of at
+  // most 34,304 cycles then covers about 11,400 ticks, well inside the 16,384
+  // that the clamp allows.
   localparam int TICK_CYCLES = 3;
+  localparam longint SCRUB_AGE = 49152;
   localparam int RESPONSE_TIMEOUT = 200;
   localparam int QUEUE_DEPTH = 4;
   localparam int RSP_CREDITS = 6;
@@ -50,7 +52,21 @@ module pct_bank_tb;
   logic [15:0] stat_word;
   logic        ready;
 
+  // The delivered bank has eight scorers. A build for another value defines
+  // BANK_SCORERS, and the expectations that depend on it follow.
+`ifdef BANK_SCORERS
+  localparam int SCORERS = `BANK_SCORERS;
+
+  pct_bank #(.SCORERS(SCORERS)) dut (.*);
+`else
+  localparam int SCORERS = 8;
+
   pct_bank dut (.*);
+`endif
+
+  // A lookup's flowlet word lands in cycle 7 of its slot (9 with four
+  // scorers), so a lookup of the same word issues in the first slot after.
+  localparam int REREAD_CYCLES = (SCORERS == 8) ? 8 : 10;
 
   real         period_ns = 1.111;
   longint      cycle_count = 0;
@@ -195,6 +211,24 @@ module pct_bank_tb;
 
   task automatic run_to_tick(input longint target);
     while (true_tick < target) step();
+  endtask
+
+  // The scrub changes no entry younger than SCRUB_AGE, so the tick jumps
+  // ahead until the oldest entry reaches that age, and counts from there.
+  task automatic advance_to_tick(input longint target);
+    longint oldest;
+    longint limit;
+    oldest = true_tick;
+    foreach (entry_valid[w, e]) begin
+      if (entry_valid[w][e] && entry_last[w][e] < oldest) oldest = entry_last[w][e];
+    end
+    limit = (target < oldest + SCRUB_AGE) ? target : oldest + SCRUB_AGE;
+    if (true_tick < limit) begin
+      true_tick = limit;
+      tick_phase = 0;
+      tick = true_tick[15:0];
+    end
+    run_to_tick(target);
   endtask
 
   // Request drivers: each drives its inputs for the cycle after the last step
@@ -377,7 +411,8 @@ module pct_bank_tb;
   // An acknowledgment right behind a lookup issues in the next slot, because
   // only lookups wait for a flowlet write. The lookup port still holds the
   // first lookup's flow then. A second lookup of the same word waits until
-  // the first one's write has landed, four slots after it issued.
+  // the first one's write has landed, four slots after it issued (five with
+  // four scorers).
   task automatic ack_behind_lookup(input int set, input logic [22:0] tag);
     logic [19:0] flow;
     wait_idle();
@@ -399,9 +434,9 @@ module pct_bank_tb;
       if (ack_credit_cycles[0] != lkp_credit_cycles[0] + 2)
         fail($sformatf("acknowledgment behind a lookup issued %0d cycles after it, not 2",
                        ack_credit_cycles[0] - lkp_credit_cycles[0]));
-      if (lkp_credit_cycles[1] != lkp_credit_cycles[0] + 8)
-        fail($sformatf("lookup of a word being written issued %0d cycles after the writer, not 8",
-                       lkp_credit_cycles[1] - lkp_credit_cycles[0]));
+      if (lkp_credit_cycles[1] != lkp_credit_cycles[0] + REREAD_CYCLES)
+        fail($sformatf("lookup of a word being written issued %0d cycles after the writer, not %0d",
+                       lkp_credit_cycles[1] - lkp_credit_cycles[0], REREAD_CYCLES));
     end
   endtask
 
@@ -435,6 +470,30 @@ module pct_bank_tb;
       fail($sformatf("%0d of 8 acknowledgments issued while the response credits were out", ack_credits - first_credit));
     hold_credits = 1'b0;
     wait_idle();
+  endtask
+
+  // Lookups of different flowlet words issue one per slot while the
+  // response credits come back at once, whatever the number of scorers. The
+  // words (100 to 169 in steps of 3) hold no flow of a later case.
+  localparam int RATE_LOOKUPS = 24;
+
+  task automatic lookup_rate(input int set, input logic [22:0] tag);
+    longint slots;
+    wait_idle();
+    lkp_credit_cycles.delete();
+    for (int i = 0; i < RATE_LOOKUPS; i++) begin
+      wait_lookup_room();
+      drive_lookup(set, tag, {12'hD00 + 12'(i), 8'(100 + 3 * i)}, "lookup at the full rate");
+      step();
+    end
+    wait_idle();
+    if (lkp_credit_cycles.size() != RATE_LOOKUPS) begin
+      fail("bench: lookup credits missing at the full rate");
+    end else begin
+      slots = (lkp_credit_cycles[RATE_LOOKUPS - 1] - lkp_credit_cycles[0]) / 2 + 1;
+      if (slots != RATE_LOOKUPS) fail($sformatf("%0d lookups took %0d slots, not one each", RATE_LOOKUPS, slots));
+      else $display("NOTE %0d lookups of different words issued in %0d slots", RATE_LOOKUPS, slots);
+    end
   endtask
 
   // A flow is set on path 0 of a new destination, and then 90 marks on that
@@ -601,6 +660,7 @@ module pct_bank_tb;
     ack_behind_lookup(set_b + 1, tag_b);
     acks_without_credits(set_b + 2, tag_a);
     ecn_saturation(set_b + 3, tag_b);
+    lookup_rate(set_b + 4, tag_a);
 
     true_tick = START_TICK;
     tick_running = 1'b1;
@@ -623,11 +683,11 @@ module pct_bank_tb;
 
     // The largest gap: one flow returns exactly at it and one a tick later
     cfg_gap = GAP_LIMIT;
-    run_to_tick(GAP_TICK);
+    advance_to_tick(GAP_TICK);
     lookup(set_b, tag_b, flow_at_gap, "flow to return at the gap", seen_at_gap);
     lookup(set_b, tag_b, flow_past_gap, "flow to return one tick past the gap", seen_past_gap);
     send_ack(set_b, tag_b, 0, 1'b1);
-    run_to_tick(seen_at_gap + 32768);
+    advance_to_tick(seen_at_gap + 32768);
     lookup(set_b, tag_b, flow_at_gap, "age 32768 at gap 32768", seen);
     if (seen != seen_at_gap + 32768) fail("bench: lookup missed its tick");
     run_to_tick(seen_past_gap + 32769);
@@ -638,7 +698,7 @@ module pct_bank_tb;
 
     // Ages between the scrub's clamp and the wrap, and past the wrap, where
     // the 16-bit difference alone would show a live flow
-    run_to_tick(seen_old + 60000);
+    advance_to_tick(seen_old + 60000);
     lookup(set_a, tag_a, flow_old, "age 60000 at gap 32768", seen);
     cfg_gap = 16'd16;
     run_to_tick(seen_wrap + 65536 + 5);

@@ -86,10 +86,16 @@ Open:
 `make test` is the test command. It runs the reference model's unit tests,
 every bench run with its trace replayed through the Python model, the bank's
 unit bench, the sign-off command's function checks (lock, design, bench,
-coverage, mutants) at both levels, and `make ci`: the bank flow through
-global placement, the equivalence check of its placed netlist against the
-RTL, the floorplan and scan checks of both levels and the early sign-off of
-both levels. `.ci/run` installs what it needs and calls it.
+coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
+through global placement, the equivalence check of its placed netlist
+against the RTL, the floorplan and scan checks of both levels and the early
+sign-off of both levels. It keeps to six threads and runs two steps at a
+time: the top's function checks, the longest step, start first with four
+threads, and every other step has two (`TEST_TOP_JOBS`, `TEST_THREADS`).
+From a clean clone it takes 16 to 18 minutes on a shared machine. `.ci/run`
+installs what it needs and calls it. The bank's unit bench and its synthesis
+also take another number of scorers, in folders of their own
+(`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
 `make signoff` (outside CI, about two hours) rebuilds both levels to GDS, runs
 the sign-off command on each and then the project's own checks: the bench
