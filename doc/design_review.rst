@@ -222,8 +222,8 @@ Third review, of the revised plan
      - medium
      - The plan gives the four-scorer pipeline as built: D at cycle 8, a
        four-slot hold, two more cycles of latency.
-     - no committed run: the bench can not override ``SCORERS`` (see
-       `Open items`_)
+     - ``make sim-bank SCORERS=4`` and ``make synth-bank-scorers
+       SCORERS=4`` (runs/README.rst, run 13)
    * - 3.11
      - A two-entry skid buffer overflows unless the pin register counts as
        an entry.
@@ -525,8 +525,11 @@ Open items
 ----------
 
 * 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
-* 3.10, four scorers. The bank's debug runs passed at ``SCORERS`` = 4, but
-  the committed benches can not override a parameter, so no committed run
-  covers it.
+* 3.10, four scorers. The bank's unit bench and synthesis now run at
+  ``SCORERS`` = 4 (run 13), but layout and the top-level bench do not. The
+  bank's lookup rate does not halve at 4, as the specification expects: the
+  two scoring passes fill the two cycles of a slot, so lookups of different
+  flowlet words still issue one a slot. The respin's tie rule is not built
+  at 4 (7.2).
 * Both levels' routed layouts pass the sign-off command (runs/README.rst,
   runs 10 and 12), but the respin that 1.6 and 1.7 provide for is not made.

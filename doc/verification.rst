@@ -449,5 +449,6 @@ the README and in runs/README.rst.
 Not run
 -------
 
-The bench has no run with ``SCORERS`` = 4, since a run can not override a
-parameter.
+The top-level bench has no run with ``SCORERS`` = 4, since a run can not
+override a parameter. The bank's unit bench runs at 4 with ``make sim-bank
+SCORERS=4`` (runs/README.rst, run 13), outside CI.
