@@ -315,7 +315,9 @@ empty.
    * - ``euphrates_pct_func.sdc``, ``euphrates_pct_shift.sdc``
      - the top's constraints of each mode, in ps and fF
      - ``write_sdc`` after reading ``constraints/euphrates_pct.sdc`` with
-       the mode set, on the extracted layout at SS
+       the mode set, on the extracted layout at SS. The base's hold each
+       bank's ``stat_word[15]`` at 0 by case analysis, since it is a tie
+       cell there; the respin's are written with ``RESPIN=1`` and time it
    * - ``pin_order.csv``
      - the pin order
      - ``scripts/pin_order.py``
@@ -398,7 +400,7 @@ Its outline, pins and pin order are those of the base.
        saturated
    * - ``stat_word[15]`` in the bank's model
      - no timing arc (a constant)
-     - an arc from ``clk`` through the new flop
+     - an arc from ``clk`` through the new flop and a spare buffer
    * - Views
      - ``make views``, in ``build/views/base/``
      - ``make views VIEWS_REVISION=respin``, with the respin's layouts

@@ -556,9 +556,11 @@ and 32 ps at FF, inside the 60 ps that the spine budget allows
 RTL freeze and die outline
 --------------------------
 
-The RTL is frozen at commit a815d70, the last commit that changed
-``rtl/``. From there on an RTL change needs a reason from a report, a review
-or a failing test, and it is recorded in ``runs/`` with that reason.
+The RTL was frozen at commit a815d70. From there on an RTL change needs a
+reason from a report, a review or a failing test, and it is recorded in
+``runs/`` or in doc/design_review.rst with that reason. Since the freeze the
+bank changed once, for the respin's provisions (doc/design_review.rst, 6.1
+to 6.3), with its function unchanged.
 
 At the freeze the die outline follows from the bank at 54% utilization, as
 this plan defines it. The floorplan script sizes the bank from its
@@ -593,7 +595,12 @@ strips and the margins:
      - 146,488.0
 
 The die is 5.5:1, and its area of 146,488.0 um2 (0.1465 mm2) is a sign-off
-goal from the freeze on.
+goal from the freeze on, as is the bank's of 13,877.1 um2. Both outlines are
+written into the floorplan scripts as these frozen numbers, so that a
+netlist change moves no memory and no pin. The bank's floorplan still works
+out the width that its netlist needs at 54% and stops with a message when
+that exceeds 108.432 um; the top's stops on a bank abstract of another
+size, and its channels and north strip follow from the die.
 
 Respin
 ------
