@@ -27,15 +27,6 @@ if {$mode ne "flow"} {
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
-# Reserved status bit
-# In the base revision bit 15 of each bank's status word is a tie cell's 0, so the banks'
-# models have no arc for it and it never changes. The respin drives it from a register, and
-# its sign-off configuration and views set RESPIN to 1.
-set respin [expr {[info exists ::env(RESPIN)] ? $::env(RESPIN) : 0}]
-if {!$respin} {
-    set_case_analysis 0 [get_pins {u_bank_*/stat_word[15]}]
-}
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -105,6 +96,17 @@ if {$mode eq "flow"} {
     set_input_delay {*}$core 0 [get_ports scan_en]
     set_multicycle_path 2 -setup -from [get_ports scan_en]
     set_multicycle_path 1 -hold -from [get_ports scan_en]
+}
+
+# Reserved status bit
+# In the base revision bit 15 of each bank's status word is a tie cell's 0, so the banks'
+# models have no arc for it and it never changes. The respin drives it from a register, and
+# its sign-off configuration and views set RESPIN to 1. The constant comes after the port
+# budgets, so that both revisions take them against the same mean clock arrival, which
+# counts the status registers behind the bit.
+set respin [expr {[info exists ::env(RESPIN)] ? $::env(RESPIN) : 0}]
+if {!$respin} {
+    set_case_analysis 0 [get_pins {u_bank_*/stat_word[15]}]
 }
 
 # Resets

@@ -33,18 +33,23 @@ proc net_pins {block} {
     return $pins
 }
 
-# Timing on the extracted wires
-read_routed_parasitics 5_2_eco_before
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-set electrical [electrical_violations]
-puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
-    $setup_slack $hold_slack $electrical]
-
+# Rounds of repair on the extracted wires
+# Hold buffers on a path that is short for hold and long for setup, such as a bank's scan
+# output to a top port, can cost it its setup slack once routed, so a second round repairs
+# what the first left; a round with nothing to repair ends the stage.
 set block [ord::get_db_block]
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
-    puts "eco: no violation, the routed database is kept as it is"
-} else {
+read_routed_parasitics 5_2_eco_before
+for {set round 1} {$round <= 2} {incr round} {
+    set setup_slack [worst_slack max]
+    set hold_slack [worst_slack min]
+    set electrical [electrical_violations]
+    puts [format "eco: round %d, before, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+        $round $setup_slack $hold_slack $electrical]
+    if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
+        puts "eco: no violation, the routed database is kept as it is"
+        break
+    }
+
     # Repair
     # Cells that keep their place, cell and pins keep their wires. Every other net loses its
     # wires and is routed again from the updated guides.
@@ -57,13 +62,15 @@ if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
     if {$setup_slack < 0} {
         repair_timing -setup -skip_pin_swap
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$hold_slack < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     if {[electrical_violations]} {
         repair_design
     }
     detailed_placement
     check_placement -verbose
-    puts "eco: [expr {[llength [$block getInsts]] - $count}] cells added"
+    puts "eco: round $round, [expr {[llength [$block getInsts]] - $count}] cells added"
 
     set touched 0
     dict for {name pins} [net_pins $block] {
@@ -72,7 +79,7 @@ if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr touched
     }
-    puts "eco: $touched nets routed again"
+    puts "eco: round $round, $touched nets routed again"
     global_route -end_incremental
 
     if {$touched} {
@@ -80,8 +87,8 @@ if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
             -verbose 1
         read_routed_parasitics 5_2_eco_after
     }
-    puts [format "eco: after, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
-        [worst_slack max] [worst_slack min] [electrical_violations]]
+    puts [format "eco: round %d, after, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
+        $round [worst_slack max] [worst_slack min] [electrical_violations]]
 }
 
 # Reports
