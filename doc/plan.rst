@@ -457,6 +457,41 @@ passes at 4 as well. Its lookups of different flowlet words still issue one
 per slot there, because the two passes fill the two cycles of the slot, so
 the lookup rate does not halve as the specification expects.
 
+The planned sizes that the sign-off configurations hold are twice the first
+synthesis at ``SCORERS`` = 8: 28,000 cells for a bank (14,025 then) and
+18,000 for the top (8,804). They replace the specification's estimates of
+about 24,000 cells a partition, about 15,000 for the top and about 207,000
+as placed, which came before any synthesis. ``SCORERS`` is at the top of its
+range and every unit and memory is at full size, so the block is smaller
+than estimated because its logic is, not because anything was left out.
+
+.. list-table:: Sizes against the estimates (run 16)
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned size (locked)
+     - After synthesis
+     - Placed
+   * - ``pct_bank``
+     - about 24,000
+     - 28,000
+     - 13,987
+     - 17,490
+   * - ``euphrates_pct``, its own logic
+     - about 15,000
+     - 18,000
+     - 8,804
+     - 18,145
+   * - all levels (``all_levels_cells``: the top and eight banks)
+     - about 207,000 as placed
+     -
+     - 120,631
+     - 158,065
+
+Placed counts are standard cells with the scan flops, the clock trees, repair
+buffers, spares and ties, without taps, fill or memories.
+
 Inside a bank the data memories stand in two columns against the west and
 east edges, ways 0 and 1 mirrored on the west side and ways 2 and 3 on the
 east side, so that every pin faces the logic in the middle. Each tag memory

@@ -163,6 +163,26 @@ README.
      - none
      - 0
      - 2,734 of cells that count (53.6%)
+   * - 15
+     - c854d52
+     - both levels, both revisions
+     - ``make signoff`` on a clean clone: bank PASS, top FAIL on slack, stopped
+     - bank +37.4, top -7.2 (sign-off, SS)
+     - -7.2 (top)
+     - bank +6.2, top +10.8 (sign-off, FF)
+     - none
+     - 0
+     - 2,689 (bank), 2,845 (top)
+   * - 16
+     - dbcea33
+     - both levels, both revisions
+     - ``make signoff`` on a clean clone: both levels of the base SIGNOFF PASS
+     - bank +37.4, top +83.4, flat +32.1 (sign-off, SS)
+     - 0
+     - bank +6.2, top +10.8, flat +10.6 (sign-off, FF)
+     - none
+     - 0
+     - 2,689 (bank), 2,845 (top)
 
 
 Run 01: first bank placement
@@ -542,3 +562,79 @@ On the final base, the ECO uses 14 spare gates and one spare scan flop,
 routes 0 violations, and leaves setup +29.0 ps and hold +9.6 ps on the
 router's extraction. The base itself is at 53.6% utilization with 2.25% of
 spares.
+
+Run 15: the first make signoff from a clean clone
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of c854d52,
+with ``build/`` linked to an empty folder. Both levels built to GDS. The bank's
+GDS and DEF came out byte for byte as in the working tree's build, now that
+the GDS carries fixed time stamps. The bank passed (SIGNOFF PASS, 28 checks).
+The top failed one item of its slack check:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 564 s
+           fail output_setup/func/SS: -0.007155 ns (at least 0), u_bank_5/scan_out[1] to scan_out[11]; 1 of 63 endpoints miss
+
+The path runs from bank 5's second scan chain to the west edge through nine
+repeaters. On the router's extraction the timing ECO's hold buffers had
+already left it 40.2 ps short (``eco: after, worst setup -40.2 ps``), and the
+stage ended after its one round. Sign-off had passed the same layout
+before, by a few ps, against an earlier mean clock arrival: the base's
+constant bit 15, put under case analysis at the top for the ``constrained``
+and ``crossings`` checks, took eight status registers out of the mean that
+sign-off takes the port budgets from, and moved the reference pin from an
+egress register to a dispatch register. Moving the case analysis after the
+budgets in the constraints changed nothing (sign-off resolves the mean on
+its own), so the fix is in the ECO: a second round when the first leaves
+setup, hold or slew to repair. The top's second round resized four nets and
+ended at +54.0 ps setup and +10.8 ps hold; sign-off's slack, electrical and
+constrained checks then passed on it (setup +83.4 ps). The bank needs no
+second round and is unchanged. The run was stopped before its respin steps.
+
+Run 16: make signoff from a clean clone, base signed off
+--------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8
+SIGNOFF_JOBS=8`` on a clean clone of dbcea33, ``build/`` linked to an empty
+folder. The base's steps all passed; runs/run16_signoff.txt has the verdict
+and every check's line of each sign-off run and the lines of the project's
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``pct_bank`` sign-off
+     - SIGNOFF PASS, 28 checks; setup +37.4 ps, hold +6.2 ps, IR 0.91%
+     - 925 s
+   * - ``euphrates_pct`` sign-off
+     - SIGNOFF PASS, 30 checks; setup +83.4 ps, hold +10.8 ps, IR 1.59%
+     - 2,071 s
+   * - ``sim``
+     - 13 of 13 runs pass
+     - 53 s
+   * - ``scan-sim-bank``, ``scan-sim-top``
+     - both bank chains and all 19 top chains shift end to end
+     - 5 s, 272 s
+   * - ``reset-x``
+     - pass
+     - 0 s
+   * - ``flat-timing``
+     - setup +32.1 ps at SS, hold +10.6 ps at FF, 55.5 ps of skew across
+       the boundary at SS (limit 60)
+     - 38 s
+   * - ``check-targets``
+     - 11 of 11 lines pass: utilization 53.6%, channels 3.98 to 4.03 um,
+       SLVT 6.7%, spares 2.25% within 16.7 um, IR 2.42% (VDD) and 2.49% (VSS)
+       of 3%, latency 13 cycles, throughput 100.00%
+     - 36 s
+
+The top's IR drop is now 1.51% (VDD) and 1.59% (VSS) of its 2%, against
+0.50% and 0.40% in run 12; the bank's is unchanged at 0.91%. The top's power
+is the same (515 mW at TT), so the difference lies in how the top's drop is
+computed with the banks' own runs; it was not traced further. Both rails
+keep 0.5% of the 3% between the levels.

@@ -5,33 +5,33 @@ euphrates_pct,bench_idle_lookup_latency,13
 euphrates_pct,bench_max_lookup_latency,20
 euphrates_pct,bench_starve_free_latency,13
 euphrates_pct,bench_throughput_pct,100
-euphrates_pct,cell_area_um2,2743.3
+euphrates_pct,cell_area_um2,2844.95
 euphrates_pct,core_area_um2,141916
 euphrates_pct,die_area_um2,146488
 euphrates_pct,excepted_endpoints,192
-euphrates_pct,exceptions,9
-euphrates_pct,hold_slack_ns,0.011069
+euphrates_pct,exceptions,10
+euphrates_pct,hold_slack_ns,0.010824
 euphrates_pct,max_delays_ns,6.111
 euphrates_pct,period_ns,1.111
-euphrates_pct,power_mw,516.357
-euphrates_pct,setup_slack_ns,0.087904
+euphrates_pct,power_mw,515.272
+euphrates_pct,setup_slack_ns,0.083392
 euphrates_pct,synth_cells,8804
-euphrates_pct,timed_endpoints,17736
-euphrates_pct,wire_length_um,375802
+euphrates_pct,timed_endpoints,17720
+euphrates_pct,wire_length_um,379967
 pct_bank,bench_cycles,4306
 pct_bank,bench_idle_lookup_latency,13
 pct_bank,bench_max_lookup_latency,20
 pct_bank,bench_throughput_pct,100
-pct_bank,cell_area_um2,2722.35
+pct_bank,cell_area_um2,2689.06
 pct_bank,core_area_um2,13877.1
 pct_bank,die_area_um2,13877.1
-pct_bank,excepted_endpoints,676
+pct_bank,excepted_endpoints,802
 pct_bank,exceptions,3
-pct_bank,hold_slack_ns,0.009136
+pct_bank,hold_slack_ns,0.00623
 pct_bank,max_delays_ns,10.711
 pct_bank,period_ns,1.111
-pct_bank,power_mw,63.6361
-pct_bank,setup_slack_ns,0.030439
-pct_bank,synth_cells,14025
-pct_bank,timed_endpoints,15368
-pct_bank,wire_length_um,219007
+pct_bank,power_mw,63.5149
+pct_bank,setup_slack_ns,0.037441
+pct_bank,synth_cells,13987
+pct_bank,timed_endpoints,15346
+pct_bank,wire_length_um,218007
