@@ -531,5 +531,8 @@ Open items
   two scoring passes fill the two cycles of a slot, so lookups of different
   flowlet words still issue one a slot. The respin's tie rule is not built
   at 4 (7.2).
-* Both levels' routed layouts pass the sign-off command (runs/README.rst,
-  runs 10 and 12), but the respin that 1.6 and 1.7 provide for is not made.
+* The base is signed off by one ``make signoff`` on a clean clone
+  (runs/README.rst, run 16). The respin that 1.6 and 1.7 provide for is
+  made as an ECO on the base's routed bank, but its layer comparison finds
+  new V1 landings on the spare pins, which need a landing on every spare pin
+  in the base (signoff/pending).
