@@ -94,8 +94,13 @@ $(BANK_RESPIN_VIEWS)/pct_bank.lef: $(BANK_RESPIN)/6_final.odb $(BANK_RESPIN)/6_f
 	rm -rf $(BANK_RESPIN_VIEWS)
 	mv $(BANK_RESPIN_VIEWS).new $(BANK_RESPIN_VIEWS)
 
-# The top: its base layout streamed with the respun bank's GDS
-top-respin: $(TOP_RESPIN)/6_final.gds
+# The top: its base layout, as the respin's own copy for the layer comparison, streamed with
+# the respun bank's GDS
+top-respin: $(TOP_RESPIN)/6_final.gds $(TOP_RESPIN)/6_final.def
+$(TOP_RESPIN)/6_final.def: $(RESPIN_BASE_TOP)/6_final.def
+	mkdir -p $(TOP_RESPIN)
+	cp $< $@
+
 $(TOP_RESPIN)/pct_bank.gds: $(BANK_RESPIN)/6_final.gds
 	mkdir -p $(TOP_RESPIN)
 	python3 -c 'import sys, klayout.db as db; \
@@ -106,8 +111,8 @@ $(TOP_RESPIN)/pct_bank.gds: $(BANK_RESPIN)/6_final.gds
 		[layout.rename_cell(cell.cell_index(), "pct_bank_" + cell.name) for cell in cells if cell.name.startswith("VIA_")]; \
 		layout.write(sys.argv[2])' $< $@ $(TOP_CELL_GDS)
 
-$(TOP_RESPIN)/6_final.gds: $(RESPIN_BASE_TOP)/6_final.def $(RESPIN_BASE_TOP)/klayout.lyt $(TOP_RESPIN)/pct_bank.gds
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=euphrates_pct -rd in_def=$(RESPIN_BASE_TOP)/6_final.def \
+$(TOP_RESPIN)/6_final.gds: $(TOP_RESPIN)/6_final.def $(RESPIN_BASE_TOP)/klayout.lyt $(TOP_RESPIN)/pct_bank.gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=euphrates_pct -rd in_def=$(TOP_RESPIN)/6_final.def \
 		-rd in_files="$(TOP_CELL_GDS) $(TOP_RESPIN)/pct_bank.gds" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(RESPIN_BASE_TOP)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESPIN)/6_gds.log 2>&1 || { tail -20 $(TOP_RESPIN)/6_gds.log; exit 1; }

@@ -4,7 +4,8 @@ design = "designs/euphrates_pct_respin.json"
 
 [files]
 synth = "build/euphrates_pct/synth/euphrates_pct.v"
-def = "build/euphrates_pct/6_final.def"
+# The respin's copy of the base top's layout, which the frozen table compares with the base
+def = "build/euphrates_pct_respin/6_final.def"
 gds = "build/euphrates_pct_respin/6_final.gds"
 
 # Each bank's status bit 15 is a register in the respin (constraints/euphrates_pct.sdc).
