@@ -638,3 +638,37 @@ The top's IR drop is now 1.51% (VDD) and 1.59% (VSS) of its 2%, against
 is the same (515 mW at TT), so the difference lies in how the top's drop is
 computed with the banks' own runs; it was not traced further. Both rails
 keep 0.5% of the 3% between the levels.
+
+The respin's steps then ran on the same clone. The respun bank's DEF and the
+top's GDS with the respun banks came out byte for byte as in the working
+tree's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``pct_bank_respin`` sign-off
+     - SIGNOFF OPEN, 28 checks passed; ``frozen`` open: 38 VIA12 landings on
+       M1 differ from the base (signoff/pending); setup +36.6 ps, hold
+       +6.1 ps, mutants 30/30 and 20/20
+     - 1,116 s
+   * - ``euphrates_pct_respin`` sign-off
+     - SIGNOFF FAIL, 29 checks passed; ``frozen`` could not run, since the
+       configuration named the base top's DEF as both start and final
+       layout; ``levels`` open with the bank's run; setup +83.4 ps, hold
+       +10.8 ps
+     - 2,472 s
+   * - ``sim-respin``
+     - 16 of 16 runs and the bank bench pass, each replayed against the
+       respin's model
+     - 89 s
+   * - scan shift, reset, flat timing, targets on the respin
+     - all pass: setup +36.2 ps at SS and hold +10.7 ps at FF flat; spares
+       2.19% within 16.7 um of a free spare of each kind
+     - 364 s
+
+The top's configuration now compares a copy of the base top's DEF, made by
+``make top-respin``, with the base's; that was not run again in this
+session.

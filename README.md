@@ -68,8 +68,14 @@ build of commit 528738b, whose respun bank's DEF is byte for byte run 16's.
 | Layer comparison, layers through M1 | 38 VIA12 landings differ from the base, at the spare pins used and the nets they join; placement, cells, pins, pin order, outline, ports and the clock tree (but the new flop) are kept | sign-off `frozen`, run 16 (open in signoff/pending) |
 
 In run 16 the respun bank's own sign-off gave SIGNOFF OPEN: 28 checks
-passed, and the layer comparison (`frozen`) is open. The respun top's run
-had not finished when this README was written.
+passed (setup +36.6 ps, hold +6.1 ps, mutants 30/30 and 20/20), and the
+layer comparison is open. The respun top passed 29 checks (setup +83.4 ps,
+hold +10.8 ps, each bank's bit 15 timed) and failed its layer comparison,
+which could not run because its configuration named the base top's DEF as
+both layouts; the configuration now compares a copy made by `make
+top-respin`, not yet run again. The respin's benches, scan shift of both
+levels, reset run, flat timing (setup +36.2 ps, hold +10.7 ps) and target
+checks passed in the same run.
 
 ## Status
 
@@ -106,7 +112,8 @@ Open:
   the base: a V1 via and an M2 stub on every spare pin, and an ECO that
   routes onto them (signoff/pending). Until then the respin is not signed
   off, and its release runs (`signoff run --release`) have not been made.
-- The respun top level's sign-off and the respin's own checks (scan shift at the top, flat timing, target checks) in run 16 had not finished when this README was written.
+- The respun top's layer comparison, fixed in its configuration after run
+  16 and not run again.
 - Three top-level mutant survivors that no port-level test reaches and two
   bank survivors behind the tie rule's switch, which the base keeps off
   (doc/verification.rst).
@@ -133,7 +140,7 @@ c854d52. `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
-`make signoff` (outside CI, about three and a half hours) rebuilds both
+`make signoff` (outside CI, about two and a half hours in run 16) rebuilds both
 levels of both revisions to GDS and writes the hand-off views of each, then
 runs, for the base and then for the respin, the sign-off command on each
 level and the project's own checks: the bench runs, the scan shift
