@@ -100,8 +100,8 @@ Closed:
   for the layer comparison below.
 - The hand-off views of both revisions (`make views`) and the pin order for
   both neighbors (doc/pin_order.csv, held equal to the rebuilt one).
-- CI under 20 minutes with every check: 17.6 minutes at commit f3815ae on a clean clone with an
-  empty HOME.
+- CI under 20 minutes with every check: 17.6 minutes at commit f3815ae on
+  a clean clone with an empty HOME.
 - `SCORERS` = 4 in the bank bench and synthesis (run 13).
 
 Open:
@@ -120,6 +120,9 @@ Open:
 - At `SCORERS` = 4 the bank's lookup rate does not halve as the
   specification expects, and the respin's tie rule is not built; layout and
   the top-level bench were not run at 4.
+- The top's IR drop read 1.51% (VDD) and 1.59% (VSS) of its 2% in run 16,
+  against 0.50% and 0.40% in run 12 with the same power; the cause was not
+  traced (runs/README.rst, run 16).
 - Paths through the memories, power and IR drop rest on memory views with
   typical-only timing and no power of their own beyond Liberty, so they are
   estimates.
