@@ -16,7 +16,7 @@ BANK_RESPIN_LOGIC := $(BANK_RESPIN)/logic/pct_bank_respin_logic.v
 SPARE_GATES := INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
 	AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
 
-.PHONY: respin-src bank-respin-trial bank-respin bank-respin-views top-respin respin
+.PHONY: respin-src bank-respin-trial bank-respin bank-respin-views top-respin respin respin-layers
 
 # The frozen tree's RTL and tests with the patches applied
 respin-src: $(RESPIN_SRC)/applied
@@ -119,5 +119,17 @@ $(TOP_RESPIN)/6_final.gds: $(TOP_RESPIN)/6_final.def $(RESPIN_BASE_TOP)/klayout.
 	! grep -E "^\[ERROR\]|[Ww]arning.*(LEF|via)" $(TOP_RESPIN)/6_gds.log
 	python3 scripts/gds_time.py $@
 	$(call check_merged_gds,$@,$(TOP_CELL_GDS))
+
+# Layer-by-layer comparison of each level's base and respin GDS: every layer below V1 must
+# be the same, which the sign-off command's frozen table cannot show (signoff/pending).
+respin-layers: $(BANK_RESPIN)/layer_compare.txt $(TOP_RESPIN)/layer_compare.txt
+$(BANK_RESPIN)/layer_compare.txt: $(RESPIN_BASE_BANK)/6_final.gds $(BANK_RESPIN)/6_final.gds scripts/layer_compare.py
+	python3 scripts/layer_compare.py $(RESPIN_BASE_BANK)/6_final.gds $(BANK_RESPIN)/6_final.gds > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+$(TOP_RESPIN)/layer_compare.txt: $(RESPIN_BASE_TOP)/6_final.gds $(TOP_RESPIN)/6_final.gds scripts/layer_compare.py
+	python3 scripts/layer_compare.py $(RESPIN_BASE_TOP)/6_final.gds $(TOP_RESPIN)/6_final.gds > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 respin: $(RESPIN_SRC)/applied $(BANK_RESPIN)/synth/pct_bank.v bank-respin bank-respin-views top-respin

@@ -52,7 +52,8 @@ SIGNOFF_STEPS = \
 	"scan-sim-top-respin|$(MAKE) scan-sim-top $(RESPIN_CHECKS)" \
 	"reset-x-respin|$(MAKE) reset-x $(RESPIN_CHECKS)" \
 	"flat-timing-respin|$(MAKE) flat-timing $(RESPIN_CHECKS)" \
-	"check-targets-respin|$(MAKE) check-targets $(RESPIN_CHECKS)"
+	"check-targets-respin|$(MAKE) check-targets $(RESPIN_CHECKS)" \
+	"respin-layers|$(MAKE) respin-layers"
 
 signoff: signoff-build
 	@mkdir -p $(BUILD)/signoff
