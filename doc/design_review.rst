@@ -531,8 +531,9 @@ Open items
   two scoring passes fill the two cycles of a slot, so lookups of different
   flowlet words still issue one a slot. The respin's tie rule is not built
   at 4 (7.2).
-* The base is signed off by one ``make signoff`` on a clean clone
-  (runs/README.rst, run 16). The respin that 1.6 and 1.7 provide for is
-  made as an ECO on the base's routed bank, but its layer comparison finds
-  new V1 landings on the spare pins, which need a landing on every spare pin
-  in the base (signoff/pending).
+* The respin that 1.6 and 1.7 provide for is made as an ECO on the base's
+  routed bank. Its GDS equals the base's on every layer below V1 at both
+  levels (``make respin-layers``), but the sign-off command's frozen table
+  counts the change's V1 vias on M1 pins as M1 changes and cannot compare
+  the respin top, whose layout is the base's. Both stand in signoff/pending
+  as faults of the command (doc/plan.rst, "Layers through M1").

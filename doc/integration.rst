@@ -383,7 +383,8 @@ Revisions
 Two revisions are delivered. The respin is a metal-only change of the base
 that uses spare cells in every bank, changes V1 and above only, and keeps
 every instance, master, pin and the clock tree except one new flop's leaf.
-Its outline, pins and pin order are those of the base.
+Its outline, pins and pin order are those of the base, and its GDS equals
+the base's on every layer below V1 at both levels (``make respin-layers``).
 
 .. list-table::
    :header-rows: 1

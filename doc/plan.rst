@@ -676,8 +676,9 @@ Sticky ECN status bit
 ~~~~~~~~~~~~~~~~~~~~~
 
 Bit 15 is one spare scan flop. It holds the bit inverted, because a spare
-scan flop has only an inverted output, and that output drives
-``stat_word[15]`` directly after the base's tie cell gives up the net. Its
+scan flop has only an inverted output, and that output reaches
+``stat_word[15]`` through a spare buffer, which takes over the net of the
+base's tie cell. Its
 input is the saturation of the chosen record's ECN fraction in D (all ten
 bits and a lookup), the bit itself while no read is out, and the core reset,
 in 13 spare gates. The flop joins the clock leaf and scan chain of the
@@ -729,3 +730,26 @@ The spare mix changed with the trial: each cluster now holds two buffers, two
 OAI22 and three of each other gate. The respin uses neither of the first two,
 and their area pays for the tie rule's gates in the base, which keeps the
 bank at its 54% utilization.
+
+Layers through M1
+~~~~~~~~~~~~~~~~~
+
+The changed nets are routed on M2 and above. Every pin they reach is on M1,
+so the router lands a V1 via on it, and the via's M1 enclosure (18 x 22 nm)
+lies within M1 that the base already has there.
+The respin therefore changes V1 and the layers above it, as the plan allows,
+and no mask below V1.
+
+``make respin-layers`` shows this for both levels. ``scripts/layer_compare.py``
+reads the base and respin GDS, merges the shapes of every layer and fails
+on any difference below V1. A cell with the same subcells in both layouts is
+compared on its own shapes, and one whose subcells differ (the bank, whose
+routing places via cells) is compared flat, since a via cell's M1 enclosure
+belongs to M1. Given a respin GDS with one M1 rectangle added, it fails.
+
+The sign-off command's frozen table cannot show the same. Its M1 comparison
+counts each V1 via that the change adds or moves on a pin as a change on
+M1, whatever the M1 under it, and it refuses to compare the respin top,
+whose layout is the base's byte for byte. Both items stand in
+signoff/pending as faults of the command, with this comparison in their
+place.
