@@ -183,6 +183,16 @@ README.
      - none
      - 0
      - 2,689 (bank), 2,845 (top)
+   * - 17
+     - 3c29632
+     - both levels, both revisions
+     - ``make signoff`` on a clean clone: base SIGNOFF PASS at both levels, respin OPEN on tool rows only, layer comparison clean
+     - bank +37.4, top +83.4, flat +32.1 (sign-off, SS)
+     - 0
+     - bank +6.2, top +10.8, flat +10.6 (sign-off, FF)
+     - none
+     - 0
+     - 2,689 (bank), 2,845 (top)
 
 
 Run 01: first bank placement
@@ -672,3 +682,88 @@ tree's build.
 The top's configuration now compares a copy of the base top's DEF, made by
 ``make top-respin``, with the base's; that was not run again in this
 session.
+
+Run 17: make signoff with the layer comparison, and the release runs
+--------------------------------------------------------------------
+
+Run 16 left the respin's layer comparison open on 38 nets whose V1 vias
+(VIA12) on M1 pins differ from the base. We first looked for a way to keep
+the vias. A trial ECO on the working tree, not kept, left the wires of the
+base nets that only gain a pin in place, and the router went on from
+them. It still landed new vias on the used spares' pins, moved some on the
+pins of the nets it extended, and rerouted the spare ties that lose pins
+(38 nets again). Each via that the change
+lands sits on a pin, and a V1 via's M1 enclosure is 18 x 22 nm, so we then
+compared the two GDS files themselves, layer by layer with every layer
+merged. The bank and the top with the respun banks are the same on M1 and
+on every layer below it; only V1 and the layers above differ, as the plan
+allows. ``scripts/layer_compare.py`` makes that comparison, ``make
+respin-layers`` runs it on both levels and ``make signoff`` runs it last.
+Given a copy of the respin's bank GDS with one M1 rectangle added, it fails:
+
+.. code-block:: text
+
+   M1 19/0            162644   162645 merged shapes,     1 differing polygons,    0.0002 um2  FAIL
+   layer_compare: FAIL M1 19/0 in cell pct_bank: differs at 15.000 15.000 15.005 15.050
+   layer_compare: FAIL (1 differences below V1)
+
+The sign-off command's frozen table counts each such via as a change on M1
+whatever the M1 under it, and it refuses to compare the respin top, whose
+layout is the base's byte for byte ("frozen.start is the final layout
+itself"); the base top's database as start can't be read by it either
+(database schema 0.139 against its 0.129). Both are now tool rows in
+signoff/pending, with the layer comparison standing in.
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8
+SIGNOFF_JOBS=8`` then ran on a clean clone of 3c29632 with ``build/``
+linked to an empty folder, in 2 h 13 min. Every step passed, and
+runs/signoff.csv came out unchanged. runs/run17_signoff.txt has every
+check's line of each sign-off run and the lines of the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``pct_bank`` sign-off
+     - SIGNOFF PASS, 28 checks; setup +37.4 ps, hold +6.2 ps, IR 0.91%,
+       mutants 28/30 and 20/20
+     - 809 s
+   * - ``euphrates_pct`` sign-off
+     - SIGNOFF PASS, 30 checks; setup +83.4 ps, hold +10.8 ps, IR 1.51%
+       (VDD) and 1.59% (VSS), mutants 29/30 and 18/20
+     - 2,019 s
+   * - base checks
+     - ``sim`` 13 of 13 runs, both scan shifts, ``reset-x``, flat timing
+       (setup +32.1 ps at SS, hold +10.6 ps at FF, 55.5 ps of boundary
+       skew), ``check-targets`` 11 of 11 lines
+     - 397 s
+   * - ``pct_bank_respin`` sign-off
+     - SIGNOFF OPEN, 28 checks passed; ``frozen`` open on the tool row
+       (layer/M1, 38 nets; placement, base layers, pins, pin order,
+       outline, ports and the clock tree but the new flop kept; 49 nets
+       rerouted, no cell moved or resized); setup +36.6 ps, hold +6.1 ps,
+       mutants 30/30 and 20/20
+     - 1,052 s
+   * - ``euphrates_pct_respin`` sign-off
+     - SIGNOFF OPEN, 29 checks passed; ``frozen`` open on the tool row,
+       ``levels`` open with the bank's run; setup +83.4 ps, hold +10.8 ps,
+       IR 1.51% and 1.59%, mutants 28/30 and 18/20
+     - 2,408 s
+   * - respin checks
+     - ``sim-respin`` 16 of 16 runs and the bank bench, both scan shifts
+       (bank chain 0 now 1,591 flops), ``reset-x``, flat timing (setup
+       +36.2 ps, hold +10.7 ps), ``check-targets`` 11 of 11 lines (spares
+       2.19%, 16.7 um)
+     - 539 s
+   * - ``respin-layers``
+     - bank and top: every layer below V1 the same; V1 differs in 244
+       polygons, M2 to M6 in 257, 298, 148, 71 and 30
+     - 354 s
+
+The bank's ``frozen`` figures count two cells removed. They can only be the
+base's two tie cells whose nets the change takes over: they are the only
+cells left with no connection, both keep their place in the layout and in
+the netlist, and the placement item finds no start cell moved or removed.
+
