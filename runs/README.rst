@@ -767,3 +767,11 @@ base's two tie cells whose nets the change takes over: they are the only
 cells left with no connection, both keep their place in the layout and in
 the netlist, and the placement item finds no start cell moved or removed.
 
+The release runs of the base followed on the same clone and build:
+``signoff run signoff/pct_bank.toml --release -j 8`` gave SIGNOFF PASS
+with 29 checks passed in 858 s, and ``signoff run
+signoff/euphrates_pct.toml --release -j 8`` SIGNOFF PASS with 31 in
+2,226 s; each also held its figures to runs/signoff.csv (``record``). The
+respin's levels end in SIGNOFF OPEN, which a release run does not allow, so
+none was made for them.
+
