@@ -66,3 +66,9 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 146500
+
+# Power recovery: the block's power at TT on the sustained workload, at most 425 mW
+# (release 1.0 measured 515 mW)
+[[goal]]
+figure = "power_mw"
+max = 425.0

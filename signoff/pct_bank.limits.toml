@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 13880
+
+# Power recovery: the bank's power at TT on the sustained workload, at most 52 mW
+# (release 1.0 measured 63.5 mW, of which 34 mW is the memories' stated power)
+[[goal]]
+figure = "power_mw"
+max = 52.0
