@@ -2,6 +2,7 @@
   "top": "pct_bank",
   "files": [
     "rtl/bank/*.sv",
+    "rtl/common/pct_clock_gate.sv",
     "rtl/common/pct_tie_low.sv"
   ],
   "inc": [],

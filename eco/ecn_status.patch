@@ -45,7 +45,7 @@
  endmodule
 --- a/rtl/bank/pct_bank.sv
 +++ b/rtl/bank/pct_bank.sv
-@@ -784,6 +784,7 @@
+@@ -880,6 +880,7 @@
      .clk           (clk),
      .rst_n         (rst_n_q),
      .events        (status_events),

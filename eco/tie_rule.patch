@@ -1,6 +1,6 @@
 --- a/rtl/bank/pct_bank_min_tree.sv
 +++ b/rtl/bank/pct_bank_min_tree.sv
-@@ -30,16 +30,12 @@
+@@ -32,16 +32,12 @@
    logic [SCORERS-1:0][2:0] leaf_path;
  
    // Tie rule switch

@@ -16,8 +16,8 @@ module pct_bank #(
   input  logic        rst_n,
 
   // scan chains, stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out,
@@ -218,26 +218,28 @@ module pct_bank #(
     .WIDTH (ACK_WIDTH),
     .DEPTH (QUEUE_DEPTH)
   ) u_ack_queue (
-    .clk       (clk),
-    .rst_n     (rst_n_q),
-    .push      (push_ack),
-    .push_data (ack_port_entry),
-    .pop       (pop_ack),
-    .head      (ack_head),
-    .empty     (ack_queue_empty)
+    .clk         (clk),
+    .rst_n       (rst_n_q),
+    .test_enable (scan_en),
+    .push        (push_ack),
+    .push_data   (ack_port_entry),
+    .pop         (pop_ack),
+    .head        (ack_head),
+    .empty       (ack_queue_empty)
   );
 
   pct_bank_queue #(
     .WIDTH (LKP_WIDTH),
     .DEPTH (QUEUE_DEPTH)
   ) u_lkp_queue (
-    .clk       (clk),
-    .rst_n     (rst_n_q),
-    .push      (push_lkp),
-    .push_data (lkp_port_entry),
-    .pop       (pop_lkp),
-    .head      (lkp_head),
-    .empty     (lkp_queue_empty)
+    .clk         (clk),
+    .rst_n       (rst_n_q),
+    .test_enable (scan_en),
+    .push        (push_lkp),
+    .push_data   (lkp_port_entry),
+    .pop         (pop_lkp),
+    .head        (lkp_head),
+    .empty       (lkp_queue_empty)
   );
 
   // issued request
@@ -341,7 +343,8 @@ module pct_bank #(
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     pct_bank_tag_ram u_tag_ram (
-      .clk        (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .enable     (tag_enable),
       .write      (tag_write),
       .address    (set_address),
@@ -350,7 +353,8 @@ module pct_bank #(
     );
 
     pct_bank_data_ram u_data_ram (
-      .clk        (clk),
+      .clk         (clk),
+      .test_enable (scan_en),
       .enable     (data_enable[w]),
       .write      (data_write[w]),
       .address    (set_address),
@@ -360,7 +364,8 @@ module pct_bank #(
   end
 
   pct_bank_flowlet_ram u_flowlet_ram (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .enable     (flowlet_enable),
     .write      (flowlet_write),
     .address    (flowlet_address),
@@ -406,7 +411,21 @@ module pct_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The fields load in every read cycle that can issue, which covers the
+  // scrub too.
+  logic m_load;
+  logic m_clk;
+
+  assign m_load = read_slot && (request_present || scrub_pending);
+
+  pct_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (m_load),
+    .test_enable (scan_en),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
     m_tag <= candidate_lkp ? lkp_issue_tag : ack_issue_tag;
     m_set <= issue_set;
     m_word <= issue_word;
@@ -505,8 +524,33 @@ module pct_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Acknowledgments, lookups and scrubs all load the U registers, a scrub
+  // for its flowlet word.
+  logic u_load;
+  logic u_row_clk;
+  logic u_clk;
+
+  assign u_load = m_ack || m_lkp || m_scrub;
+
+  pct_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (u_load),
+    .test_enable (scan_en),
+    .gated_clk   (u_row_clk)
+  );
+
+  pct_clock_gate u_u_gate (
+    .clk         (clk),
+    .enable      (u_load),
+    .test_enable (scan_en),
+    .gated_clk   (u_clk)
+  );
+
+  always_ff @(posedge u_row_clk) begin
     row <= row_next;
+  end
+
+  always_ff @(posedge u_clk) begin
     u_tag_words <= m_tag_words;
     u_hit <= m_hit;
     u_flowlet_word <= flowlet_read;
@@ -559,7 +603,17 @@ module pct_bank #(
 
   // The pending tags are zero while clearing, which writes them to every set.
   // Clearing writes from its first cycle, so the reset zeroes them as well.
-  always_ff @(posedge clk) begin
+  logic tag_pending_clk;
+  logic row_pending_clk;
+
+  pct_clock_gate u_tag_pending_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q || clearing || u_tag_operation),
+    .test_enable (scan_en),
+    .gated_clk   (tag_pending_clk)
+  );
+
+  always_ff @(posedge tag_pending_clk) begin
     if (!rst_n_q || clearing) begin
       tag_pending <= '0;
     end else begin
@@ -567,7 +621,14 @@ module pct_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  pct_clock_gate u_row_pending_gate (
+    .clk         (clk),
+    .enable      (u_tag_operation),
+    .test_enable (scan_en),
+    .gated_clk   (row_pending_clk)
+  );
+
+  always_ff @(posedge row_pending_clk) begin
     row_pending <= updated_row;
   end
 
@@ -602,6 +663,11 @@ module pct_bank #(
   assign u_live_ecn = row[32*u_current_path +: 10];
 
   // S1, S2: scorers
+  // With four scorers each stage loads twice, once a pass.
+  logic [LANE_STAGES-1:0]   lane_lkp;
+  logic [LANE_STAGES-1:0]   lane_scrub;
+  logic                     products_load;
+  logic                     sum_load;
   logic [SCORERS-1:0][31:0] score_record;
   logic [SCORERS-1:0][24:0] score;
   logic [SCORERS-1:0][9:0]  score_ecn;
@@ -619,9 +685,15 @@ module pct_bank #(
     assign score_record = odd_cycle ? row_upper : row[127:0];
   end
 
+  assign products_load = (SCORERS == 8) ? u_lkp : (u_lkp || lane_lkp[0]);
+  assign sum_load = (SCORERS == 8) ? lane_lkp[0] : (lane_lkp[0] || lane_lkp[1]);
+
   for (genvar s = 0; s < SCORERS; s++) begin : g_scorer
     pct_bank_scorer u_scorer (
-      .clk         (clk),
+      .clk           (clk),
+      .test_enable   (scan_en),
+      .products_load (products_load),
+      .sum_load      (sum_load),
       .weight_ecn  (weight_ecn_q),
       .weight_rtt  (weight_rtt_q),
       .weight_loss (weight_loss_q),
@@ -632,8 +704,8 @@ module pct_bank #(
   end
 
   // lookup lanes from U to D
-  logic [LANE_STAGES-1:0] lane_lkp;
-  logic [LANE_STAGES-1:0] lane_scrub;
+  logic [LANE_STAGES-1:0] lane_busy;
+  logic [LANE_STAGES-1:0] lane_load;
   logic [LANE_WIDTH-1:0]  lane_in;
   logic [LANE_WIDTH-1:0]  lane_out;
 
@@ -647,15 +719,21 @@ module pct_bank #(
     end
   end
 
+  // A stage loads when the one before it holds a lookup or a scrub.
+  assign lane_busy = lane_lkp | lane_scrub;
+  assign lane_load = {lane_busy[LANE_STAGES-2:0], u_lkp || u_scrub};
+
   assign lane_in = {u_id, u_seq, u_free, u_miss, u_evict, u_live, u_live_ecn, u_target, u_entry_valid, u_entry_tag, u_entry_time, u_other_entry, u_word};
 
   pct_bank_pipe #(
     .WIDTH  (LANE_WIDTH),
     .STAGES (LANE_STAGES)
   ) u_lanes (
-    .clk (clk),
-    .in  (lane_in),
-    .out (lane_out)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .load        (lane_load),
+    .in          (lane_in),
+    .out         (lane_out)
   );
 
   // T stages: the current path reaches the tree with the first pass
@@ -678,10 +756,19 @@ module pct_bank #(
     tree_current_valid_in <= s2_current_valid;
   end
 
+  // The tree loads in T1 and T2, with four scorers in any lane stage. Scrubs
+  // count, since their kept path rides through the tree's current-path
+  // registers.
+  logic tree_load;
+
+  assign tree_load = (SCORERS == 8) ? (lane_busy[1] || lane_busy[2]) : |lane_busy;
+
   pct_bank_min_tree #(
     .SCORERS (SCORERS)
   ) u_min_tree (
     .clk              (clk),
+    .test_enable      (scan_en),
+    .load             (tree_load),
     .second_pass      (odd_cycle),
     .leaf_score       (score),
     .leaf_ecn         (score_ecn),
@@ -740,7 +827,16 @@ module pct_bank #(
   end
 
   // FW: the flowlet word is zero in reset and while clearing
-  always_ff @(posedge clk) begin
+  logic flowlet_pending_clk;
+
+  pct_clock_gate u_flowlet_pending_gate (
+    .clk         (clk),
+    .enable      (!rst_n_q || clearing || d_lkp || d_scrub),
+    .test_enable (scan_en),
+    .gated_clk   (flowlet_pending_clk)
+  );
+
+  always_ff @(posedge flowlet_pending_clk) begin
     if (!rst_n_q || clearing) begin
       flowlet_pending <= '0;
     end else if (d_target) begin

@@ -1,6 +1,7 @@
 // Record row macro of one way
 module pct_bank_data_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -8,8 +9,19 @@ module pct_bank_data_ram (
   output logic [255:0] read_data
 );
 
+  // The gate holds back exactly the edges at which ce_in is low, where the
+  // macro neither reads nor writes.
+  logic gated_clk;
+
+  pct_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

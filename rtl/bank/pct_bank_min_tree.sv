@@ -14,6 +14,8 @@ module pct_bank_min_tree #(
   parameter int SCORERS = 8
 ) (
   input  logic                      clk,
+  input  logic                      test_enable,
+  input  logic                      load,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      second_pass,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,6 +46,18 @@ module pct_bank_min_tree #(
   always_ff @(posedge clk) begin
     tie_rule <= tie_rule_set;
   end
+
+  // Tree registers
+  // The switch above stays on the free clock, so that it holds the respin's
+  // rule from the first cycle after reset, before any lookup reaches the tree.
+  logic tree_clk;
+
+  pct_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (tree_clk)
+  );
 
   if (SCORERS == 8) begin : g_eight
     logic [3:0][24:0] level1_score;
@@ -103,7 +117,7 @@ module pct_bank_min_tree #(
       );
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       t1_score <= level2_score;
       t1_path <= level2_path;
       t1_ecn <= level2_ecn;
@@ -127,7 +141,7 @@ module pct_bank_min_tree #(
       .ecn            (root_ecn)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       best_path <= root_path;
       best_ecn <= root_ecn;
       current_path <= t1_current_path;
@@ -183,7 +197,7 @@ module pct_bank_min_tree #(
       );
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       t1_score <= level1_score;
       t1_path <= level1_path;
       t1_ecn <= level1_ecn;
@@ -207,7 +221,7 @@ module pct_bank_min_tree #(
       .ecn            (level2_ecn)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       t2_score <= level2_score;
       t2_path <= level2_path;
       t2_ecn <= level2_ecn;
@@ -216,7 +230,7 @@ module pct_bank_min_tree #(
     end
 
     // first pass waits for the second
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       first_score <= t2_score;
       first_path <= t2_path;
       first_ecn <= t2_ecn;
@@ -240,7 +254,7 @@ module pct_bank_min_tree #(
       .ecn            (final_ecn)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       best_path <= final_path;
       best_ecn <= final_ecn;
       current_path <= first_current_path;

@@ -5,6 +5,7 @@ module pct_bank_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -38,10 +39,19 @@ module pct_bank_queue #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // storage, one clock gate an entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    pct_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_data;
     end
   end
 

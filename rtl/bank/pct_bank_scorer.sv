@@ -1,6 +1,9 @@
 // Score of one path record over two cycles (S1, S2)
 module pct_bank_scorer (
   input  logic        clk,
+  input  logic        test_enable,
+  input  logic        products_load,
+  input  logic        sum_load,
   input  logic [7:0]  weight_ecn,
   input  logic [7:0]  weight_rtt,
   input  logic [7:0]  weight_loss,
@@ -33,15 +36,33 @@ module pct_bank_scorer (
     end
   end
 
+  // stage clocks
+  logic products_clk;
+  logic sum_clk;
+
+  pct_clock_gate u_products_gate (
+    .clk         (clk),
+    .enable      (products_load),
+    .test_enable (test_enable),
+    .gated_clk   (products_clk)
+  );
+
+  pct_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
   // S1: products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge products_clk) begin
     rtt_loss_sum <= 24'(weight_rtt) * 24'(record_srtt) + loss_sum;
     ecn_product <= 18'(weight_ecn) * 18'(record_ecn);
     ecn_carried <= record_ecn;
   end
 
   // S2: sum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     score <= 25'(rtt_loss_sum) + 25'(ecn_product);
     ecn <= ecn_carried;
   end
