@@ -1,4 +1,4 @@
-// Unit testbench of pct_bank: scrub slots, issue order and rate, near-tie scores and flowlet ages past the tick wrap
+// Unit testbench of pct_bank: slots, issue order, near ties, flowlet ages, resets in traffic and operation spacing
 module pct_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -144,6 +144,54 @@ module pct_bank_tb;
     end
   endfunction
 
+  // Ways of each set, and the status word as a read after idle returns it.
+  // The respin's package counts its saturation bit, and only the respin
+  // sets bit 15.
+  localparam bit SATURATION_BIT = STATUS_BITS > 7;
+
+  bit          way_valid [SETS][WAYS];
+  logic [22:0] way_tag [SETS][WAYS];
+  logic [1:0]  way_rrpv [SETS][WAYS];
+  logic [15:0] status_expected = '0;
+
+  // Re-reference replacement. A victim's destination leaves the reference,
+  // so its next operation misses and starts from neutral records.
+  function automatic void table_access(input int set, input logic [22:0] tag, input bit miss);
+    int     way;
+    int     highest;
+    longint victim;
+    way = -1;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_valid[set][w] && way_tag[set][w] == tag) way = w;
+    end
+    if ((way < 0) != miss) fail($sformatf("bench: set %0d tag 0x%06h disagrees with the ways", set, tag));
+    if (way >= 0) begin
+      way_rrpv[set][way] = 2'd0;
+      return;
+    end
+
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!way_valid[set][w]) way = w;
+    end
+    if (way < 0) begin
+      highest = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (int'(way_rrpv[set][w]) > highest) highest = int'(way_rrpv[set][w]);
+      end
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        way_rrpv[set][w] = 2'(int'(way_rrpv[set][w]) + 3 - highest);
+        if (way_rrpv[set][w] == 2'd3) way = w;
+      end
+      victim = dest_key(set, way_tag[set][way]);
+      known.delete(victim);
+      for (int p = 0; p < PATHS; p++) records.delete(victim * PATHS + p);
+      status_expected[ST_EVICT] = 1'b1;
+    end
+    way_valid[set][way] = 1'b1;
+    way_tag[set][way] = tag;
+    way_rrpv[set][way] = 2'd2;
+  endfunction
+
   function automatic config_t settings();
     return '{weight_ecn: cfg_weight_ecn, weight_rtt: cfg_weight_rtt, weight_loss: cfg_weight_loss, gap: cfg_gap};
   endfunction
@@ -232,21 +280,33 @@ module pct_bank_tb;
   endtask
 
   // Request drivers: each drives its inputs for the cycle after the last step
-  function automatic void drive_ack(input int set, input logic [22:0] tag, input int path, input bit ecn,
-                                    input bit loss, input logic [15:0] rtt);
+  function automatic void drive_ack_sample(input int set, input logic [22:0] tag, input int path, input bit ecn,
+                                           input bit loss, input bit rtt_valid, input logic [15:0] rtt);
     longint key;
+    bit     miss;
     ack_valid = 1'b1;
     ack_set = 6'(set);
     ack_tag = tag;
     ack_path = 3'(path);
     ack_ecn = ecn;
     ack_loss = loss;
-    ack_rtt_valid = 1'b1;
+    ack_rtt_valid = rtt_valid;
     ack_rtt = rtt;
     key = dest_key(set, tag);
+    miss = !known.exists(key);
+    table_access(set, tag, miss);
     touch(key);
-    records[key * PATHS + path] = record_update(records[key * PATHS + path], ecn, loss, 1'b1, rtt);
+    records[key * PATHS + path] = record_update(records[key * PATHS + path], ecn, loss, rtt_valid, rtt);
+    if (miss) status_expected[ST_ACK_MISS] = 1'b1;
+    if (loss) status_expected[ST_LOSS] = 1'b1;
+    if (ecn) status_expected[ST_ECN] = 1'b1;
+    if (!rtt_valid) status_expected[ST_RTT_DROP] = 1'b1;
     acks_sent++;
+  endfunction
+
+  function automatic void drive_ack(input int set, input logic [22:0] tag, input int path, input bit ecn,
+                                    input bit loss, input logic [15:0] rtt);
+    drive_ack_sample(set, tag, path, ecn, loss, 1'b1, rtt);
   endfunction
 
   // The flowlet rule on true (unwrapped) ages
@@ -266,6 +326,7 @@ module pct_bank_tb;
 
     key = dest_key(set, tag);
     new_destination = !known.exists(key);
+    table_access(set, tag, new_destination);
     touch(key);
     current = settings();
     for (int p = 0; p < PATHS; p++) path_records[p] = records[key * PATHS + p];
@@ -299,6 +360,9 @@ module pct_bank_tb;
       entry_path[word][victim] = 3'(best);
     end
 
+    if (new_destination) status_expected[ST_LKP_MISS] = 1'b1;
+    if (new_flowlet) status_expected[ST_NEW_FLOWLET] = 1'b1;
+    if (SATURATION_BIT && !new_destination && path_records[path][9:0] == 10'h3FF) status_expected[15] = 1'b1;
     expected_data.push_back(pack_response(12'(next_id), 3'(path), new_destination, new_flowlet, path_records[path][9:3]));
     expected_seq.push_back(8'(lookups_sent));
     expected_label.push_back(label);
@@ -611,6 +675,566 @@ module pct_bank_tb;
     $display("NOTE near ties checked in %0d lookups", 3 * TIE_ROUNDS * TIE_DESTS);
   endtask
 
+  // Flows of the phases below cycle through every flowlet word
+  int next_word = 0;
+
+  function automatic logic [19:0] fresh_flow();
+    next_word = (next_word + 37) % FLOWLET_WORDS;
+    return {12'(random32()), 8'(next_word)};
+  endfunction
+
+  // A status read after 32 idle cycles returns every event not yet returned
+  task automatic read_status(input string label);
+    logic [15:0] word;
+    longint      valid_cycle;
+    wait_idle();
+    repeat (32) step();
+    stat_read = 1'b1;
+    valid_cycle = -1;
+    word = '0;
+    for (int i = 0; i < 6; i++) begin
+      step();
+      stat_read = 1'b0;
+      if (stat_valid) begin
+        if (valid_cycle >= 0) fail($sformatf("%s: stat_valid high for more than one cycle", label));
+        valid_cycle = cycle_count;
+        word = stat_word;
+      end
+    end
+    checks++;
+    if (valid_cycle < 0) fail($sformatf("%s: no stat_valid after the read strobe", label));
+    else if (word != status_expected) fail($sformatf("%s: status 0x%04h, expected 0x%04h", label, word, status_expected));
+    status_expected = '0;
+  endtask
+
+  // Core reset, in the current cycle, whatever is under way. Every waiting
+  // or unanswered operation is dropped, and the time base starts again at
+  // the release.
+  task automatic reset_bank(input int hold);
+    longint asserted;
+    longint released;
+    bit     ready_fell;
+    rst_n = 1'b0;
+    asserted = cycle_count;
+    stat_read = 1'b0;
+    hold_credits = 1'b0;
+    credits_owed = 0;
+    expected_data.delete();
+    expected_seq.delete();
+    expected_label.delete();
+    known.delete();
+    records.delete();
+    foreach (entry_valid[w, e]) entry_valid[w][e] = 1'b0;
+    foreach (way_valid[s, w]) way_valid[s][w] = 1'b0;
+    status_expected = '0;
+    ready_fell = 1'b0;
+    repeat (hold) begin
+      step();
+      if (!ready) ready_fell = 1'b1;
+    end
+    ack_credits = acks_sent;
+    lkp_credits = lookups_sent;
+    ack_credit_cycles.delete();
+    lkp_credit_cycles.delete();
+    rst_n = 1'b1;
+    true_tick = 0;
+    tick_phase = 0;
+    tick = '0;
+    released = cycle_count;
+    while (!ready_fell && cycle_count < asserted + 4) begin
+      step();
+      if (!ready) ready_fell = 1'b1;
+    end
+    if (!ready_fell) fail("ready still high four cycles after the reset");
+    while (!ready) begin
+      step();
+      if (cycle_count > released + 600) begin
+        fail("ready did not rise within 600 cycles of the release");
+        break;
+      end
+    end
+    if (ack_credits != acks_sent || lkp_credits != lookups_sent) fail("credits returned during clearing");
+  endtask
+
+  // Every path marked the same number of times, so that one unmarked
+  // acknowledgment makes its path the best and shows its ECN level
+  task automatic heat(input int set, input logic [22:0] tag);
+    for (int mark = 0; mark < 4; mark++) begin
+      for (int p = 0; p < PATHS; p++) begin
+        wait_ack_room();
+        drive_ack(set, tag, p, 1'b1, 1'b0, 16'd3200);
+        step();
+      end
+    end
+  endtask
+
+  task automatic keep_heated(input int set, input logic [22:0] tag);
+    longint key;
+    key = dest_key(set, tag);
+    if (!known.exists(key) || records[key * PATHS][9:0] < 10'd100) heat(set, tag);
+  endtask
+
+  task automatic probe(input int set, input logic [22:0] tag, input string label);
+    wait_lookup_room();
+    drive_lookup(set, tag, fresh_flow(), label);
+    step();
+  endtask
+
+  // Resets in mid-traffic. Before each one the set's destination has path 0
+  // marked and four flows live on path 1, and a burst fills both queues and
+  // the pipeline. After it the bank must start from an empty table and empty
+  // flowlet words. Round r resets after 6 + r cycles of the burst, for 1 to 3
+  // cycles, and drives an operation in every cycle from r / 2 to 3 after
+  // ready, an acknowledgment first in the even rounds and a lookup first in
+  // the odd ones.
+  localparam int RESET_SET = 61;
+  localparam logic [22:0] RESET_TAG = 23'h5A_0F0F;
+
+  task automatic resets_in_traffic();
+    logic [19:0] flows [4];
+    int          offset;
+    bit          lookup_first;
+    bit          is_lookup;
+
+    foreach (flows[f]) flows[f] = {12'h6A0 + 12'(f), 8'(16 * f + 3)};
+    for (int round = 0; round < 8; round++) begin
+      offset = round / 2;
+      lookup_first = round % 2 == 1;
+      wait_idle();
+      for (int mark = 0; mark < 3; mark++) begin
+        wait_ack_room();
+        drive_ack(RESET_SET, RESET_TAG, 0, 1'b1, 1'b1, 16'd2400);
+        step();
+      end
+      foreach (flows[f]) begin
+        wait_lookup_room();
+        drive_lookup(RESET_SET, RESET_TAG, flows[f], "flow set before a reset");
+        step();
+      end
+      wait_idle();
+      for (int c = 0; c < 6 + round; c++) begin
+        if (acks_sent - ack_credits < QUEUE_DEPTH)
+          drive_ack(RESET_SET, RESET_TAG, random_below(PATHS), 1'b1, chance(50), 16'(random32()));
+        if (lookups_sent - lkp_credits < QUEUE_DEPTH)
+          drive_lookup(RESET_SET, RESET_TAG, flows[c % 4], "lookup cut off by a reset");
+        step();
+      end
+      reset_bank(1 + round % 3);
+
+      repeat (offset) step();
+      for (int k = offset; k < 4; k++) begin
+        is_lookup = lookup_first ^ ((k - offset) % 2 == 1);
+        if (is_lookup) begin
+          drive_lookup(RESET_SET, RESET_TAG, flows[k], $sformatf("lookup %0d cycles after clearing", k));
+          if (k == offset && expected_data[0][16:15] != 2'b11) fail("bench: first lookup after a reset not predicted new");
+        end else begin
+          drive_ack(RESET_SET, RESET_TAG, k == offset ? 0 : k, 1'b1, 1'b1, 16'd400);
+        end
+        step();
+      end
+      wait_idle();
+
+      // Path 0 ends one RTT step below the others if its first record after
+      // the reset was right
+      for (int p = 1; p < PATHS; p++) begin
+        wait_ack_room();
+        drive_ack(RESET_SET, RESET_TAG, p, 1'b1, 1'b1, 16'd408);
+        step();
+      end
+      foreach (flows[f]) begin
+        wait_lookup_room();
+        drive_lookup(RESET_SET, RESET_TAG, flows[f], "flow after a reset");
+        step();
+      end
+      probe(RESET_SET, RESET_TAG, "new flow after a reset");
+      read_status($sformatf("status after reset round %0d", round));
+    end
+    $display("NOTE 8 resets in mid-traffic, operations from 0 to 3 cycles after clearing");
+  endtask
+
+  // Two operations on one set, one to three slots apart, or in one cycle
+  // when they come from both streams. Ways 0 to 2 hold heated destinations,
+  // whose unmarked acknowledgments move the best path, and the misses
+  // compete for the rest. Each pair is followed by a lookup of every
+  // destination it touched.
+  typedef struct packed {
+    logic        is_lookup;
+    logic [22:0] tag;
+    logic [2:0]  path;
+    logic        mark;
+  } set_op_t;
+
+  function automatic set_op_t ack_op(input logic [22:0] tag, input int path, input bit mark);
+    return '{is_lookup: 1'b0, tag: tag, path: 3'(path), mark: mark};
+  endfunction
+
+  function automatic set_op_t lookup_op(input logic [22:0] tag);
+    return '{is_lookup: 1'b1, tag: tag, path: 3'd0, mark: 1'b0};
+  endfunction
+
+  function automatic void drive_set_op(input int set, input set_op_t op, input string label);
+    if (op.is_lookup) drive_lookup(set, op.tag, fresh_flow(), label);
+    else drive_ack(set, op.tag, int'(op.path), op.mark, 1'b0, op.mark ? 16'd1600 : 16'd0);
+  endfunction
+
+  function automatic longint issue_cycle(input bit is_lookup, input int index);
+    if (is_lookup) return (lkp_credit_cycles.size() > index) ? lkp_credit_cycles[index] : -100;
+    return (ack_credit_cycles.size() > index) ? ack_credit_cycles[index] : -100;
+  endfunction
+
+  task automatic op_pair(input int set, input set_op_t first, input set_op_t second, input int slots,
+                         input string label);
+    longint first_issue;
+    longint second_issue;
+    int     expected_gap;
+    wait_idle();
+    ack_credit_cycles.delete();
+    lkp_credit_cycles.delete();
+    if (slots == 0 && first.is_lookup != second.is_lookup) begin
+      lkp_first = first.is_lookup;
+      drive_set_op(set, first, label);
+      drive_set_op(set, second, label);
+      step();
+      lkp_first = 1'b0;
+    end else begin
+      drive_set_op(set, first, label);
+      repeat ((slots == 0) ? 1 : 2 * slots) step();
+      drive_set_op(set, second, label);
+      step();
+    end
+    wait_idle();
+
+    first_issue = issue_cycle(first.is_lookup, 0);
+    second_issue = issue_cycle(second.is_lookup, first.is_lookup == second.is_lookup ? 1 : 0);
+    expected_gap = 2 * ((slots == 0) ? 1 : slots);
+    if (second_issue - first_issue != expected_gap)
+      fail($sformatf("%s: issued %0d cycles apart, not %0d", label, second_issue - first_issue, expected_gap));
+
+    probe(set, first.tag, {label, ", first destination"});
+    if (second.tag != first.tag) probe(set, second.tag, {label, ", second destination"});
+    wait_responses();
+  endtask
+
+  localparam int CONFLICT_SET = 37;
+
+  task automatic set_conflicts();
+    logic [22:0] heated [3];
+    logic [22:0] missing [4];
+    string       spacing;
+    int          path;
+
+    foreach (heated[i]) heated[i] = 23'h10_0000 + 23'(4099 * i);
+    for (int slots = 0; slots <= 3; slots++) begin
+      spacing = (slots == 0) ? "back to back" : (slots == 1) ? "one slot apart" : $sformatf("%0d slots apart", slots);
+      foreach (missing[i]) missing[i] = 23'h20_0000 + 23'(16 * slots + i);
+
+      keep_heated(CONFLICT_SET, heated[0]);
+      path = random_below(PATHS);
+      op_pair(CONFLICT_SET, ack_op(heated[0], path, 1'b0), ack_op(heated[0], path, 1'b0), slots,
+              {"two acknowledgments to one record, ", spacing});
+      keep_heated(CONFLICT_SET, heated[1]);
+      op_pair(CONFLICT_SET, ack_op(heated[1], random_below(PATHS), 1'b0), lookup_op(heated[1]), slots,
+              {"acknowledgment then lookup, ", spacing});
+      keep_heated(CONFLICT_SET, heated[2]);
+      op_pair(CONFLICT_SET, lookup_op(heated[2]), ack_op(heated[2], random_below(PATHS), 1'b0), slots,
+              {"lookup then acknowledgment, ", spacing});
+      keep_heated(CONFLICT_SET, heated[0]);
+      keep_heated(CONFLICT_SET, heated[1]);
+      op_pair(CONFLICT_SET, ack_op(heated[0], random_below(PATHS), 1'b0), ack_op(heated[1], random_below(PATHS), 1'b0),
+              slots, {"acknowledgments to two ways, ", spacing});
+      op_pair(CONFLICT_SET, lookup_op(missing[0]), ack_op(missing[0], 0, 1'b1), slots,
+              {"lookup miss then acknowledgment hit, ", spacing});
+      op_pair(CONFLICT_SET, ack_op(missing[1], 0, 1'b1), lookup_op(missing[1]), slots,
+              {"acknowledgment miss then lookup hit, ", spacing});
+      op_pair(CONFLICT_SET, lookup_op(missing[2]), lookup_op(missing[3]), slots, {"two misses, ", spacing});
+    end
+    $display("NOTE 28 operation pairs on one set checked");
+  endtask
+
+  // Lookups of one word right behind each other wait for the earlier write,
+  // at the reset gap of 16 ticks
+  task automatic same_word_pair(input int set, input logic [22:0] tag, input logic [19:0] first,
+                                input logic [19:0] second, input string label);
+    wait_idle();
+    lkp_credit_cycles.delete();
+    drive_lookup(set, tag, first, label);
+    step();
+    drive_lookup(set, tag, second, label);
+    step();
+    wait_idle();
+    if (lkp_credit_cycles.size() != 2) fail($sformatf("bench: %s: lookup credits missing", label));
+    else if (lkp_credit_cycles[1] - lkp_credit_cycles[0] != REREAD_CYCLES)
+      fail($sformatf("%s: the second lookup issued %0d cycles after the first, not %0d", label,
+                     lkp_credit_cycles[1] - lkp_credit_cycles[0], REREAD_CYCLES));
+  endtask
+
+  localparam int FLOWLET_SET = 38;
+  localparam logic [22:0] FLOWLET_TAG = 23'h31_4159;
+
+  task automatic flowlet_back_to_back();
+    logic [19:0] flows [4];
+    logic [7:0]  word;
+    heat(FLOWLET_SET, FLOWLET_TAG);
+    for (int round = 0; round < 4; round++) begin
+      word = 8'(61 + 50 * round);
+      foreach (flows[f]) flows[f] = {12'h100 * 12'(f + 1) + 12'(round), word};
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[0], flows[0], "one flow behind itself");
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[1], flows[0], "second flow of the word, then the first");
+
+      // Another best path, and every entry past the gap
+      wait_ack_room();
+      drive_ack(FLOWLET_SET, FLOWLET_TAG, random_below(PATHS), 1'b0, 1'b0, 16'd0);
+      step();
+      run_to_tick(true_tick + 17);
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[0], flows[0], "expired flow behind itself");
+      run_to_tick(true_tick + 17);
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[2], flows[3], "two new flows on a word of expired entries");
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[3], flows[2], "the two new flows again");
+      same_word_pair(FLOWLET_SET, FLOWLET_TAG, flows[1], flows[0], "two flows whose entries were taken");
+    end
+    $display("NOTE flowlet words read right behind their writes in 24 pairs");
+  endtask
+
+  // Operations after idle stretches, each on another row, way or set than
+  // the one before. The gaps of 700 and 2500 cycles hold scrubs too, and
+  // the flows stay live at the largest gap.
+  localparam int IDLE_SET_A = 26;
+  localparam int IDLE_SET_B = 27;
+
+  task automatic idle_gaps();
+    logic [22:0] tag_a;
+    logic [22:0] tag_b;
+    logic [22:0] tag_c;
+    logic [19:0] flow_b;
+    logic [19:0] flow_c;
+    int          gaps [4];
+
+    gaps = '{40, 100, 700, 2500};
+    tag_a = 23'h0A_AAAA;
+    tag_b = 23'h0B_BBBB;
+    tag_c = 23'h0C_CCCC;
+    wait_idle();
+    cfg_gap = GAP_LIMIT;
+    repeat (4) step();
+    heat(IDLE_SET_A, tag_a);
+    heat(IDLE_SET_B, tag_b);
+    heat(IDLE_SET_A, tag_c);
+    flow_b = fresh_flow();
+    flow_c = fresh_flow();
+    probe(IDLE_SET_B, tag_b, "flow to return after idle");
+    wait_ack_room();
+    drive_ack(IDLE_SET_A, tag_c, 5, 1'b0, 1'b0, 16'd0);
+    step();
+    wait_lookup_room();
+    drive_lookup(IDLE_SET_B, tag_b, flow_b, "flow set on another set");
+    step();
+    wait_lookup_room();
+    drive_lookup(IDLE_SET_A, tag_c, flow_c, "flow set on another way");
+    step();
+    read_status("status before the idle gaps");
+
+    foreach (gaps[g]) begin
+      drive_ack_sample(IDLE_SET_A, tag_a, random_below(PATHS), 1'b0, g % 2 == 1, g != 2, 16'd0);
+      step();
+      repeat (gaps[g]) step();
+      drive_lookup(IDLE_SET_B, tag_b, fresh_flow(), $sformatf("new flow on another set after %0d idle cycles", gaps[g]));
+      step();
+      repeat (gaps[g]) step();
+      drive_lookup(IDLE_SET_A, tag_c, flow_c, $sformatf("live flow on another way after %0d idle cycles", gaps[g]));
+      step();
+      repeat (gaps[g]) step();
+      drive_ack(IDLE_SET_A, tag_c, random_below(PATHS), 1'b0, 1'b0, 16'd0);
+      step();
+      repeat (gaps[g]) step();
+      drive_lookup(IDLE_SET_A, tag_a, fresh_flow(), $sformatf("new flow on the other way after %0d idle cycles", gaps[g]));
+      step();
+      repeat (gaps[g]) step();
+      drive_lookup(IDLE_SET_B, tag_b, flow_b, $sformatf("live flow on another set after %0d idle cycles", gaps[g]));
+      step();
+      read_status($sformatf("status after gaps of %0d cycles", gaps[g]));
+      repeat (gaps[g]) step();
+      read_status($sformatf("second status read after %0d idle cycles", gaps[g]));
+    end
+    cfg_gap = 16'd16;
+    repeat (4) step();
+    $display("NOTE operations and status reads after idle gaps of 40 to 2500 cycles");
+  endtask
+
+  // Both queues kept full, with arrivals from both streams in one cycle in
+  // either order, so that every queue entry is written and read many times.
+  // An entry freed by an issue is filled again in the next cycle, so a full
+  // queue holds at least three operations in every cycle.
+  // Then the response credits are held: exactly six lookups issue, and the
+  // full queues stall behind the seventh until the credits come back.
+  localparam logic [22:0] QUEUE_TAGS [4] = '{23'h01_1111, 23'h02_2222, 23'h03_3333, 23'h04_4444};
+
+  function automatic void queue_op(input bit is_lookup, input logic [19:0] flows [6]);
+    int dest;
+    dest = random_below(4);
+    if (is_lookup)
+      drive_lookup(20 + dest / 2, QUEUE_TAGS[dest], chance(30) ? flows[random_below(6)] : fresh_flow(), "lookup in full queues");
+    else
+      drive_ack(20 + dest / 2, QUEUE_TAGS[dest], random_below(PATHS), chance(40), chance(20), 16'(random32()));
+  endfunction
+
+  task automatic fill_queues(input int cycles, input logic [19:0] flows [6], inout int full_cycles, inout bit order [$]);
+    longint start;
+    bit     ack_room;
+    bit     lookup_room;
+    start = cycle_count;
+    while (cycle_count < start + cycles) begin
+      ack_room = acks_sent - ack_credits < QUEUE_DEPTH;
+      lookup_room = lookups_sent - lkp_credits < QUEUE_DEPTH;
+      if (ack_room && lookup_room) begin
+        lkp_first = chance(50);
+        queue_op(lkp_first, flows);
+        queue_op(!lkp_first, flows);
+        order.push_back(lkp_first);
+        order.push_back(!lkp_first);
+      end else if (ack_room) begin
+        queue_op(1'b0, flows);
+        order.push_back(1'b0);
+      end else if (lookup_room) begin
+        queue_op(1'b1, flows);
+        order.push_back(1'b1);
+      end
+      step();
+      lkp_first = 1'b0;
+      if (ack_credits > acks_sent || lkp_credits > lookups_sent) fail("more credits than operations");
+      if (acks_sent - ack_credits >= QUEUE_DEPTH - 1 && lookups_sent - lkp_credits >= QUEUE_DEPTH - 1) full_cycles++;
+    end
+  endtask
+
+  task automatic full_queues();
+    logic [19:0] flows [6];
+    bit          order [$];
+    int          full_cycles;
+    int          first_checks;
+    int          first_acks;
+    int          first_lookups;
+    int          lookups_ahead;
+    int          acks_ahead;
+
+    foreach (flows[f]) flows[f] = fresh_flow();
+    wait_idle();
+    full_cycles = 0;
+    fill_queues(240, flows, full_cycles, order);
+    wait_idle();
+    if (full_cycles < 230) fail($sformatf("bench: both queues full in only %0d of 240 cycles", full_cycles));
+
+    hold_credits = 1'b1;
+    order.delete();
+    first_checks = checks;
+    first_acks = ack_credits;
+    first_lookups = lkp_credits;
+    full_cycles = 0;
+    fill_queues(160, flows, full_cycles, order);
+    lookups_ahead = 0;
+    acks_ahead = 0;
+    foreach (order[i]) begin
+      if (order[i]) lookups_ahead++;
+      if (lookups_ahead > RSP_CREDITS) break;
+      if (!order[i]) acks_ahead++;
+    end
+    for (int wait_round = 0; wait_round < 2; wait_round++) begin
+      if (lkp_credits - first_lookups != RSP_CREDITS || checks - first_checks != RSP_CREDITS)
+        fail($sformatf("%0d lookups issued and %0d answered with the response credits out, not %0d",
+                       lkp_credits - first_lookups, checks - first_checks, RSP_CREDITS));
+      if (ack_credits - first_acks != acks_ahead)
+        fail($sformatf("%0d acknowledgments issued ahead of the seventh lookup, not %0d", ack_credits - first_acks,
+                       acks_ahead));
+      repeat (400) step();
+    end
+    if (full_cycles < 150) fail($sformatf("bench: both queues full in only %0d of 160 cycles", full_cycles));
+    hold_credits = 1'b0;
+    wait_idle();
+    $display("NOTE full queues drained, %0d acknowledgments ahead of the stalled lookup", acks_ahead);
+  endtask
+
+  // Every word gets an old entry (past the scrub's age) and a young one,
+  // the young one in entry 0 of odd words and entry 1 of even words, on a
+  // path that changes from word to word. A whole scrub pass then runs in an
+  // idle bank, so that each word's scrub comes between its lookups and must
+  // keep the young entry's path. Each word is then looked up back to back:
+  // the young flow live on its path, then the old flow past the gap.
+  localparam int SCRUB_PASS_CYCLES = 34304;
+
+  function automatic logic [19:0] young_flow(input int word);
+    return {12'h5C3, 8'(word)};
+  endfunction
+
+  function automatic logic [19:0] old_flow(input int word);
+    return {12'h3A5, 8'(word)};
+  endfunction
+
+  task automatic scrub_between_lookups();
+    logic [22:0] tags [PATHS];
+    int          live_count;
+
+    wait_idle();
+    cfg_gap = GAP_LIMIT;
+    repeat (4) step();
+    for (int p = 0; p < PATHS; p++) begin
+      tags[p] = 23'h40_0000 + 23'(p * 257);
+      for (int q = 0; q < PATHS; q++) begin
+        if (q == p) continue;
+        wait_ack_room();
+        drive_ack(8 + p, tags[p], q, 1'b1, 1'b0, 16'd800);
+        step();
+      end
+    end
+
+    for (int w = 1; w < FLOWLET_WORDS; w += 2) begin
+      wait_lookup_room();
+      drive_lookup(8 + w % 8, tags[w % 8], young_flow(w), "flow to be renewed");
+      step();
+    end
+    for (int w = 0; w < FLOWLET_WORDS; w++) begin
+      wait_lookup_room();
+      drive_lookup(8 + (w + 3) % 8, tags[(w + 3) % 8], old_flow(w), "flow to grow old");
+      step();
+    end
+    wait_idle();
+    advance_to_tick(true_tick + SCRUB_AGE + 1000);
+    for (int w = 0; w < FLOWLET_WORDS; w++) begin
+      wait_lookup_room();
+      drive_lookup(8 + w % 8, tags[w % 8], young_flow(w), "young flow");
+      step();
+    end
+    wait_idle();
+
+    repeat (SCRUB_PASS_CYCLES) step();
+    live_count = 0;
+    for (int w = 0; w < FLOWLET_WORDS; w++) begin
+      wait_lookup_room();
+      drive_lookup(8 + w % 8, tags[w % 8], young_flow(w), "young flow after a scrub pass");
+      if (!expected_data[expected_data.size() - 1][16]) live_count++;
+      step();
+      wait_lookup_room();
+      drive_lookup(8 + (w + 3) % 8, tags[(w + 3) % 8], old_flow(w), "old flow after a scrub pass");
+      step();
+    end
+    wait_idle();
+    if (live_count != FLOWLET_WORDS) fail($sformatf("bench: %0d young flows predicted live", live_count));
+    cfg_gap = 16'd16;
+    repeat (4) step();
+    $display("NOTE young and old entries of every word across a scrub pass");
+  endtask
+
+  task automatic clock_gate_phases();
+    resets_in_traffic();
+    set_conflicts();
+    flowlet_back_to_back();
+    idle_gaps();
+    full_queues();
+    read_status("status after the full queues");
+    reset_bank(2);
+    scrub_between_lookups();
+    read_status("status after the scrub pass");
+    if (ack_credits != acks_sent) fail($sformatf("%0d ack credits for %0d acknowledgments", ack_credits, acks_sent));
+    if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
+  endtask
+
   localparam longint START_TICK = 100;
   localparam longint GAP_TICK = 1100;
   localparam longint IDLE_TICK = 300;
@@ -720,6 +1344,10 @@ module pct_bank_tb;
     if (ack_credits != acks_sent) fail($sformatf("%0d ack credits for %0d acknowledgments", ack_credits, acks_sent));
     if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
     if (expected_data.size() != 0) fail($sformatf("%0d lookups never answered", expected_data.size()));
+
+    // Resets, set conflicts, idle gaps, full queues and a scrub pass
+    clock_gate_phases();
+
     $display("NOTE %0d lookups checked over %0d cycles", checks, cycle_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
