@@ -73,7 +73,7 @@ $(BANK_DEF) $(BANK)/3_place.odb &: $(BANK)/2_2_pdn.odb flow/pct_bank/place.tcl f
 
 # Clock tree and timing repair, outside CI
 cts: $(BANK)/4_cts.odb
-$(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl $(BANK_STAGE_COMMON)
+$(BANK)/4_cts.odb: $(BANK_DEF) flow/pct_bank/cts.tcl $(BANK_STAGE_COMMON) flow/common/scan.tcl
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/cts.tcl 2>&1 | tee $(BANK)/4_cts.log
 	test -f $@
 

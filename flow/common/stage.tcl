@@ -48,3 +48,20 @@ proc write_final_layout {} {
     }
     puts [format "wire length: %.0f um" [ord::dbu_to_microns $length]]
 }
+
+# Whether a clock net reaches its port through buffers and inverters alone, with no clock gate
+proc on_free_clock {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
+        set input "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        set net $input
+    }
+    return 0
+}

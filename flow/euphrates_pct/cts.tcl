@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/../common/scan.tcl
 read_db $build/3_place.odb
 prepare_design
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -32,6 +33,22 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set added [expr {[llength [$block getInsts]] - $count}]
 set count [llength [$block getInsts]]
 puts "tree: $added buffers"
+
+# Scan chains by leaf
+# Stitched by place, links between leaves of the egress queues' gated branches and the rest
+# took most of the hold buffers. The chains keep their ports and clocks and are stitched
+# again leaf by leaf, out along the south strip and back along the north one.
+set core_flops {}
+foreach cell [all_registers -clock clk -cells] {
+    lappend core_flops [get_full_name $cell]
+}
+set register_port_flops {}
+foreach cell [all_registers -clock reg_clk -cells] {
+    lappend register_port_flops [get_full_name $cell]
+}
+set synchronizers {*_sync.stages*}
+restitch_scan_chains_by_leaf {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} $core_flops $synchronizers y
+restitch_scan_chains_by_leaf {scan_in[18]} {scan_out[18]} $register_port_flops $synchronizers y
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1

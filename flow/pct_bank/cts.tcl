@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/../common/scan.tcl
 read_db $build/3_place.odb
 prepare_design
 
@@ -16,52 +17,27 @@ detailed_placement
 # Clock wires go on M5, whose resistance is a third of the platform's average.
 set_wire_rc -clock -layer M5
 
-# Memory clock pins
-# The tree builder would give the memories a tree of their own, balanced apart from the
-# registers. Their clock pins are taken off before the tree and hung on the register tree's
-# nearest leaf after it.
-set block [ord::get_db_block]
-set memory_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $pin
-    $pin disconnect
-}
-
 # Tree
 # The skew bound keeps the builder from spending skew on timing, and the port registers
-# within reach of the mean arrival that the budgets count from.
+# within reach of the mean arrival that the budgets count from. Each memory's clock pin hangs
+# on the clock gate beside it, so the builder sees only the gate and balances the memories
+# with the registers rather than on a tree of their own.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 30
 
-# Leaves of the register tree and their drivers' places
-set leaves {}
+# Scan chains by leaf
+# Most flops now sit behind the group gates, so chains stitched by place would link leaves of
+# different latency at nearly every step. They are stitched again leaf by leaf, north through
+# the west half and back south through the east half.
+set block [ord::get_db_block]
+set chain_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves $net]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found x y
-    dict set leaves $net [list $x $y]
-}
-foreach pin $memory_clocks {
-    lassign [$pin getAvgXY] found x y
-    set nearest ""
-    set distance inf
-    dict for {net place} $leaves {
-        set length [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$length < $distance} {
-            set nearest $net
-            set distance $length
-        }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend chain_flops [$inst getName]
     }
-    $pin connect $nearest
-    puts [format "clock: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$nearest getName] \
-        [ord::dbu_to_microns $distance]]
 }
+restitch_scan_chains_by_leaf {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} $chain_flops {} x
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1

@@ -11,6 +11,33 @@ prepare_design
 # stage's logic together without crowding the channels beside the memory pins.
 global_placement -timing_driven -routability_driven -density 0.62
 
+# Memory clock gates
+# Each gate goes beside its memory's clock pin, just past the halo on the logic side, so that
+# the gated clock net stays a stub and the gate sits at the end of the tree branch feeding it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set gap [ord::microns_to_dbu 2.5]
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    set pin [$memory findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "placement: [$memory getName] has no clock gate of its own"
+    }
+    set gate [$driver getInst]
+    lassign [$pin getAvgXY] found x y
+    set box [$memory getBBox]
+    set width [[$gate getMaster] getWidth]
+    if {[$box xMax] < $middle_x} {
+        set x [expr {[$box xMax] + $gap}]
+    } else {
+        set x [expr {[$box xMin] - $gap - $width}]
+    }
+    $gate setLocation $x $y
+    puts [format "placement: %s beside %s" [$gate getName] [$memory getName]]
+}
+
 # Scan chains by place
 # The logic stands in a tall column between the memories, and the scan pins at its south-west
 # corner. Each chain goes north and comes back, so that neither end is far from its pin.

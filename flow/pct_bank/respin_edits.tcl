@@ -260,8 +260,10 @@ dict for {name gate} $gates {
 lassign [respin_nearest $flops $flop_point $taken] flop flop_distance
 if {$flop eq ""} { respin_fail "no free spare scan flop" }
 
-# Its neighbour: the nearest base scan flop whose output feeds the next scan input directly.
-# The new flop takes the neighbour's clock leaf and scan enable and enters the chain after it.
+# Its neighbour: the nearest base scan flop on the free clock whose output feeds the next scan
+# input directly. The new flop takes the neighbour's clock leaf and scan enable and enters the
+# chain after it. A leaf behind a clock gate would pass no edge to set or clear the bit on an
+# idle bank.
 set box [$flop getBBox]
 set flop_center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 set neighbour ""
@@ -270,6 +272,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set qn [[$inst findITerm QN] getNet]
     if {$qn eq "NULL"} continue
+    if {![on_free_clock [[$inst findITerm CLK] getNet]]} continue
     set feeds 0
     foreach iterm [$qn getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { set feeds 1 }
