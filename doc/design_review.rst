@@ -521,6 +521,93 @@ through them.
        times all eight.
      - the respin's top sign-off
 
+Review of the clock gating
+--------------------------
+
+Release 1.1 gates the clocks of the bank's memories and register groups and
+stitches the chains of both levels again after the tree (doc/plan.rst,
+"Clock gating"). This changes the clocking of the frozen RTL, because the
+power run of release 1.0 (run 17) put 29.5 mW of a bank's 63.5 mW in the
+memories' clock pins, flops and tree, nearly all of it clocking state that
+holds. A reviewer with no part in the design got the requirements and the
+plan with the clock gating and the tree plan added, and worked cases through
+them before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1
+     - The respin's sticky flop joins the leaf of the nearest scan flop,
+       which is now gated in nine cases of ten. On a lane or U-stage leaf no
+       edge comes in the cycle that sets the bit, and on the pending flowlet
+       leaf a read of an idle bank does not clear it.
+     - high
+     - The ECO joins the flop to a leaf of the free clock only
+       (``on_free_clock`` in the flow), and the plan says so.
+     - the respin's ECO log; ``respin_status``
+   * - 8.2
+     - The plan said that in a read cycle every macro reads for the
+       operation that issues in it, which would put the late issue decision
+       on the memory gates' enables.
+     - medium
+     - No change to the design: ``ce_in`` is already a read cycle with a
+       request present, a write pending or clearing, all from registers.
+       The plan now states it.
+     - the gates' enable checks in sign-off's ``slack``
+   * - 8.3
+     - "An operation in M" could be read as a request only. A scrub after
+       an idle time would then take the flowlet word of the last lookup and
+       write its entries into another word.
+     - medium
+     - The U-stage enable is an acknowledgment, lookup or scrub in M, as
+       built. The plan now says so.
+     - unit bench, scrub after an idle time
+   * - 8.4
+     - No latency relation between gated and free leaves was set. Gated
+       leaves later than free ones cost hold on port registers into queue
+       entries and setup from the tree into the response register.
+     - medium
+     - The tree builder balances the gates' subtrees within its 30 ps
+       bound. The memories' gates are left to it too, since hung on a leaf
+       by hand they put the memories' clocks 250 ps late. Hold buffers are
+       counted against release 1.0, and flat timing runs on the gated
+       layouts.
+     - ``flat-timing``; runs/ hold buffer table
+   * - 8.5
+     - The bank's chains, stitched by place, would link gated and free
+       leaves at nearly every step, as the top's did in release 1.0.
+     - medium
+     - The bank's chains are stitched again after its tree, leaf by leaf,
+       like the top's.
+     - ``scan-sim-bank``; hold buffer table
+   * - 8.6
+     - A chain that visits the leaves once along the strip ends at the far
+       end of the die, about 900 um from its scan output.
+     - low
+     - Each chain runs out along one half of the layout and back along the
+       other, so both ends lie beside the scan ports.
+     - ``scan-sim-top``; the routed top
+   * - 8.7
+     - Links between ``clk`` and ``reg_clk`` flops are not covered by the
+       lockup rule.
+     - low
+     - No change: the ``reg_clk`` flops keep a chain of their own and no
+       chain changes clock (``check_scan.py``).
+     - ``check-floorplan``
+   * - 8.8
+     - The kit's behavioural model of the memories makes ``rd_out``
+       unknown on an edge with ``ce_in`` low rather than holding it.
+     - low
+     - The argument does not depend on it, since read data is read only in
+       the cycle after an enabled read. The plan now says so.
+     - the locked benches on the gated RTL
+
 Open items
 ----------
 

@@ -588,6 +588,130 @@ register and a bank register the two arrivals differ by at most 31 ps at SS
 and 32 ps at FF, inside the 60 ps that the spine budget allows
 (``make flat-timing`` on the layouts of runs 10 and 12).
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 drew 63.5 mW a bank at TT on the sustained workload, of which
+34 mW is the memories' stated power. The rest is mostly clock. The memories'
+Liberty models charge 1.345 pJ on every clock edge whatever ``ce_in`` is,
+which came to 21.9 mW a bank, and the 3,187 scan flops and their tree drew
+5.4 mW although a bank takes an operation in only about one cycle in four on
+that workload. From release 1.1 the bank gates the clock of each memory and
+of every register group that loads at most once a slot. The top's own gates
+(ingress queues, response queues, spine buses) are as before.
+
+Every gate is an ASAP7 integrated clock gate in the ``pct_clock_gate``
+wrapper, with ``scan_en`` on its test enable, so a shift clocks every flop
+and every memory. The gate latches its enable while the clock is low, so a
+group clocked through it loads at exactly the edges where the enable was true
+in the cycle before, as ``if (enable) q <= d`` would. The rule for each
+group is that its enable is true in every cycle in which the ungated design
+loads a value that is read later. Extra loads are harmless, because every
+gated group is a pipeline or storage register whose value is read only after
+a load that the enable covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+   * - each memory (9)
+     - memory clock pin
+     - 1 each
+     - the memory's own ``ce_in``: a read cycle with a request present
+       (the flowlet memory: a lookup candidate or a scrub pending), a
+       write pending, or clearing
+   * - ack and lookup queue entries
+     - 51 and 86 an entry
+     - 1 an entry (8)
+     - push into that entry
+   * - M stage fields
+     - about 100
+     - 1
+     - read cycle with a request present or a scrub pending
+   * - U stage row, tags and fields
+     - 256 and about 270
+     - 2
+     - an acknowledgment, lookup or scrub in M
+   * - pending row and pending tags
+     - 256 and 104
+     - 2
+     - an operation in U, reset or clearing
+   * - scorer products and sums
+     - 52 and 35 a scorer
+     - 2 a scorer (16)
+     - a lookup in U (products) or in S2 (sums); with four scorers also the
+       second pass
+   * - lookup lanes, one gate a stage
+     - 104 a stage
+     - 4 (6 with four scorers)
+     - a lookup or scrub in the stage that feeds it
+   * - minimum tree
+     - about 100
+     - 1
+     - a lookup or scrub in T1 or T2 (any lane stage with four scorers)
+   * - pending flowlet word
+     - 64
+     - 1
+     - a lookup or scrub in D, reset or clearing
+
+Scrubs pass their kept path through the tree's current-path registers, so the
+tree and the lanes are enabled for scrubs as well as lookups. The bank's
+boundary registers (port registers, credits, response registers, status),
+the issue and slot control and the tie-rule switch stay on the free clock.
+The boundary registers then keep the 60 ps boundary budget of the spine
+without counting a gate's delay, and the tie-rule switch loads in the first
+cycle after reset, before any lookup reaches the tree.
+
+The memory gates rest on the macro model. In the cycle before an edge the
+gate and the macro see the same enable. Where it is high the edge passes and
+the macro reads or writes as before. Where it is low the macro, ungated,
+would neither read nor write its memory, and its read data is read only in
+the M cycle that follows an enabled read. So a held-back edge changes nothing
+that the bank reads, whether the macro holds ``rd_out`` at such an edge (our
+model) or makes it unknown (the kit's behavioural model). This holds for all
+three memory types, which share one model of the port, and it includes the
+write cycle that follows a read of the same row, since the reading operation
+has already captured ``rd_out`` at the edge that writes.
+
+The gates of a group stand next to the flops or memory that they drive.
+The tree builder treats each register group's gate as a sink, builds a
+subtree behind it, and balances the gated subtrees against the free leaves
+within its skew bound of 30 ps. What it leaves is repaired for hold, and
+the hold buffers of both levels are counted against release 1.0. The memory gates are placed beside their memory's clock
+pin. Release 1.0 took the memories' clock pins off before the tree and hung
+them on the nearest leaf after it, since the builder gives macros a tree of
+their own. Behind a gate the builder sees only the gate's clock pin, so the
+memories are balanced with the registers. Hung on a leaf by hand instead, the
+gates brought the memories' clocks 250 ps after the registers' and needed
+3,400 hold buffers in the bank. Gate enables leave registers of the free clock. Their setup and
+hold at the gates are library checks of the integrated clock gate, which
+sign-off's slack includes at SS and FF in both modes.
+
+Every enable above is known a cycle ahead from registers, so none is
+derived from the issue decision itself, which is late. A memory reads in
+every read cycle with a request present, whether or not the request issues,
+because a read that issues nothing is harmless.
+
+The respin's sticky status flop joins a leaf of the free clock, next to the
+status register, since a gated leaf would pass no edge for a set or a clear
+on an idle bank.
+
+In release 1.0 the top's chains were stitched by place after global
+placement. About 1,700 of the top's 4,447 hold buffers then sat in front of
+scan inputs, mostly on links from the egress queues' gated leaves to flops on
+other leaves, clocked up to 31 ps apart at FF. From release 1.1 the chains of both
+levels are stitched again once the tree is built, leaf by leaf. Each chain
+keeps its ports and its clock. The leaves are taken in a loop that starts and
+ends beside the scan ports, out along one half of the layout and back along
+the other (at the top along the south strip and back along the north one, in
+the bank north through the west half and back south through the east half),
+and the flops of a leaf follow in placement order, so almost every link joins
+two flops of one leaf. The few links between leaves are left to hold repair.
+The ``reg_clk`` flops keep a chain of their own, so no chain changes clock.
+
 RTL freeze and die outline
 --------------------------
 
