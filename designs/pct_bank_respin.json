@@ -2,6 +2,7 @@
   "top": "pct_bank",
   "files": [
     "build/respin/src/rtl/bank/*.sv",
+    "build/respin/src/rtl/common/pct_clock_gate.sv",
     "build/respin/src/rtl/common/pct_tie_low.sv"
   ],
   "inc": [],

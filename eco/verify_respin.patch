@@ -19,20 +19,22 @@
  
    // Register map
    localparam logic [7:0] ADDR_WEIGHT_ECN = 8'h00;
-@@ -43,8 +46,13 @@
+@@ -43,10 +46,15 @@
        ST_ECN:         return "ECN";
        ST_RTT_DROP:    return "RTT_DROP";
        ST_NEW_FLOWLET: return "NEW_FLOWLET";
 +      ST_ECN_SATURATED: return "ECN_SATURATED";
        default:        return "reserved";
      endcase
-+  endfunction
-+
-+  function automatic logic [15:0] status_counted(input logic [31:0] word);
-+    return {8'd0, word[15], word[6:0]};
    endfunction
  
++  function automatic logic [15:0] status_counted(input logic [31:0] word);
++    return {8'd0, word[15], word[6:0]};
++  endfunction
++
    // Destination fold
+   function automatic logic [8:0] dest_index(input logic [31:0] dest);
+     return dest[8:0] ^ dest[17:9] ^ dest[26:18] ^ {4'b0000, dest[31:27]};
 --- a/tb/euphrates_pct_tb.sv
 +++ b/tb/euphrates_pct_tb.sv
 @@ -685,6 +685,8 @@
@@ -79,7 +81,7 @@
  endmodule
 --- a/tests/pct_bank_tb.sv
 +++ b/tests/pct_bank_tb.sv
-@@ -246,6 +246,9 @@
+@@ -341,6 +341,9 @@
        age[e] = true_tick - entry_last[word][e];
        if (entry_valid[word][e] && entry_partial[word][e] == flow[19:8]) match = e;
      end
@@ -89,7 +91,7 @@
      if (match >= 0 && age[match] <= longint'(current.gap)) begin
        path = int'(entry_path[word][match]);
        new_flowlet = 1'b0;
-@@ -656,6 +659,8 @@
+@@ -1340,6 +1343,8 @@
        if (seen != idle_seen[i] + 65536 + 5) fail("bench: lookup missed its tick");
      end
  
@@ -98,7 +100,7 @@
      repeat (40) step();
      if (ack_credits != acks_sent) fail($sformatf("%0d ack credits for %0d acknowledgments", ack_credits, acks_sent));
      if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
-@@ -666,6 +671,8 @@
+@@ -1354,6 +1359,8 @@
      $finish;
    end
  
