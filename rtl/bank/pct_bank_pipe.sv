@@ -12,7 +12,7 @@ module pct_bank_pipe #(
 
   // Kept whole, because a lane may carry bits that only a metal-only change
   // reads (the low bits of the live record's ECN fraction).
-  (* keep *) logic [WIDTH-1:0] stage [STAGES];
+  (* keep *) logic [STAGES-1:0][WIDTH-1:0] stage;
 
   for (genvar index = 0; index < STAGES; index++) begin : g_stage
     logic stage_clk;

@@ -17,7 +17,7 @@ module pct_bank_queue #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
 
-  logic [WIDTH-1:0]         entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [COUNT_WIDTH-1:0]   count;
