@@ -62,6 +62,15 @@ through a two-flop synchronizer in its own domain, so the reset pins need no
 timing against the clocks beyond a bound of one period of their own clock
 from the pin to the synchronizer.
 
+Inside the block most of ``clk`` is gated. Each bank gates the clock of
+every memory by the memory's own enable and the clocks of its queue
+entries, pipeline fields, scorers, lanes and minimum tree by the pipeline's
+valid bits, and the top gates its ingress and response queues and spine
+buses. The gating changes nothing at the ports, and its timing is inside the
+block's models. Every gate passes every edge while ``scan_en`` is 1, so a
+shift clocks every flop and every memory, and the memories' contents are not
+kept across a shift.
+
 The two resets are independent, and each can be used alone.
 
 * ``rst_n`` alone resets the core: the destination table, the flowlet table,

@@ -70,7 +70,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock leaf after the tree"
 
 # The bank's own bench drives the tick directly, so it reaches the scrub and a 16-bit wrap
 [[extra_bench]]
