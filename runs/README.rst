@@ -194,6 +194,26 @@ README.
      - 0
      - 2,689 (bank), 2,845 (top)
 
+   * - 18
+     - 3c29632
+     - both levels, release 1.0 again
+     - ``--only`` power, IR and frozen runs on a rebuild of release 1.0: power by part, hold buffers, the top's IR drop traced
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - 2,689 (bank), 2,845 (top)
+   * - 19
+     - 409f38a
+     - both levels
+     - layouts with the clock gates; full sign-off runs of both levels
+     - bank +36.1, top +66.8 (sign-off, SS)
+     - 0
+     - bank +9.8, top +7.0 (sign-off, FF)
+     - none
+     - 0
+     - 2,687 (bank), 2,635 (top)
 
 Run 01: first bank placement
 ----------------------------
@@ -774,4 +794,168 @@ signoff/euphrates_pct.toml --release -j 8`` SIGNOFF PASS with 31 in
 2,226 s; each also held its figures to runs/signoff.csv (``record``). The
 respin's levels end in SIGNOFF OPEN, which a release run does not allow, so
 none was made for them.
+
+Run 18: release 1.0 measured again
+----------------------------------
+
+Release 1.1 recovers power, so release 1.0 was rebuilt from 3c29632 (its
+layouts equal run 17's) and measured by part with ``--only`` runs of the
+sign-off command and ``scripts/power_parts.py`` on each run's
+``power/instances.tsv``. The top's figure holds the eight banks at the power
+of the bank's own run, which the command adds to each bank instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW, TT, sustained workload)
+     - Bank
+     - Top's own
+   * - memories, stated power (``power.macro_mw``)
+     - 34.00
+     - 0
+   * - memories, Liberty internal power (1.345 pJ on every clock edge)
+     - 21.90
+     - 0
+   * - memories, Liberty leakage
+     - 1.16
+     - 0
+   * - scan flops
+     - 3.88
+     - 2.06
+   * - clock tree buffers
+     - 1.52
+     - 1.57
+   * - clock gates
+     - 0
+     - 0.03
+   * - hold buffers
+     - 0.16
+     - 0.55
+   * - the rest
+     - 0.89
+     - 2.94
+   * - sum
+     - 63.51
+     - 7.15 (515.27 with the banks)
+
+Hold repair names its buffers ``hold<N>``. The bank held 1,470 of them
+(122.4 um2, 4.6% of its cell area) and the top 4,447 (356.4 um2, 12.5%).
+
+The top's IR drop read 0.50% (VDD) and 0.40% (VSS) in run 12 and 1.51% and
+1.59% in runs 16 and 17. Nothing that feeds the check changed between the
+two runs: the feed points, the top's grid, ``scripts/feed_points.py``, the
+bank's grid and the limit are the same. What changed is the power the banks
+brought. A bank counts at the top with the power of its own sign-off run,
+and only of a run that read the bank's GDS; its Liberty views state no
+power, so without such a run a bank counts 0 mW. Run 12's IR figures came
+from the run whose ``levels`` check found no bank run on that GDS, so the
+top was judged on its own 7 mW. The same pair on one layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's inputs
+     - Power
+     - VDD
+     - VSS
+     - Worst drop
+   * - banks without a run on their GDS, as in run 12
+     - 7.15 mW
+     - 0.46%
+     - 0.59%
+     - clock buffers in the strips
+   * - banks with their own run, as in runs 16 and 17
+     - 515.27 mW
+     - 1.51%
+     - 1.59%
+     - the banks' supply connections (banks 5 and 6)
+
+.. code-block:: text
+
+   note: the power of pct_bank is only what Liberty and power.macro_mw state, if anything
+   pass drop/VDD: 0.461 % (at most 2), 3.23 mV at clkbuf_7_4__f_clk (414.45, 149.85)
+   note: each pct_bank counts with the 63.51 mW of its own run
+   pass drop/VDD: 1.5084 % (at most 2), 10.6 mV at u_bank_6 (730.92, 59.668)
+
+So 1.51% and 1.59% were right, and run 12's figures left out 98.6% of the
+block's current. Run 11's 0.48% and 0.46% at the 20 um pitch are close to
+the figure without banks and were most likely made the same way; that run
+was not repeated. A top IR figure counts only where its power note says
+that each bank counts with the power of its own run.
+
+The respun bank's frozen table counts ``cells_removed 2``. No item of the
+report names them. A comparison of the two final netlists names them: they
+are ``u_min_tree.u_tie_rule.u_tie`` and ``u_status.u_reserved.u_tie``, the
+two tie cells whose nets the change hands to a spare inverter (the tie
+rule's switch) and a spare buffer (bit 15). Both keep their place and
+master in the respun layout, with their one pin unconnected. The figure
+counts only cells with a connected pin, so the two drop out of it, while
+the placement item compares the place and master of every start cell and
+finds both unchanged.
+
+Run 19: layouts with the clock gates
+------------------------------------
+
+The first layouts with the gates hung each memory's gate on the nearest
+register leaf by hand, as release 1.0 hung the memories. The gates then
+brought the memories' clocks 250 ps after the registers', and the bank's
+tree step needed 3,445 hold buffers:
+
+.. code-block:: text
+
+   454.03 source latency g_way[2].u_tag_ram.u_macro/clk ^
+   -179.14 target latency row[12]$_DFF_P_/CLK ^
+   repair: 55 cells from setup repair, 3445 from hold repair
+
+Left to the tree builder, which sees only the gate's clock pin, the
+memories came out at 233 ps against registers at 178 to 244 ps, and hold
+repair took 1,124 buffers, as many as release 1.0's tree step. Some
+memory gates had also landed on leaves behind other gates; the free-clock
+test that prevents it now guards the respin's sticky flop.
+
+The first sign-off power run of that bank failed its workload on the
+final netlist (``response with no waiting lookup``), and the bank's unit
+bench on the netlist of each stage showed the placed netlist right and the
+tree's wrong. The new stitch after the tree had walked from a scan output
+back through a buffer whose output also fed logic, and hung the new last
+flop on it. The walk now stops at such a buffer, and the tree's netlist
+passes the bench. The equivalence check in CI proves only the placed
+netlist, so this was caught by the sign-off command's ``equiv`` and
+``gatesim`` on the final one. The command's RTL reader took the queue
+entries, written from one process each, as a memory; they are now packed
+arrays.
+
+On the layouts of 409f38a both levels passed every check but ``record``
+(new figures), the top's ``rebuilt`` (views not written) and ``levels``
+(the bank's verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (runs 17, 18)
+     - Run 19
+   * - bank power
+     - 63.5 mW
+     - 45.5 mW
+   * - block power
+     - 515.3 mW
+     - 371.0 mW
+   * - bank setup and hold
+     - +37.4 / +6.2 ps
+     - +36.1 / +9.8 ps
+   * - top setup and hold
+     - +83.4 / +10.8 ps
+     - +66.8 / +7.0 ps
+   * - hold buffers, bank and top's own
+     - 1,470 and 4,447
+     - 1,787 and 1,136
+   * - clock tree buffers, bank and top
+     - 78 and 408
+     - 225 and 466
+
+The top's chains, stitched again by leaf, cross between leaves 307 times,
+and its hold buffers fell to a quarter. The bank gained 317, most of them
+in the routing step's repair, as its 44 gates add subtrees that the builder
+balances within its 30 ps bound.
 
