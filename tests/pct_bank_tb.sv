@@ -84,7 +84,7 @@ module pct_bank_tb;
   int          next_id = 0;
   logic [31:0] random_state = 32'h2545_F491;
 
-  // Cycle of the first ready, and the parity of the read cycles
+  // Cycle of the first ready since the last reset, and the parity of the read cycles
   longint      ready_cycle = -1;
   int          read_parity = -1;
 
@@ -746,6 +746,7 @@ module pct_bank_tb;
       if (!ready) ready_fell = 1'b1;
     end
     if (!ready_fell) fail("ready still high four cycles after the reset");
+    ready_cycle = -1;
     while (!ready) begin
       step();
       if (cycle_count > released + 600) begin
@@ -1221,6 +1222,206 @@ module pct_bank_tb;
     $display("NOTE young and old entries of every word across a scrub pass");
   endtask
 
+  // Rising edges of each gated clock of the bank. A counter is bound into
+  // every clock gate cell and finds its gate by its instance path, which
+  // reads the same in the RTL and in a flattened netlist. The entries of
+  // one queue share a count, because a push loads one entry.
+  localparam int LANE_STAGES = (SCORERS == 8) ? 4 : 6;
+  localparam int TAG_RAM_GATE = 0;
+  localparam int DATA_RAM_GATE = TAG_RAM_GATE + WAYS;
+  localparam int FLOWLET_RAM_GATE = DATA_RAM_GATE + WAYS;
+  localparam int ACK_ENTRY_GATE = FLOWLET_RAM_GATE + 1;
+  localparam int LKP_ENTRY_GATE = ACK_ENTRY_GATE + 1;
+  localparam int M_GATE = LKP_ENTRY_GATE + 1;
+  localparam int ROW_GATE = M_GATE + 1;
+  localparam int U_GATE = ROW_GATE + 1;
+  localparam int TAG_PENDING_GATE = U_GATE + 1;
+  localparam int ROW_PENDING_GATE = TAG_PENDING_GATE + 1;
+  localparam int FLOWLET_PENDING_GATE = ROW_PENDING_GATE + 1;
+  localparam int TREE_GATE = FLOWLET_PENDING_GATE + 1;
+  localparam int PRODUCTS_GATE = TREE_GATE + 1;
+  localparam int SUM_GATE = PRODUCTS_GATE + SCORERS;
+  localparam int LANE_GATE = SUM_GATE + SCORERS;
+  localparam int GATES = LANE_GATE + LANE_STAGES;
+  localparam int GATE_CELLS = GATES + 2 * (QUEUE_DEPTH - 1);
+
+  longint gate_edges [GATES] = '{default: 0};
+  int     gate_cells = 0;
+
+  function automatic string gate_name(input int gate, input int entry);
+    if (gate < DATA_RAM_GATE) return $sformatf("g_way[%0d].u_tag_ram.u_gate", gate - TAG_RAM_GATE);
+    if (gate < FLOWLET_RAM_GATE) return $sformatf("g_way[%0d].u_data_ram.u_gate", gate - DATA_RAM_GATE);
+    if (gate >= LANE_GATE) return $sformatf("u_lanes.g_stage[%0d].u_gate", gate - LANE_GATE);
+    if (gate >= SUM_GATE) return $sformatf("g_scorer[%0d].u_scorer.u_sum_gate", gate - SUM_GATE);
+    if (gate >= PRODUCTS_GATE) return $sformatf("g_scorer[%0d].u_scorer.u_products_gate", gate - PRODUCTS_GATE);
+    case (gate)
+      FLOWLET_RAM_GATE:     return "u_flowlet_ram.u_gate";
+      ACK_ENTRY_GATE:       return (entry < 0) ? "u_ack_queue.g_entry[*].u_gate" : $sformatf("u_ack_queue.g_entry[%0d].u_gate", entry);
+      LKP_ENTRY_GATE:       return (entry < 0) ? "u_lkp_queue.g_entry[*].u_gate" : $sformatf("u_lkp_queue.g_entry[%0d].u_gate", entry);
+      M_GATE:               return "u_m_gate";
+      ROW_GATE:             return "u_row_gate";
+      U_GATE:               return "u_u_gate";
+      TAG_PENDING_GATE:     return "u_tag_pending_gate";
+      ROW_PENDING_GATE:     return "u_row_pending_gate";
+      FLOWLET_PENDING_GATE: return "u_flowlet_pending_gate";
+      default:              return "u_min_tree.u_gate";
+    endcase
+  endfunction
+
+  // A simulator may print an escaped name with its backslash and closing
+  // space, so both are dropped before the compare.
+  function automatic int gate_index(input string path);
+    string name;
+    int    entries;
+    name = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") name = {name, path.substr(i, i)};
+    end
+    gate_cells++;
+    for (int gate = 0; gate < GATES; gate++) begin
+      entries = (gate == ACK_ENTRY_GATE || gate == LKP_ENTRY_GATE) ? QUEUE_DEPTH : 1;
+      for (int entry = 0; entry < entries; entry++) begin
+        if (name == {"pct_bank_tb.dut.", gate_name(gate, entries > 1 ? entry : -1), ".u_icg.u_edges"}) return gate;
+      end
+    end
+    fail($sformatf("bench: clock gate %s is not counted", name));
+    return -1;
+  endfunction
+
+  // Edges that the enables of the plan's clock gating table give for whole
+  // operations in a drained bank out of clearing. A gate passes one edge for
+  // each cycle in which its enable is true, and every operation here issues
+  // in the first read cycle in which it is present.
+  function automatic void expected_edges(input int scrubs, input int lookups, input int acks,
+                                         input int row_writes [WAYS], output longint expected [GATES]);
+    int tag_operations;
+    int lane_operations;
+    tag_operations = lookups + acks;
+    lane_operations = lookups + scrubs;
+
+    // Memories: a read in the issue cycle, then the write cycles that follow.
+    // Every acknowledgment and lookup writes the tags of all four ways, and
+    // the row of its way only for an acknowledgment or a miss. Lookups and
+    // scrubs read the flowlet word and write it back after D.
+    for (int w = 0; w < WAYS; w++) begin
+      expected[TAG_RAM_GATE + w] = 2 * tag_operations;
+      expected[DATA_RAM_GATE + w] = tag_operations + row_writes[w];
+    end
+    expected[FLOWLET_RAM_GATE] = 2 * lane_operations;
+
+    // Queue entries: the push of each arrival
+    expected[ACK_ENTRY_GATE] = acks;
+    expected[LKP_ENTRY_GATE] = lookups;
+
+    // M fields in the issue cycle, U row and fields with the operation in M
+    expected[M_GATE] = tag_operations + scrubs;
+    expected[ROW_GATE] = tag_operations + scrubs;
+    expected[U_GATE] = tag_operations + scrubs;
+
+    // Pending row and tags with an acknowledgment or lookup in U
+    expected[TAG_PENDING_GATE] = tag_operations;
+    expected[ROW_PENDING_GATE] = tag_operations;
+
+    // Scorers load once a lookup a pass, and never for a scrub
+    for (int s = 0; s < SCORERS; s++) begin
+      expected[PRODUCTS_GATE + s] = (SCORERS == 8 ? 1 : 2) * lookups;
+      expected[SUM_GATE + s] = (SCORERS == 8 ? 1 : 2) * lookups;
+    end
+
+    // Lanes, tree and pending flowlet word carry lookups and scrubs. Each
+    // lane stage loads once an operation. The tree loads in T1 and T2, or
+    // in all six lane stages with four scorers. The pending word loads in D.
+    for (int k = 0; k < LANE_STAGES; k++) expected[LANE_GATE + k] = lane_operations;
+    expected[TREE_GATE] = (SCORERS == 8 ? 2 : LANE_STAGES) * lane_operations;
+    expected[FLOWLET_PENDING_GATE] = lane_operations;
+  endfunction
+
+  function automatic void check_edges(input string window, input longint start [GATES], input longint expected [GATES]);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_edges[gate] - start[gate] != expected[gate])
+        fail($sformatf("%s: %s passed %0d clock edges, expected %0d", window, gate_name(gate, -1),
+                       gate_edges[gate] - start[gate], expected[gate]));
+    end
+  endfunction
+
+  // Scrubs come due every 64 slots from the first slot after clearing,
+  // which is the first cycle of ready, and an idle bank issues each in the
+  // slot in which it is due. A window starts 16 cycles after such an issue,
+  // once the scrub's last edge (its flowlet write) has passed, so that every
+  // scrub it counts lies wholly inside it.
+  localparam int SCRUB_CYCLES = 128;
+  localparam int IDLE_SCRUBS = 8;
+  localparam int QUIET_CYCLES = 16;
+
+  function automatic longint scrubs_before(input longint cycle);
+    return (cycle - ready_cycle) / SCRUB_CYCLES;
+  endfunction
+
+  task automatic wait_after_scrub();
+    longint issue;
+    issue = ready_cycle + SCRUB_CYCLES * (scrubs_before(cycle_count) + 1);
+    while (cycle_count < issue + QUIET_CYCLES) step();
+  endtask
+
+  function automatic int model_way(input int set, input logic [22:0] tag);
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_valid[set][w] && way_tag[set][w] == tag) return w;
+    end
+    return -1;
+  endfunction
+
+  // The short window lies between two scrubs: a lookup that hits, and 48
+  // cycles later an acknowledgment that misses on another set, each on its
+  // own, all done within 100 cycles.
+  localparam int GATE_LOOKUP_SET = 44;
+  localparam int GATE_ACK_SET = 45;
+  localparam logic [22:0] GATE_LOOKUP_TAG = 23'h6C_3A11;
+  localparam logic [22:0] GATE_ACK_TAG = 23'h1E_77C4;
+  localparam int ACK_DELAY = 48;
+  localparam int SHORT_WINDOW = 100;
+
+  task automatic gated_clock_edges();
+    longint start [GATES];
+    longint expected [GATES];
+    longint start_cycle;
+    int     row_writes [WAYS];
+    int     scrubs;
+
+    if (gate_cells != GATE_CELLS) fail($sformatf("bench: %0d clock gate cells counted, not %0d", gate_cells, GATE_CELLS));
+
+    // Idle window: scrubs alone
+    wait_idle();
+    wait_after_scrub();
+    start = gate_edges;
+    start_cycle = cycle_count;
+    repeat (IDLE_SCRUBS * SCRUB_CYCLES) step();
+    scrubs = int'(scrubs_before(cycle_count) - scrubs_before(start_cycle));
+    row_writes = '{default: 0};
+    expected_edges(scrubs, 0, 0, row_writes, expected);
+    check_edges($sformatf("idle window of %0d scrubs", scrubs), start, expected);
+
+    // Short window: one lookup and one acknowledgment, no scrub
+    send_ack(GATE_LOOKUP_SET, GATE_LOOKUP_TAG, 2, 1'b1);
+    wait_idle();
+    if (model_way(GATE_ACK_SET, GATE_ACK_TAG) >= 0) fail("bench: the short window's acknowledgment would hit");
+    wait_after_scrub();
+    start = gate_edges;
+    start_cycle = cycle_count;
+    drive_lookup(GATE_LOOKUP_SET, GATE_LOOKUP_TAG, fresh_flow(), "lookup in the short gate window");
+    repeat (ACK_DELAY) step();
+    drive_ack(GATE_ACK_SET, GATE_ACK_TAG, 6, 1'b0, 1'b0, 16'd500);
+    repeat (SHORT_WINDOW - ACK_DELAY) step();
+    if (scrubs_before(cycle_count) != scrubs_before(start_cycle)) fail("bench: a scrub in the short gate window");
+    if (expected_data.size() != 0) fail("bench: the short gate window ended before its response");
+    if (ack_credits != acks_sent || lkp_credits != lookups_sent) fail("bench: the short gate window ended before its credits");
+    row_writes = '{default: 0};
+    row_writes[model_way(GATE_ACK_SET, GATE_ACK_TAG)] = 1;
+    expected_edges(0, 1, 1, row_writes, expected);
+    check_edges("window of one lookup and one acknowledgment", start, expected);
+    $display("NOTE gated clock edges over %0d idle cycles with %0d scrubs, and around one lookup and one acknowledgment",
+             IDLE_SCRUBS * SCRUB_CYCLES, scrubs);
+  endtask
+
   task automatic clock_gate_phases();
     resets_in_traffic();
     set_conflicts();
@@ -1231,6 +1432,8 @@ module pct_bank_tb;
     reset_bank(2);
     scrub_between_lookups();
     read_status("status after the scrub pass");
+    gated_clock_edges();
+    read_status("status after the gated clock windows");
     if (ack_credits != acks_sent) fail($sformatf("%0d ack credits for %0d acknowledgments", ack_credits, acks_sent));
     if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
   endtask
@@ -1363,3 +1566,20 @@ module pct_bank_tb;
   end
 
 endmodule
+
+// Rising edges of one clock gate of the bank under test
+module pct_bank_gate_edges (
+  input logic gated_clk
+);
+
+  int gate;
+
+  initial gate = pct_bank_tb.gate_index($sformatf("%m"));
+
+  always @(posedge gated_clk) begin
+    if (gate >= 0) pct_bank_tb.gate_edges[gate]++;
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R pct_bank_gate_edges u_edges (.gated_clk(GCLK));
