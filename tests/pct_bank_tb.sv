@@ -97,10 +97,16 @@ module pct_bank_tb;
   logic [7:0]  expected_seq[$];
   string       expected_label[$];
 
+  // Time of the last rising edge of clk, set before the edge so that a gate
+  // sees it already updated whatever the order of its processes.
+  realtime     clk_rise_time = -1.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0);
+      clk_rise_time = $realtime;
+      clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
     end
   end
@@ -1572,12 +1578,23 @@ module pct_bank_gate_edges (
   input logic gated_clk
 );
 
-  int gate;
+  int    gate;
+  string gate_path;
 
-  initial gate = pct_bank_tb.gate_index($sformatf("%m"));
+  initial begin
+    gate_path = $sformatf("%m");
+    gate_path = gate_path.substr(0, gate_path.len() - 9);
+    gate = pct_bank_tb.gate_index($sformatf("%m"));
+  end
 
+  // The bench's own clk is the reference, because a clock inverted ahead of
+  // the cell reaches its CLK pin as well. In a zero-delay run every gated
+  // edge lands in the time step of a rising edge of clk.
   always @(posedge gated_clk) begin
     if (gate >= 0) pct_bank_tb.gate_edges[gate]++;
+    if ($realtime != pct_bank_tb.clk_rise_time || pct_bank_tb.clk !== 1'b1)
+      pct_bank_tb.fail($sformatf("clock gate %s rose at %.3f ns, off the rising edge of clk at %.3f ns",
+                                 gate_path, $realtime, pct_bank_tb.clk_rise_time));
   end
 
 endmodule
