@@ -274,10 +274,12 @@ strap of its net. The points stand in the ``[power]`` table of
 ``signoff/euphrates_pct.toml``, where ``scripts/feed_points.py --pitch 20``
 writes them from the top's DEF. The chip's grid or bumps must feed at least
 as densely. The static IR-drop limit of 3% a rail is shared as 1% inside a
-bank and 2% at the top. With this feed the sign-off runs read 0.50% on
-``VDD`` and 0.40% on ``VSS`` at the top and 0.91% inside a bank
-(runs/README.rst, runs 10 and 12), at 516 mW for the block at TT on the
-workload. These figures are estimates (see `Estimates`_).
+bank and 2% at the top. With this feed the sign-off runs of release 1.1
+read 1.08% on ``VDD`` and 1.14% on ``VSS`` at the top and 0.62% inside a
+bank (runs/README.rst, run 20), at 371 mW for the block at TT on the
+workload. A top figure counts only where the power check says that each
+bank counts with the power of its own run (run 18). These figures are
+estimates (see `Estimates`_).
 
 Views
 -----
@@ -365,21 +367,21 @@ Liberty alone. The figures below rest on it and are estimates.
    * - Figure
      - Value
      - Why it is an estimate
-   * - Bank setup slack at SS (sign-off, runs 10 and 12)
-     - +30.4 ps
+   * - Bank setup slack at SS (sign-off, run 20)
+     - +36.1 ps
      - paths from the memories' outputs, among them the merge into the row
        register, use the typical view
-   * - Bank hold slack at FF (sign-off, runs 10 and 12)
-     - +9.1 ps
+   * - Bank hold slack at FF (sign-off, run 20)
+     - +9.8 ps
      - the memories' own checks and clock-to-output are typical figures
    * - Minimum period in the bank's timing models
      - 1087.5 ps at SS in the base views
      - it covers the paths through the memories
    * - Block power at TT on the workload
-     - 516 mW
+     - 371 mW (release 1.0: 515 mW)
      - memory power from Liberty only
    * - Static IR drop
-     - 0.91% bank, 0.50% and 0.40% top
+     - 0.62% bank, 1.08% and 1.14% top
      - follows from the power above
 
 The bank's models describe only paths between its pins and the registers

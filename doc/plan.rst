@@ -564,10 +564,12 @@ An early estimate from a mesh on this kit (1.3% at 1.6 W/mm2 with a 50 um
 pitch, growing with power density and with the square of the pitch) gave
 about 1.7% at a 40 um pitch. The first sign-off run of the routed top
 measured 2.79% on VDD and 3.12% on VSS at 40 um, over the top's 2% share,
-with the worst drop where each bank draws its current and about 1.5% on
-average over the whole die. At a 20 um pitch per rail the top measured
-0.48% and 0.46% (``signoff --only ir``), so the top is fed on a 20 um pitch.
-Together with the bank's 0.91% that is 1.4% per rail, against 3%.
+with the worst drop where each bank draws its current, so the top is fed on
+a 20 um pitch. There release 1.0 measured 1.51% and 1.59% with each bank at
+the power of its own run (runs 17 and 18; earlier figures of about 0.5% left
+the banks' power out), and release 1.1, with the gated banks at 45.5 mW,
+1.08% and 1.14%. Together with the bank's 0.62% that is 1.71% and 1.76%
+per rail, against 3%.
 
 Clock
 ~~~~~

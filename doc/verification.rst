@@ -139,6 +139,36 @@ exactly at and one above. It also takes one path's ECN fraction to its
 limit. It runs in CI and as an extra bench of the bank's sign-off
 configuration.
 
+The clock gates added phases that a wrong enable would fail, with a model of
+the replacement state and of the status word, which is read after every
+phase:
+
+* resets that cut a burst in mid-traffic, with an acknowledgment or a lookup
+  in each of the first four cycles after clearing ends;
+* 28 pairs of operations on one set, back to back from both streams and one
+  to three slots apart (acknowledgment and lookup in each order, misses,
+  hits on the allocated way, evictions);
+* lookups of one flowlet word back to back, of one flow and of two flows
+  sharing the word, live and past the gap, and a full scrub pass between
+  them;
+* idle gaps of 40 to 2,500 cycles before an operation on another set, way
+  or row;
+* both queues held full, then the response credits held back so that
+  exactly six lookups issue;
+* the rising edges of every gate's clock counted over 1,024 idle cycles with
+  eight scrubs and around one lookup and one acknowledgment, against the
+  counts that the enables of doc/plan.rst ("Clock gating") give. A gate
+  that passes more edges than its enable allows changes nothing at the
+  ports, so only this count sees it: the pending flowlet word's gate with
+  its enable stuck at 1 fails it (1,024 edges against 8), and so do the M
+  fields' gate stuck at 1 and the tree's gate enabled one stage too long.
+  The counter is bound to every clock gate cell, so the same bench counts
+  on the RTL and on the flat netlists of the sign-off command's mutants.
+
+Two copies of the RTL with a wrong memory enable (tag writes of invalid
+words dropped, and a data write after a read of the same row dropped) pass
+the bench of release 1.0 and fail this one.
+
 Reference model
 ---------------
 
@@ -227,6 +257,20 @@ design as built answers every round in the specified order.
        in the simulator, more than the 40 s that the sign-off command allows
        for all runs together, so the bench does not carry it. The bank's
        unit bench catches the same fault at its level.
+
+In release 1.1 (run 20) the top's draw left four survivors. Two are the
+scrub survivors of the table above (bank 4's scrub lane held in reset, bank
+7's next scrub-pending value inverted). Bank 5's ``t1_current_valid``
+inverted sits behind the tie rule's switch, as below. The fourth is new:
+bank 3's pending-row gate clocked by the inverted clock. Its flops then load
+half a cycle early, from a row that is already settled in a simulation
+without delays, so no port sees it; the bank bench's phase check, which
+requires every gated clock to rise with the bench's clock, fails on it
+(commit bf77b96, after run 20):
+
+.. code-block:: text
+
+   ERROR cycle 269 tick 0: clock gate pct_bank_tb.dut.u_row_pending_gate.u_icg rose at 299.128 ns, off the rising edge of clk at 298.572 ns
 
 The bank's two survivors since the tie rule's gates went into the base
 (``current_valid`` stuck at 1 in a level-one node, and one bit of the
