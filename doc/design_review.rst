@@ -611,6 +611,9 @@ them before the RTL was written.
 Open items
 ----------
 
+* 8.4, the latency between gated and free leaves. Hold and setup across
+  the levels pass, but the boundary skew reads 66.4 ps at SS against 60 ps
+  (run 20), listed in signoff/pending with its cause.
 * 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
 * 3.10, four scorers. The bank's unit bench and synthesis now run at
   ``SCORERS`` = 4 (run 13), but layout and the top-level bench do not. The

@@ -589,6 +589,12 @@ own tree adds 100 to 130 ps behind its pin. Across every path between a top
 register and a bank register the two arrivals differ by at most 31 ps at SS
 and 32 ps at FF, inside the 60 ps that the spine budget allows
 (``make flat-timing`` on the layouts of runs 10 and 12).
+With the bank's clocks gated (release 1.1) the bank's boundary registers
+spread from 361 to 408 ps behind the top's clock pin at SS and the top's
+from 388 to 431 ps, and the worst pair on one path is 66.4 ps apart, over
+the budget (run 20). The bank's tree balances its gated subtrees only
+within its 30 ps bound, so its boundary registers need a tighter bound of
+their own, or the top must be balanced against their arrival.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -214,6 +214,16 @@ README.
      - none
      - 0
      - 2,687 (bank), 2,635 (top)
+   * - 20
+     - 2bdff71
+     - both levels, both revisions
+     - ``make signoff`` on a clean clone: bank SIGNOFF PASS; top failed ``rebuilt`` (pin order) only; boundary skew 66.4 ps against 60; respin OPEN on tool rows and the same two misses
+     - bank +36.1, top +66.8, flat +36.1 (sign-off, SS)
+     - 0
+     - bank +9.8, top +7.0, flat +7.0 (sign-off, FF)
+     - none
+     - 0
+     - 2,687 (bank), 2,635 (top)
 
 Run 01: first bank placement
 ----------------------------
@@ -958,4 +968,74 @@ The top's chains, stitched again by leaf, cross between leaves 307 times,
 and its hold buffers fell to a quarter. The bank gained 317, most of them
 in the routing step's repair, as its 44 gates add subtrees that the builder
 balances within its 30 ps bound.
+
+Run 20: make signoff of release 1.1
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8
+SIGNOFF_JOBS=8`` ran on a clean clone of 2bdff71 with ``build/`` linked to
+an empty folder, in 2 h 34 min on 15 cores (beside a CI run for part of
+it). Its final DEF files of both levels equal those of run 19 byte for
+byte. runs/run20_signoff.txt holds the lines of every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``pct_bank`` sign-off
+     - SIGNOFF PASS, 28 checks; setup +36.1 ps, hold +9.8 ps, power
+       45.48 mW, IR 0.62%, mutants 28/30 and 20/20
+     - 807 s
+   * - ``euphrates_pct`` sign-off
+     - SIGNOFF FAIL on ``rebuilt`` alone (29 passed): the layout placed 203
+       pins in another order than doc/pin_order.csv; setup +66.8 ps, hold
+       +7.0 ps, power 370.99 mW, IR 1.08% and 1.14%, mutants 28/30 and 18/20
+     - 2,138 s
+   * - base checks
+     - ``sim`` 13 of 13, both scan shifts, ``reset-x`` pass; ``flat-timing``
+       fails on 66.4 ps of boundary skew at SS (setup +36.1 ps, hold
+       +7.0 ps); ``check-targets`` 10 of 11 lines, the same skew failing
+     - 444 s
+   * - ``pct_bank_respin`` sign-off
+     - SIGNOFF OPEN, 28 passed; ``frozen`` open on the tool row (layer/M1,
+       41 nets); setup +36.1 ps, hold +9.8 ps, power 45.48 mW
+     - 1,358 s
+   * - ``euphrates_pct_respin`` sign-off
+     - SIGNOFF FAIL on ``rebuilt`` (the same pin order), ``frozen`` and
+       ``levels`` open; power 371.01 mW
+     - 2,982 s
+   * - respin checks
+     - ``sim-respin`` 16 of 16 and the bank bench, both scan shifts,
+       ``reset-x`` pass; ``flat-timing`` (setup +18.1 ps, hold +7.0 ps) and
+       ``check-targets`` fail on the same skew (spares 2.19%, 17.5 um)
+     - 700 s
+   * - ``respin-layers``
+     - bank and top: every layer below V1 the same; V1 differs in 170
+       polygons and M2 in 302 in the bank
+     - 497 s
+
+The boundary skew is the one new miss. The bank's boundary registers now
+arrive 361 to 408 ps after the top's clock pin at SS, where release 1.0's
+spread over about 10 ps, because the bank's tree balances its 44 gated
+subtrees only within the builder's 30 ps bound and the free port registers
+fall at the early end. The top's registers, balanced to the bank model's
+mean, arrive at 388 to 431 ps, and the worst pair joined by a path,
+``u_dispatch.lkp_tick[0]`` into bank 2's ``lkp_tick_q[0]``, is 66.4 ps
+apart. Setup and hold across the levels still pass. It stands in
+signoff/pending; the fix is a tighter bound at the bank's port registers or
+a top balanced against their arrival, and another ``make signoff``.
+
+The pin order moved because the pin placer orders each edge's pins by the
+placed design, which the gated bank changed. Commit 9c5842e takes the new
+order into doc/pin_order.csv. On the same build, the release run of the
+bank, ``signoff run signoff/pct_bank.toml --release -j 6``, gave SIGNOFF
+PASS with 29 checks, and the top's, from a clone at 9c5842e, gave SIGNOFF PASS with 31 checks, the recorded figures among them. So the top's sign-off passes at 9c5842e, but not within one ``make signoff`` run.
+
+The top's mutant draw left four survivors, one of them new: bank 3's
+pending-row gate clocked by the inverted clock, which no port sees. The
+bank bench's phase check of bf77b96 fails on it (doc/verification.rst);
+no sign-off run has drawn again since. The respin top's draw also left a
+tag memory's address bit 5 stuck at 0 in bank 7, which was not analysed.
 

@@ -9,161 +9,168 @@ of the hardened partition `pct_bank` with 72 SRAM macros. Two revisions are
 delivered: the base, and a metal-only respin that adds a tie rule to the
 path choice and a sticky ECN status bit in every bank.
 
-![The routed top level (runs 16 and 17 give the same layout): eight banks in a row between the acknowledgment strip (north) and the lookup and response strip (south)](doc/images/euphrates_pct_routed.png)
+![The routed top level of run 20: eight banks in a row between the acknowledgment strip (north) and the lookup and response strip (south)](doc/images/euphrates_pct_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3c29632; the commits after it change documents only.
-One `make signoff` on a clean clone of it (run 17) rebuilt both levels of
-both revisions to GDS, with the respin's ECO and the hand-off views, and ran
-the sign-off command and every project check on both revisions.
+Release 1.1 recovers power. Each bank gates the clock of its nine memories
+and of every register group that loads once a slot or less, through 44
+integrated clock gates with `scan_en` as their test enable, and both levels
+stitch their scan chains again by clock leaf once the tree is built
+(doc/plan.rst, "Clock gating"; the review in doc/design_review.rst, 8.1 to
+8.8). Every target of the specification stands as before, with the locked
+power goals added.
 
-- The base is **signed off**: SIGNOFF PASS for `pct_bank` and
-  `euphrates_pct`, and every project check passing. The release runs
-  (`signoff run --release`) on the same clone then gave SIGNOFF PASS for
-  both, with 29 and 31 checks passed, the recorded figures among them.
-- The respin is **not signed off**. Every check of both its levels passes
-  but the frozen table's, which the sign-off command cannot serve here (two
-  `tool:` rows in signoff/pending), and the top's `levels`, which follows
-  the bank's verdict. Both levels end in SIGNOFF OPEN, and
-  their release runs, which allow nothing open, were not made. The
-  project's own layer-by-layer comparison of the GDS files stands in: the
-  respun bank and the top with the respun banks are the same as the base on
-  M1 and on every layer below it (`make respin-layers`).
+Release 1.1 is **not signed off**. One `make signoff` on a clean clone of
+commit 2bdff71 (run 20, runs/README.rst) rebuilt both levels of both
+revisions and ran every check:
+
+- `pct_bank`: SIGNOFF PASS (28 checks), and its release run on the same
+  clone SIGNOFF PASS (29 checks). The bank meets its power goal with
+  45.5 mW against 52.0 mW.
+- `euphrates_pct`: every check passed but `rebuilt`, since the gated top's
+  layout places 203 pins in another order along their edges than the
+  committed pin order (release 1.0's). Commit 9c5842e takes the new order
+  into doc/pin_order.csv; its release run on the same build with the new order (clone at 9c5842e) gave SIGNOFF PASS (31 checks). The block draws 371.0 mW against
+  its 425.0 mW goal.
+- `flat-timing` and `check-targets` fail on one figure: 66.4 ps of clock
+  skew at SS between a top register and a bank register on one path,
+  against the 60 ps that the spine budget allows. Setup and hold across
+  the levels pass. This stands in signoff/pending with its cause.
+- The respin: `pct_bank_respin` ends SIGNOFF OPEN (28 passed) on the frozen table's tool row, and `euphrates_pct_respin` fails the same `rebuilt` with `frozen` and `levels` open. Its layer comparison is clean: both levels match the base on M1 and every layer below it. The respin is not signed off and has no release run.
+
+Release 1.0 is commit 3c29632 and stays buildable from it (its note and
+figures are in runs/README.rst, runs 17 and 18). The commits after 2bdff71
+change the bank's unit bench (one more check, run in CI), the pin order and
+documents.
 
 ## Targets and results
 
-Every figure comes from run 17 on a clean clone of commit 3c29632
-(runs/README.rst, runs/run17_signoff.txt), unless a row names another
-source. The bank's routed layout is in doc/images/pct_bank_routed.png.
+Every figure comes from run 20, `make signoff` on a clean clone of commit
+2bdff71 (runs/README.rst, runs/run20_signoff.txt), unless a row names
+another source. Release 1.0's figures are from run 17 (commit 3c29632).
 
-| Target (block implementation specification) | Limit | Base | Respin | From |
+| Target (block implementation specification) | Limit | Release 1.1 base | Release 1.1 respin | Release 1.0 base | From |
+|---|---|---|---|---|---|
+| Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW | bank 45.5 mW, block 371.0 mW | bank 45.5 mW, block 371.0 mW | bank 63.5 mW, block 515.3 mW | sign-off `power` (memory power from Liberty and stated figures: estimates) |
+| Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | bench `workload` |
+| Lookup latency when its bank is free | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | bench `idle_latency`, `hol_latency` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | bank +36.1 ps, top +66.8 ps, flat +36.1 ps | bank +36.1 ps, top +64.5 ps, flat +18.1 ps | bank +37.4, top +83.4, flat +32.1 ps | sign-off `slack`, `flat-timing` |
+| Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +9.8 ps, top +7.0 ps, flat +7.0 ps | bank +9.8 ps, top +7.0 ps, flat +7.0 ps | bank +6.2, top +10.8, flat +10.6 ps | sign-off `slack`, `flat-timing` |
+| Clock skew between a top register and a bank register on one path | 60 ps (spine budget) | **66.4 ps at SS (miss)**, 50.0 ps at FF | 66.4 ps at SS (miss) | 55.5 ps at SS | `flat-timing` |
+| Respin reserve on the minimum tree at SS | at least 200 ps | the tie rule's gates are in the base and timed | the rule live: the bank's setup passes at SS (+36.1 ps) | +64.6 ps over the period less 200 ps (run 14) | sign-off `slack` |
+| Layers through M1 | the respin matches the base | | every layer below V1 the same at both levels; V1 (170 polygons) to M6 changed in the bank | every layer below V1 the same | `respin-layers` |
+| Partition utilization, as the plan defines it | 54% | 53.6% (bank 108.432 x 127.980 um) | the same | 53.6% | `check-targets` |
+| Channels between partitions | at most 10 um | 3.98 to 4.03 um | the same | the same | `check-targets` |
+| SLVT share of cells | at most 28% | 8.4% (bank 8.0%, top 12.7%) | 8.4% | 6.7% | `check-targets` |
+| Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.25%, every point within 16.5 um of each type | 2.19% of free spares, within 17.5 um | 2.25%, 16.7 um | `check-targets` |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.62%, top 1.08% (VDD) and 1.14% (VSS), together 1.71% and 1.76% | the same | together 2.42% and 2.49% | sign-off `ir`, `check-targets` |
+| Hold buffers | (issue of release 1.1) | bank 1,787, top's own 1,136 | | bank 1,470, top's own 4,447 | final netlists, runs 18 and 19 |
+| Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift end to end | the same, with the new flop in bank chain 0 (1,591 flops) | the same | `scan-sim-bank`, `scan-sim-top` |
+| Four-state reset | no control output unknown after either reset | pass | pass | pass | `reset-x` |
+| Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% | pass | 100% / 100% | sign-off `coverage` |
+| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | top 28/30, 18/20 | bank 28/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
+| Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 13,549, top 8,804 after synthesis | the patched bank synthesizes to 13,747 | bank 13,987, top 8,804 | sign-off `size` |
+| Outline (locked goal) | bank 13,880 um2, die 146,500 um2 | bank 13,877 um2, die 146,488 um2 | the same | the same | sign-off `goals` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (28) and release PASS (29); top FAIL on `rebuilt` only (29 passed); release run at 9c5842e PASS (31) | bank SIGNOFF OPEN (28 passed, tool row); top FAIL on `rebuilt`, `frozen` and `levels` open | bank and top PASS, both release runs PASS | runs 17 and 20 |
+
+### Power by part
+
+`scripts/power_parts.py` splits each sign-off power run's
+`power/instances.tsv` into these parts. Memory power rests on the stated
+figures and the memories' Liberty models, so it is an estimate.
+
+| Part (mW) | Bank 1.0 (run 18) | Bank 1.1 (run 20) | Top's own 1.0 (run 18) | Top's own 1.1 (run 20) |
 |---|---|---|---|---|
-| Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle (bench: at least 99%) | 100.00% | 100.00% | bench `workload` |
-| Lookup latency when its bank is free | at most 16 cycles | 13 cycles, also beside a saturated bank and behind starved responses | 13 cycles | bench `idle_latency`, `hol_latency` |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | bank +37.4 ps, top +83.4 ps, both levels flat +32.1 ps | bank +36.6 ps, top +83.4 ps, flat +36.2 ps | sign-off, `flat-timing` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +6.2 ps, top +10.8 ps, flat +10.6 ps | bank +6.1 ps, top +10.8 ps, flat +10.7 ps | sign-off, `flat-timing` |
-| Clock skew between a top register and a bank register on one path | 60 ps (spine budget) | 55.5 ps at SS, 40.0 ps at FF | 55.4 ps at SS | `flat-timing` |
-| Respin reserve on the minimum tree at SS | at least 200 ps | the tie rule's gates are in the base and timed; the tree's paths meet the period less 200 ps (+64.6 ps, run 14) | the same gates, turned on | sign-off `slack`; doc/plan.rst, "Respin" |
-| Layers through M1 | the respin matches the base | | every layer below V1 the same at both levels; V1 to M6 changed in the bank | `respin-layers` (the frozen table's M1 item is a tool row) |
-| Partition utilization, as the plan defines it | 54% | 53.6% (bank 108.432 x 127.980 um) | 53.6% | `check-targets` |
-| Channels between partitions | at most 10 um | 3.98 to 4.03 um (die 899.748 x 162.810 um) | the same | `check-targets` |
-| SLVT share of cells | at most 28% | 6.7% of all cells (bank 6.4%, top 9.2%) | 6.7% | `check-targets` |
-| Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.25% of the bank's cell area; every point of its rows within 16.7 um of each type | 2.19% of free spares, within 16.7 um | `check-targets` |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.91%, top 1.51% (VDD) and 1.59% (VSS), together 2.42% and 2.49% | the same | sign-off `ir`, `check-targets` |
-| Power | (estimate for the grid: about 50 mW a bank) | 515 mW for the block at TT on the workload (63.5 mW a bank) | 515 mW | sign-off `power` (memory power from Liberty only: estimates) |
-| Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift a pattern end to end | the same, with the new flop in bank chain 0 (1,591 flops) | `scan-sim-bank`, `scan-sim-top` |
-| Four-state reset | no control output unknown after either reset | pass | pass | `reset-x` |
-| Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% (4 of 413 points excluded with reasons) | bank 100% / 100%, top 100% / 100% | sign-off `coverage` |
-| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 29/30, 18/20 (survivors in doc/verification.rst) | bank 30/30, 20/20; top 28/30, 18/20 | sign-off `mutants` |
-| Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 13,987, top 8,804 after synthesis; 120,631 in all levels; 158,065 placed | the patched bank synthesizes to 13,962 | sign-off `size` |
-| Outline (locked goal) | bank 13,880 um2, die 146,500 um2 | bank 13,877 um2, die 146,488 um2 | the same | sign-off `goals` |
-| Sign-off | SIGNOFF PASS at every level | bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks) | bank SIGNOFF OPEN (28 passed), top SIGNOFF OPEN (29 passed) | run 17 |
+| memories, stated power | 34.00 | 34.00 | | |
+| memories, Liberty internal power (their clock pins) | 21.90 | 7.63 | | |
+| memories, Liberty leakage | 1.16 | 1.16 | | |
+| scan flops | 3.88 | 1.15 | 2.06 | 1.96 |
+| clock tree buffers | 1.52 | 0.74 | 1.57 | 1.87 |
+| clock gates | 0 | 0.03 | 0.03 | 0.03 |
+| hold buffers | 0.16 | 0.15 | 0.55 | 0.24 |
+| the rest | 0.89 | 0.62 | 2.94 | 3.05 |
+| sum | 63.51 | 45.48 | 7.15 | 7.15 |
+| block with eight banks | | | 515.27 | 370.99 |
+
+Hold buffers: the bank's went from 1,470 (122.4 um2) to 1,787
+(145.8 um2), the top's own from 4,447 (356.4 um2) to 1,136 (92.8 um2).
 
 ### The respin
 
-The respin's two changes (doc/interface.rst, "Metal-only respin") are made
-on the base's routed bank by `make respin`: the tie rule's gates are built
-into the base behind a switch register, which one spare inverter turns on,
-and the sticky ECN status bit 15 takes one spare scan flop, 13 spare gates
-and a spare buffer before its pin (doc/plan.rst, "Respin"). No cell moves or
-changes master, the router leaves no violation, the new flop joins an
-existing clock leaf and scan chain, and every new path meets timing at SS
-and FF with the tree keeping its 200 ps reserve. The respun netlist is
-proved equal to the patched RTL, resynthesized, and the benches of the
-patched tree pass with the respin's own tests of both changes.
-
-The layer comparison, as `make respin-layers` prints it for the bank (run
-17; the top with the respun banks reads the same below V1):
-
-| Layers | Merged shapes, base / respin | Differing polygons |
-|---|---|---|
-| wells to V0 (1/0 to 18/0) | the same counts | 0 |
-| M1 (19/0) | 162,644 / 162,644 | 0 |
-| V1 (21/0) | 644,487 / 644,507 | 244 |
-| M2 (20/0) | 86,733 / 86,879 | 257 |
-| V2 to M6 (25/0 to 60/0) | more shapes on each | 427, 298, 223, 148, 81, 71, 61 and 30 (V2, M3, V3, M4, V4, M5, V5, M6) |
-| cell outlines and text (88/0 to 235/0) | the same counts | 0 |
-
-The sign-off command's frozen table of the respun bank, as run 17 reports
-its items (report.json; the clock tree's one change is the new flop, which
-`frozen.except` allows with its reason):
-
-```text
-OPEN  frozen       8 of 9 items passed
-      placement    0 changes
-      base_layers  0 changes
-      pins         0 changes
-      pin_order    0 changes
-      outline      0 changes
-      ports        0 changes
-      clock_tree   0 changes
-      layer/M1     38 changes: _03066_ (VIA12 new at 60.561 87.705), _03155_ (VIA12 new at 38.583 37.341),
-                   _03176_ (VIA12 new at 60.399 62.487), _15905_ (VIA12 new at 67.905 73.665),
-                   chosen_ecn[0] (VIA12 new at 76.923 69.777) and 33 more [open: tool: ...]
-      listed       0 frozen.except names that match no change
-figures: cells_added 0, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 49
-```
-
-The two cells counted as removed can only be the base's two tie cells whose
-nets the change takes over: they are the only cells left with no connection,
-and both keep their place in the layout and in the netlist. The M1 item
-counts the V1 vias that the change lands on M1 pins as M1 changes (38
-nets), though their M1 enclosures lie within the base's M1. The top's
-table ends in an error, since the respin keeps the base top's layout byte
-for byte and the command refuses to compare a layout with itself
-(doc/plan.rst, "Layers through M1").
+`make respin` makes the respin's two changes (doc/interface.rst, "Metal-only
+respin") on the gated base's routed bank as in release 1.0: one spare
+inverter turns on the tie rule's gates, and the sticky ECN bit takes a
+spare scan flop, spare gates and a spare buffer. The flop now joins a leaf
+of the free clock (doc/design_review.rst, 8.1). The eco/ patches are
+rebased onto the gated RTL. The two cells that the frozen table counts as
+removed are the tie cells `u_min_tree.u_tie_rule.u_tie` and
+`u_status.u_reserved.u_tie`, whose nets the change hands to the spares;
+both keep their place and master with no connection (runs/README.rst, run
+18).
 
 ## Status
 
 Closed:
 
 - The interface specification of both revisions (doc/interface.rst), the
-  plan with its floorplan, clocking, sizes and the respin (doc/plan.rst),
-  and the integration notes for the chip team (doc/integration.rst).
-- The review table (doc/design_review.rst): three plan reviews, the review
-  of the dispatch change, the protocol models' findings, the changes after
-  the freeze and the review of the respin's plan, each with a test or run.
-- The RTL of both levels at full size, frozen at a815d70 with the die
-  outline; since then the bank changed once, for the respin's provisions,
-  with its function unchanged. Both outlines are fixed in the floorplan
-  scripts, and the corrected planned sizes are locked.
-- The base, signed off by one `make signoff` on a clean clone (run 17):
-  SIGNOFF PASS at both levels, the scan shift of both levels, the four-state
-  reset run, flat timing and the target checks, and the release runs of
-  both levels. The GDS of both levels carries fixed time stamps, so a
-  rebuild gives the same file.
-- The respin's RTL and bench patches, its model, its ECO on the base's
-  routed bank, its sign-off configurations and its checks, all passing but
-  the frozen table's items below, and its layer comparison, which is clean.
-- The hand-off views of both revisions (`make views`) and the pin order for
-  both neighbors (doc/pin_order.csv, held equal to the rebuilt one).
-- CI under 20 minutes with every check: 17.0 minutes at commit 09f5e1a on a
-  clean clone with an empty HOME, beside a sign-off run.
-- `SCORERS` = 4 in the bank bench and synthesis (run 13).
+  plan with its floorplan, clocking (now with the clock gating), sizes and
+  the respin (doc/plan.rst), and the integration notes (doc/integration.rst).
+- The review table (doc/design_review.rst), now with the review of the
+  clock gating before its RTL (8.1 to 8.8), each finding with its test or
+  run.
+- The gated RTL: the memories' and register groups' clocks, with the
+  function unchanged. The locked benches, equivalence of the layout
+  netlists, gate-level runs and the bank's new directed phases pass; the
+  bank's unit bench counts every gate's clock edges and checks their phase.
+- The bank of release 1.1, signed off: SIGNOFF PASS and its release run
+  (run 20), with the power goal met.
+- Power: 45.5 mW a bank and 371.0 mW for the block against the goals of
+  52.0 and 425.0 mW, measured by part for both releases (runs 18 and 20).
+- Hold buffers: the top's chains, stitched again by clock leaf after its
+  tree, took its hold buffers from 4,447 to 1,136.
+- The top's IR drop of run 12 (0.50% and 0.40%) was left without the banks'
+  power; 1.51% and 1.59% were right for release 1.0 (run 18).
+- The respun bank's `cells_removed 2` are the tie cells
+  `u_min_tree.u_tie_rule.u_tie` and `u_status.u_reserved.u_tie`, left in
+  place with no connection (run 18).
+- CI: 24 minutes at commit bf77b96 on a clean clone with an empty HOME (exit 0), beside two sign-off runs.
 
 Open:
 
-- The respin is not signed off. Two items of its frozen tables are faults
-  of the sign-off command (signoff/pending): the bank's M1 item counts the
-  change's V1 vias on M1 pins as M1 changes, and the top's table cannot
-  compare a layout that the respin leaves as it is. The project's layer
-  comparison stands in for both. Both levels therefore end in SIGNOFF OPEN
-  and have no release run.
-- Three top-level mutant survivors that no port-level test reaches and two
-  bank survivors behind the tie rule's switch, which the base keeps off
-  (doc/verification.rst).
+- The boundary skew: 66.4 ps at SS against 60 ps (`flat-timing`,
+  `check-targets`, in signoff/pending with its cause). The bank's tree now
+  balances its gated subtrees only within the builder's 30 ps bound, and the
+  free port registers sit at the early end of its spread. The next step is
+  to bound the bank's tree more tightly at its port registers or to balance
+  the top against their arrival rather than the bank's mean, and to run
+  `make signoff` again.
+- The top's sign-off of run 20 failed `rebuilt` on the moved pin order,
+  which commit 9c5842e takes in. Its release run then passed, but one `make signoff` with every level passing is still to come. The pin order of release 1.1
+  differs from release 1.0's for 203 pins, which keep their edges and
+  layers: the neighbors must take the new doc/pin_order.csv. Placing the
+  pins from the committed order, so that they stay fixed between releases,
+  is not done.
+- The respin is not signed off. The frozen tables' two items stay faults of
+  the sign-off command (signoff/pending; tried again with version 1.6d in run
+  20, unchanged): the bank's M1 item counts the change's V1 vias on M1 pins
+  as M1 changes (41 nets), and the top's table cannot compare a layout that
+  the respin leaves as it is. The layer comparison stands in. The respin
+  top's mutants left a tag memory's address bit stuck at 0 in bank 7, not
+  analysed.
+- The bank's hold buffers rose from 1,470 to 1,787 with the gated
+  subtrees, most of them from the routing step's repair; they draw
+  0.15 mW.
+- Bank survivors behind the tie rule's switch (two) and three top survivors
+  that no port-level test reaches (doc/verification.rst). The top's new
+  survivor, a bank gate's clock inverted, is answered by the bank bench's
+  phase check of bf77b96, which no sign-off run has drawn again.
 - At `SCORERS` = 4 the bank's lookup rate does not halve as the
   specification expects, and the respin's tie rule is not built; layout and
   the top-level bench were not run at 4.
-- The top's IR drop reads 1.51% (VDD) and 1.59% (VSS) of its 2%, against
-  0.50% and 0.40% in run 12 with the same power. Run 12's figure came from
-  the run whose `levels` check found no bank run on the merged GDS, and the
-  banks' own power reaches the top through that run, which may explain it;
-  this was not traced further (runs/README.rst, run 16).
 - Paths through the memories, power and IR drop rest on memory views with
-  typical-only timing and no power of their own beyond Liberty, so they are
-  estimates.
+  typical-only timing and no power of their own beyond Liberty and the
+  stated figures, so they are estimates.
 
 ## Build and test
 
@@ -176,12 +183,11 @@ against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. It keeps to six threads and runs two steps at a
 time: the top's function checks, the longest step, start first with four
 threads, and every other step has two (`TEST_TOP_JOBS`, `TEST_THREADS`).
-From a clean clone with an empty HOME it took 17.0 minutes at commit
-09f5e1a. `.ci/run` installs what it needs and calls it. The bank's unit
+From a clean clone with an empty HOME it took 24 minutes at commit bf77b96, beside two sign-off runs on the same machine. `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
-`make signoff` (outside CI, 2 h 13 min in run 17) rebuilds both
+`make signoff` (outside CI) rebuilds both
 levels of both revisions to GDS and writes the hand-off views of each, then
 runs, for the base and then for the respin, the sign-off command on each
 level and the project's own checks: the bench runs, the scan shift
@@ -191,7 +197,12 @@ four-state reset run (`reset-x`), flat timing across the levels
 (`check-targets`), and last the respin's layer comparison of both levels
 (`make respin-layers`). Every step runs, and the target fails at the end if any
 failed; `build/signoff/summary.txt` lists them. `make signoff
-SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv.
+SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv. Its time follows the
+thread settings: run 20 took 2 h 34 min on 15 cores with `THREADS=8
+PLACE_THREADS=8 SIGNOFF_JOBS=8` (run 17 took 2 h 13 min so), and a plain
+`make signoff` of release 1.0, with the defaults `THREADS=4
+PLACE_THREADS=8 SIGNOFF_JOBS=6`, took 3 h 21 min. The layouts depend on
+`PLACE_THREADS`, which the runs of record keep at 8.
 
 The respin: `make respin` applies the patches in `eco/` to a copy of the tree
 in `build/respin/src`, synthesizes the patched bank, maps the respin's logic
