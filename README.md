@@ -65,7 +65,7 @@ another source. Release 1.0's figures are from run 17 (commit 3c29632).
 | SLVT share of cells | at most 28% | 8.4% (bank 8.0%, top 12.7%) | 8.4% | 6.7% | `check-targets` |
 | Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.25%, every point within 16.5 um of each type | 2.19% of free spares, within 17.5 um | 2.25%, 16.7 um | `check-targets` |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.62%, top 1.08% (VDD) and 1.14% (VSS), together 1.71% and 1.76% | the same | together 2.42% and 2.49% | sign-off `ir`, `check-targets` |
-| Hold buffers | (issue of release 1.1) | bank 1,787, top's own 1,136 | | bank 1,470, top's own 4,447 | final netlists, runs 18 and 19 |
+| Hold buffers | no limit (recorded for release 1.1) | bank 1,787, top's own 1,136 | | bank 1,470, top's own 4,447 | final netlists, runs 18 and 19 |
 | Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift end to end | the same, with the new flop in bank chain 0 (1,591 flops) | the same | `scan-sim-bank`, `scan-sim-top` |
 | Four-state reset | no control output unknown after either reset | pass | pass | pass | `reset-x` |
 | Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% | pass | 100% / 100% | sign-off `coverage` |
