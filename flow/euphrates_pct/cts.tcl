@@ -20,6 +20,11 @@ puts "ports: $added buffers"
 
 # Clock wires run on M6 along the strips and on M5 across them.
 set_wire_rc -clock -layers {M6 M5}
+# Estimates from the extraction rules. With the wire values alone the tree's estimate put the
+# bank clock pins about 33 ps later than extraction did and the top's registers about 12 ps
+# later, so the routed top clocked its registers some 20 ps after the bank registers they
+# talk to. With the rules the estimates follow extraction, and the tree is balanced on them.
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Trees
 # clk is balanced against the latency inside the banks, which their models give at the clock

@@ -14,6 +14,46 @@ prepare_design
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.5
 
+# Spine bus registers
+# Each register of the dispatch buses drives bank pins on one edge of the bank row: lookups on
+# the south edge, acknowledgments on the north. The placer left the lookup bus's tick word in
+# the north strip, beside its source, so that the bus's clock gate fed both strips through a
+# channel; its north branch then arrived about 30 ps after the south one at SS, and those
+# registers set the boundary skew (66 ps at sign-off, run 20). A bus register found in the
+# other strip moves to its bus's mean height in the right strip, at its own x, and is held
+# there while the placer moves the logic around it once more.
+set block [ord::get_db_block]
+set bank_box [[$block findInst u_bank_0] getBBox]
+set row_middle [expr {([$bank_box yMin] + [$bank_box yMax]) / 2}]
+set moved {}
+foreach {bus strip} {lkp south ack north} {
+    set home {}
+    set away {}
+    foreach inst [$block getInsts] {
+        if {![string match "u_dispatch.${bus}_*" [$inst getName]]} continue
+        set y [lindex [$inst getLocation] 1]
+        if {($y < $row_middle) == ($strip eq "south")} {
+            lappend home $y
+        } else {
+            lappend away $inst
+        }
+    }
+    if {![llength $home]} {
+        error "place: no register of the $bus bus in the $strip strip"
+    }
+    set y [expr {round([tcl::mathop::+ {*}$home] / double([llength $home]))}]
+    foreach inst $away {
+        $inst setLocation [lindex [$inst getLocation] 0] $y
+        $inst setPlacementStatus FIRM
+        lappend moved $inst
+    }
+    puts "place: [llength $away] registers of the $bus bus moved to the $strip strip"
+}
+global_placement -incremental -timing_driven -density 0.5
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+
 # Scan chains by place
 # The banks' chains run straight to their own ports. The top's clk flops make two chains
 # and its reg_clk flops a third, so that no chain changes clock.
