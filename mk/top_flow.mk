@@ -52,7 +52,7 @@ TOP_STAGE_COMMON := $(TOP_FLOW)/setup.tcl flow/common/stage.tcl
 .PHONY: top-cts top-route top-eco top-final top-routed-image
 
 top-cts: $(TOP_LAYOUT)/4_cts.odb
-$(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_cts.def &: $(TOP_LAYOUT)/3_place.odb $(BANK_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_COMMON) flow/common/scan.tcl
+$(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_cts.def &: $(TOP_LAYOUT)/3_place.odb $(BANK_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_COMMON) flow/common/scan.tcl tools/estimates.tcl
 	$(TOP_ROUTE_ENV) $(PNR_RUN) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_LAYOUT)/4_cts.log
 	$(call unmatched,$(TOP_LAYOUT)/4_cts.log)
 	test -f $(TOP_LAYOUT)/4_cts.def

@@ -24,7 +24,8 @@ set_wire_rc -clock -layers {M6 M5}
 # bank clock pins about 33 ps later than extraction did and the top's registers about 12 ps
 # later, so the routed top clocked its registers some 20 ps after the bank registers they
 # talk to. With the rules the estimates follow extraction, and the tree is balanced on them.
-set_extraction_rules_file $platform/rcx_patterns.rules
+# The request is the layout tool's own, so it stands in tools/.
+source [file dirname [info script]]/../../tools/estimates.tcl
 
 # Trees
 # clk is balanced against the latency inside the banks, which their models give at the clock
