@@ -611,9 +611,12 @@ them before the RTL was written.
 Open items
 ----------
 
-* 8.4, the latency between gated and free leaves. Hold and setup across
-  the levels pass, but the boundary skew reads 66.4 ps at SS against 60 ps
-  (run 20), listed in signoff/pending with its cause.
+* 8.4, the latency between gated and free leaves. Closed in run 21: the
+  boundary skew of run 20 (66.4 ps at SS against 60 ps) came from the top,
+  whose lookup bus gate fed both strips and whose tree was balanced on
+  estimates that extraction did not bear out (doc/plan.rst, "Clock").
+  With both mended the worst pair is 53.9 ps apart at SS and 35.9 ps at FF,
+  so 6 ps of the budget remain at SS.
 * 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
 * 3.10, four scorers. The bank's unit bench and synthesis now run at
   ``SCORERS`` = 4 (run 13), but layout and the top-level bench do not. The

@@ -176,7 +176,7 @@ clock pin as ``-reference_pin``). The chip's tree must therefore bring
 block's registers. The top's timing models give that insertion delay, here
 for a sharp edge at the pin:
 
-.. list-table:: Clock insertion from the pin, from the base timing models
+.. list-table:: Clock insertion from the pin, from the base timing models of run 21
    :header-rows: 1
 
    * - Clock
@@ -184,13 +184,13 @@ for a sharp edge at the pin:
      - TT
      - FF
    * - ``clk``
-     - 324 to 380 ps
-     - 248 to 291 ps
-     - 204 to 245 ps
+     - 327 to 399 ps
+     - 249 to 300 ps
+     - 205 to 246 ps
    * - ``reg_clk``
-     - 92 to 97 ps
-     - 73 to 78 ps
-     - 62 to 66 ps
+     - 96 to 101 ps
+     - 75 to 79 ps
+     - 62 to 67 ps
 
 ``scan_en`` drives a buffer tree into every bank, which takes nearly a
 whole functional cycle (the SS model asks for 1.08 ns of setup before
@@ -276,7 +276,7 @@ writes them from the top's DEF. The chip's grid or bumps must feed at least
 as densely. The static IR-drop limit of 3% a rail is shared as 1% inside a
 bank and 2% at the top. With this feed the sign-off runs of release 1.1
 read 1.08% on ``VDD`` and 1.14% on ``VSS`` at the top and 0.62% inside a
-bank (runs/README.rst, run 20), at 371 mW for the block at TT on the
+bank (runs/README.rst, runs 20 and 21), at 370 mW for the block at TT on the
 workload. A top figure counts only where the power check says that each
 bank counts with the power of its own run (run 18). These figures are
 estimates (see `Estimates`_).
@@ -367,18 +367,18 @@ Liberty alone. The figures below rest on it and are estimates.
    * - Figure
      - Value
      - Why it is an estimate
-   * - Bank setup slack at SS (sign-off, run 20)
+   * - Bank setup slack at SS (sign-off, runs 20 and 21)
      - +36.1 ps
      - paths from the memories' outputs, among them the merge into the row
        register, use the typical view
-   * - Bank hold slack at FF (sign-off, run 20)
+   * - Bank hold slack at FF (sign-off, runs 20 and 21)
      - +9.8 ps
      - the memories' own checks and clock-to-output are typical figures
    * - Minimum period in the bank's timing models
      - 1087.5 ps at SS in the base views
      - it covers the paths through the memories
    * - Block power at TT on the workload
-     - 371 mW (release 1.0: 515 mW)
+     - 370 mW (release 1.0: 515 mW)
      - memory power from Liberty only
    * - Static IR drop
      - 0.62% bank, 1.08% and 1.14% top

@@ -589,12 +589,28 @@ own tree adds 100 to 130 ps behind its pin. Across every path between a top
 register and a bank register the two arrivals differ by at most 31 ps at SS
 and 32 ps at FF, inside the 60 ps that the spine budget allows
 (``make flat-timing`` on the layouts of runs 10 and 12).
-With the bank's clocks gated (release 1.1) the bank's boundary registers
-spread from 361 to 408 ps behind the top's clock pin at SS and the top's
-from 388 to 431 ps, and the worst pair on one path is 66.4 ps apart, over
-the budget (run 20). The bank's tree balances its gated subtrees only
-within its 30 ps bound, so its boundary registers need a tighter bound of
-their own, or the top must be balanced against their arrival.
+With the bank's clocks gated (release 1.1) the first layouts put the worst
+pair on one path 66.4 ps apart at SS, over the budget (run 20). Two causes
+were read from the layouts, neither of them the bank's gating:
+
+* The lookup bus's tick word was placed in the north strip beside its
+  source, while the rest of the bus and every bank pin it drives are in the
+  south strip. The bus's clock gate, placed between them in a channel, fed
+  both strips, and its north branch arrived about 30 ps after the south one;
+  the 16 tick registers were the late end of every worst pair. The top's
+  placement now moves any dispatch bus register found in the other strip to
+  its bus's strip and places the logic around it again, so each bus gate
+  drives one strip.
+* The tree was balanced on estimates from wire values alone, which put the
+  bank clock pins about 33 ps later and the top's registers about 12 ps
+  later than extraction did, so the routed top clocked its registers some
+  20 ps after the bank registers they exchange data with. The tree step now
+  estimates from the kit's extraction rules.
+
+In run 21 the top's registers at the bank boundary arrive 370 to 407 ps
+after the clock pin at SS and the banks' boundary registers 346 to 381 ps;
+the worst pair on one path is 53.9 ps apart at SS and 35.9 ps at FF
+(``make flat-timing``). The bank's own tree is unchanged.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -272,6 +272,38 @@ requires every gated clock to rise with the bench's clock, fails on it
 
    ERROR cycle 269 tick 0: clock gate pct_bank_tb.dut.u_row_pending_gate.u_icg rose at 299.128 ns, off the rising edge of clk at 298.572 ns
 
+Run 21 drew the same four survivors at the top. The respin top's draw left
+four: the same inverted gate clock and two scrub survivors, and bank 7's
+way-0 tag memory with address bit 5 stuck at 0, which run 20 had left
+unanalysed. That fault folds the 64 sets of one way onto 32, so two live
+flows whose sets differ only in bit 5 share one tag entry of way 0. The
+top's benches evidently never make that sharing visible at the ports in
+bank 7 (not traced further), and the top's bench is locked. The bank's unit bench does catch it: on
+a scratch copy of the RTL with the fault in way 0, ``make sim-bank`` fails
+at its window of one lookup and one acknowledgment, where one data access
+goes to way 1 rather than way 0:
+
+.. code-block:: text
+
+   ERROR cycle 127360 tick 63475: window of one lookup and one acknowledgment: g_way[0].u_data_ram.u_gate passed 2 clock edges, expected 3
+   ERROR cycle 127360 tick 63475: window of one lookup and one acknowledgment: g_way[1].u_data_ram.u_gate passed 3 clock edges, expected 2
+
+A release run counts only the locked benches, not the bank's unit bench
+(an extra bench in ``signoff/pct_bank.toml``). Its draw for the bank in run
+21 caught 28 of 30 and 14 of 20 control mutants, exactly the bar. The six
+control survivors are all in the bank's issue logic: the scrub's word
+counter advancing by 0, with bit 3 stuck at 1 or with bit 0 stuck at 0,
+the slot counter's bit 4 inverted, ``u_scrub`` stuck at 0, and
+``candidate_lkp`` stuck at 1 in the lookup's credit block, which then also
+holds back acknowledgments while the credits are spent. The unit bench
+catches all six: each was written into a scratch copy of the RTL and
+``make sim-bank`` failed on it, for example on the counter that does not
+advance:
+
+.. code-block:: text
+
+   ERROR cycle 55346 tick 65863: age 65541 at gap 16 in word 85: got tag 0x096 path 2 new_destination 0 new_flowlet 0 ecn_level 0, expected tag 0x096 path 2 new_destination 0 new_flowlet 1 ecn_level 0
+
 The bank's two survivors since the tie rule's gates went into the base
 (``current_valid`` stuck at 1 in a level-one node, and one bit of the
 current path stuck at 1 in a level-two compare) sit behind the rule's

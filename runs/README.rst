@@ -224,6 +224,16 @@ README.
      - none
      - 0
      - 2,687 (bank), 2,635 (top)
+   * - 21
+     - e00a17b
+     - both levels, both revisions
+     - ``make signoff`` on a clean clone after the boundary skew's fix: bank and top SIGNOFF PASS, every project check passes (skew 53.9 ps); respin OPEN on the tool rows only; release runs of both base levels SIGNOFF PASS
+     - bank +36.1, top +106.5, flat +36.1 (sign-off, SS)
+     - 0
+     - bank +9.8, top +7.3, flat +4.7 (sign-off, FF)
+     - none
+     - 0
+     - 2,687 (bank), 2,610 (top)
 
 Run 01: first bank placement
 ----------------------------
@@ -1038,4 +1048,123 @@ pending-row gate clocked by the inverted clock, which no port sees. The
 bank bench's phase check of bf77b96 fails on it (doc/verification.rst);
 no sign-off run has drawn again since. The respin top's draw also left a
 tag memory's address bit 5 stuck at 0 in bank 7, which was not analysed.
+
+Run 21: the boundary skew, and make signoff of release 1.1 again
+----------------------------------------------------------------
+
+Run 20's one miss was 66.4 ps of clock skew at SS between
+``u_dispatch.lkp_tick[0]`` and bank 2's ``lkp_tick_q[0]``. Its cause was
+read on a rebuild of 3832e13 (the same layouts), timed flat as
+``make flat-timing`` does but on the flow's own extraction, with every
+register pair between the levels listed:
+
+- The bank's boundary registers were not the cause. Behind each bank's
+  clock pin they spread over 18 ps (177 to 197 ps), and the pins
+  themselves over 20 ps (179 to 199 ps).
+- The top's registers on those paths arrived at 377 to 398 ps, but for 16
+  at 422 ps: the lookup bus's tick word. The placer had put it in the north
+  strip beside its source, while the rest of the bus and every bank pin it
+  drives are in the south strip. The bus's clock gate, placed between them
+  in the channel between banks 2 and 3, fed both strips, and its north
+  branch came 13 ps late on the tree's estimate and 32 ps late once routed.
+
+Probes, each a top rebuilt from placement or from the tree, timed flat on
+the flow's extraction at SS (run 20's 66.4 ps read 62.2 ps there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Skew (ps)
+     - Result
+   * - ``-clone_clock_gates`` on the tree
+     - 62.2
+     - no gate was copied; the same tree
+   * - ``repair_clock_tree`` after the tree and after routing
+     - 69.4
+     - worse, and setup failed by 6 ps
+   * - a separate gate for the tick word in the RTL
+     - not timed
+     - 203 pins moved and global routing overflowed by a track
+   * - placement regions holding each bus in its strip
+     - not timed
+     - the regions took the strips' middle from every other cell; 1,210
+       nets had to cross one channel and global routing failed
+   * - bus registers moved to their strip after global placement
+     - 39.9
+     - setup -6 ps: the inverters behind the moved flops stayed in the north
+       strip
+   * - the same, the logic placed again around the held registers
+     - 58.7
+     - now the top's status registers arrive late: its tree, balanced on
+       estimates from wire values, put the bank pins 33 ps and its
+       registers 12 ps later than extraction did
+   * - the same, the tree estimated from the extraction rules
+     - 39.8
+     - setup +28.0 ps, hold +5.4 ps flat; kept (e00a17b); with a 20 ps setup
+       margin in repair as well, 46.8 ps
+
+Commit e00a17b holds the last probe. Its layouts equal the probe's, and the
+pin order is unchanged.
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8
+SIGNOFF_JOBS=8`` then ran on a clean clone of e00a17b with ``build/``
+linked to an empty folder, in 1 h 30 min on 15 cores; nothing else ran
+beside it. runs/run21_signoff.txt holds the lines of every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``pct_bank`` sign-off
+     - SIGNOFF PASS, 28 checks; setup +36.1 ps, hold +9.8 ps, power
+       45.48 mW, IR 0.62%, mutants 28/30 and 20/20 (the same layout as run 20)
+     - 672 s
+   * - ``euphrates_pct`` sign-off
+     - SIGNOFF PASS, 30 checks; setup +106.5 ps, hold +7.3 ps, power
+       370.36 mW, IR 1.14%, mutants 28/30 and 18/20
+     - 1,453 s
+   * - base checks
+     - ``sim`` 13 of 13, both scan shifts and ``reset-x`` pass;
+       ``flat-timing`` passes (setup +36.1 ps, hold +4.7 ps, skew 53.9 ps at
+       SS and 35.9 ps at FF); ``check-targets`` 11 of 11 lines
+     - 319 s
+   * - ``pct_bank_respin`` sign-off
+     - SIGNOFF OPEN, 28 passed; ``frozen`` open on its tool row (layer/M1,
+       41 nets); mutants 30/30 and 20/20
+     - 770 s
+   * - ``euphrates_pct_respin`` sign-off
+     - SIGNOFF OPEN, 29 passed; ``frozen`` open on its tool row and
+       ``levels`` on the bank's verdict; power 370.39 mW
+     - 1,444 s
+   * - respin checks
+     - ``sim-respin`` 16 of 16 and the bank bench, both scan shifts,
+       ``reset-x``, ``flat-timing`` (setup +36.1 ps, hold +5.1 ps, skew
+       53.9 ps) and ``check-targets`` (spares 2.19%, 17.5 um) pass
+     - 302 s
+   * - ``respin-layers``
+     - bank and top: every layer below V1 the same
+     - 164 s
+   * - release runs, same clone and build
+     - ``signoff run signoff/pct_bank.toml --release -j 8``: SIGNOFF PASS,
+       29 checks (mutants 28/30 and 14/20, doc/verification.rst);
+       ``signoff run signoff/euphrates_pct.toml --release -j 8``: SIGNOFF
+       PASS, 31 checks, with the recorded figures
+     - 537 s (beside a rebuild of the top) and 1,265 s (beside a CI run)
+
+The top's boundary registers now arrive 370 to 407 ps after the clock pin
+at SS and the banks' 346 to 381 ps; the worst pair on one path is bank 5's
+status word into the top's ``u_config.stat_word[87]``, 53.9 ps apart. The
+sign-off extraction reads the top's late end some 20 ps later than the
+flow's did, so 6 ps of the budget remain. The top's own hold buffers are
+1,537 (122.8 um2, 0.23 mW), against 1,136 in run 20, and its SLVT share
+rose from 12.7% to 16.6% of its cells, with a tree balanced anew.
+
+The base top's draw of mutants left the four survivors of run 20. The
+respin top's draw left the inverted gate clock, the two scrub survivors and
+the tag memory's address bit 5 stuck at 0 in bank 7 way 0, as in run 20;
+the bank's unit bench catches the last on a scratch copy of the RTL
+(doc/verification.rst).
 

@@ -5,38 +5,38 @@ euphrates_pct,bench_idle_lookup_latency,13
 euphrates_pct,bench_max_lookup_latency,20
 euphrates_pct,bench_starve_free_latency,13
 euphrates_pct,bench_throughput_pct,100
-euphrates_pct,cell_area_um2,2634.8
+euphrates_pct,cell_area_um2,2610.48
 euphrates_pct,core_area_um2,141916
 euphrates_pct,die_area_um2,146488
 euphrates_pct,excepted_endpoints,192
 euphrates_pct,exceptions,10
-euphrates_pct,hold_slack_ns,0.006994
+euphrates_pct,hold_slack_ns,0.007316
 euphrates_pct,max_delays_ns,6.111
 euphrates_pct,period_ns,1.111
-euphrates_pct,power_mw,370.986
-euphrates_pct,setup_slack_ns,0.06679
+euphrates_pct,power_mw,370.359
+euphrates_pct,setup_slack_ns,0.106542
 euphrates_pct,synth_cells,8804
 euphrates_pct,timed_endpoints,17720
-euphrates_pct,wire_length_um,382414
+euphrates_pct,wire_length_um,385847
 euphrates_pct_respin,bench_cycles,4306
 euphrates_pct_respin,bench_hol_lookup_latency,13
 euphrates_pct_respin,bench_idle_lookup_latency,13
 euphrates_pct_respin,bench_max_lookup_latency,20
 euphrates_pct_respin,bench_starve_free_latency,13
 euphrates_pct_respin,bench_throughput_pct,100
-euphrates_pct_respin,cell_area_um2,2634.8
+euphrates_pct_respin,cell_area_um2,2610.48
 euphrates_pct_respin,core_area_um2,141916
 euphrates_pct_respin,die_area_um2,146488
 euphrates_pct_respin,excepted_endpoints,192
 euphrates_pct_respin,exceptions,9
-euphrates_pct_respin,hold_slack_ns,0.006994
+euphrates_pct_respin,hold_slack_ns,0.007316
 euphrates_pct_respin,max_delays_ns,6.111
 euphrates_pct_respin,period_ns,1.111
-euphrates_pct_respin,power_mw,371.015
-euphrates_pct_respin,setup_slack_ns,0.064509
+euphrates_pct_respin,power_mw,370.387
+euphrates_pct_respin,setup_slack_ns,0.106542
 euphrates_pct_respin,synth_cells,8804
 euphrates_pct_respin,timed_endpoints,17736
-euphrates_pct_respin,wire_length_um,382414
+euphrates_pct_respin,wire_length_um,385847
 pct_bank,bench_cycles,4306
 pct_bank,bench_idle_lookup_latency,13
 pct_bank,bench_max_lookup_latency,20

@@ -9,7 +9,7 @@ of the hardened partition `pct_bank` with 72 SRAM macros. Two revisions are
 delivered: the base, and a metal-only respin that adds a tie rule to the
 path choice and a sticky ECN status bit in every bank.
 
-![The routed top level of run 20: eight banks in a row between the acknowledgment strip (north) and the lookup and response strip (south)](doc/images/euphrates_pct_routed.png)
+![The routed top level of run 21: eight banks in a row between the acknowledgment strip (north) and the lookup and response strip (south)](doc/images/euphrates_pct_routed.png)
 
 ## Release 1.1
 
@@ -21,58 +21,64 @@ stitch their scan chains again by clock leaf once the tree is built
 8.8). Every target of the specification stands as before, with the locked
 power goals added.
 
-Release 1.1 is **not signed off**. One `make signoff` on a clean clone of
-commit 2bdff71 (run 20, runs/README.rst) rebuilt both levels of both
+Release 1.1's base is **signed off**. One `make signoff` on a clean clone
+of commit e00a17b (run 21, runs/README.rst) rebuilt both levels of both
 revisions and ran every check:
 
-- `pct_bank`: SIGNOFF PASS (28 checks), and its release run on the same
-  clone SIGNOFF PASS (29 checks). The bank meets its power goal with
-  45.5 mW against 52.0 mW.
-- `euphrates_pct`: every check passed but `rebuilt`, since the gated top's
-  layout places 203 pins in another order along their edges than the
-  committed pin order (release 1.0's). Commit 9c5842e takes the new order
-  into doc/pin_order.csv; its release run on the same build with the new order (clone at 9c5842e) gave SIGNOFF PASS (31 checks). The block draws 371.0 mW against
-  its 425.0 mW goal.
-- `flat-timing` and `check-targets` fail on one figure: 66.4 ps of clock
-  skew at SS between a top register and a bank register on one path,
-  against the 60 ps that the spine budget allows. Setup and hold across
-  the levels pass. This stands in signoff/pending with its cause.
-- The respin: `pct_bank_respin` ends SIGNOFF OPEN (28 passed) on the frozen table's tool row, and `euphrates_pct_respin` fails the same `rebuilt` with `frozen` and `levels` open. Its layer comparison is clean: both levels match the base on M1 and every layer below it. The respin is not signed off and has no release run.
+- `pct_bank`: SIGNOFF PASS (28 checks). It draws 45.5 mW against its
+  52.0 mW goal.
+- `euphrates_pct`: SIGNOFF PASS (30 checks). The block draws 370.4 mW
+  against its 425.0 mW goal.
+- Every project check of the base passes: the 13 bench runs, both scan
+  shifts, `reset-x`, `flat-timing` and `check-targets`. The clock skew
+  between a top register and a bank register on one path, 66.4 ps in run
+  20, is now 53.9 ps at SS against the spine budget's 60 ps (doc/plan.rst,
+  "Clock", gives both causes and their fixes).
+- The release runs of both levels on the same clone and build: SIGNOFF
+  PASS for `pct_bank` (29 checks) and for `euphrates_pct` (31 checks), the
+  recorded figures among them.
+- The respin: `pct_bank_respin` and `euphrates_pct_respin` end SIGNOFF
+  OPEN (28 and 29 passed), open only on the frozen table's two tool rows
+  (signoff/pending) and, at the top, on `levels`, which follows the bank's
+  verdict. Every check of the respin's own passes, and its layer comparison
+  is clean: both levels match the base on M1 and every layer below it. The
+  respin is therefore not signed off, and has no release run.
 
 Release 1.0 is commit 3c29632 and stays buildable from it (its note and
-figures are in runs/README.rst, runs 17 and 18). The commits after 2bdff71
-change the bank's unit bench (one more check, run in CI), the pin order and
-documents.
+figures are in runs/README.rst, runs 17 and 18). The commits after e00a17b
+move one layout command into tools/ (the top's layout rebuilt from them
+equals run 21's byte for byte) and change documents, the recorded figures
+and signoff/pending.
 
 ## Targets and results
 
-Every figure comes from run 20, `make signoff` on a clean clone of commit
-2bdff71 (runs/README.rst, runs/run20_signoff.txt), unless a row names
+Every figure comes from run 21, `make signoff` on a clean clone of commit
+e00a17b (runs/README.rst, runs/run21_signoff.txt), unless a row names
 another source. Release 1.0's figures are from run 17 (commit 3c29632).
 
 | Target (block implementation specification) | Limit | Release 1.1 base | Release 1.1 respin | Release 1.0 base | From |
 |---|---|---|---|---|---|
-| Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW | bank 45.5 mW, block 371.0 mW | bank 45.5 mW, block 371.0 mW | bank 63.5 mW, block 515.3 mW | sign-off `power` (memory power from Liberty and stated figures: estimates) |
+| Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW | bank 45.5 mW, block 370.4 mW | bank 45.5 mW, block 370.4 mW | bank 63.5 mW, block 515.3 mW | sign-off `power` (memory power from Liberty and stated figures: estimates) |
 | Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | bench `workload` |
 | Lookup latency when its bank is free | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | bench `idle_latency`, `hol_latency` |
-| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | bank +36.1 ps, top +66.8 ps, flat +36.1 ps | bank +36.1 ps, top +64.5 ps, flat +18.1 ps | bank +37.4, top +83.4, flat +32.1 ps | sign-off `slack`, `flat-timing` |
-| Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +9.8 ps, top +7.0 ps, flat +7.0 ps | bank +9.8 ps, top +7.0 ps, flat +7.0 ps | bank +6.2, top +10.8, flat +10.6 ps | sign-off `slack`, `flat-timing` |
-| Clock skew between a top register and a bank register on one path | 60 ps (spine budget) | **66.4 ps at SS (miss)**, 50.0 ps at FF | 66.4 ps at SS (miss) | 55.5 ps at SS | `flat-timing` |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | bank +36.1 ps, top +106.5 ps, flat +36.1 ps | bank +36.1 ps, top +106.5 ps, flat +36.1 ps | bank +37.4, top +83.4, flat +32.1 ps | sign-off `slack`, `flat-timing` |
+| Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +9.8 ps, top +7.3 ps, flat +4.7 ps | bank +9.8 ps, top +7.3 ps, flat +5.1 ps | bank +6.2, top +10.8, flat +10.6 ps | sign-off `slack`, `flat-timing` |
+| Clock skew between a top register and a bank register on one path | 60 ps (spine budget) | 53.9 ps at SS, 35.9 ps at FF (66.4 ps at SS in run 20) | 53.9 ps at SS, 35.9 ps at FF | 55.5 ps at SS | `flat-timing` |
 | Respin reserve on the minimum tree at SS | at least 200 ps | the tie rule's gates are in the base and timed | the rule live: the bank's setup passes at SS (+36.1 ps) | +64.6 ps over the period less 200 ps (run 14) | sign-off `slack` |
 | Layers through M1 | the respin matches the base | | every layer below V1 the same at both levels; V1 (170 polygons) to M6 changed in the bank | every layer below V1 the same | `respin-layers` |
 | Partition utilization, as the plan defines it | 54% | 53.6% (bank 108.432 x 127.980 um) | the same | 53.6% | `check-targets` |
 | Channels between partitions | at most 10 um | 3.98 to 4.03 um | the same | the same | `check-targets` |
-| SLVT share of cells | at most 28% | 8.4% (bank 8.0%, top 12.7%) | 8.4% | 6.7% | `check-targets` |
+| SLVT share of cells | at most 28% | 8.8% (bank 8.0%, top 16.6%) | 8.8% | 6.7% | `check-targets` |
 | Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.25%, every point within 16.5 um of each type | 2.19% of free spares, within 17.5 um | 2.25%, 16.7 um | `check-targets` |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.62%, top 1.08% (VDD) and 1.14% (VSS), together 1.71% and 1.76% | the same | together 2.42% and 2.49% | sign-off `ir`, `check-targets` |
-| Hold buffers | no limit (recorded for release 1.1) | bank 1,787, top's own 1,136 | | bank 1,470, top's own 4,447 | final netlists, runs 18 and 19 |
+| Hold buffers | no limit (recorded for release 1.1) | bank 1,787 (145.8 um2), top's own 1,537 (122.8 um2); 1,136 in run 20 | | bank 1,470, top's own 4,447 | final netlists, runs 18 and 21 |
 | Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift end to end | the same, with the new flop in bank chain 0 (1,591 flops) | the same | `scan-sim-bank`, `scan-sim-top` |
 | Four-state reset | no control output unknown after either reset | pass | pass | pass | `reset-x` |
 | Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% | pass | 100% / 100% | sign-off `coverage` |
-| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | top 28/30, 18/20 | bank 28/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
+| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | bank 30/30, 20/20; top 28/30, 18/20 | bank 28/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
 | Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 13,549, top 8,804 after synthesis | the patched bank synthesizes to 13,747 | bank 13,987, top 8,804 | sign-off `size` |
 | Outline (locked goal) | bank 13,880 um2, die 146,500 um2 | bank 13,877 um2, die 146,488 um2 | the same | the same | sign-off `goals` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (28) and release PASS (29); top FAIL on `rebuilt` only (29 passed); release run at 9c5842e PASS (31) | bank SIGNOFF OPEN (28 passed, tool row); top FAIL on `rebuilt`, `frozen` and `levels` open | bank and top PASS, both release runs PASS | runs 17 and 20 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank SIGNOFF OPEN (28 passed, tool row); top SIGNOFF OPEN (29 passed; `frozen` tool row, `levels`) | bank and top PASS, both release runs PASS | runs 17 and 21 |
 
 ### Power by part
 
@@ -80,21 +86,22 @@ another source. Release 1.0's figures are from run 17 (commit 3c29632).
 `power/instances.tsv` into these parts. Memory power rests on the stated
 figures and the memories' Liberty models, so it is an estimate.
 
-| Part (mW) | Bank 1.0 (run 18) | Bank 1.1 (run 20) | Top's own 1.0 (run 18) | Top's own 1.1 (run 20) |
+| Part (mW) | Bank 1.0 (run 18) | Bank 1.1 (runs 20, 21) | Top's own 1.0 (run 18) | Top's own 1.1 (run 21) |
 |---|---|---|---|---|
 | memories, stated power | 34.00 | 34.00 | | |
 | memories, Liberty internal power (their clock pins) | 21.90 | 7.63 | | |
 | memories, Liberty leakage | 1.16 | 1.16 | | |
 | scan flops | 3.88 | 1.15 | 2.06 | 1.96 |
-| clock tree buffers | 1.52 | 0.74 | 1.57 | 1.87 |
+| clock tree buffers | 1.52 | 0.74 | 1.57 | 1.54 |
 | clock gates | 0 | 0.03 | 0.03 | 0.03 |
-| hold buffers | 0.16 | 0.15 | 0.55 | 0.24 |
-| the rest | 0.89 | 0.62 | 2.94 | 3.05 |
-| sum | 63.51 | 45.48 | 7.15 | 7.15 |
-| block with eight banks | | | 515.27 | 370.99 |
+| hold buffers | 0.16 | 0.15 | 0.55 | 0.23 |
+| the rest | 0.89 | 0.62 | 2.94 | 2.78 |
+| sum | 63.51 | 45.48 | 7.15 | 6.53 |
+| block with eight banks | | | 515.27 | 370.36 |
 
 Hold buffers: the bank's went from 1,470 (122.4 um2) to 1,787
-(145.8 um2), the top's own from 4,447 (356.4 um2) to 1,136 (92.8 um2).
+(145.8 um2), the top's own from 4,447 (356.4 um2) to 1,136 (92.8 um2) in
+run 20 and 1,537 (122.8 um2) in run 21, whose tree was balanced anew.
 
 ### The respin
 
@@ -123,48 +130,55 @@ Closed:
   function unchanged. The locked benches, equivalence of the layout
   netlists, gate-level runs and the bank's new directed phases pass; the
   bank's unit bench counts every gate's clock edges and checks their phase.
-- The bank of release 1.1, signed off: SIGNOFF PASS and its release run
-  (run 20), with the power goal met.
-- Power: 45.5 mW a bank and 371.0 mW for the block against the goals of
-  52.0 and 425.0 mW, measured by part for both releases (runs 18 and 20).
+- Release 1.1's base, signed off at both levels: SIGNOFF PASS for
+  `pct_bank` and `euphrates_pct` within one `make signoff` (run 21), with
+  every project check passing, and both release runs SIGNOFF PASS.
+- The boundary skew: 66.4 ps at SS in run 20, 53.9 ps in run 21 against
+  60 ps. The lookup bus's gate no longer feeds both strips, and the top's
+  tree is balanced on estimates from the extraction rules (doc/plan.rst,
+  "Clock"; doc/design_review.rst, 8.4).
+- Power: 45.5 mW a bank and 370.4 mW for the block against the goals of
+  52.0 and 425.0 mW, measured by part for both releases (runs 18, 20 and
+  21).
 - Hold buffers: the top's chains, stitched again by clock leaf after its
-  tree, took its hold buffers from 4,447 to 1,136.
+  tree, took its hold buffers from 4,447 to 1,136 (run 20); with the
+  re-balanced tree of run 21 they are 1,537.
 - The top's IR drop of run 12 (0.50% and 0.40%) was left without the banks'
   power; 1.51% and 1.59% were right for release 1.0 (run 18).
 - The respun bank's `cells_removed 2` are the tie cells
   `u_min_tree.u_tie_rule.u_tie` and `u_status.u_reserved.u_tie`, left in
   place with no connection (run 18).
+- The respin top's survivor with a tag memory's address bit 5 stuck at 0
+  (bank 7, way 0) is caught by the bank's unit bench (doc/verification.rst).
 - CI: 24 minutes at commit bf77b96 on a clean clone with an empty HOME (exit 0), beside two sign-off runs.
 
 Open:
 
-- The boundary skew: 66.4 ps at SS against 60 ps (`flat-timing`,
-  `check-targets`, in signoff/pending with its cause). The bank's tree now
-  balances its gated subtrees only within the builder's 30 ps bound, and the
-  free port registers sit at the early end of its spread. The next step is
-  to bound the bank's tree more tightly at its port registers or to balance
-  the top against their arrival rather than the bank's mean, and to run
-  `make signoff` again.
-- The top's sign-off of run 20 failed `rebuilt` on the moved pin order,
-  which commit 9c5842e takes in. Its release run then passed, but one `make signoff` with every level passing is still to come. The pin order of release 1.1
-  differs from release 1.0's for 203 pins, which keep their edges and
-  layers: the neighbors must take the new doc/pin_order.csv. Placing the
-  pins from the committed order, so that they stay fixed between releases,
-  is not done.
-- The respin is not signed off. The frozen tables' two items stay faults of
-  the sign-off command (signoff/pending; tried again with version 1.6d in run
-  20, unchanged): the bank's M1 item counts the change's V1 vias on M1 pins
-  as M1 changes (41 nets), and the top's table cannot compare a layout that
-  the respin leaves as it is. The layer comparison stands in. The respin
-  top's mutants left a tag memory's address bit stuck at 0 in bank 7, not
-  analysed.
+- The respin is not signed off. Both levels end SIGNOFF OPEN on the frozen
+  tables' two items, which stay faults of the sign-off command
+  (signoff/pending; tried again with version 1.6d in run 21, unchanged):
+  the bank's M1 item counts the change's V1 vias on M1 pins as M1 changes
+  (41 nets), and the top's table cannot compare a layout that the respin
+  leaves as it is. The layer comparison stands in and is clean at both
+  levels; every other check of both respin levels passes.
+- The boundary skew keeps 6 ps of its 60 ps budget at SS (53.9 ps). On the
+  flow's own extraction the same layout read 39.8 ps; the sign-off
+  extraction reads the top's boundary registers later.
+- The pin order of release 1.1 differs from release 1.0's for 203 pins,
+  which keep their edges and layers: the neighbors must take the new
+  doc/pin_order.csv. Run 21 reproduced it. Placing the pins from the
+  committed order, so that they stay fixed between releases, is not done.
 - The bank's hold buffers rose from 1,470 to 1,787 with the gated
   subtrees, most of them from the routing step's repair; they draw
   0.15 mW.
-- Bank survivors behind the tie rule's switch (two) and three top survivors
-  that no port-level test reaches (doc/verification.rst). The top's new
-  survivor, a bank gate's clock inverted, is answered by the bank bench's
-  phase check of bf77b96, which no sign-off run has drawn again.
+- Bank survivors behind the tie rule's switch (two) and top survivors that
+  no port-level test reaches (doc/verification.rst). The top's survivor
+  with a bank gate's clock inverted, drawn again in run 21, is caught by
+  the bank bench's phase check, which the top's draw does not run.
+- The bank's release run counts only the locked benches, and its draw of
+  control mutants in run 21 met the bar exactly (14 of 20). The six
+  survivors, all in the bank's issue logic, are caught by the bank's unit
+  bench, which a release run does not count (doc/verification.rst).
 - At `SCORERS` = 4 the bank's lookup rate does not halve as the
   specification expects, and the respin's tie rule is not built; layout and
   the top-level bench were not run at 4.
@@ -198,8 +212,8 @@ four-state reset run (`reset-x`), flat timing across the levels
 (`make respin-layers`). Every step runs, and the target fails at the end if any
 failed; `build/signoff/summary.txt` lists them. `make signoff
 SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv. Its time follows the
-thread settings: run 20 took 2 h 34 min on 15 cores with `THREADS=8
-PLACE_THREADS=8 SIGNOFF_JOBS=8` (run 17 took 2 h 13 min so), and a plain
+thread settings: run 21 took 1 h 30 min on 15 cores with `THREADS=8
+PLACE_THREADS=8 SIGNOFF_JOBS=8` (run 20 took 2 h 34 min so, beside a CI run), and a plain
 `make signoff` of release 1.0, with the defaults `THREADS=4
 PLACE_THREADS=8 SIGNOFF_JOBS=6`, took 3 h 21 min. The layouts depend on
 `PLACE_THREADS`, which the runs of record keep at 8.
