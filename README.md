@@ -150,7 +150,7 @@ Closed:
   place with no connection (run 18).
 - The respin top's survivor with a tag memory's address bit 5 stuck at 0
   (bank 7, way 0) is caught by the bank's unit bench (doc/verification.rst).
-- CI: 24 minutes at commit bf77b96 on a clean clone with an empty HOME (exit 0), beside two sign-off runs.
+- CI: 11 minutes at commit 41eb8a1 on a clean clone with HOME set to a missing folder (exit 0), beside the top's release run.
 
 Open:
 
@@ -197,7 +197,7 @@ against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. It keeps to six threads and runs two steps at a
 time: the top's function checks, the longest step, start first with four
 threads, and every other step has two (`TEST_TOP_JOBS`, `TEST_THREADS`).
-From a clean clone with an empty HOME it took 24 minutes at commit bf77b96, beside two sign-off runs on the same machine. `.ci/run` installs what it needs and calls it. The bank's unit
+From a clean clone with HOME set to a missing folder it took 11 minutes at commit 41eb8a1, beside a sign-off run on the same machine. `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
