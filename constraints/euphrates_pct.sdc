@@ -5,7 +5,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # Core clock
-create_clock -name clk -period [dict get {func 1111 shift 10000 flow 1111} $mode] [get_ports clk]
+set core_period 1000
+create_clock -name clk -period [dict get [list func $core_period shift 10000 flow $core_period] $mode] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -43,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 set budget [dict get {
-    func  {ack 500 lkp 450 rsp 560 reg_in 2000 reg_out 2400 scan 222 reg_scan 1000}
+    func  {ack 500 lkp 450 rsp 560 reg_in 2000 reg_out 2400 scan 200 reg_scan 1000}
     shift {ack 2000 lkp 2000 rsp 2000 reg_in 2000 reg_out 2000 scan 2000 reg_scan 2000}
 } [expr {$mode eq "shift" ? "shift" : "func"}]]
 
@@ -112,7 +113,7 @@ if {!$respin} {
 # Resets
 # Both resets are asynchronous to their clocks and enter two-flop synchronizers, so the raw
 # port gets a bound of one period of its own clock in place of a budget, and no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
@@ -121,7 +122,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # reg_clk and clk are asynchronous. The request and acknowledge each cross through a two-flop
 # synchronizer, and address, data and read data are held stable while the other side samples
 # them, so every path between the clocks is bounded by one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

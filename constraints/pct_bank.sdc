@@ -5,7 +5,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # Core clock
-set period [dict get {func 1111 shift 10000 flow 1111} $mode]
+set period [dict get {func 1000 shift 10000 flow 1000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -47,16 +47,16 @@ foreach memory {fakeram7_64x256 fakeram7_64x28 fakeram_256x64} {
 
 # Boundary budget
 # A request leaves the top's dispatch register and crosses up to 440 um of spine to the
-# bank's input register in one cycle, and responses come back the same way. Of the 1081 ps
+# bank's input register in one cycle, and responses come back the same way. Of the 970 ps
 # left after uncertainty, the spine needs about 360 ps at SS (95 ps clock to output, four
 # 110 um stages of M7 with BUFx8 at 62 ps each, 5% derate) and about 60 ps of skew between
 # the two clock trees. The bank needs about 100 ps from a pin to a register beside it.
-# We give the top 780 ps and the bank 300 ps, so the spine keeps almost twice its estimate
+# We give the top 700 ps and the bank 270 ps, so the spine keeps 280 ps over its estimate
 # for detours through the strips, and the bank's boundary registers stay at its pins.
 # Shift mode gives every port a fifth of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [dict get {func 780 shift 2000 flow 780} $mode]
+set budget [dict get {func 700 shift 2000 flow 700} $mode]
 
 # Reset from the top's reset pipeline
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

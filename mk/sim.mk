@@ -3,7 +3,7 @@
 .PHONY: sim sim-bank
 
 SIM_DIR := $(BUILD)/sim
-SIM_PERIOD_NS := 1.111
+SIM_PERIOD_NS := 1.000
 # A run is a test name, or NAME:SEED for another seed of the same test
 SIM_RUNS := workload idle_latency same_row flowlet replacement backpressure config core_reset reg_reset \
 	status_regs backpressure:2 config:3 hol_latency

@@ -11,10 +11,12 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# Faster speed grade, release 1.2: the core clock at 1.0 GHz at SS, against the specification's
+# 900 MHz (1.111 ns, closed in release 1.1); port budgets and every other limit unchanged
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

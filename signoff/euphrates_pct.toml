@@ -137,7 +137,7 @@ reason = "the state register is reset to IDLE and only ever loaded with IDLE, AC
 [[coverage.exclude]]
 module = "pct_reg_port"
 text = ["if (!busy_sync & !done_sync) begin"]
-reason = "the requester holds reg_req until it samples reg_ack and then drives it low for a cycle, so the next access enters PENDING four reg_clk edges after the edge that raised reg_ack, and PENDING first reads the core side's busy and done as sampled at the third of them (15 ns later at 200 MHz); the core side drops both within four clk cycles (4.4 ns at 900 MHz) of request falling. A register port reset holds the core side in reset until after the front end leaves it, so both are low then too"
+reason = "the requester holds reg_req until it samples reg_ack and then drives it low for a cycle, so the next access enters PENDING four reg_clk edges after the edge that raised reg_ack, and PENDING first reads the core side's busy and done as sampled at the third of them (15 ns later at 200 MHz); the core side drops both within four clk cycles (4.0 ns at 1.0 GHz) of request falling. A register port reset holds the core side in reset until after the front end leaves it, so both are low then too"
 
 # Pin order for both neighbors: the committed copy equals the one written from this layout
 [[rebuilt]]

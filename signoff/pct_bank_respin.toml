@@ -29,12 +29,12 @@ role = "typical"
 name = "FF"
 role = "fast"
 
-# Boundary budgets: 780 ps of the 1111 ps cycle belong to the top's spine (constraints/pct_bank.sdc)
+# Boundary budgets: 700 ps of the 1000 ps cycle belong to the top's spine (constraints/pct_bank.sdc)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
-output_ns = [0.0, 0.780]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["*"]

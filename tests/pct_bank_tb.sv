@@ -68,7 +68,7 @@ module pct_bank_tb;
   // scorers), so a lookup of the same word issues in the first slot after.
   localparam int REREAD_CYCLES = (SCORERS == 8) ? 8 : 10;
 
-  real         period_ns = 1.111;
+  real         period_ns = 1.000;
   longint      cycle_count = 0;
   longint      true_tick = 0;
   int          tick_phase = 0;
@@ -102,7 +102,7 @@ module pct_bank_tb;
   realtime     clk_rise_time = -1.0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.000;
     forever begin
       #(period_ns / 2.0);
       clk_rise_time = $realtime;

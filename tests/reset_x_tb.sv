@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-  localparam real CLK_NS = 1.111;
+  localparam real CLK_NS = 1.000;
   localparam real REG_CLK_NS = 5.0;
   localparam int CLEAR_CYCLES = 700;
 
