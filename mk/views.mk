@@ -89,8 +89,12 @@ $(VIEWS_DIR)/euphrates_pct_%.sdc: $(VIEWS_DIR)/euphrates_pct_SS.spef $(VIEWS_TOP
 
 # Pin order
 # doc/pin_order.csv is the committed copy of the base's file, which the sign-off run holds equal
-# to this one.
-pin-order: $(VIEWS_DIR)/pin_order.csv
+# to this one. Both floorplans place their pins from the committed files, so a rebuilt level
+# whose rows differ from them has moved a pin.
+pin-order: $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/pct_bank_pin_order.csv
 $(VIEWS_DIR)/pin_order.csv: $(VIEWS_TOP_DEF) scripts/pin_order.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --out $@
+$(VIEWS_DIR)/pct_bank_pin_order.csv: $(VIEWS_BANK_LAYOUT)/6_final.def scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $< --out $@
