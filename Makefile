@@ -55,7 +55,8 @@ unmatched = ! grep -E "WARNING STA-[0-9]+\] .* not found" $(1)
 BANK_ENV = BANK_BUILD=$(BANK) BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=constraints/pct_bank.sdc THREADS=$(PLACE_THREADS)
 
 floorplan: $(BANK)/2_1_floorplan.odb
-$(BANK)/2_1_floorplan.odb: $(BANK_NETLIST) flow/pct_bank/setup.tcl flow/pct_bank/floorplan.tcl flow/common/scan.tcl
+$(BANK)/2_1_floorplan.odb: $(BANK_NETLIST) flow/pct_bank/setup.tcl flow/pct_bank/floorplan.tcl flow/common/scan.tcl \
+		flow/common/pins.tcl doc/pct_bank_pin_order.csv
 	$(BANK_ENV) $(PNR_RUN) flow/pct_bank/floorplan.tcl 2>&1 | tee $(BANK)/2_1_floorplan.log
 	$(call unmatched,$(BANK)/2_1_floorplan.log)
 	test -f $@

@@ -17,7 +17,8 @@ TOP_ENV = TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_SYNTH_NETLIST) TOP_SDC=const
 # Floorplan and power grid
 top-floorplan: $(TOP_LAYOUT)/2_2_pdn.odb
 $(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_SYNTH_NETLIST) $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB) $(BANK_CORNER_LIBS) \
-		constraints/euphrates_pct.sdc $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl flow/common/scan.tcl
+		constraints/euphrates_pct.sdc $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl flow/common/scan.tcl \
+		flow/common/pins.tcl doc/pin_order.csv
 	mkdir -p $(TOP_LAYOUT)
 	$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_LAYOUT)/2_1_floorplan.log
 	$(call unmatched,$(TOP_LAYOUT)/2_1_floorplan.log)

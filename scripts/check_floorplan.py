@@ -2,7 +2,7 @@
 """Holds a placed pct_bank or euphrates_pct and the flow's settings to the floorplan targets."""
 
 import argparse
-import fnmatch
+import csv
 import glob
 import math
 import os
@@ -14,7 +14,6 @@ from layout import Layout, fail, read_lef_sizes
 
 CHECK = "check_floorplan"
 ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-SIDES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 
 # Pin edges as the plan places the interfaces
 EDGES = {
@@ -67,16 +66,18 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def pin_constraints(floorplan):
-    """The flow's pin constraints: (edge, port patterns), and the ports that place_pin places alone."""
-    text = open(floorplan).read()
-    constraints = [(SIDES[side], patterns.split()) for side, patterns in re.findall(
-        r"set_io_pin_constraint\s+-region\s+(\w+):(?:\[[^\]]*\]|[^\s\[])+\s+-pin_names\s+\[port_names\s+\{([^}]*)\}\]",
-        text)]
-    placed = re.findall(r"place_pin\s+-pin_name\s+(\S+)", text)
-    if not constraints:
-        fail(CHECK, f"{floorplan} sets no pin constraint")
-    return constraints, placed
+def pin_order(floorplan):
+    """The committed pin order that the flow places the signal pins from, by pin name."""
+    named = re.search(r"place_pins_from_order\s.*?(doc/[\w.]+\.csv)", open(floorplan).read())
+    if not named:
+        fail(CHECK, f"{floorplan} places its pins from no pin order file")
+    path = named[1]
+    if not os.path.isfile(path):
+        fail(CHECK, f"there is no file {path}")
+    rows = list(csv.DictReader(line for line in open(path) if not line.startswith("#")))
+    if not rows or not {"pin", "layer", "side"} <= set(rows[0]):
+        fail(CHECK, f"{path} has no pin, layer and side columns")
+    return path, {row["pin"]: row for row in rows}
 
 
 def check_bank(layout, sizes, cells, floorplan, faults, notes):
@@ -210,8 +211,12 @@ def main():
     else:
         check_top(layout, sizes, cells, floorplan, faults, notes)
 
-    # Pins: each under one of the flow's constraints, on the plan's edge, signals on M4 and M5
-    constraints, placed = pin_constraints(floorplan)
+    # Pins: each on the edge and layer of the committed order and on the plan's edge, signals on
+    # M4 and M5
+    order_path, order = pin_order(floorplan)
+    signals = {name for name, pin in layout.pins.items() if not pin["supply"]}
+    for name in sorted(set(order) - signals):
+        faults.append(f"pin {name} of {order_path} is not in the layout")
     for name, pin in layout.pins.items():
         x, y = pin["x"], pin["y"]
         side = {abs(y - die[3]): "north", abs(y - die[1]): "south", abs(x - die[0]): "west", abs(x - die[2]): "east"}
@@ -220,12 +225,12 @@ def main():
             if pin["layer"] != SUPPLY_LAYER[layout.design]:
                 faults.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_LAYER[layout.design]}")
             continue
-        matched = {constrained for constrained, patterns in constraints
-                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
-        if not matched and name not in placed:
-            faults.append(f"pin {name} matches no pin constraint of the flow")
-        elif len(matched) > 1:
-            faults.append(f"pin {name} matches constraints on the {' and '.join(sorted(matched))} edges")
+        row = order.get(name)
+        if row is None:
+            faults.append(f"pin {name} is not in {order_path}")
+        elif (row["side"], row["layer"]) != (edge, pin["layer"]):
+            faults.append(f"pin {name} is on the {edge} edge on {pin['layer']}, and {order_path} puts it on the "
+                          f"{row['side']} edge on {row['layer']}")
         wanted = next((edge for edge, pattern in EDGES[layout.design].items() if re.match(pattern, name)), None)
         if wanted is None:
             faults.append(f"pin {name} belongs to no edge of the plan")

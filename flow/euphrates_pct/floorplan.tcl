@@ -100,24 +100,12 @@ foreach name $banks {
 }
 
 # Pins
-# Acknowledgments enter the north edge and lookups and responses the south edge, each across
-# one bank width at the middle, where the ingress and the egress sit. The register port takes
-# the west edge beside the north strip, toward the register block, and scan the west edge
-# beside the south strip, which leads to the banks' scan pins.
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-    return $names
-}
-set middle [format "%.3f-%.3f" [expr {($die_width - $bank_width) / 2}] [expr {($die_width + $bank_width) / 2}]]
-set north_strip [format "%.3f-%.3f" [expr {$bank_y + $bank_height + $halo}] [expr {$die_height - $margin}]]
-set south_strip [format "%.3f-%.3f" $margin [expr {$bank_y - $halo}]]
-set_io_pin_constraint -region top:$middle -pin_names [port_names {ack_*}]
-set_io_pin_constraint -region bottom:$middle -pin_names [port_names {lkp_* rsp_* rst_n}]
-set_io_pin_constraint -region left:$north_strip -pin_names [port_names {reg_*}]
-set_io_pin_constraint -region left:$south_strip -pin_names [port_names {scan_*}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
+# Every signal pin stands where release 1.1 put it, from the pin order that both neighbors
+# hold (doc/integration.rst, "Pin order"): acknowledgments on the north edge and lookups and
+# responses on the south edge, each across one bank width at the middle, the register port on
+# the west edge beside the north strip and scan on the west edge beside the south strip.
+source [file dirname [info script]]/../common/pins.tcl
+place_pins_from_order [file normalize [file dirname [info script]]/../../doc/pin_order.csv]
 
 # Scan flops
 # Every flop but the reset synchronizers takes the scan path.

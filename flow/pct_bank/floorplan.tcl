@@ -110,35 +110,31 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # Pins
-# Acknowledgments, configuration, status and the tick enter on the north edge, lookups,
-# responses, clock and reset on the south edge, both across the middle between the columns.
-# Scan goes on the west edge below the first data memory, the only stretch of that edge free
-# of memories on the pin layer. Each interface is named by its prefix, so that a port added to
-# it lands on its edge.
-set middle [format "%.3f-%.3f" [expr {$data_width + $gap}] [expr {$width - $data_width - $gap}]]
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] { lappend names [get_full_name $port] }
-    return $names
-}
-set_io_pin_constraint -region top:$middle -pin_names [port_names {ack_* cfg_* tick* stat_* ready}]
-set_io_pin_constraint -region bottom:$middle -pin_names [port_names {lkp_* rsp_* rst_n}]
-set_io_pin_constraint -region left:1.0-[expr {$south - $halo - 1.0}] -pin_names [port_names {scan_en scan_in* scan_out*}]
-# North and south pins are on M5, like the straps, so they keep 0.1 um clear of every strap
-# pair; pins placed against a strap end were shorted to it after routing. The clock pin takes
-# the middle of the gap between two pairs nearest the bank's middle.
-# The grid's offset places the first strap's centre, so a pair starts half a strap earlier.
+# Every signal pin stands where release 1.1 put it, from the committed pin order, so that the
+# top and its abstract see no change: acknowledgments, configuration, status and the tick on
+# the north edge, lookups, responses, clock and reset on the south edge, both across the middle
+# between the memory columns, and scan on the west edge below the first data memory.
+source [file dirname [info script]]/../common/pins.tcl
+place_pins_from_order [file normalize [file dirname [info script]]/../../doc/pct_bank_pin_order.csv]
+
+# North and south pins are on M5, like the straps, and must keep 0.1 um clear of every strap
+# pair, because pins placed against a strap end were shorted to it after routing. The grid's
+# offset places the first strap's centre, so a pair starts half a strap earlier.
 set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
 set strap_start [expr {$m5_strap_offset - $m5_strap_width / 2}]
-set excludes {}
-for {set x $strap_start} {$x < $width} {set x [expr {$x + $m5_strap_pitch}]} {
-    set range [format "%.3f-%.3f" [expr {max(0.0, $x - 0.1)}] [expr {min($width, $x + $strap_pair + 0.1)}]]
-    lappend excludes -exclude top:$range -exclude bottom:$range
+set clear 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[[$shape getTechLayer] getName] ne "M5"} continue
+    set x [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+    set into [expr {fmod($x - $strap_start + 0.1, $m5_strap_pitch)}]
+    if {$into < $strap_pair + 0.2} {
+        error [format "floorplan: pin %s at x = %.3f um is within 0.1 um of an M5 strap pair" [$bterm getName] $x]
+    }
+    incr clear
 }
-set gap_middle [expr {$strap_start + $strap_pair + ($m5_strap_pitch - $strap_pair) / 2}]
-set clock_x [expr {$gap_middle + $m5_strap_pitch * round(($width / 2 - $gap_middle) / $m5_strap_pitch)}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
+puts "floorplan: $clear M5 pins clear of the strap pairs"
 
 # Scan flops
 swap_scan_flops scan_en
