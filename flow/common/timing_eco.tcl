@@ -1,6 +1,7 @@
 # Timing ECO on a routed database, sourced by each level's timing_eco.tcl once the design and
 # its scenes are loaded. eco_top_layer names the level's highest signal layer, and
-# eco_hold_margin the hold slack in ps that the level keeps on the router's extraction.
+# eco_setup_margin and eco_hold_margin the setup and hold slack in ps that the level keeps on
+# the router's extraction, so that the sign-off extraction finds none of it missing.
 
 proc worst_slack {kind} {
     with_output_to_variable text { report_worst_slack -$kind -digits 1 }
@@ -45,7 +46,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set electrical [electrical_violations]
     puts [format "eco: round %d, before, worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" \
         $round $setup_slack $hold_slack $electrical]
-    if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $electrical == 0} {
+    if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical == 0} {
         puts "eco: no violation, the routed database is kept as it is"
         break
     }
@@ -59,8 +60,8 @@ for {set round 1} {$round <= 2} {incr round} {
     # about 500 cells at the top and took 45 ps of its setup slack. Hold buffers can leave
     # slew faults of their own, so slew and capacitance come last.
     global_route -start_incremental
-    if {$setup_slack < 0} {
-        repair_timing -setup -skip_pin_swap
+    if {$setup_slack < $eco_setup_margin} {
+        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
     }
     if {$hold_slack < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
