@@ -40,6 +40,44 @@ set added [expr {[llength [$block getInsts]] - $count}]
 set count [llength [$block getInsts]]
 puts "tree: $added buffers"
 
+# Bank clock pins
+# The tree balances each bank's clock pin against the insertion delay in the bank's model,
+# which is that of the bank's latest registers. The bank's boundary registers, which exchange
+# data with the top's, are reached sooner, so on the first routed layouts at 1.000 ns the
+# top's registers were clocked 34 ps later than the bank registers they talk to on average,
+# and 63 ps on the worst path. Each bank pin is therefore moved 30 ps later by sizing down
+# the buffers that drive it alone, which leaves every cell in its place. Inserting a buffer
+# instead overflowed the south strip at global routing.
+set bank_pin_delay 30
+estimate_parasitics -placement
+set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+foreach pin [get_pins u_bank_*/clk] {
+    set before [get_property $pin arrival_max_rise]
+    set target [expr {$before + $bank_pin_delay}]
+    set net [get_nets -of_objects $pin]
+    for {set step 0} {$step < 2} {incr step} {
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        set cell [get_property $driver instance]
+        if {![string match BUF* [get_property $cell ref_name]]
+            || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+        set best [get_property $cell ref_name]
+        set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        foreach size $sizes {
+            replace_cell $cell $size
+            set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        replace_cell $cell $best
+        if {$best_error < 3} break
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    puts [format "clock: %s from %.1f to %.1f ps at SS" [get_full_name $pin] $before [get_property $pin arrival_max_rise]]
+}
+
 # Scan chains by leaf
 # Stitched by place, links between leaves of the egress queues' gated branches and the rest
 # took most of the hold buffers. The chains keep their ports and clocks and are stitched
