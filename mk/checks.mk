@@ -60,6 +60,17 @@ flat-timing:
 	cat $(FLAT_SUMMARY); \
 	test -z "$$failed"
 
+# The routed layouts judged on the router's own extraction before sign-off extracts them again:
+# flat setup and hold with margins and the boundary skew against 45 ps, for the differences
+# that doc/plan.rst ("Correlation") measured, so that a layout that passes here passes there.
+JUDGE_SUMMARY := $(CHECKS)/judge_summary.rpt
+.PHONY: judge-layout
+judge-layout:
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(BUILD)/euphrates_pct/6_final.v FLAT_TOP_SPEF=$(BUILD)/euphrates_pct/6_final.spef \
+		FLAT_BANK_NETLIST=$(BUILD)/pct_bank/6_final.v FLAT_BANK_SPEF=$(BUILD)/pct_bank/6_final.spef \
+		FLAT_DIR=$(CHECKS)/judge FLAT_SUMMARY=$(JUDGE_SUMMARY) FLAT_RUNS="func:SS func:FF" \
+		FLAT_SKEW_LIMIT=0.045 FLAT_SETUP_MARGIN=0.010 FLAT_HOLD_MARGIN=0.002
+
 # Reads the summary that flat-timing wrote last, for the skew between the levels.
 check-targets:
 	python3 scripts/check_targets.py --bank-def $(TARGET_BANK_DEF) --top-def $(TARGET_TOP_DEF) \

@@ -1,6 +1,6 @@
 # The whole sign-off, outside CI: both levels of both revisions rebuilt to GDS, then for the
 # base and then the respin the sign-off command on each level and the project's own checks. A level that
-# fails to build stops the run. Every other step runs whatever the ones before it gave, and the
+# fails to build, or whose routed layout misses the margins of judge-layout, stops the run. Every other step runs whatever the ones before it gave, and the
 # target fails at the end if any of them failed, so one run shows every miss.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 
@@ -30,6 +30,7 @@ RESPIN_CHECKS = RESPIN=1 FLAT_TOP_NETLIST=$(BUILD)/signoff/euphrates_pct_respin/
 signoff-build:
 	$(MAKE) bank-final bank-views
 	$(MAKE) top-final
+	$(MAKE) judge-layout
 	$(MAKE) respin
 	$(MAKE) views
 	$(MAKE) views VIEWS_REVISION=respin VIEWS_BANK_LAYOUT=$(BUILD)/pct_bank_respin \

@@ -8,8 +8,12 @@ set figures $::env(FLAT_FIGURES)
 set memories {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}
 
 # The spine budget of the plan (Floorplan, Spine timing) keeps about 60 ps of each bank
-# port's cycle for the difference between the top's clock tree and the bank's.
-set boundary_skew_limit 0.060
+# port's cycle for the difference between the top's clock tree and the bank's. On the router's
+# own extraction a layout is held to less, and to slack margins, for what sign-off's
+# extraction reads otherwise (doc/plan.rst, "Correlation").
+set boundary_skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 0.060}]
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0.0}]
 
 # Inputs
 file delete -force $report $figures
@@ -143,8 +147,9 @@ foreach {side check} {max setup min hold} {
     puts $out $text
     set worst [figure ${check}_wns_ns 0 $text "^worst slack $side (\\S+)"]
     figure ${check}_tns_ns 0 $text "^tns $side (\\S+)"
-    if {$worst ne "" && $worst < 0} {
-        lappend faults [format "%s slack %.4f ns, under 0" $check $worst]
+    set margin [expr {$check eq "setup" ? $setup_margin : $hold_margin}]
+    if {$worst ne "" && $worst < $margin} {
+        lappend faults [format "%s slack %.4f ns, under %.4f" $check $worst $margin]
     }
 }
 
