@@ -69,7 +69,7 @@ judge-layout:
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(BUILD)/euphrates_pct/6_final.v FLAT_TOP_SPEF=$(BUILD)/euphrates_pct/6_final.spef \
 		FLAT_BANK_NETLIST=$(BUILD)/pct_bank/6_final.v FLAT_BANK_SPEF=$(BUILD)/pct_bank/6_final.spef \
 		FLAT_DIR=$(CHECKS)/judge FLAT_SUMMARY=$(JUDGE_SUMMARY) FLAT_RUNS="func:SS func:FF" \
-		FLAT_SKEW_LIMIT=0.045 FLAT_SETUP_MARGIN=0.010 FLAT_HOLD_MARGIN=0.002
+		FLAT_SKEW_LIMIT=0.045 FLAT_SETUP_MARGIN=0.015 FLAT_HOLD_MARGIN=0.002
 
 # Reads the summary that flat-timing wrote last, for the skew between the levels.
 check-targets:
