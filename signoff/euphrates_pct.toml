@@ -32,8 +32,8 @@ role = "fast"
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.222]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["*"]
