@@ -16,9 +16,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Minimum tree and path choice
 # The respin's tie rule puts a priority compare into the tree's nodes by a metal-only change,
 # with spare gates and their wires. Every path into or out of the tree's registers therefore
-# keeps 200 ps of the cycle free at the slow corner. This only tightens the clock's own check.
-set_max_delay [expr {$period - 200}] -to [get_cells u_min_tree.*]
-set_max_delay [expr {$period - 200}] -from [get_cells u_min_tree.*]
+# keeps 200 ps of the cycle free at the slow corner in the base. This only tightens the
+# clock's own check. The respin, whose sign-off configuration and ECO set RESPIN to 1, has
+# spent that reserve on the change and is timed against the whole cycle, as every other path.
+set respin [expr {[info exists ::env(RESPIN)] ? $::env(RESPIN) : 0}]
+if {!$respin} {
+    set_max_delay [expr {$period - 200}] -to [get_cells u_min_tree.*]
+    set_max_delay [expr {$period - 200}] -from [get_cells u_min_tree.*]
+}
 
 # Mode
 # The layout flow runs as "flow": functional clocks with scan_en free, so that scan_en
@@ -48,11 +53,10 @@ foreach memory {fakeram7_64x256 fakeram7_64x28 fakeram_256x64} {
 # Boundary budget
 # A request leaves the top's dispatch register and crosses up to 440 um of spine to the
 # bank's input register in one cycle, and responses come back the same way. Of the 970 ps
-# left after uncertainty, the spine needs about 360 ps at SS (95 ps clock to output, four
-# 110 um stages of M7 with BUFx8 at 62 ps each, 5% derate) and about 60 ps of skew between
-# the two clock trees. The bank needs about 100 ps from a pin to a register beside it.
-# We give the top 700 ps and the bank 270 ps, so the spine keeps 280 ps over its estimate
-# for detours through the strips, and the bank's boundary registers stay at its pins.
+# left after uncertainty, 60 ps are kept for skew between the two clock trees. The top gets
+# 700 ps, of which the longest routed hop spends about 655 ps (clock to output and the
+# strip's buffers), and the bank 270 ps for its input buffer, any hold buffer and its pin
+# register (doc/plan.rst, "Speed grade").
 # Shift mode gives every port a fifth of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

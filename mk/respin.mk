@@ -42,7 +42,8 @@ $(BANK_RESPIN_LOGIC): eco/pct_bank_respin_logic.sv eco/pct_bank_respin_logic.sdc
 	$(call synthesize_spares,pct_bank_respin_logic,$(dir $@),eco/pct_bank_respin_logic.sv,eco/pct_bank_respin_logic.sdc,$(SPARE_GATES))
 	cat $(dir $@)cells.rpt
 
-BANK_RESPIN_ENV = BANK_BUILD=$(BANK_RESPIN) BANK_SDC=constraints/pct_bank.sdc THREADS=$(PLACE_THREADS) \
+# RESPIN=1 times the respun bank against the whole cycle, without the base's reserve on the tree.
+BANK_RESPIN_ENV = RESPIN=1 BANK_BUILD=$(BANK_RESPIN) BANK_SDC=constraints/pct_bank.sdc THREADS=$(PLACE_THREADS) \
 	BANK_RESPIN_BASE=$(RESPIN_BASE_BANK)/6_final.odb BANK_RESPIN_LOGIC=$(BANK_RESPIN_LOGIC)
 
 # The mapping of every gate to a spare of the base, without any change
@@ -84,7 +85,7 @@ $(BANK_RESPIN_VIEWS)/pct_bank.lef: $(BANK_RESPIN)/6_final.odb $(BANK_RESPIN)/6_f
 	mkdir -p $(BANK_RESPIN_VIEWS).new
 	sed '/set_driving_cell/d' constraints/pct_bank.sdc > $(BANK_RESPIN_VIEWS).new/pct_bank.sdc
 	for corner in SS TT FF; do \
-		BANK_BUILD=$(BANK_RESPIN) BANK_NETLIST=$(BANK_RESPIN)/6_final.v THREADS=$(PLACE_THREADS) \
+		RESPIN=1 BANK_BUILD=$(BANK_RESPIN) BANK_NETLIST=$(BANK_RESPIN)/6_final.v THREADS=$(PLACE_THREADS) \
 			BANK_SDC=$(BANK_RESPIN_VIEWS).new/pct_bank.sdc BANK_CORNER=$$corner BANK_VIEW_STAGE=6_final \
 			BANK_VIEWS=$(BANK_RESPIN_VIEWS).new $(PNR_RUN) flow/pct_bank/views.tcl > $(BANK_RESPIN_VIEWS).new/$$corner.log 2>&1 \
 			|| { tail -20 $(BANK_RESPIN_VIEWS).new/$$corner.log; exit 1; }; \

@@ -8,13 +8,17 @@ synth = "build/pct_bank_respin/synth/pct_bank.v"
 def = "build/pct_bank_respin/6_final.def"
 gds = "build/pct_bank_respin/6_final.gds"
 
+# The tie rule has taken the tree's reserve, so the respin is timed against the whole cycle
+# (constraints/pct_bank.sdc).
 [[mode]]
 name = "func"
 sdc = ["constraints/pct_bank.sdc"]
+vars = { RESPIN = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pct_bank.sdc"]
+vars = { RESPIN = "1" }
 
 # The kit's corners, in the threshold flavours that the netlist uses
 [[corner]]
