@@ -608,6 +608,105 @@ them before the RTL was written.
        the cycle after an enabled read. The plan now says so.
      - the locked benches on the gated RTL
 
+Review of the speed grade
+-------------------------
+
+Release 1.2 runs the core clock at 1.000 ns (doc/plan.rst, "Speed grade").
+A reviewer with no part in the design got the requirements and the plan with
+that section, before any change to the RTL, and worked the cases below
+through it at 1.000 ns: a write two cycles ahead of a read of its row, an
+added scorer or tree stage against the tie rule and its reserve, a
+clock-gate enable derived a cycle earlier, the credit loops with an added
+spine stage, hold at FF with more SLVT cells and the bank clock pins moved
+later, power and IR drop, the spine and port budgets, and the correlation
+margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9.1
+     - The respin's sticky ECN flop had +94.9 ps at 1.111 ns (run 14), so
+       about -16 ps at 1.000 ns, on spare gates that a metal-only change
+       cannot size.
+     - high
+     - The path starts at the tree's chosen-ECN register, so the base's
+       reserve bound (the period less 200 ps) applied to it in the respin
+       too, although the respin has spent that reserve on the tie rule. At
+       sign-off it kept +3.4 ps against 800 ps, and the router's extraction
+       read -24.3 ps (run 26). The respin is now timed against the whole
+       cycle (``RESPIN`` = 1 in its sign-off configuration, ECO and views);
+       the base keeps the reserve.
+     - ``pct_bank_respin`` sign-off, setup at SS and hold at FF (runs 26
+       and 27)
+   * - 9.2
+     - The spine estimate (360 ps on M7) does not describe the spine: M7 is
+       vertical and the strips route on M4 and M6, and the measured hops
+       spend far more of the cycle than the estimate, so the 280 ps for
+       detours does not exist. No spine stage can be added either, since a
+       free lookup's 16 cycles are spent (12, alignment 1, scrub 2, egress
+       1).
+     - medium
+     - The plan now derives the hop from the routed layout (plan, "Budgets
+       at 1.000 ns") and says that the spine must close in one cycle. Every
+       run record gives the spine, egress and status-read classes on both
+       extractions.
+     - ``scripts/path_classes.tcl`` in runs 22 and 26
+   * - 9.3
+     - The merge in M rests on memory views that are typical only, derated
+       10%; its 70.7 ps at 1.000 ns came from release 1.1's layout and was
+       not marked as an estimate.
+     - medium
+     - Marked as an estimate. On release 1.2's bank the merge keeps
+       99.9 ps at the 10% derate and 56.3 ps at 30%, so it fails only if
+       the memories are 1.56 times slower than their typical view.
+     - path classes with ``PATHS_MEMORY_DERATE`` 1.10 and 1.30 (run 26)
+   * - 9.4
+     - The layout judgement held flat setup to 10 ps on the router's
+       extraction, while sign-off read setup up to 10.2 ps lower, so a
+       layout at +10 ps could fail sign-off.
+     - low
+     - The judgement uses 15 ps, the top's ECO margin (658d7b8). The hold
+       difference of up to 1.7 ps is the top's in run 24, now in the
+       plan's table.
+     - ``make judge-layout``, seen to fail with a 30 ps setup margin on
+       run 25's layout
+   * - 9.5
+     - Flat hold at FF (+4.8 ps in run 25) is under the top's 10 ps hold
+       margin, and moving the bank clock pins later tightens top-to-bank
+       hold.
+     - low
+     - No change. The worst flat hold is ``lkp_valid`` into its pin
+       register, a port path whose reference in a flat run counts the
+       banks' registers in the mean clock arrival; the top's own sign-off
+       reads it at +8.9 ps. The paths between the levels keep +64.6 ps
+       (top to banks) and +43.3 ps (banks to top) of hold at FF.
+     - ``make flat-timing`` in run 26
+   * - 9.6
+     - The die outline's row (2.16 + 16.2 + 127.98 + 12.15 + 2.16) adds up
+       to 160.65 um, not 162.810 um.
+     - low
+     - Corrected to the frozen strips of 17.28 um (south) and 13.23 um
+       (north), which the floorplan script holds.
+     - ``check-floorplan``
+
+The reviewer's model also held these: not adding a stage is forced by the
+latency budget, and the tree's first level fits its 800 ps bound on release
+1.2's bank (+50.6 ps); an enable derived a cycle early would never load the
+U group, since it would be true only in even cycles, and the plan's rule
+forbids it (enable slack +202.9 ps on release 1.2, so nothing needs it); the
+request loop needs 3 of 4 credits and the response loop 6 of 6; a bank
+should draw about 46.8 mW and the block about 385 mW, within 52 and
+425 mW, with IR drop about 1.81% of 3%; the port registers keep 470, 520 and
+410 ps after the acknowledgment, lookup and response budgets; and 45 ps of
+skew on the router's extraction plus the 14.1 ps difference stays within
+60 ps.
+
 Open items
 ----------
 

@@ -25,7 +25,8 @@ Clocks and resets
      - Meaning
    * - ``clk``
      - in
-     - core clock, 900 MHz (1.111 ns)
+     - core clock, 1.0 GHz (1.000 ns) from release 1.2, 900 MHz (1.111 ns)
+       in releases 1.0 and 1.1
    * - ``rst_n``
      - in
      - core reset, active low, asynchronous assertion
@@ -367,7 +368,7 @@ The bank keeps ages exact up to 2^14 ticks past ``FLOWLET_GAP`` and treats
 older entries as expired at any gap: it scrubs every flowlet word at least
 once in 1,025 ticks, so last-seen times never wrap (see the plan document). This holds as
 long as every lookup waits inside the block for fewer than 2^14 ticks (about
-1.2 ms).
+1.05 ms at 1.0 GHz, 1.2 ms at 900 MHz).
 
 Time base
 ---------

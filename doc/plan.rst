@@ -2,8 +2,10 @@ Euphrates-PCT implementation plan
 =================================
 
 Euphrates-PCT is the path-congestion table of an 800G NIC. It is built in
-ASAP7 at 900 MHz as one top level, ``euphrates_pct``, holding eight copies of
-one hardened partition, ``pct_bank``. Each bank holds the destination cache,
+ASAP7 as one top level, ``euphrates_pct``, holding eight copies of one
+hardened partition, ``pct_bank``. Releases 1.0 and 1.1 run the core clock at
+the specification's 900 MHz, and release 1.2 serves the NIC's faster grade at
+1.0 GHz (section "Speed grade"). Each bank holds the destination cache,
 path records, scorers and flowlet table for one eighth of the destinations.
 The top hashes destinations to banks, carries the acknowledgment and lookup
 streams along the die, and collects the responses. What the ports and
@@ -24,7 +26,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1.0 GHz) from release 1.2, 1.111 ns (900 MHz) before
      - everything but the register port front end
    * - ``reg_clk``
      - 5.0 ns (200 MHz), asynchronous
@@ -736,6 +738,202 @@ and the flops of a leaf follow in placement order, so almost every link joins
 two flops of one leaf. The few links between leaves are left to hold repair.
 The ``reg_clk`` flops keep a chain of their own, so no chain changes clock.
 
+Speed grade
+-----------
+
+Release 1.2 serves the NIC's faster grade, with the core clock at 1.0 GHz
+(1.000 ns) at the same slow corner, OCV and uncertainties. Every register
+path loses 111 ps. The port budgets stay the specification's absolute delays
+against the mean clock arrival, so the response output keeps 440 ps of its
+cycle where it kept 551 ps, and the lookup input 550 ps where it kept 661 ps.
+Every other target is unchanged, the power goals included, which now hold at
+1.0 GHz.
+
+Release 1.1 at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We first timed release 1.1's routed layouts (run 21) at 1.000 ns, without
+any change, on the sign-off extraction and on the router's own (run 22,
+``scripts/path_classes.tcl``). The worst path of each class, in ps at SS,
+with the failing endpoints and their total negative slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - At 1.111 ns, sign-off
+     - At 1.000 ns, sign-off
+     - At 1.000 ns, router
+   * - scorers, S1 products and S2 sum
+     - +36.1
+     - -74.9 (143, -4.76 ns)
+     - -83.0 (146, -5.89 ns)
+   * - record update, U stage into the write register
+     - +63.4
+     - -47.6 (87, -1.84 ns)
+     - -56.7 (101, -2.59 ns)
+   * - minimum tree, T1 (bound: period less 200 ps)
+     - +64.1
+     - -46.9 (46, -1.68 ns)
+     - -54.1 (49, -2.04 ns)
+   * - record merge, memory outputs to the row register
+     - +181.7
+     - +70.7
+     - met
+   * - issue logic to the memories' address pins
+     - +167.9
+     - +56.9
+     - met
+   * - clock-gate enables
+     - +218.5
+     - +107.5
+     - met
+   * - spine hops, top to bank (flat)
+     - +125.8
+     - +14.8
+     - -26.6 (3)
+   * - egress and response stage (flat)
+     - +113.4
+     - +2.4
+     - -16.0 (4)
+   * - register port status read (flat)
+     - +106.2
+     - -4.8 (1)
+     - -46.6 (2)
+
+Hold does not depend on the period and stayed at +9.9 ps in the bank and
++4.7 ps flat at FF. The sign-off command's own runs agree: the bank missed by
+74.9 ps on 274 endpoints (-7.53 ns) and the top by 4.5 ps on one, where the
+bank's model also gave a minimum period of 1.083 ns.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+The three bank classes are arithmetic built for the old clock. The S2 sum is
+a 25-bit add whose carry runs through twelve full adders in series, the S1
+products and the U stage's RTT update end in the same kind of chain, and the
+tree's first level compares 25-bit keys through a chain of AO and OA gates.
+Synthesis builds each carry network as narrow as its clock allows, and the
+layout's repair had no reason to touch paths that met 1.111 ns, so these
+chains were mostly RVT cells with 36 to 64 ps to spare. The fix is at that
+cause: synthesis now builds for 1.000 ns, and the layout's repair sizes the
+chains and moves them to faster threshold cells. The scorers keep their two
+stages and the tree its two, so no stage is added and the latency stays at 12
+cycles to the response (13 with slot alignment), with one acknowledgment and
+one lookup per cycle. The merge in M met 1.000 ns on release 1.1 with 70.7 ps
+to spare and is unchanged, as the specification's "Known risks" requires. The
+tree keeps its 200 ps reserve for the respin's tie rule, whose gate depth has
+not changed.
+
+The top's classes are wires. The status read selects one of eight status
+words held along the north strip with the access address, and the spine
+hops and the egress missed only on the router's extraction. The repair at
+the new clock buffers them. Under this change the strobe from the status
+read to bank 6 first came out at +11.9 ps on the router's extraction but
++1.7 ps at sign-off, which set the ECO margins below.
+
+Three things in the layout changed with the grade, each for a reason found
+in the runs:
+
+* Pins. Both levels place every signal pin from the committed pin order of
+  release 1.1 (doc/pin_order.csv and doc/pct_bank_pin_order.csv), so the
+  neighbors and the bank abstract see no change.
+* ECO margins. The timing ECO on the routed database repairs setup up to
+  15 ps at the top and 5 ps in the bank on the router's extraction (section
+  "Correlation").
+* Bank clock pins. The top's tree balances each bank's clock pin against the
+  insertion delay in the bank's model, which is that of the bank's latest
+  registers. The registers at the bank's boundary are reached sooner, so on
+  the first layouts at 1.000 ns the top's boundary registers were clocked
+  34 ps after the bank registers they exchange data with, on average, and
+  the boundary skew reached 63.3 ps at SS. The buffers that drive each bank
+  clock pin alone are now sized down until the pin comes 30 ps later, which
+  brought the skew to 34.6 ps at SS and 41.0 ps at FF (runs 24 and 25).
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+A spine hop must close in one cycle. No stage can be added to it, because a
+free lookup's 16 cycles are all spent: 12 to the response, 1 for slot
+alignment, 2 for a scrub and 1 for a collision at the egress. Of the 1,000 ps
+cycle 30 ps are setup uncertainty. We keep 60 ps for skew between the two
+clock trees, as at 900 MHz, and split the rest as 700 ps for the top and
+270 ps for the bank, whose pin register needs about 100 ps plus any hold
+buffer that repair puts in front of it.
+
+The first estimate of the hop (360 ps on M7 with BUFx8 every 110 um) does
+not describe the routed spine. The strips run horizontally, so the spine
+wires are on M4 and M6, M7 being vertical, and the layout's repair buffers
+them with small cells where timing allows. On release 1.2's layout the
+worst hop from the top to a bank, the tick word from the middle of the north
+strip to bank 0, takes 98 ps from clock to output, about 555 ps through seven
+repair buffers of the strip (BUFx2 to BUFx4, 60 to 95 ps each, about 60 um
+apart), and 147 ps through the bank's input buffer and a hold buffer before
+its register, and keeps 69 ps at SS (run 25). The top's share thus spends
+about 655 of its 700 ps on the longest hop, and the bank's about 200 of its
+270 ps. The repair's pitch of about 60 um follows from the small buffers;
+larger ones at 110 um would be faster but need no change while the hop
+meets its cycle.
+
+Correlation
+~~~~~~~~~~~
+
+Each layout is judged on the router's extraction before sign-off extracts it
+again with the kit's via resistances and per-corner rules. We measured the
+difference on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Run 21 at 1.000 ns, router / sign-off
+     - Run 24, router / sign-off
+     - Run 25, router / sign-off
+   * - bank setup, SS
+     - -83.0 / -74.9
+     - +26.8 / +27.6
+     - (bank of run 24)
+   * - bank hold, FF
+     - +10.0 / +9.9
+     - +12.7 / +12.5
+     -
+   * - top setup, SS
+     -
+     - +11.9 / +1.7
+     - +25.9 / +42.2
+   * - flat hold, FF
+     - +5.4 / +4.7
+     - -
+     - +5.1 / +4.8
+   * - boundary skew, SS
+     - 39.8 / 53.9 (release 1.1)
+     - -
+     - 34.8 / 34.6
+   * - boundary skew, FF
+     -
+     -
+     - 37.0 / 41.0
+
+Sign-off read setup up to 10.2 ps lower than the router (the top in run 24),
+hold up to 1.7 ps lower, and the boundary skew up to 14.1 ps higher (run 21).
+The flow therefore closes setup with 15 ps at the top and 5 ps in the bank
+and hold with 10 ps at the top and 5 ps in the bank (the ECO margins). Before
+sign-off, ``make judge-layout`` times both routed levels flat on the router's
+extraction and holds them to 15 ps of setup, 2 ps of hold and 45 ps of
+boundary skew, which keeps 15 ps of the 60 ps budget for the difference;
+``make signoff`` stops on a layout that misses it.
+
+Power and IR drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the logic's share of the power grows with the clock. Of the bank's
+45.5 mW at 900 MHz, 34 mW is the memories' stated power, which the goals
+take as fixed, and the rest, 11.5 mW, grows to about 12.8 mW at 1.0 GHz, so
+a bank should draw about 47 mW against its 52 mW goal and the block about
+385 mW against 425 mW. The static IR drop follows the current, about 3%
+more than release 1.1's 1.71% and 1.76% summed per rail. Release 1.2's
+measured figures are in the README.
+
 RTL freeze and die outline
 --------------------------
 
@@ -768,7 +966,7 @@ strips and the margins:
      - 899.748
      -
      -
-   * - die: margin, south strip 16.2 um, bank, north strip 12.15 um, margin
+   * - die: margin, south strip 17.28 um, bank, north strip 13.23 um, margin
      -
      - 162.810
      -
