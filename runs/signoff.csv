@@ -1,73 +1,72 @@
 name,figure,value
-euphrates_pct,bench_cycles,4306
+euphrates_pct,bench_cycles,4364
 euphrates_pct,bench_hol_lookup_latency,13
 euphrates_pct,bench_idle_lookup_latency,13
-euphrates_pct,bench_max_lookup_latency,20
+euphrates_pct,bench_max_lookup_latency,18
 euphrates_pct,bench_starve_free_latency,13
 euphrates_pct,bench_throughput_pct,100
-euphrates_pct,cell_area_um2,2610.48
+euphrates_pct,cell_area_um2,2600.66
 euphrates_pct,core_area_um2,141916
 euphrates_pct,die_area_um2,146488
 euphrates_pct,excepted_endpoints,192
 euphrates_pct,exceptions,10
-euphrates_pct,hold_slack_ns,0.007316
-euphrates_pct,max_delays_ns,6.111
-euphrates_pct,period_ns,1.111
-euphrates_pct,power_mw,370.359
-euphrates_pct,setup_slack_ns,0.106542
-euphrates_pct,synth_cells,8804
+euphrates_pct,hold_slack_ns,0.00886
+euphrates_pct,max_delays_ns,6
+euphrates_pct,period_ns,1
+euphrates_pct,power_mw,379.349
+euphrates_pct,setup_slack_ns,0.042244
+euphrates_pct,synth_cells,8873
 euphrates_pct,timed_endpoints,17720
-euphrates_pct,wire_length_um,385847
-euphrates_pct_respin,bench_cycles,4306
+euphrates_pct,wire_length_um,380234
+euphrates_pct_respin,bench_cycles,4364
 euphrates_pct_respin,bench_hol_lookup_latency,13
 euphrates_pct_respin,bench_idle_lookup_latency,13
-euphrates_pct_respin,bench_max_lookup_latency,20
+euphrates_pct_respin,bench_max_lookup_latency,18
 euphrates_pct_respin,bench_starve_free_latency,13
 euphrates_pct_respin,bench_throughput_pct,100
-euphrates_pct_respin,cell_area_um2,2610.48
+euphrates_pct_respin,cell_area_um2,2600.66
 euphrates_pct_respin,core_area_um2,141916
 euphrates_pct_respin,die_area_um2,146488
 euphrates_pct_respin,excepted_endpoints,192
 euphrates_pct_respin,exceptions,9
-euphrates_pct_respin,hold_slack_ns,0.007316
-euphrates_pct_respin,max_delays_ns,6.111
-euphrates_pct_respin,period_ns,1.111
-euphrates_pct_respin,power_mw,370.387
-euphrates_pct_respin,setup_slack_ns,0.106542
-euphrates_pct_respin,synth_cells,8804
+euphrates_pct_respin,hold_slack_ns,0.00886
+euphrates_pct_respin,max_delays_ns,6
+euphrates_pct_respin,period_ns,1
+euphrates_pct_respin,power_mw,379.381
+euphrates_pct_respin,setup_slack_ns,0.042244
+euphrates_pct_respin,synth_cells,8873
 euphrates_pct_respin,timed_endpoints,17736
-euphrates_pct_respin,wire_length_um,385847
-pct_bank,bench_cycles,4306
+euphrates_pct_respin,wire_length_um,380234
+pct_bank,bench_cycles,4364
 pct_bank,bench_idle_lookup_latency,13
-pct_bank,bench_max_lookup_latency,20
+pct_bank,bench_max_lookup_latency,18
 pct_bank,bench_throughput_pct,100
-pct_bank,cell_area_um2,2687.27
+pct_bank,cell_area_um2,2711.06
 pct_bank,core_area_um2,13877.1
 pct_bank,die_area_um2,13877.1
 pct_bank,excepted_endpoints,804
 pct_bank,exceptions,3
-pct_bank,hold_slack_ns,0.009824
-pct_bank,max_delays_ns,10.711
-pct_bank,period_ns,1.111
-pct_bank,power_mw,45.4785
-pct_bank,setup_slack_ns,0.036134
-pct_bank,synth_cells,13549
+pct_bank,hold_slack_ns,0.012525
+pct_bank,max_delays_ns,10.6
+pct_bank,period_ns,1
+pct_bank,power_mw,46.4792
+pct_bank,setup_slack_ns,0.027574
+pct_bank,synth_cells,13896
 pct_bank,timed_endpoints,15434
-pct_bank,wire_length_um,219736
-pct_bank_respin,bench_cycles,4306
+pct_bank,wire_length_um,219538
+pct_bank_respin,bench_cycles,4364
 pct_bank_respin,bench_idle_lookup_latency,13
-pct_bank_respin,bench_max_lookup_latency,20
+pct_bank_respin,bench_max_lookup_latency,18
 pct_bank_respin,bench_throughput_pct,100
-pct_bank_respin,cell_area_um2,2687.27
+pct_bank_respin,cell_area_um2,2711.06
 pct_bank_respin,core_area_um2,13877.1
 pct_bank_respin,die_area_um2,13877.1
-pct_bank_respin,excepted_endpoints,800
-pct_bank_respin,exceptions,3
-pct_bank_respin,hold_slack_ns,0.009826
-pct_bank_respin,max_delays_ns,10.711
-pct_bank_respin,period_ns,1.111
-pct_bank_respin,power_mw,45.4821
-pct_bank_respin,setup_slack_ns,0.036105
-pct_bank_respin,synth_cells,13747
+pct_bank_respin,excepted_endpoints,0
+pct_bank_respin,exceptions,1
+pct_bank_respin,hold_slack_ns,0.012535
+pct_bank_respin,period_ns,1
+pct_bank_respin,power_mw,46.4833
+pct_bank_respin,setup_slack_ns,0.028488
+pct_bank_respin,synth_cells,13875
 pct_bank_respin,timed_endpoints,15434
-pct_bank_respin,wire_length_um,220573
+pct_bank_respin,wire_length_um,220364
