@@ -38,7 +38,7 @@ Clocks and resets
    * - ``clk``
      - south, x = 449.868 um
      - core clock
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1.0 GHz; 1.111 ns in releases 1.0 and 1.1)
      - 10 ns
    * - ``rst_n``
      - south
@@ -147,7 +147,7 @@ the neighbors' registers sat at the pins with no delay between.
      - ``scan_in[17:0]``, ``scan_out[17:0]``
      - west
      - ``clk``
-     - 222 / 222 ps
+     - 200 / 200 ps
      - 2.0 / 2.0 ns
    * - Register port scan chain
      - ``scan_in[18]``, ``scan_out[18]``
@@ -176,7 +176,7 @@ clock pin as ``-reference_pin``). The chip's tree must therefore bring
 block's registers. The top's timing models give that insertion delay, here
 for a sharp edge at the pin:
 
-.. list-table:: Clock insertion from the pin, from the base timing models of run 21
+.. list-table:: Clock insertion from the pin, from the base timing models of run 27
    :header-rows: 1
 
    * - Clock
@@ -184,16 +184,16 @@ for a sharp edge at the pin:
      - TT
      - FF
    * - ``clk``
-     - 327 to 399 ps
-     - 249 to 300 ps
-     - 205 to 246 ps
+     - 359 to 445 ps
+     - 272 to 332 ps
+     - 221 to 276 ps
    * - ``reg_clk``
-     - 96 to 101 ps
-     - 75 to 79 ps
-     - 62 to 67 ps
+     - 95 to 100 ps
+     - 76 to 80 ps
+     - 65 to 68 ps
 
 ``scan_en`` drives a buffer tree into every bank, which takes nearly a
-whole functional cycle (the SS model asks for 1.08 ns of setup before
+whole functional cycle (the SS model asks for 1.07 ns of setup before
 ``clk``). It must change only while the clocks run at the shift rate or are
 stopped. The register port and the core exchange each access through a four-phase
 handshake with two-flop synchronizers, so no path between ``reg_clk`` and
@@ -282,10 +282,10 @@ strap of its net. The points stand in the ``[power]`` table of
 ``signoff/euphrates_pct.toml``, where ``scripts/feed_points.py --pitch 20``
 writes them from the top's DEF. The chip's grid or bumps must feed at least
 as densely. The static IR-drop limit of 3% a rail is shared as 1% inside a
-bank and 2% at the top. With this feed the sign-off runs of release 1.1
-read 1.08% on ``VDD`` and 1.14% on ``VSS`` at the top and 0.62% inside a
-bank (runs/README.rst, runs 20 and 21), at 370 mW for the block at TT on the
-workload. A top figure counts only where the power check says that each
+bank and 2% at the top. With this feed the sign-off runs of release 1.2
+read 1.10% on ``VDD`` and 1.16% on ``VSS`` at the top and 0.65% inside a
+bank (runs/README.rst, run 27), at 379 mW for the block at TT on the
+workload at 1.0 GHz. A top figure counts only where the power check says that each
 bank counts with the power of its own run (run 18). These figures are
 estimates (see `Estimates`_).
 
@@ -375,21 +375,21 @@ Liberty alone. The figures below rest on it and are estimates.
    * - Figure
      - Value
      - Why it is an estimate
-   * - Bank setup slack at SS (sign-off, runs 20 and 21)
-     - +36.1 ps
+   * - Bank setup slack at SS (sign-off, run 27)
+     - +27.6 ps
      - paths from the memories' outputs, among them the merge into the row
        register, use the typical view
-   * - Bank hold slack at FF (sign-off, runs 20 and 21)
-     - +9.8 ps
+   * - Bank hold slack at FF (sign-off, run 27)
+     - +12.5 ps
      - the memories' own checks and clock-to-output are typical figures
    * - Minimum period in the bank's timing models
-     - 1087.5 ps at SS in the base views
+     - 960.9 ps at SS in the base views
      - it covers the paths through the memories
    * - Block power at TT on the workload
-     - 370 mW (release 1.0: 515 mW)
+     - 379 mW at 1.0 GHz (release 1.1: 370 mW at 900 MHz)
      - memory power from Liberty only
    * - Static IR drop
-     - 0.62% bank, 1.08% and 1.14% top
+     - 0.65% bank, 1.10% and 1.16% top
      - follows from the power above
 
 The bank's models describe only paths between its pins and the registers

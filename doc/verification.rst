@@ -288,9 +288,15 @@ goes to way 1 rather than way 0:
    ERROR cycle 127360 tick 63475: window of one lookup and one acknowledgment: g_way[0].u_data_ram.u_gate passed 2 clock edges, expected 3
    ERROR cycle 127360 tick 63475: window of one lookup and one acknowledgment: g_way[1].u_data_ram.u_gate passed 3 clock edges, expected 2
 
+Release 1.2 changes no RTL and no bench. Its runs at 1.000 ns (runs 26 and
+27) drew the same survivors as run 21: four at the top, four at the respin
+top and the two behind the tie rule's switch in the bank, and none in the
+respun bank.
+
 A release run counts only the locked benches, not the bank's unit bench
 (an extra bench in ``signoff/pct_bank.toml``). Its draw for the bank in run
-21 caught 28 of 30 and 14 of 20 control mutants, exactly the bar. The six
+21, and again in release 1.2's release run after run 27, caught 28 of 30 and
+14 of 20 control mutants, exactly the bar. The six
 control survivors are all in the bank's issue logic: the scrub's word
 counter advancing by 0, with bit 3 stuck at 1 or with bit 0 stuck at 0,
 the slot counter's bit 4 inverted, ``u_scrub`` stuck at 0, and
