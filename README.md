@@ -181,7 +181,7 @@ Closed:
 - The interface specification of both revisions (doc/interface.rst), the
   plan (doc/plan.rst), the integration notes (doc/integration.rst) and the
   review table (doc/design_review.rst).
-- CI: `.ci/run` passed in 11 min 10 s at commit 6cfdf59 on a clean clone with HOME set to a missing folder (exit 0), beside a sign-off run.
+- CI: `.ci/run` passed in 12 min at commit c31c8be on a clean clone with HOME set to a missing folder (exit 0).
 
 Open:
 
@@ -222,7 +222,7 @@ against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. It keeps to six threads and runs two steps at a
 time: the top's function checks, the longest step, start first with four
 threads, and every other step has two (`TEST_TOP_JOBS`, `TEST_THREADS`).
-From a clean clone with HOME set to a missing folder it took 11 minutes at commit 6cfdf59, beside a sign-off run on the same machine. `.ci/run` installs what it needs and calls it. The bank's unit
+From a clean clone with HOME set to a missing folder it took 12 minutes at commit c31c8be. `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
