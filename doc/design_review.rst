@@ -707,6 +707,127 @@ should draw about 46.8 mW and the block about 385 mW, within 52 and
 skew on the router's extraction plus the 14.1 ps difference stays within
 60 ps.
 
+Review of the derivative with 256 sets
+--------------------------------------
+
+The derivative gives each bank 256 sets (doc/plan.rst, "Derivative: 256
+sets"). A reviewer with no part in the design got the requirements, the
+derivative's description and the plan with that section, before any change
+to the RTL, and worked these cases through it: the merge loop from the
+farthest data pins at 1.000 ns, two destinations whose set index differs
+only in the two new bits, a write two cycles ahead of a read of its row, a
+lookup during and right after the clear, the respin's provisions and the
+spares' 20 um rule in a taller bank, IR drop with the heavier memories, the
+top's tree and boundary skew with taller banks, and the pins at release
+1.2's positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10.1
+     - The memories' address pins span 165 um in y and 42 um in x. From the
+       issue logic in the north of the middle to way 0's address pins is
+       about 159 um, about 90 um more than in the base, which costs about
+       36 ps of wire and a buffer level (49 ps). Taken against release
+       1.1's +56.9 ps at 1.000 ns the class misses by about 28 ps. The row
+       register to the scorers grows by about 19 ps the same way.
+     - high
+     - No change before placement. The class kept +128.4 ps on release
+       1.2's bank (run 27), so about +40 ps remain after the wire and buffer,
+       and the scorers kept +45.9 ps. Both classes are judged on the first
+       placed and routed derivative. Should the address class miss, the
+       candidate addresses, known a cycle ahead, are registered and
+       selected beside each macro group's pins, so that only the late
+       choice travels.
+     - ``scripts/path_classes.tcl`` on the derivative's layouts (runs 28
+       and 29)
+   * - 10.2
+     - An 11-bit fold in 11-bit chunks moves 7 of 8 destinations to
+       another bank than the base's (0x00000600 and 0x00300000 go to banks
+       3 and 4 in the base and both to bank 0 in the derivative), which the
+       ports show in the status words and the response order. The plan's
+       claim that sets agreeing in their low six bits shared a set in the
+       base was not true of that fold either.
+     - medium
+     - The derivative keeps the base's 9-bit fold for the bank and the low
+       six set bits and adds ``index[10:9] = d[10:9] ^ d[12:11]``, with tag
+       ``d[31:11]`` (plan and doc/interface.rst). It is invertible and
+       keeps every destination's bank and low set bits.
+     - model tests at both set counts (fold, inverse, bank kept); the
+       derivative's bench runs; bank unit bench aliasing test
+   * - 10.3
+     - Release 1.2's spine budget adds up to 30 + 60 + 700 + 270 = 1,060 ps
+       in a 1,000 ps cycle, so the 60 ps of skew is not reserved by the
+       budgets themselves: a hop that spends both shares with 45 ps of
+       skew misses by 45 ps.
+     - medium
+     - The bank's 270 ps (its input and output delays of 700 ps) and the
+       uncertainty leave 700 ps, which holds the top's hop and the skew
+       together. The worst hop takes 655 ps (run 25), which leaves 45 ps for
+       skew, and flat timing with both real trees is the check that binds.
+       The plan's text now says so. The constraints are unchanged.
+     - ``make flat-timing`` and ``make judge-layout`` on both revisions
+   * - 10.4
+     - A single clock-pin offset, derived from the mean of the bank's north
+       and south port registers, leaves half their split on each side. The
+       taller bank's tree reaches its north registers later than its
+       south ones, and FF was the worse corner in release 1.2 (41.0 ps).
+     - medium
+     - The offset is derived at SS and FF, and the boundary skew of the
+       first derivative top is judged on each corner, per strip. Should a
+       strip exceed the 45 ps of the judgement, its boundary leaves get a
+       target of their own in the top's tree.
+     - ``make judge-layout`` and ``make flat-timing`` on the derivative
+   * - 10.5
+     - The memory power of 7.5 and 2.1 mW is not in the specification,
+       which states only the base's memories.
+     - low
+     - No change. The figures are the derivative's stated memory power,
+       held in its locked limits (signoff/pct_bank_s256.limits.toml).
+     - sign-off ``power`` and ``ir``
+   * - 10.6
+     - ``ack_set`` and ``lkp_set`` gain bits 7:6 and ``ack_tag`` and
+       ``lkp_tag`` lose bits 22:21, so the bank's pin order has no row for
+       the new pins and the floorplan stops.
+     - low
+     - Each bit of the 29-bit tag and set bus keeps the base's position:
+       ``set[7:6]`` take the places of the base's ``tag[1:0]`` and
+       ``tag[k]`` the place of the base's ``tag[k+2]``. The derivative's
+       pin order file lists its pins; the renames are in
+       doc/integration.rst.
+     - the derivative's floorplan, which stops on a pin not in its order
+   * - 10.7
+     - On the 25 um grid a 188 um bank takes about 33 spare clusters
+       against 21, which may need more than the 2.5% that the height
+       allows; and the top's paths between its strips grow by 60 um, which
+       costs about 24 ps where the top kept 10.9 ps over its judgement.
+     - low
+     - The clusters are sized to 2.5% of the cell area, and the placed
+       bank's utilization is read before routing. The paths between the
+       strips are read on the first placed derivative top.
+     - ``make check-targets`` and ``scripts/path_classes.tcl`` on the
+       derivative
+
+The reviewer found no fault in these cases: the merge loop (the farthest
+inputs 38.8 um from their select, about 84 um of added wire, 20 to 30 ps of
+its 99.9 ps left, which is less than the plan's 40 to 60 ps, so its
+floorplan remedies may be needed); two destinations that differ only in the
+new bits (no aliasing, the fold inverts); a write two cycles ahead of a read
+of its row (the 8-bit set compare is registered in R; the write data spans
+157 um, a whole-cycle path); the clear (all 256 flowlet words and every set
+of the four tag macros written once with a zero word in 256 cycles); the
+respin's provisions and the 20 um rule when clusters on a memory are moved,
+not dropped (worst point 14.1 um); IR drop (about 0.52% in a bank and 0.98%
+at the top, 1.63% at worst per rail); the height at 54% (696 rows, 187.92
+um); the macro arrangement (4 um gaps, 8.606 um channels, nothing blocked);
+and the die (899.748 x 222.75 um, 4.0:1).
+
 Open items
 ----------
 
@@ -714,8 +835,8 @@ Open items
   boundary skew of run 20 (66.4 ps at SS against 60 ps) came from the top,
   whose lookup bus gate fed both strips and whose tree was balanced on
   estimates that extraction did not bear out (doc/plan.rst, "Clock").
-  With both mended the worst pair is 53.9 ps apart at SS and 35.9 ps at FF,
-  so 6 ps of the budget remain at SS.
+  Release 1.2 (run 27) measures 34.6 ps at SS and 41.0 ps at FF, so 25.4 ps
+  and 19.0 ps of the 60 ps budget remain.
 * 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
 * 3.10, four scorers. The bank's unit bench and synthesis now run at
   ``SCORERS`` = 4 (run 13), but layout and the top-level bench do not. The

@@ -598,6 +598,34 @@ out after the reset returns it clear until a lookup after the reset is given
 a saturated path. A register port reset does not touch the bit, and a read
 cut off by one after the bank captured its word loses bit 15 with the rest.
 
+Derivative with 256 sets
+------------------------
+
+The derivative (``euphrates_pct_s256``, banks ``pct_bank_s256``) holds 256
+sets in each bank instead of 64. Its ports, protocol, register map, status
+words, latency and throughput are those of this document. The fold adds
+two set bits and takes two from the tag:
+
+.. code-block:: text
+
+   index[8:0]  = d[8:0] ^ d[17:9] ^ d[26:18] ^ {4'b0000, d[31:27]}
+   index[10:9] = d[10:9] ^ d[12:11]
+   bank        = index[2:0]
+   set         = index[10:3]
+   tag         = d[31:11]
+
+A destination is in the same bank as in the base, and the low six bits of
+its set are the base's set. The tag and the index again give back the
+destination, so no two destinations in one set share a tag. Two
+destinations whose sets agree in their low six bits and differ in
+``index[10:9]`` are in different sets, and neither evicts the other.
+
+The clear after a core reset writes the 256 flowlet words and, in the same
+cycles, all 256 sets of the tag table, so it takes 256 cycles as in the
+base, and the ports are ready again at most 600 cycles after the release
+edge. Every other statement of this document, the respin's section aside,
+holds for the derivative. No respin of the derivative is defined.
+
 Cases where requests meet
 -------------------------
 

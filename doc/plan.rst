@@ -856,10 +856,13 @@ Budgets at 1.000 ns
 A spine hop must close in one cycle. No stage can be added to it, because a
 free lookup's 16 cycles are all spent: 12 to the response, 1 for slot
 alignment, 2 for a scrub and 1 for a collision at the egress. Of the 1,000 ps
-cycle 30 ps are setup uncertainty. We keep 60 ps for skew between the two
-clock trees, as at 900 MHz, and split the rest as 700 ps for the top and
-270 ps for the bank, whose pin register needs about 100 ps plus any hold
-buffer that repair puts in front of it.
+cycle 30 ps are setup uncertainty. The bank gets 270 ps (its input and
+output delays of 700 ps), enough for its pin register's 100 ps and any hold
+buffer that repair puts in front of it. The other 700 ps hold the top's hop
+and the skew between the two clock trees together, so the skew is not a
+reserve of its own: a hop that takes 655 ps leaves 45 ps for skew. Flat
+timing with both real trees is the check that binds (doc/design_review.rst,
+10.3).
 
 The first estimate of the hop (360 ps on M7 with BUFx8 every 110 um) does
 not describe the routed spine. The strips run horizontally, so the spine
@@ -869,9 +872,9 @@ worst hop from the top to a bank, the tick word from the middle of the north
 strip to bank 0, takes 98 ps from clock to output, about 555 ps through seven
 repair buffers of the strip (BUFx2 to BUFx4, 60 to 95 ps each, about 60 um
 apart), and 147 ps through the bank's input buffer and a hold buffer before
-its register, and keeps 69 ps at SS (run 25). The top's share thus spends
-about 655 of its 700 ps on the longest hop, and the bank's about 200 of its
-270 ps. The repair's pitch of about 60 um follows from the small buffers;
+its register, and keeps 69 ps at SS (run 25). The longest hop thus spends
+about 655 of the 700 ps that it shares with the skew, and the bank about 200
+of its 270 ps. The repair's pitch of about 60 um follows from the small buffers;
 larger ones at 110 um would be faster but need no change while the hop
 meets its cycle.
 
@@ -1099,3 +1102,324 @@ M1, whatever the M1 under it, and it refuses to compare the respin top,
 whose layout is the base's byte for byte. Both items stand in
 signoff/pending as faults of the command, with this comparison in their
 place.
+
+Derivative: 256 sets
+--------------------
+
+The NIC's larger variant tracks four times as many destinations. Its
+derivative of the block, release 1.3, gives each bank's destination cache
+256 sets instead of 64 and is built as two levels of its own,
+``pct_bank_s256`` and ``euphrates_pct_s256``, closed at 1.000 ns like
+release 1.2. The released levels ``pct_bank`` and ``euphrates_pct`` stay as
+they are. Nothing else changes at the ports: the same pins, protocol,
+register map and status words, one acknowledgment and one lookup per cycle
+with hashes spread, and a free lookup answered within 16 cycles.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base (64 sets)
+     - Derivative (256 sets)
+   * - tag macros, one per way
+     - ``fakeram7_64x28``, 14.63 x 6.0 um
+     - ``fakeram7_256x32``, 8.36 x 42.0 um
+   * - row macros, one per way
+     - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - ``fakeram7_256x256``, 33.25 x 84.0 um
+   * - flowlet macro
+     - ``fakeram_256x64``, 16.72 x 42.0 um
+     - the same
+   * - index of the hash (bank and set)
+     - 9 bits
+     - 11 bits
+   * - set and tag
+     - 6 and 23 bits
+     - 8 and 21 bits
+   * - tag word: valid, re-reference value, tag
+     - 26 of 28 bits
+     - 24 of 32 bits
+   * - clear after reset
+     - 256 cycles
+     - 256 cycles
+
+The hash keeps the base's fold for the bank and the low six set bits and
+adds two set bits from the next destination bits:
+
+.. code-block:: text
+
+   index[8:0]  = d[8:0] ^ d[17:9] ^ d[26:18] ^ {4'b0000, d[31:27]}
+   index[10:9] = d[10:9] ^ d[12:11]
+   bank = index[2:0], set = index[10:3], tag = d[31:11]
+
+A destination therefore stays in the bank it had in the base, and in a set
+whose low six bits are the base's set, so the bank spread, the status word
+that records an event and the response order of a workload are those of the
+base. The tag with the index gives the destination back (``d[10:9]`` from
+``index[10:9]`` and the tag, then ``d[8:0]`` as in the base), so no two
+destinations share a tag in one set. Two destinations whose sets agree in
+their low six bits, which shared a set in the base, now differ in
+``index[10:9]`` and land in different sets when ``d[10:9] ^ d[12:11]``
+differs.
+
+The clear after reset is not longer. The bank writes one flowlet word a
+cycle for all 256 words, and in the same cycles writes every tag macro at
+the low bits of the same count. The base wrote each of its 64 sets four
+times, and the derivative writes each of its 256 sets once. Ports are
+ready at most 600 cycles after the release edge at either size
+(doc/interface.rst, "Reset and clearing").
+
+How the set count reaches the code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SETS`` is a parameter of the bank, the top, the reference model and the
+benches, and every width that follows from it (set, tag, tag word, memory
+address, fold) is derived from it. Each level instantiates its hardened
+bank with no parameter override, so the derivative's bank is a module of
+its own whose default is 256. The bank body is shared: ``pct_bank`` and
+``pct_bank_s256`` each hold only their header and include one body, and the
+same holds for the two tops. A generate block would put a scope into every
+name inside it, and the base's instance and register names must not move,
+so the body is included rather than wrapped. The memory wrappers are per
+memory size and are chosen by each level's file list (designs/NAME.json).
+
+The base's RTL at its defaults synthesizes to release 1.2's netlists byte
+for byte, and ``make signoff`` of the base and the respin rebuilds run 27's
+layouts. The derivative's top bench is the locked bench with its set count
+changed, made from tb/ by a committed patch, so the difference is plain.
+The bank's unit bench and the model's tests run at both sizes.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The bank keeps its width of 108.432 um and its pins along the north and
+south edges, so the top sees the same edges and only a taller bank. The row
+macros are 84 um tall where the base's were 46.8 um, and two of them stacked
+in each column already take 176 um with halos. The tag macros are now tall
+and narrow (8.36 x 42 um) and no longer fit between the row macros without
+making the bank far taller than 54% allows. They stand instead in a spine
+down the middle of the bank together with the flowlet macro, which is
+exactly as wide as two tag macros back to back.
+
+.. code-block:: text
+
+      north edge: acknowledgments, configuration, status, tick    y = 187.9
+    +-----------+---------------------------------+-----------+
+    |           |  ack queue, issue, scorers,     |           |
+    |  row      |  minimum tree                   |  row      |
+    |  way 1    +-----+-------+-------+-----+     |  way 3    |  y = 144.1
+    |  (MY)     | way | tag 1 | tag 3 | way |     |  (R0)     |
+    |  read     | 0/1 | (R0)  | (MY)  | 2/3 |     |  read     |
+    |  data ----> sel |  rd v | v rd  | sel <----- data       |  y = 96.1
+    |  read     | and | tag 0 | tag 2 | and |     |  read     |
+    |  data ----> merge (MX) | (R180)| merge<----- data       |
+    |  row      |     +-------+-------+-----+     |  row      |  y = 52.1
+    |  way 0    | FW  | flowlet (R0)  |           |  way 2    |
+    |  (R180)   |     |               |           |  (MX)     |
+    +-----------+-----+---------------+-----------+-----------+  y = 8.1
+      south strip: lookup and response registers, clock, reset      y = 0
+    x = 0       33.25   45.86   54.22  62.58     75.18     108.43
+
+.. list-table:: Macro places (lower left corner, um) and orientations
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - row, way 0 (west, lower)
+     - 0, 8.1
+     - R180
+     - east, read data at the top
+   * - row, way 1 (west, upper)
+     - 0, 96.1
+     - MY
+     - east, read data at the bottom
+   * - row, way 2 (east, lower)
+     - 75.182, 8.1
+     - MX
+     - west, read data at the top
+   * - row, way 3 (east, upper)
+     - 75.182, 96.1
+     - R0
+     - west, read data at the bottom
+   * - flowlet
+     - 45.856, 8.1
+     - R0
+     - west
+   * - tag, way 0 and way 2 (lower pair)
+     - 45.856 and 54.216, 54.1
+     - MX and R180
+     - west and east, read data at the top
+   * - tag, way 1 and way 3 (upper pair)
+     - 45.856 and 54.216, 100.1
+     - R0 and MY
+     - west and east, read data at the bottom
+
+Every macro's pins are on one long edge, the read data at one end of it and
+the write data, address and controls beyond (``rd_out`` takes 0 to 36.8 um
+of a row macro's 84 um edge, ``wd_in`` 39.7 to 76.5 um, the address and
+controls the last 4.6 um; ``rd_out`` takes the first 16.4 um of a tag
+macro). The lower macros are flipped, so that the read data of all eight
+ends at the bank's mid-height, y = 94 um. The west tag pair faces the west
+channel, where ways 0 and 1 are merged and selected, and the east pair the
+east channel with ways 2 and 3. Those channels are 8.6 um wide beside the
+spine, and the north part of the middle, 37.9 x 44 um above the spine,
+holds the scorers and the minimum tree. The flowlet's pins face the
+south-west channel, where lookups enter. The scan pins stay on the west edge
+in the south strip, the only part of that edge free of macros.
+
+Merge loop
+~~~~~~~~~~
+
+The merge in M takes no stage (specification, "Known risks"), so the wire
+that the taller macros add must fit in its slack. On release 1.2 the class
+"record merge" met 1.000 ns with 99.9 ps to spare (run 27, memories timed by
+their Liberty views, an estimate). The macros' views are the same for both
+sizes (218 ps from clock to ``rd_out``, 50 ps of setup), so only the wire
+grows:
+
+* Read data. Bit i of a row macro's ``rd_out`` sits 0.144 i um from the
+  macro's read end, against 0.048 i um in the base. The 2:1 select of a way
+  pair takes bit i from the lower and upper macro, 4 + 0.288 i um apart,
+  so the farthest input of bit 255 comes about 39 um along the channel
+  where the base's came about 12 um.
+* Way select. The tag compare's result drives 256 selects spread over the
+  77 um of the pair's read data instead of about 30 um.
+* Middle. The 256 bits that cross between the channels pass over the tag
+  spine on M5 and M6, about 29 um from channel to channel.
+
+With about 0.4 ps per um for a buffered M4 or M5 wire at SS and a buffer
+level more on the select's fanout, the loop gains about 40 to 60 ps, which
+leaves 40 to 60 ps of its 99.9 ps (20 to 30 ps by the review's count with
+a whole buffer level, doc/design_review.rst, 10.1). The plan accepts that and judges it at
+placement and global route, class by class (``scripts/path_classes.tcl``).
+Should the merge miss, the first remedies are in the floorplan: the row
+register is placed in halves in the two channels and the middle select
+moved to the east half, and the selects are pulled to mid-height by a
+region. No stage is added.
+
+The issue logic drives the address pins of nine macros, which now span
+165 um in y. On release 1.2's bank that class kept 128.4 ps at 1.000 ns
+(run 27), and the longer wire and a buffer level take about 85 ps of it.
+Should it miss, the candidate addresses, known a cycle ahead, are
+registered beside each macro group and only the late choice travels.
+
+1,024 bits and the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel takes 512 read bits and 512 write bits of its two row macros,
+plus the two tag macros' 75 pins. The read pins of a row macro stand at a
+pitch of 0.144 um, three M4 tracks, against one track in the base, so pin
+access is easier than in the base; the write data spreads over the rest of
+the edge. The 512 merge selects, 256 pair selects and the row register's
+share in one channel need about 200 um2 of cells against the channel's
+1,190 um2 (640 um2 at 54%). The write register's 256 bits must reach the
+write pins of all four row macros, 120 um apart in y. Those are whole-cycle
+paths from a register, as in the base. The row register feeds the scorers
+in the north of the middle, up to about 60 um away, which the scorers' two
+stages take.
+
+Height from 54%
+~~~~~~~~~~~~~~~
+
+The floorplan script sizes the bank as it sized the base's width: the
+netlist's area grows by the scan flops' extra width, 10% for the tree,
+repair and hold buffers and 2.5% for spares, plus one tap for every 25 um of
+row, and that must be 54% of the core left beside the macros and their
+2 um halos. Here the width is fixed and the height follows, in whole rows of
+0.27 um.
+
+.. list-table:: Bank outline at 54% (estimate from release 1.2's cells)
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - macros with their halos inside the core
+     - 8,780 um2
+     - 15,267 um2 (two columns of 6,204 um2, three spine blocks of 953 um2)
+   * - standard cells of the routed bank (release 1.2)
+     - 2,756 um2
+     - about the same
+   * - core left for them at 54%
+     - 5,104 um2
+     - 5,104 um2
+   * - outline
+     - 108.432 x 127.980 um (474 rows)
+     - 108.432 x about 188 um (about 696 rows)
+   * - area
+     - 13,877 um2
+     - about 20,400 um2
+
+The row macros' columns end at 182.1 um with their halos, so the north
+edge's pins and registers keep about 6 um of rows above them, where the
+base kept 2.3 um.
+
+Top outline
+~~~~~~~~~~~
+
+The die keeps release 1.2's width of 899.748 um, its strips (17.28 um south,
+13.23 um north), its margins of 2.16 um and its 4 um channels, and grows in
+height by the bank's growth only: 2.16 + 17.28 + 188 + 13.23 + 2.16 = about
+223 um, about 200,500 um2 and 4.0:1. Every pin on the north and south edges
+keeps its position (doc/pin_order.csv), and the west edge keeps its order:
+the scan pins stay at the south strip and the register port pins move north
+with the north strip, by the bank's growth. The bank's pins keep their x
+positions (doc/pct_bank_pin_order.csv), with the north pins on the new north
+edge. The bank's set ports gain two bits and its tag ports lose two, and each
+bit of the 29-bit tag and set bus keeps the base's place: ``set[7:6]`` take
+the places of the base's ``tag[1:0]`` and ``tag[k]`` that of the base's
+``tag[k+2]``. The derivative's own pin order files are written from its layouts,
+and doc/integration.rst says what the neighbors see: a taller block.
+
+Power and IR drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's stated memory power is 7.5 mW for each 256x256 macro,
+2.1 mW for each 256x32 and 4.0 mW for the 256x64, 42.4 mW a bank against
+the base's 34 mW. The logic is the base's, 12.5 mW at 1.0 GHz on release
+1.2's workload, so a bank should draw about 55 mW against its goal of
+60.4 mW, and the block, with the top's own 7.5 mW, about 447 mW against
+492.2 mW.
+
+The power density falls, because the die grows by more than the power:
+2.2 W/mm2 against 2.6 for release 1.2, and 2.7 mW per 1,000 um2 in a bank
+against 3.3. The grids, their pitches and the 20 um feed points of the top
+stay as they are, so we expect the drops to follow the density: about 0.55%
+in the bank against its 1% share (release 1.2: 0.65%) and about 1.0% at the
+top against its 2% (release 1.2: 1.16%). A row macro now draws 7.5 mW
+through the M5 straps that cross its M4 bars, 12 pairs over its 33.25 um
+width as in the base, at a lower density than the base's 6 mW over 46.8 um.
+
+Clock and boundary skew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's clock enters at the middle of the south edge as before, and its
+tree must now reach registers 188 um north of the pin, so its insertion
+delay grows, and more so for the north boundary registers than the south
+ones. The top's tree balances each bank clock pin against the insertion
+delay of the bank's timing model, which is that of the bank's latest
+registers, so the bank's boundary registers, which are reached sooner, are
+clocked early against the top's registers they exchange data with. Release
+1.2 corrects this by driving each bank clock pin a constant 30 ps later,
+found on one layout. The derivative derives the offset from its bank's own
+figures: the SS model's largest clock-tree path less the mean SS clock
+arrival of the bank registers that a port reaches or that reach a port.
+The views step writes the offset with the bank's views, the derivative's
+top tree takes it from there, and the same derivation on release 1.2's
+bank must give about 30 ps. The base keeps its released value. The boundary
+skew budget stays 60 ps at both corners, held to 45 ps by
+``make judge-layout`` on the router's extraction.
+
+Respin provisions
+~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's provisions, though no respin of it is made
+here: the tie cell of status bit 15, the chosen ECN fraction kept to D, the
+200 ps reserve of the minimum tree and spare clusters on a 25 um grid with
+one more in the tree's area. The spare grid follows the bank's height, so
+every point of the taller bank stays within 20 um of a spare of each type.
