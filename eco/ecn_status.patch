@@ -43,9 +43,9 @@
 +  assign word = {!saturated_n, word_low};
  
  endmodule
---- a/rtl/bank/pct_bank.sv
-+++ b/rtl/bank/pct_bank.sv
-@@ -880,6 +880,7 @@
+--- a/rtl/bank/pct_bank_body.svh
++++ b/rtl/bank/pct_bank_body.svh
+@@ -830,6 +830,7 @@
      .clk           (clk),
      .rst_n         (rst_n_q),
      .events        (status_events),

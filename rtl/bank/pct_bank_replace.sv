@@ -2,14 +2,18 @@
 // A hit sets the way's value to 0. A miss takes the lowest invalid way or,
 // with all ways valid, ages the set until some way reaches 3 and takes the
 // lowest such way. The new way gets the tag, the valid bit and value 2.
-module pct_bank_replace (
-  input  logic [3:0][25:0] tag_words,
-  input  logic [3:0]       hit,
-  input  logic [22:0]      tag,
-  output logic [3:0][25:0] new_tag_words,
-  output logic [3:0]       way,
-  output logic             miss,
-  output logic             evict
+module pct_bank_replace #(
+  parameter int SETS = 64,
+  localparam int TAG_BITS = 32 - 3 - $clog2(SETS),
+  localparam int TAG_WORD_BITS = 1 + 2 + TAG_BITS
+) (
+  input  logic [3:0][TAG_WORD_BITS-1:0] tag_words,
+  input  logic [3:0]                    hit,
+  input  logic [TAG_BITS-1:0]           tag,
+  output logic [3:0][TAG_WORD_BITS-1:0] new_tag_words,
+  output logic [3:0]                    way,
+  output logic                          miss,
+  output logic                          evict
 );
 
   logic [3:0]      valid;
@@ -22,8 +26,8 @@ module pct_bank_replace (
   logic            all_valid;
 
   for (genvar w = 0; w < 4; w++) begin : g_fields
-    assign valid[w] = tag_words[w][25];
-    assign value[w] = tag_words[w][24:23];
+    assign valid[w] = tag_words[w][TAG_BITS+2];
+    assign value[w] = tag_words[w][TAG_BITS+1:TAG_BITS];
   end
 
   assign miss = hit == 4'b0000;
@@ -64,11 +68,11 @@ module pct_bank_replace (
     for (int w = 0; w < 4; w++) begin
       new_tag_words[w] = tag_words[w];
       if (hit[w]) begin
-        new_tag_words[w][24:23] = 2'd0;
+        new_tag_words[w][TAG_BITS+1:TAG_BITS] = 2'd0;
       end else if (miss && way[w]) begin
         new_tag_words[w] = {1'b1, 2'd2, tag};
       end else if (evict) begin
-        new_tag_words[w][24:23] = value[w] + raise;
+        new_tag_words[w][TAG_BITS+1:TAG_BITS] = value[w] + raise;
       end
     end
   end

@@ -1,52 +1,56 @@
 // Acknowledgment ingress: pin register, RTT sample, hash and skid buffer
-module pct_ack_ingress (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
+module pct_ack_ingress #(
+  parameter int SETS = 64,
+  localparam int SET_BITS = $clog2(SETS),
+  localparam int TAG_BITS = 32 - 3 - SET_BITS
+) (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
-  input  logic        ack_valid,
-  input  logic [68:0] ack_data,
-  output logic        ack_ready,
+  input  logic                ack_valid,
+  input  logic [68:0]         ack_data,
+  output logic                ack_ready,
 
-  input  logic [31:0] time_now,
-  input  logic        banks_ready,
+  input  logic [31:0]         time_now,
+  input  logic                banks_ready,
 
-  input  logic        pop,
-  input  logic        lkp_pop,
-  input  logic        lkp_pop_second,
-  input  logic [1:0]  lkp_stored,
+  input  logic                pop,
+  input  logic                lkp_pop,
+  input  logic                lkp_pop_second,
+  input  logic [1:0]          lkp_stored,
 
-  output logic        pin_valid,
-  output logic [1:0]  stored,
-  output logic        head_valid,
-  output logic [2:0]  head_bank,
-  output logic [1:0]  head_older,
-  output logic [2:0]  second_bank,
-  output logic [5:0]  head_set,
-  output logic [22:0] head_tag,
-  output logic [2:0]  head_path,
-  output logic        head_ecn,
-  output logic        head_loss,
-  output logic        head_rtt_valid,
-  output logic [15:0] head_rtt
+  output logic                pin_valid,
+  output logic [1:0]          stored,
+  output logic                head_valid,
+  output logic [2:0]          head_bank,
+  output logic [1:0]          head_older,
+  output logic [2:0]          second_bank,
+  output logic [SET_BITS-1:0] head_set,
+  output logic [TAG_BITS-1:0] head_tag,
+  output logic [2:0]          head_path,
+  output logic                head_ecn,
+  output logic                head_loss,
+  output logic                head_rtt_valid,
+  output logic [15:0]         head_rtt
 );
 
-  localparam int WIDTH = 51;
+  localparam int WIDTH = SET_BITS + TAG_BITS + 3 + 1 + 1 + 1 + 16;
 
-  logic [31:0]      pin_destination;
-  logic [2:0]       pin_path;
-  logic             pin_ecn;
-  logic             pin_loss;
-  logic [31:0]      pin_send_time;
-  logic [31:0]      elapsed;
-  logic             rtt_valid;
-  logic [15:0]      rtt;
-  logic [2:0]       bank;
-  logic [5:0]       set;
-  logic [22:0]      tag;
-  logic [WIDTH-1:0] head_payload;
-  logic [1:0]       stored_next;
-  logic             room;
+  logic [31:0]         pin_destination;
+  logic [2:0]          pin_path;
+  logic                pin_ecn;
+  logic                pin_loss;
+  logic [31:0]         pin_send_time;
+  logic [31:0]         elapsed;
+  logic                rtt_valid;
+  logic [15:0]         rtt;
+  logic [2:0]          bank;
+  logic [SET_BITS-1:0] set;
+  logic [TAG_BITS-1:0] tag;
+  logic [WIDTH-1:0]    head_payload;
+  logic [1:0]          stored_next;
+  logic                room;
 
   // pin register
   always_ff @(posedge clk) begin
@@ -70,7 +74,9 @@ module pct_ack_ingress (
   assign rtt_valid = !elapsed[31];
   assign rtt = (elapsed[30:16] != 15'd0) ? 16'hffff : elapsed[15:0];
 
-  pct_hash u_hash (
+  pct_hash #(
+    .SETS (SETS)
+  ) u_hash (
     .destination (pin_destination),
     .bank        (bank),
     .set         (set),

@@ -1,61 +1,65 @@
 // Lookup ingress: pin register, tick and sequence stamp, hash and skid buffer.
 // Dispatch sees the two oldest lookups, so that one can pass the other.
-module pct_lkp_ingress (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
+module pct_lkp_ingress #(
+  parameter int SETS = 64,
+  localparam int SET_BITS = $clog2(SETS),
+  localparam int TAG_BITS = 32 - 3 - SET_BITS
+) (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
-  input  logic        lkp_valid,
-  input  logic [63:0] lkp_data,
-  output logic        lkp_ready,
+  input  logic                lkp_valid,
+  input  logic [63:0]         lkp_data,
+  output logic                lkp_ready,
 
-  input  logic [15:0] tick_now,
-  input  logic        banks_ready,
-  input  logic        response_late,
+  input  logic [15:0]         tick_now,
+  input  logic                banks_ready,
+  input  logic                response_late,
 
-  input  logic        pop,
-  input  logic        pop_second,
-  input  logic        ack_pop,
-  input  logic [1:0]  ack_stored,
-  input  logic        ack_pin_valid,
+  input  logic                pop,
+  input  logic                pop_second,
+  input  logic                ack_pop,
+  input  logic [1:0]          ack_stored,
+  input  logic                ack_pin_valid,
 
-  output logic [1:0]  stored,
-  output logic        head_valid,
-  output logic [2:0]  head_bank,
-  output logic [1:0]  head_older,
-  output logic [5:0]  head_set,
-  output logic [22:0] head_tag,
-  output logic [19:0] head_flow,
-  output logic [11:0] head_id,
-  output logic [15:0] head_tick,
-  output logic [7:0]  head_seq,
+  output logic [1:0]          stored,
+  output logic                head_valid,
+  output logic [2:0]          head_bank,
+  output logic [1:0]          head_older,
+  output logic [SET_BITS-1:0] head_set,
+  output logic [TAG_BITS-1:0] head_tag,
+  output logic [19:0]         head_flow,
+  output logic [11:0]         head_id,
+  output logic [15:0]         head_tick,
+  output logic [7:0]          head_seq,
 
-  output logic        second_valid,
-  output logic [2:0]  second_bank,
-  output logic [1:0]  second_older,
-  output logic [5:0]  second_set,
-  output logic [22:0] second_tag,
-  output logic [19:0] second_flow,
-  output logic [11:0] second_id,
-  output logic [15:0] second_tick,
-  output logic [7:0]  second_seq
+  output logic                second_valid,
+  output logic [2:0]          second_bank,
+  output logic [1:0]          second_older,
+  output logic [SET_BITS-1:0] second_set,
+  output logic [TAG_BITS-1:0] second_tag,
+  output logic [19:0]         second_flow,
+  output logic [11:0]         second_id,
+  output logic [15:0]         second_tick,
+  output logic [7:0]          second_seq
 );
 
-  localparam int WIDTH = 85;
+  localparam int WIDTH = SET_BITS + TAG_BITS + 20 + 12 + 16 + 8;
 
-  logic             pin_valid;
-  logic [31:0]      pin_destination;
-  logic [19:0]      pin_flow;
-  logic [11:0]      pin_id;
-  logic [7:0]       sequence_count;
-  logic [2:0]       bank;
-  logic [5:0]       set;
-  logic [22:0]      tag;
-  logic [1:0]       older;
-  logic [WIDTH-1:0] head_payload;
-  logic [WIDTH-1:0] second_payload;
-  logic [1:0]       stored_next;
-  logic             room;
+  logic                pin_valid;
+  logic [31:0]         pin_destination;
+  logic [19:0]         pin_flow;
+  logic [11:0]         pin_id;
+  logic [7:0]          sequence_count;
+  logic [2:0]          bank;
+  logic [SET_BITS-1:0] set;
+  logic [TAG_BITS-1:0] tag;
+  logic [1:0]          older;
+  logic [WIDTH-1:0]    head_payload;
+  logic [WIDTH-1:0]    second_payload;
+  logic [1:0]          stored_next;
+  logic                room;
 
   // pin register
   always_ff @(posedge clk) begin
@@ -81,7 +85,9 @@ module pct_lkp_ingress (
     end
   end
 
-  pct_hash u_hash (
+  pct_hash #(
+    .SETS (SETS)
+  ) u_hash (
     .destination (pin_destination),
     .bank        (bank),
     .set         (set),
