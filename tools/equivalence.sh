@@ -18,12 +18,14 @@ for vt in LVT RVT SLVT; do
         libraries+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_$group")
     done
 done
-for memory in fakeram7_64x256 fakeram7_64x28 fakeram_256x64; do
+for memory in ${MEMORIES:-fakeram7_64x256 fakeram7_64x28 fakeram_256x64}; do
     libraries+=("$PLATFORM_DIR/lib/NLDM/$memory.lib")
 done
 
 # Reference, with the scan outputs taken off: the RTL ties them low, the layout drives the chains.
-gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
+# Each source's folder is searched for the files it includes.
+includes=$(for file in $(cat "$sources"); do dirname "$file"; done | sort -u | sed 's/^/-I /')
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out $includes \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" $(cat "$sources") > "$work/reference.log" 2>&1
 
 # The netlist, with scan_out made an inner wire

@@ -1,4 +1,5 @@
 # Synthesis at the slow corner: gatesyn tools/synth.tcl TOP OUT SDC SOURCES [BLACKBOXES] [NAME=VALUE..]
+# MEMORIES, when set, names the memory macros whose Liberty is read.
 
 lassign $argv top out sdc sources blackboxes parameters
 file mkdir $out
@@ -13,7 +14,11 @@ foreach vt {LVT RVT SLVT} {
         lappend libraries $platform/lib/NLDM/asap7sc7p5t_[subst $group]
     }
 }
-foreach memory {fakeram7_64x256 fakeram7_64x28 fakeram_256x64} {
+set memories {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}
+if {[info exists ::env(MEMORIES)]} {
+    set memories $::env(MEMORIES)
+}
+foreach memory $memories {
     lappend libraries $platform/lib/NLDM/$memory.lib
 }
 read_liberty $libraries
@@ -42,7 +47,11 @@ foreach line [split [read $handle] \n] {
     if {[string trim $line] ne ""} { lappend files [string trim $line] }
 }
 close $handle
+# A body that a module file includes is found beside any of the sources
 set options [list -top $top]
+foreach folder [lsort -unique [lmap file $files {file dirname $file}]] {
+    lappend options -include $folder
+}
 foreach box $blackboxes { lappend options -blackbox $box }
 foreach parameter $parameters { lappend options -parameter $parameter }
 read_rtl {*}$options {*}$files
