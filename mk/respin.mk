@@ -4,6 +4,7 @@
 # logic into spare cells of the base's final database. The top keeps its layout and takes the
 # respun bank's views and GDS.
 
+ifeq ($(SETS),64)
 RESPIN_PATCHES := $(sort $(wildcard eco/*.patch))
 RESPIN_SRC := $(BUILD)/respin/src
 BANK_RESPIN := $(BUILD)/pct_bank_respin
@@ -134,3 +135,8 @@ $(TOP_RESPIN)/layer_compare.txt: $(RESPIN_BASE_TOP)/6_final.gds $(TOP_RESPIN)/6_
 	cat $@
 
 respin: $(RESPIN_SRC)/applied $(BANK_RESPIN)/synth/pct_bank.v bank-respin bank-respin-views top-respin
+else
+# The derivative has no respin.
+respin-src bank-respin-trial bank-respin bank-respin-views top-respin respin respin-layers:
+	@echo "$@: the derivative has no respin"; exit 1
+endif

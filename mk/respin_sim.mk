@@ -1,5 +1,6 @@
 # Simulator runs of the respin: the patched testbenches on the patched RTL, outside CI
 
+ifeq ($(SETS),64)
 .PHONY: sim-respin sim-bank-respin
 
 SIM_RESPIN_DIR = $(BUILD)/sim-respin
@@ -59,3 +60,8 @@ sim-bank-respin: $(SIM_RESPIN_BANK_BIN)
 	else \
 		echo "FAIL pct_bank in $$seconds s, see $$log"; grep -m 5 -e ERROR -e '%Error' $$log; exit 1; \
 	fi
+else
+# The derivative has no respin.
+sim-respin sim-bank-respin:
+	@echo "$@: the derivative has no respin"; exit 1
+endif

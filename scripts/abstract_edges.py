@@ -42,10 +42,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract, rewritten in place")
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--cell", default="pct_bank")
+    parser.add_argument("--cell", help="the block's cell in the GDS; by default the abstract's macro")
     args = parser.parse_args()
 
     text = open(args.lef).read()
+    macro = re.search(r"^MACRO (\S+)", text, re.M)
+    if not macro:
+        fail(f"{args.lef} has no MACRO")
+    cell = args.cell or macro[1]
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
     if not size or not obstruction:
@@ -74,7 +78,7 @@ def main():
 
     # Shapes past the outline, added under their layer
     added = 0
-    for name, boxes in outside_shapes(args.gds, args.cell, width, height).items():
+    for name, boxes in outside_shapes(args.gds, cell, width, height).items():
         if not boxes:
             continue
         at = lines.index(next(line for line in lines if line.split() == ["LAYER", name, ";"]))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed pct_bank or euphrates_pct and the flow's settings to the floorplan targets."""
+"""Holds a placed bank or top of either revision and the flow's settings to the floorplan targets."""
 
 import argparse
 import csv
@@ -10,7 +10,7 @@ import re
 import sys
 import tomllib
 
-from layout import Layout, fail, read_lef_sizes
+from layout import BANK_OF, Layout, base_level, fail, flow_script, read_lef_sizes
 
 CHECK = "check_floorplan"
 ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -30,6 +30,23 @@ EDGES = {
 }
 SUPPLY_LAYER = {"pct_bank": "M6", "euphrates_pct": "M9"}
 GRID_LAYERS = {"pct_bank": {"M1", "M5", "M6"}, "euphrates_pct": {"M1", "M7", "M8", "M9"}}
+
+# Memories of each bank level by master: how many, where they stand and, for those against an
+# edge or at the middle, the orientations that face their pins (on the macro's west side in its
+# LEF) toward the logic they serve. The derivative's row memories are turned over in the lower
+# half, and its tag memories stand back to back at the middle, each facing its own ways.
+MEMORY_PLAN = {
+    "pct_bank": {
+        "fakeram7_64x256": (4, "edge", {"west": ("FN",), "east": ("N",)}),
+        "fakeram7_64x28": (4, "edge", {"west": ("FN",), "east": ("N",)}),
+        "fakeram_256x64": (1, "south", None),
+    },
+    "pct_bank_s256": {
+        "fakeram7_256x256": (4, "edge", {"west": ("FN", "S"), "east": ("N", "FS")}),
+        "fakeram7_256x32": (4, "middle", {"west": ("N", "FS"), "east": ("FN", "S")}),
+        "fakeram_256x64": (1, "south", None),
+    },
+}
 
 # Bank
 UTILIZATION = 0.54
@@ -66,7 +83,22 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def pin_order(floorplan):
+def derivative_bank_pin(name):
+    """The derivative bank's floorplan places its pins from the base bank's order. Its set has two
+    more bits and its tag two fewer, so the set's new bits take the rows of the base tag's two
+    lowest and every other tag bit the row of the bit two above it."""
+    bit = re.fullmatch(r"(ack|lkp)_tag\[(\d+)\]", name)
+    if not bit:
+        return name
+    index = int(bit[2])
+    return f"{bit[1]}_set[{index + 6}]" if index < 2 else f"{bit[1]}_tag[{index - 2}]"
+
+
+# A level whose floorplan renames the rows of the order it reads
+PIN_NAMES = {"pct_bank_s256": derivative_bank_pin}
+
+
+def pin_order(floorplan, level):
     """The committed pin order that the flow places the signal pins from, by pin name."""
     named = re.search(r"place_pins_from_order\s.*?(doc/[\w.]+\.csv)", open(floorplan).read())
     if not named:
@@ -77,30 +109,43 @@ def pin_order(floorplan):
     rows = list(csv.DictReader(line for line in open(path) if not line.startswith("#")))
     if not rows or not {"pin", "layer", "side"} <= set(rows[0]):
         fail(CHECK, f"{path} has no pin, layer and side columns")
-    return path, {row["pin"]: row for row in rows}
+    rename = PIN_NAMES.get(level, lambda name: name)
+    return path, {rename(row["pin"]): row for row in rows}
 
 
 def check_bank(layout, sizes, cells, floorplan, faults, notes):
     die = layout.die
     width, height = die[2] - die[0], die[3] - die[1]
 
-    # Memories: columns against the west and east edges with their pins facing the middle
+    # Memories: columns against the west and east edges with their pins facing the middle, and
+    # in the derivative the tag memories back to back at the middle
+    plan = MEMORY_PLAN[layout.design]
+    middle = (die[0] + die[2]) / 2
     memories = [cell for cell in cells if cell["kind"].startswith("BLOCK")]
     for memory in memories:
         x0, y0, x1, y1 = memory["box"]
         west = (x0 + x1) / 2 < width / 2
-        if memory["master"] in ("fakeram7_64x256", "fakeram7_64x28"):
-            wanted, edge = ("FN", abs(x0 - die[0]) < 0.01) if west else ("N", abs(x1 - die[2]) < 0.01)
-            if memory["orient"] != wanted:
-                faults.append(f"{memory['name']} is {memory['orient']}, and its pins face the middle only as {wanted}")
-            if not edge:
-                faults.append(f"{memory['name']} does not stand against the {'west' if west else 'east'} edge")
-        elif memory["master"] == "fakeram_256x64":
+        if memory["master"] not in plan:
+            faults.append(f"{memory['name']} is a macro that the floorplan does not plan ({memory['master']})")
+            continue
+        _, place, orientations = plan[memory["master"]]
+        if place == "south":
             if (y0 + y1) / 2 > height / 2:
                 faults.append(f"{memory['name']} stands in the north half, away from the lookups")
+            continue
+        wanted = orientations["west" if west else "east"]
+        if place == "edge":
+            towards, placed = "the middle", abs(x0 - die[0]) < 0.01 if west else abs(x1 - die[2]) < 0.01
+            where = f"against the {'west' if west else 'east'} edge"
         else:
-            faults.append(f"{memory['name']} is a macro that the floorplan does not plan ({memory['master']})")
-    if sorted(cell["master"] for cell in memories) != sorted(["fakeram7_64x256"] * 4 + ["fakeram7_64x28"] * 4 + ["fakeram_256x64"]):
+            towards, placed = "its ways", abs((x1 if west else x0) - middle) < 0.01
+            where = f"with its {'east' if west else 'west'} side at the middle"
+        if memory["orient"] not in wanted:
+            faults.append(f"{memory['name']} is {memory['orient']}, and its pins face {towards} only as {' or '.join(wanted)}")
+        if not placed:
+            faults.append(f"{memory['name']} does not stand {where}")
+    expected = sorted(master for master, (count, _, _) in plan.items() for _ in range(count))
+    if sorted(cell["master"] for cell in memories) != expected:
         faults.append(f"the bank holds {len(memories)} memories, not four data, four tag and one flowlet memory")
     halo_setting = re.search(r"set halo ([\d.]+)", open(floorplan).read())
     if not halo_setting or float(halo_setting[1]) < HALO:
@@ -141,7 +186,8 @@ def check_bank(layout, sizes, cells, floorplan, faults, notes):
 
 def check_top(layout, sizes, cells, floorplan, faults, notes):
     # Banks: one row, in bank order from west to east, with narrow channels
-    banks = sorted((cell for cell in cells if cell["master"] == "pct_bank"), key=lambda cell: cell["box"][0])
+    bank = BANK_OF[layout.design]
+    banks = sorted((cell for cell in cells if cell["master"] == bank), key=lambda cell: cell["box"][0])
     names = [cell["name"] for cell in banks]
     if len(banks) != BANKS:
         faults.append(f"the top holds {len(banks)} banks, not {BANKS}")
@@ -152,7 +198,7 @@ def check_top(layout, sizes, cells, floorplan, faults, notes):
     channels = [right["box"][0] - left["box"][2] for left, right in zip(banks, banks[1:])]
     if channels and (max(channels) > CHANNEL or min(channels) < 0):
         faults.append(f"channels of {min(channels):.2f} to {max(channels):.2f} um between banks, not 0 to {CHANNEL:g}")
-    others = [cell["name"] for cell in cells if cell["kind"].startswith("BLOCK") and cell["master"] != "pct_bank"]
+    others = [cell["name"] for cell in cells if cell["kind"].startswith("BLOCK") and cell["master"] != bank]
     if others:
         faults.append(f"{len(others)} macros besides the banks, such as {others[0]}")
 
@@ -180,11 +226,12 @@ def main():
     if not os.path.isfile(arguments.def_file):
         fail(CHECK, f"there is no file {arguments.def_file}")
     layout = Layout(arguments.def_file)
-    if layout.design not in EDGES:
+    level = base_level(layout.design)
+    if layout.design not in MEMORY_PLAN and layout.design not in BANK_OF:
         fail(CHECK, f"no floorplan plan for {layout.design}")
     limits = f"signoff/{layout.design}.limits.toml"
-    flow = f"flow/{layout.design}"
-    for path in [limits, f"{flow}/setup.tcl", f"{flow}/floorplan.tcl"] + arguments.lef:
+    setup, floorplan = flow_script(layout.design, "setup"), flow_script(layout.design, "floorplan")
+    for path in [limits, setup, floorplan] + arguments.lef:
         if not os.path.isfile(path):
             fail(CHECK, f"there is no file {path}")
     lefs = glob.glob(f"{arguments.platform}/lef/*.lef") + arguments.lef
@@ -205,15 +252,14 @@ def main():
                or cell["box"][2] > die[2] + 1e-3 or cell["box"][3] > die[3] + 1e-3]
     if outside:
         faults.append(f"{len(outside)} instances lie outside the die, such as {outside[0]}")
-    floorplan = f"{flow}/floorplan.tcl"
-    if layout.design == "pct_bank":
+    if level == "pct_bank":
         check_bank(layout, sizes, cells, floorplan, faults, notes)
     else:
         check_top(layout, sizes, cells, floorplan, faults, notes)
 
     # Pins: each on the edge and layer of the committed order and on the plan's edge, signals on
     # M4 and M5
-    order_path, order = pin_order(floorplan)
+    order_path, order = pin_order(floorplan, layout.design)
     signals = {name for name, pin in layout.pins.items() if not pin["supply"]}
     for name in sorted(set(order) - signals):
         faults.append(f"pin {name} of {order_path} is not in the layout")
@@ -222,8 +268,8 @@ def main():
         side = {abs(y - die[3]): "north", abs(y - die[1]): "south", abs(x - die[0]): "west", abs(x - die[2]): "east"}
         edge = side[min(side)]
         if pin["supply"]:
-            if pin["layer"] != SUPPLY_LAYER[layout.design]:
-                faults.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_LAYER[layout.design]}")
+            if pin["layer"] != SUPPLY_LAYER[level]:
+                faults.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_LAYER[level]}")
             continue
         row = order.get(name)
         if row is None:
@@ -231,7 +277,7 @@ def main():
         elif (row["side"], row["layer"]) != (edge, pin["layer"]):
             faults.append(f"pin {name} is on the {edge} edge on {pin['layer']}, and {order_path} puts it on the "
                           f"{row['side']} edge on {row['layer']}")
-        wanted = next((edge for edge, pattern in EDGES[layout.design].items() if re.match(pattern, name)), None)
+        wanted = next((edge for edge, pattern in EDGES[level].items() if re.match(pattern, name)), None)
         if wanted is None:
             faults.append(f"pin {name} belongs to no edge of the plan")
         elif edge != wanted:
@@ -242,7 +288,7 @@ def main():
     # Routing layers: the flow's, the limits' and what the layout holds
     routing = tomllib.load(open(limits, "rb")).get("routing", {})
     top = routing.get("top_layer", "M6")
-    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", open(f"{flow}/setup.tcl").read())
+    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", open(setup).read())
     if not setting:
         faults.append("the flow sets no signal and clock routing layers")
     elif max(ORDER.index(setting[2]), ORDER.index(setting[4])) > ORDER.index(top):
@@ -254,7 +300,7 @@ def main():
     high = sorted(layer for layer in layout.special_layers if ORDER.index(layer) > ORDER.index(supply_top))
     if high:
         faults.append(f"supply wires on {', '.join(high)}, above {supply_top}")
-    grid = GRID_LAYERS[layout.design]
+    grid = GRID_LAYERS[level]
     if layout.special_layers and not grid <= layout.special_layers:
         faults.append(f"the power grid is on {', '.join(sorted(layout.special_layers))}, not {', '.join(sorted(grid))}")
 

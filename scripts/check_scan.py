@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a placed pct_bank or euphrates_pct and holds them to the plan."""
+"""Traces the scan chains of a placed bank or top of either revision and holds them to the plan."""
 
 import argparse
 import glob
@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from layout import Layout, fail
+from layout import BANK_OF, Layout, base_level, fail
 
 # Chains as the interface specification numbers them. At the top, chains 2k and 2k+1 are
 # bank k's own, and the top's flops take the rest, by clock.
@@ -27,6 +27,28 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
 
 
+def preprocess(path, folders, defines, depth=0):
+    """A file's text with its includes read in and its one-line macros put in place. The
+    revisions share their bodies through includes, and name the bank module by a macro."""
+    lines = []
+    for line in strip_comments(open(path).read()).splitlines():
+        directive = re.match(r"\s*`(define|undef|include)\s+(\S+)\s*(.*)$", line)
+        if directive and directive[1] == "define":
+            defines[directive[2]] = directive[3].strip()
+        elif directive and directive[1] == "undef":
+            defines.pop(directive[2], None)
+        elif directive:
+            name = directive[2].strip('"')
+            found = [os.path.join(folder, name) for folder in [os.path.dirname(path)] + folders
+                     if os.path.isfile(os.path.join(folder, name))]
+            if not found or depth > 8:
+                fail(CHECK, f"{path} includes {name}, which is in none of {[os.path.dirname(path)] + folders}")
+            lines.append(preprocess(found[0], folders, defines, depth + 1))
+        else:
+            lines.append(re.sub(r"`(\w+)", lambda use: defines.get(use[1], use[0]), line))
+    return "\n".join(lines)
+
+
 def synchronizer_instances(design_file):
     """Instance paths of the synchronizer wrappers below the top, from the design's RTL. A
     generate loop's label stands as label[*]."""
@@ -34,7 +56,8 @@ def synchronizer_instances(design_file):
     files = sorted({path for pattern in design["files"] for path in glob.glob(pattern)})
     if not files:
         fail(CHECK, f"{design_file} names no RTL file that exists")
-    text = strip_comments("\n".join(open(path).read() for path in files))
+    defines = {}
+    text = "\n".join(preprocess(path, design.get("inc", []), defines) for path in files)
     modules = dict(re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S))
     events = re.compile(r"\bfor\s*\(|\bbegin\b(?:\s*:\s*(\w+))?|\bend\b|"
                         r"\b(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(")
@@ -74,7 +97,7 @@ def trace_chains(layout, chains):
     ("bank", instance, chain) steps, with the faults met on the way."""
     flops = {name for name, part in layout.components.items()
              if part["master"].startswith("SDFH") and not name.startswith("spare")}
-    banks = {name for name, part in layout.components.items() if part["master"] == "pct_bank"}
+    banks = {name for name, part in layout.components.items() if part["master"] == BANK_OF.get(layout.design)}
 
     def loads(net):
         found, waiting, visited = set(), [net], set()
@@ -163,9 +186,9 @@ def main():
         if not os.path.isfile(path):
             fail(CHECK, f"there is no file {path}")
     layout = Layout(arguments.def_file)
-    if layout.design not in PLAN:
+    if base_level(layout.design) not in PLAN:
         fail(CHECK, f"no scan plan for {layout.design}")
-    plan = PLAN[layout.design]
+    plan = PLAN[base_level(layout.design)]
     design_file = arguments.design or f"designs/{layout.design}.json"
     if not os.path.isfile(design_file):
         fail(CHECK, f"there is no file {design_file}")
@@ -182,11 +205,13 @@ def main():
         faults.append(f"no chain is stitched ({len(flops)} scan flops)")
 
     # Chains through the banks, in bank order
-    banks = sorted((name for name, part in layout.components.items() if part["master"] == "pct_bank"),
+    banks = sorted((name for name, part in layout.components.items() if part["master"] == BANK_OF.get(layout.design)),
                    key=lambda name: [int(v) if v.isdigit() else v for v in re.split(r"(\d+)", name)])
     bank_lengths = {}
     if arguments.bank_def:
         bank_layout = Layout(arguments.bank_def)
+        if bank_layout.design != BANK_OF.get(layout.design):
+            faults.append(f"bank: {arguments.bank_def} holds {bank_layout.design}, not the bank of {layout.design}")
         bank_traced, bank_faults, _ = trace_chains(bank_layout, PLAN["pct_bank"]["chains"])
         faults += [f"bank: {fault}" for fault in bank_faults]
         bank_lengths = {chain: len(steps) for chain, steps in enumerate(bank_traced)}

@@ -11,7 +11,7 @@ import re
 import sys
 
 from check_floorplan import area, union_area
-from layout import Layout, read_lef_sizes
+from layout import BANK_OF, Layout, flow_script, read_lef_sizes
 
 CHECK = "check_targets"
 
@@ -125,10 +125,10 @@ def utilization(bank, halo):
 
 
 # Channels between neighbouring banks at the top
-def channels(cells):
-    banks = sorted((cell for cell in cells if cell["master"] == "pct_bank"), key=lambda cell: cell["box"][0])
+def channels(cells, bank):
+    banks = sorted((cell for cell in cells if cell["master"] == bank), key=lambda cell: cell["box"][0])
     if len(banks) != BANKS:
-        raise Unreadable(f"the top holds {len(banks)} pct_bank instances, not {BANKS}")
+        raise Unreadable(f"the top holds {len(banks)} {bank} instances, not {BANKS}")
     if len({round(cell["box"][1], 3) for cell in banks}) > 1:
         return "the banks stand in more than one row", False
     widths = [right["box"][0] - left["box"][2] for left, right in zip(banks, banks[1:])]
@@ -268,9 +268,13 @@ def rail_drops(path, design):
     return drops
 
 
-# Static IR drop per rail: each level's worst drop on the net, added
+# Static IR drop per rail: each level's worst drop on the net, added. The top's report names the
+# revision, whose bank must have written the other.
 def ir_drop(bank_report, top_report):
-    bank, top = rail_drops(bank_report, "pct_bank"), rail_drops(top_report, "euphrates_pct")
+    top_level = json.load(open(need(top_report))).get("top")
+    if top_level not in BANK_OF:
+        raise Unreadable(f"{top_report} is a report on {top_level}, which is no top level of this block")
+    bank, top = rail_drops(bank_report, BANK_OF[top_level]), rail_drops(top_report, top_level)
     if set(bank) != set(top):
         raise Unreadable(f"the bank's rails {sorted(bank)} are not the top's {sorted(top)}")
     lines = []
@@ -383,17 +387,24 @@ def main():
     sites = read_sites(lefs)
 
     # Each level's layout is read once, and a level that can't be read fails each of its targets.
+    # Each layout names its level, and the top must hold the bank whose layout is given.
+    names = {}
+
     def read_bank():
         layout = Layout(need(arguments.bank_def))
-        if layout.design != "pct_bank":
-            raise Unreadable(f"{arguments.bank_def} holds {layout.design}, not pct_bank")
+        if layout.design not in BANK_OF.values():
+            raise Unreadable(f"{arguments.bank_def} holds {layout.design}, which is no bank level of this block")
+        names["bank"] = layout.design
         return placed_cells(layout, sizes), read_rows(arguments.bank_def, sites)
 
     def read_top():
         need(arguments.bank_lef)
         layout = Layout(need(arguments.top_def))
-        if layout.design != "euphrates_pct":
-            raise Unreadable(f"{arguments.top_def} holds {layout.design}, not euphrates_pct")
+        if layout.design not in BANK_OF:
+            raise Unreadable(f"{arguments.top_def} holds {layout.design}, which is no top level of this block")
+        if names.get("bank", BANK_OF[layout.design]) != BANK_OF[layout.design]:
+            raise Unreadable(f"{arguments.top_def} holds {layout.design}, whose bank is not {names['bank']}")
+        names["top"] = layout.design
         return placed_cells(layout, sizes)
 
     levels = {}
@@ -409,15 +420,15 @@ def main():
         return levels[level]
 
     def halo():
-        return float(setting("flow/pct_bank/floorplan.tcl", r"set halo ([\d.]+)", "memory halo"))
+        return float(setting(flow_script(names["bank"], "floorplan"), r"set halo ([\d.]+)", "memory halo"))
 
     logs = sorted(glob.glob(arguments.sim_logs))
 
     target("utilization", lambda: utilization(layout("bank"), halo()))
-    target("channels", lambda: channels(layout("top")))
+    target("channels", lambda: channels(layout("top"), BANK_OF[names["top"]]))
     target("slvt", lambda: slvt(layout("bank")[0], layout("top")))
     target("spare_share", lambda: spare_share(layout("bank")[0]))
-    target("spare_reach", lambda: spare_reach(layout("bank"), spare_kinds("flow/pct_bank/place.tcl")))
+    target("spare_reach", lambda: spare_reach(layout("bank"), spare_kinds(flow_script(names["bank"], "place"))))
     target("ir_drop", ir_drop, arguments.bank_report, arguments.top_report)
     target("clock_tree", clock_tree, arguments.flat_summary)
     target("latency", latency, logs)

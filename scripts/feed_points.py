@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the top level's supply feed points on M9 for signoff/euphrates_pct.toml."""
+"""Print the top level's supply feed points on M9 for its sign-off configuration."""
 
 import argparse
 import re

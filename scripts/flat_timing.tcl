@@ -1,11 +1,10 @@
-# Flat timing of euphrates_pct with every pct_bank copy, one mode and one corner a session
+# Flat timing of a top level with every bank copy, one mode and one corner a session
 
 set platform $::env(PLATFORM_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
 set figures $::env(FLAT_FIGURES)
-set memories {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}
 
 # The spine budget of the plan (Floorplan, Spine timing) keeps about 60 ps of each bank
 # port's cycle for the difference between the top's clock tree and the bank's. On the router's
@@ -25,6 +24,16 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_BANK_NETLIST FLAT_BANK_SPEF FL
 }
 if {$mode ni {func shift} || $corner ni {SS TT FF}} {
     puts "flat timing: FAIL: no mode $mode or no corner $corner"
+    exit 1
+}
+
+# Levels and memories as the netlists name them: each netlist's module, and the memory masters
+# that the bank instantiates
+source [file dirname [info script]]/netlist.tcl
+lassign [read_netlist $::env(FLAT_TOP_NETLIST)] top
+lassign [read_netlist $::env(FLAT_BANK_NETLIST)] bank memories
+if {$top eq "" || $bank eq "" || ![llength $memories]} {
+    puts "flat timing: FAIL $mode $corner: no top module, bank module or bank memory in the netlists"
     exit 1
 }
 
@@ -51,18 +60,18 @@ foreach memory $memories {
 # Both levels, with each bank copy as a module of the top
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_BANK_NETLIST)
-link_design -hier euphrates_pct
+link_design -hier $top
 
 # Linking gives each copy a module of its own (pct_bank, pct_bank_u_bank_1 and so on).
 set banks {}
 foreach cell [get_cells *] {
-    if {[get_property $cell is_hierarchical] && [regexp {^pct_bank(_.*)?$} [get_property $cell ref_name]]} {
+    if {[get_property $cell is_hierarchical] && [regexp "^${bank}(_.*)?\$" [get_property $cell ref_name]]} {
         lappend banks [get_full_name $cell]
     }
 }
 set banks [lsort -dictionary $banks]
 if {[llength $banks] != 8} {
-    puts "flat timing: FAIL $mode $corner: the top holds [llength $banks] pct_bank instances, not 8"
+    puts "flat timing: FAIL $mode $corner: the top holds [llength $banks] $bank instances, not 8"
     exit 1
 }
 
@@ -102,7 +111,7 @@ proc figure {name value {text ""} {pattern ""}} {
 }
 
 set out [open $report w]
-puts $out "Flat timing of euphrates_pct, mode $mode, corner $corner"
+puts $out "Flat timing of $top, mode $mode, corner $corner"
 puts $out "top netlist $::env(FLAT_TOP_NETLIST), parasitics $::env(FLAT_TOP_SPEF)"
 puts $out "bank netlist $::env(FLAT_BANK_NETLIST), parasitics $::env(FLAT_BANK_SPEF), read for [join $banks {, }]"
 puts $out ""

@@ -1,10 +1,26 @@
 """LEF and DEF reading for the layout checks."""
 
+import os
 import re
 import sys
 from collections import defaultdict
 
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+
+# Levels of both revisions: each top with the bank it holds eight of, and the base level that a
+# derivative level follows wherever it has no plan or script of its own
+BANK_OF = {"euphrates_pct": "pct_bank", "euphrates_pct_s256": "pct_bank_s256"}
+BASE_LEVEL = {"pct_bank_s256": "pct_bank", "euphrates_pct_s256": "euphrates_pct"}
+
+
+def base_level(level):
+    return BASE_LEVEL.get(level, level)
+
+
+def flow_script(level, stage):
+    """A level's own script of a stage, else the base level's."""
+    own = f"flow/{level}/{stage}.tcl"
+    return own if os.path.isfile(own) else f"flow/{base_level(level)}/{stage}.tcl"
 
 
 def fail(check, text):

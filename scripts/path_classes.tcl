@@ -6,7 +6,6 @@ set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set side $::env(PATHS_SIDE)
 set report $::env(PATHS_REPORT)
-set memories {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}
 
 set inputs {PATHS_SDC PATHS_BANK_NETLIST PATHS_BANK_SPEF}
 if {$level eq "flat"} {
@@ -20,6 +19,19 @@ foreach name $inputs {
 }
 if {$level ni {bank flat} || $mode ni {func shift} || $corner ni {SS TT FF} || $side ni {max min}} {
     puts "path classes: FAIL: no level $level, mode $mode, corner $corner or side $side"
+    exit 1
+}
+
+# Levels and memories as the netlists name them: each netlist's module, and the memory masters
+# that the bank instantiates
+source [file dirname [info script]]/netlist.tcl
+lassign [read_netlist $::env(PATHS_BANK_NETLIST)] bank memories
+set top ""
+if {$level eq "flat"} {
+    lassign [read_netlist $::env(PATHS_TOP_NETLIST)] top
+}
+if {$bank eq "" || ![llength $memories] || ($level eq "flat" && $top eq "")} {
+    puts "path classes: FAIL: no bank module, bank memory or top module in the netlists"
     exit 1
 }
 
@@ -45,14 +57,14 @@ foreach memory $memories {
 if {$level eq "flat"} {
     read_verilog $::env(PATHS_TOP_NETLIST)
     read_verilog $::env(PATHS_BANK_NETLIST)
-    link_design -hier euphrates_pct
+    link_design -hier $top
     read_spef $::env(PATHS_TOP_SPEF)
     for {set index 0} {$index < 8} {incr index} {
         read_spef -path u_bank_$index $::env(PATHS_BANK_SPEF)
     }
 } else {
     read_verilog $::env(PATHS_BANK_NETLIST)
-    link_design pct_bank
+    link_design $bank
     read_spef $::env(PATHS_BANK_SPEF)
 }
 

@@ -10,6 +10,9 @@ SUPPLY = {
     "euphrates_pct": "# Signal pins only: VDD and VSS are the M9 straps over the whole die (doc/integration.rst).",
     "pct_bank": "# Signal pins only: VDD and VSS are the M6 supply pins (doc/plan.rst, \"Power\").",
 }
+# The derivative's levels have the base's supplies.
+SUPPLY["euphrates_pct_s256"] = SUPPLY["euphrates_pct"]
+SUPPLY["pct_bank_s256"] = SUPPLY["pct_bank"]
 NOTES = [
     "# x_um and y_um give the centre of the pin shape from the die's lower left corner. Order counts",
     "# from 1, west to east on the north and south edges and south to north on the west and east edges.",

@@ -7,6 +7,8 @@ import fnmatch
 import sys
 import tomllib
 
+from layout import BANK_OF
+
 # Parts in the order of the table, each with the test that puts an instance into it
 PARTS = [
     ("memories, Liberty internal", lambda name, cell: cell.startswith("fakeram")),
@@ -14,7 +16,7 @@ PARTS = [
     ("clock tree buffers", lambda name, cell: name.startswith("clkbuf_") or name.startswith("clkload")),
     ("clock gates", lambda name, cell: cell.startswith("ICG")),
     ("hold buffers", lambda name, cell: name.startswith("hold")),
-    ("banks, each with its own run's power", lambda name, cell: cell == "pct_bank"),
+    ("banks, each with its own run's power", lambda name, cell: cell in BANK_OF.values()),
     ("the rest", lambda name, cell: True),
 ]
 

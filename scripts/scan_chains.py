@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from layout import Layout, fail
+from layout import BANK_OF, Layout, fail
 
 CHECK = "scan_chains"
 # Repeaters that a scan path may pass through, and which of them invert
@@ -28,7 +28,7 @@ def trace(layout, chain, bank_chains):
     flops = {name for name, part in layout.components.items()
              if part["master"].startswith("SDFH")
              and not (name.startswith("spare") and layout.net_of[name].get("SI", "").startswith("spare_tie"))}
-    banks = {name for name, part in layout.components.items() if part["master"] == "pct_bank"}
+    banks = {name for name, part in layout.components.items() if part["master"] == BANK_OF.get(layout.design)}
     end = ("PIN", f"scan_out[{chain}]")
 
     def loads(net):
@@ -95,8 +95,10 @@ def main():
         if not os.path.isfile(path):
             fail(CHECK, f"there is no file {path}")
 
-    bank_chains = chains_of(arguments.bank_def)[1] if arguments.bank_def else {}
+    bank, bank_chains = chains_of(arguments.bank_def) if arguments.bank_def else (None, {})
     design, chains = chains_of(arguments.def_file, bank_chains)
+    if bank and bank != BANK_OF.get(design):
+        fail(CHECK, f"{arguments.bank_def} holds {bank}, not the bank of {design}")
     count = max(chains) + 1
     if sorted(chains) != list(range(count)):
         fail(CHECK, f"chains {sorted(chains)} are not numbered from 0")

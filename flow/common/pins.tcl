@@ -8,7 +8,10 @@ set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084}}
 # Every signal port is placed at the centre and on the layer that its row of the file gives.
 # The file must name every signal port once and nothing else, so that a port added to or
 # renamed in the netlist stops the floorplan rather than taking a place of the tool's choice.
-proc place_pins_from_order {path} {
+# A taller outline of the same width gives rise, the growth in um: every pin above rise_above
+# then moves north by it, so the north edge and the pins beside the north strip keep their
+# places against it. renames maps a name of the file to the port that takes its place.
+proc place_pins_from_order {path {rise_above ""} {rise 0} {renames {}}} {
     set block [ord::get_db_block]
     if {![file readable $path]} {
         error "pins: cannot read the pin order $path"
@@ -35,6 +38,9 @@ proc place_pins_from_order {path} {
     set faults {}
     set listed {}
     foreach row $rows {
+        if {[dict exists $renames [lindex $row 0]]} {
+            set row [lreplace $row 0 0 [dict get $renames [lindex $row 0]]]
+        }
         lassign $row name direction layer side order x y
         if {[llength $row] != 7} {
             lappend faults "row '[join $row ,]' has [llength $row] fields"
@@ -54,6 +60,9 @@ proc place_pins_from_order {path} {
         }
         if {![string is double -strict $x] || ![string is double -strict $y]} {
             lappend faults "$name has no position"
+        }
+        if {$rise_above ne "" && [string is double -strict $y] && $y > $rise_above} {
+            set row [lreplace $row 6 6 [format %.3f [expr {$y + $rise}]]]
         }
         dict set listed $name $row
     }

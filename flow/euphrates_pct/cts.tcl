@@ -47,8 +47,17 @@ puts "tree: $added buffers"
 # top's registers were clocked 34 ps later than the bank registers they talk to on average,
 # and 63 ps on the worst path. Each bank pin is therefore moved 30 ps later by sizing down
 # the buffers that drive it alone, which leaves every cell in its place. Inserting a buffer
-# instead overflowed the south strip at global routing.
+# instead overflowed the south strip at global routing. The derivative's taller bank gives its
+# own offset in ps, which make derives from the routed bank with its views (BANK_CLOCK_OFFSET).
 set bank_pin_delay 30
+if {[info exists ::env(BANK_CLOCK_OFFSET)]} {
+    set file [open $::env(BANK_CLOCK_OFFSET)]
+    set bank_pin_delay [string trim [read $file]]
+    close $file
+    if {![string is double -strict $bank_pin_delay]} {
+        error "clock: $::env(BANK_CLOCK_OFFSET) holds no offset in ps"
+    }
+}
 estimate_parasitics -placement
 set sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
     BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}

@@ -30,7 +30,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Banks
 # The M7 straps cross the banks' M6 supply pins. V6 cuts at the default pitch stand 34 nm
 # apart where the rule asks 45, so the arrays are drawn at 78 nm.
-define_pdn_grid -name banks -macro -cells pct_bank
+set bank [[[[ord::get_db_block] findInst u_bank_0] getMaster] getName]
+define_pdn_grid -name banks -macro -cells $bank
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

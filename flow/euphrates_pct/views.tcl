@@ -5,6 +5,9 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_OUT)
 
 read_db $::env(VIEWS_TOP_ODB)
+set block [ord::get_db_block]
+set top [$block getName]
+set bank [[[$block findInst u_bank_0] getMaster] getName]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Libraries of this corner only
@@ -20,8 +23,8 @@ read_liberty $::env(VIEWS_BANK_LIB)
 
 # Without the bank's model the banks are black boxes, and the top's model comes out short of
 # every arc through them without an error.
-if {[llength [get_lib_cells -quiet */pct_bank]] == 0} {
-    error "views: $::env(VIEWS_BANK_LIB) has no pct_bank"
+if {[llength [get_lib_cells -quiet */$bank]] == 0} {
+    error "views: $::env(VIEWS_BANK_LIB) has no $bank"
 }
 
 set ::clock_tree_built 1
@@ -31,18 +34,18 @@ set ::clock_tree_built 1
 # the extracted layout, so the parasitics are read first and the reference pins come out
 # resolved in the written file.
 if {[info exists ::env(VIEWS_MODE)]} {
-    read_spef $views/euphrates_pct_$corner.spef
+    read_spef $views/${top}_$corner.spef
     set ::SIGNOFF_MODE $::env(VIEWS_MODE)
     read_sdc $::env(VIEWS_SDC)
-    write_sdc $views/euphrates_pct_$::SIGNOFF_MODE.sdc
+    write_sdc $views/${top}_$::SIGNOFF_MODE.sdc
     exit
 }
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so every corner's file holds the same values.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $views/euphrates_pct_$corner.spef
-read_spef $views/euphrates_pct_$corner.spef
+write_spef $views/${top}_$corner.spef
+read_spef $views/${top}_$corner.spef
 
 # Timing model
 # The model is written in the flow's mode (functional clocks, scan_en free), as the bank's
@@ -50,9 +53,9 @@ read_spef $views/euphrates_pct_$corner.spef
 # would add to every arc.
 set ::env(SIGNOFF_MODE) flow
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -library_name euphrates_pct_$corner -cell_name euphrates_pct $views/euphrates_pct_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 
 # Abstract
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/euphrates_pct.lef
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }

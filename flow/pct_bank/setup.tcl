@@ -2,7 +2,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BANK_BUILD)
-set memories {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}
+# The derivative's memories come from make (MEMORIES).
+set memories [expr {[info exists ::env(MEMORIES)] ? $::env(MEMORIES) : {fakeram7_64x256 fakeram7_64x28 fakeram_256x64}}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
