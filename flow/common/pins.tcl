@@ -10,7 +10,9 @@ set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084}}
 # renamed in the netlist stops the floorplan rather than taking a place of the tool's choice.
 # A taller outline of the same width gives rise, the growth in um: every pin above rise_above
 # then moves north by it, so the north edge and the pins beside the north strip keep their
-# places against it. renames maps a name of the file to the port that takes its place.
+# places against it. A pin on the west or east edge moves by the rise rounded down to its
+# layer's pitch, so that it stays on a track. renames maps a name of the file to the port
+# that takes its place.
 proc place_pins_from_order {path {rise_above ""} {rise 0} {renames {}}} {
     set block [ord::get_db_block]
     if {![file readable $path]} {
@@ -62,7 +64,12 @@ proc place_pins_from_order {path {rise_above ""} {rise 0} {renames {}}} {
             lappend faults "$name has no position"
         }
         if {$rise_above ne "" && [string is double -strict $y] && $y > $rise_above} {
-            set row [lreplace $row 6 6 [format %.3f [expr {$y + $rise}]]]
+            set step $rise
+            if {$side in {west east} && [dict exists $::pin_sizes $layer]} {
+                set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+                set step [expr {$pitch * floor($rise / $pitch + 1e-6)}]
+            }
+            set row [lreplace $row 6 6 [format %.3f [expr {$y + $step}]]]
         }
         dict set listed $name $row
     }

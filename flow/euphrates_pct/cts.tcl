@@ -65,6 +65,19 @@ foreach pin [get_pins u_bank_*/clk] {
     set before [get_property $pin arrival_max_rise]
     set target [expr {$before + $bank_pin_delay}]
     set net [get_nets -of_objects $pin]
+
+    # A pin that shares its driver with the top's registers gets a buffer of its own first,
+    # just south of the bank's pin band, since sizing that driver would move them too.
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+        set bank [$block findInst [get_property [get_property $pin instance] full_name]]
+        lassign [[$bank findITerm clk] getAvgXY] found x y
+        set below [expr {[ord::dbu_to_microns [[$bank getBBox] yMin]] - 3.0}]
+        set name [string map {/ _} [get_full_name $pin]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] $below] -buffer_name ${name}_delay -net_name ${name}_delay
+        estimate_parasitics -placement
+        set net [get_nets -of_objects $pin]
+    }
     for {set step 0} {$step < 2} {incr step} {
         set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
         set cell [get_property $driver instance]

@@ -14,7 +14,8 @@ define_corner_scenes
 # and horizontal wires keep to the strips. Only 5% of each layer is held back for the
 # detailed router. At 25%, as in the bank, and still at 10%, the strip's top row below the bank
 # pins and the gcells beside the M7 straps, where the straps drop to the rails, overflowed.
-set_global_routing_layer_adjustment M2-M7 0.05
+set adjustment 0.05
+set_global_routing_layer_adjustment M2-M7 $adjustment
 # The router writes the congestion report only where there is congestion, so an old one goes first.
 file delete -force $build/5_1_congestion.rpt
 global_route -guide_file $build/5_1_route.guide -congestion_report_file $build/5_1_congestion.rpt \
@@ -43,13 +44,17 @@ report_stage $build/5_1_grt_paths.rpt
 
 # Overflow and a setup miss of more than 3% of the clock are left to placement and the tree,
 # not to the detailed router. The congestion report lists each gcell edge that is over the
-# derated capacity, with its usage and its whole track capacity, and overflow here counts
-# the tracks beyond the whole capacity.
+# derated capacity, with its usage and that derated capacity, and overflow here counts the
+# tracks beyond the whole capacity: the most tracks that the adjustment derates to the
+# reported figure. The report was first read as giving the whole capacity, until a gcell
+# edge at 2 of 1 tracks came with the router's word that every such edge still had free
+# tracks, and edges at 8 of 5 did so at an adjustment of 0.4.
 set overflow 0
 if {[file exists $build/5_1_congestion.rpt]} {
     set report [open $build/5_1_congestion.rpt]
     foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
-        if {$usage > $capacity} { incr overflow [expr {$usage - $capacity}] }
+        set whole [expr {int(ceil(($capacity + 1) / (1 - $adjustment))) - 1}]
+        if {$usage > $whole} { incr overflow [expr {$usage - $whole}] }
     }
     close $report
 }

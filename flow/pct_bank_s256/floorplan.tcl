@@ -48,9 +48,11 @@ set upper_tag_y [expr {$lower_tag_y + $tag_height + $gap}]
 # Outline
 # The width stays the base bank's 108.432 um, so the top keeps its row of banks and every x of
 # its pins. The height follows from 54% utilization: the netlist's area grows by the scan
-# flops' extra width, 10% for the tree, timing repair and the hold buffers at the memory
-# inputs, 2.5% for spares and one tap for every 25 um of row, and that must be 54% of the core
-# left beside the memories and their halos.
+# flops' extra width, by 14.5% for the tree, timing repair and the hold buffers at the memory
+# inputs and 2.5% for spares, and by one tap for every 25 um of row, and that must be 54% of
+# the core left beside the memories and their halos. The base allows 10% for the tree and
+# repair; the first routed derivative grew its logic by 17% in all, because its wires are
+# longer, and read 55.7% on the height that 10% gave.
 set width 108.432
 set cells 0.0
 set scan 0.0
@@ -70,7 +72,7 @@ set rows [expr {int(ceil(($upper_y + $data_height + $halo) / 0.27 - 1e-6))}]
 while 1 {
     set height [expr {$rows * 0.27}]
     set taps [expr {$rows * (ceil($width / 25.0) + 3) * $tap}]
-    set needed [expr {($cells * 1.125 + $scan + $taps) / 0.54}]
+    set needed [expr {($cells * 1.17 + $scan + $taps) / 0.54}]
     if {$width * $height - $memories >= $needed} break
     incr rows
 }
