@@ -15,6 +15,8 @@ SIM_RESPIN_BANK_BIN = $(SIM_RESPIN_DIR)/obj-bank/Vpct_bank_tb
 sim_respin_rtl = $$(ls $(RESPIN_SRC)/rtl/common/*.sv $(RESPIN_SRC)/rtl/macros/*.sv $(RESPIN_SRC)/rtl/bank/*.sv $(1))
 sim_respin_cells = $(RESPIN_SRC)/tb/asap7_icg.sv $(RESPIN_SRC)/tb/asap7_tie.sv
 
+$(SIM_RESPIN_TOP_BIN) $(SIM_RESPIN_BANK_BIN): SIM_RTL_ROOT = $(RESPIN_SRC)/rtl
+
 $(SIM_RESPIN_TOP_BIN): $(RESPIN_SRC)/applied
 	mkdir -p $(SIM_RESPIN_DIR)
 	$(SIM_BUILD) --top-module euphrates_pct_tb --Mdir $(SIM_RESPIN_DIR)/obj-top -I$(RESPIN_SRC)/tb \

@@ -1,16 +1,19 @@
 # The README's test command: reference model, simulations, sign-off function checks and the flow
 
-.PHONY: test test-steps model-test trace-check bench-check bench-check-bank bench-check-top \
+.PHONY: test test-steps model-test trace-check trace-check-s256 bench-check bench-check-bank bench-check-top \
 	synth-bank-scorers
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# Every bench run's trace, replayed through the Python reference model
+# Every bench run's trace, replayed through the Python reference model at the revision's set count
 trace-check: sim
-	for log in $(BUILD)/sim/*.log; do \
-		echo "replay $$log"; python3 model/check_trace.py $$log || exit 1; \
+	for log in $(SIM_DIR)/*.log; do \
+		echo "replay $$log"; python3 model/check_trace.py --sets $(SETS) $$log || exit 1; \
 	done
+
+trace-check-s256:
+	$(MAKE) --no-print-directory trace-check SETS=256
 
 # The sign-off command's function checks on both levels, mutants and coverage included
 SIGNOFF_JOBS ?= 6
@@ -33,7 +36,8 @@ test:
 	$(MAKE) -j 2 --output-sync=target BANK_VIEW_STAGE=3_place THREADS=$(TEST_THREADS) \
 		PLACE_THREADS=$(TEST_THREADS) SIGNOFF_JOBS=$(TEST_THREADS) SIGNOFF_TOP_JOBS=$(TEST_TOP_JOBS) test-steps
 
-test-steps: bench-check-top bench-check-bank ci-steps model-test trace-check sim-bank
+# The derivative's top-level runs are replayed at 256 sets, and its bank bench runs beside them.
+test-steps: bench-check-top bench-check-bank ci-steps model-test trace-check sim-bank trace-check-s256 sim-bank-s256
 
 # The bank at another SCORERS value, beside the delivered netlist: make synth-bank-scorers SCORERS=4
 BANK_SCORERS_SYNTH := $(BUILD)/pct_bank/scorers$(SCORERS)/synth

@@ -8,8 +8,8 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pct_model import (BANKS, BASE, REVISIONS, STATUS_WIDTH, PathCongestionTable, Response,
-                       fold, lookup_fields, status_bits, status_mask)
+from pct_model import (BANKS, BASE, REVISIONS, SET_COUNTS, SETS, STATUS_WIDTH, PathCongestionTable,
+                       Response, fold, lookup_fields, status_bits, status_mask)
 
 # Events of one edge are applied in this order. A response at an edge answers a
 # lookup from an earlier edge, so it goes before lookups that may reuse its tag,
@@ -21,8 +21,9 @@ FIELDS = ("path", "new_destination", "new_flowlet", "ecn_level")
 
 
 class Replay:
-    def __init__(self, revision=BASE):
+    def __init__(self, revision=BASE, sets=SETS):
         self.revision = revision
+        self.sets = sets
         self.failures = 0
         self.passed = 0
         self.responses = 0
@@ -61,7 +62,7 @@ class Replay:
         self.outstanding.clear()
         for queue in self.bank_queues:
             queue.clear()
-        self.model = PathCongestionTable(self.revision)
+        self.model = PathCongestionTable(self.revision, self.sets)
         self.reset_edge = edge
         self.returned_reads = [[0] * STATUS_WIDTH for _ in range(BANKS)]
 
@@ -96,7 +97,7 @@ class Replay:
             self.fail(line_number, f"lookup tag 0x{tag:03x} reused before its response")
             return
 
-        bank = fold(data)[0]
+        bank = fold(data, self.sets)[0]
         lookup = {"line": line_number, "edge": edge, "tag": tag, "bank": bank,
                   "expected": self.model.accept_lookup(time_base, data)}
         self.outstanding[tag] = lookup
@@ -192,6 +193,8 @@ def main():
     parser.add_argument("logfile")
     parser.add_argument("--revision", choices=REVISIONS, default=BASE,
                         help="revision whose behaviour the trace is held to (default: %(default)s)")
+    parser.add_argument("--sets", type=int, choices=SET_COUNTS, default=SETS,
+                        help="sets a bank of the design under test (default: %(default)s)")
     arguments = parser.parse_args()
 
     try:
@@ -202,7 +205,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    replay = Replay(arguments.revision)
+    replay = Replay(arguments.revision, arguments.sets)
     trace_lines = 0
     for line_number, line in enumerate(lines, 1):
         words = line.split()

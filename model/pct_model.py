@@ -3,7 +3,9 @@
 from dataclasses import dataclass, field
 
 BANKS = 8
+# The released block has 64 sets a bank, the derivative 256
 SETS = 64
+SET_COUNTS = (64, 256)
 WAYS = 4
 PATHS = 8
 FLOWLET_WORDS = 256
@@ -52,18 +54,36 @@ def status_mask(revision=BASE):
 
 # destination hash
 
-def fold(destination):
-    """Return (bank, set, tag) of a 32-bit destination."""
+def index_bits(sets=SETS):
+    """Width of the fold: three bank bits and the set bits."""
+    if sets not in SET_COUNTS:
+        raise ValueError(f"unsupported set count {sets}")
+    return 3 + sets.bit_length() - 1
+
+
+def fold(destination, sets=SETS):
+    """Return (bank, set, tag) of a 32-bit destination.
+
+    Index bits 8:0 are the XOR of the destination's 9-bit chunks at both
+    sizes, so the derivative keeps the base's bank and low six set bits,
+    and 256 sets add index[10:9] = d[10:9] ^ d[12:11].
+    """
+    width = index_bits(sets)
     d = destination & 0xFFFFFFFF
     index = (d & 0x1FF) ^ ((d >> 9) & 0x1FF) ^ ((d >> 18) & 0x1FF) ^ (d >> 27)
-    return index & 7, index >> 3, d >> 9
+    if sets == 256:
+        index |= (((d >> 9) ^ (d >> 11)) & 3) << 9
+    return index & 7, index >> 3, d >> width
 
 
-def unfold(bank, set_index, tag):
+def unfold(bank, set_index, tag, sets=SETS):
     """Rebuild the destination from its bank, set and tag."""
+    width = index_bits(sets)
     index = (set_index << 3) | bank
-    low = index ^ (tag & 0x1FF) ^ ((tag >> 9) & 0x1FF) ^ (tag >> 18)
-    return (tag << 9) | low
+    d = tag << width
+    if sets == 256:
+        d |= (((index >> 9) ^ tag) & 3) << 9
+    return d | ((index & 0x1FF) ^ ((d >> 9) & 0x1FF) ^ ((d >> 18) & 0x1FF) ^ (d >> 27))
 
 
 # records
@@ -177,20 +197,23 @@ class PathCongestionTable:
     ages use whole tick differences, which the block keeps exact through
     its scrub.
 
-    The revision is the base unless RESPIN is given. A status read is
+    The revision is the base unless RESPIN is given, and the set count
+    that of the base unless the derivative's 256 is given. A status read is
     either atomic (read_status) or split in two at the bank's cycles
     (start_status_read, finish_status_read).
     """
 
-    def __init__(self, revision=BASE):
+    def __init__(self, revision=BASE, sets=SETS):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision}")
+        index_bits(sets)
         self.revision = revision
+        self.set_count = sets
         self.reset()
 
     def reset(self):
         self.registers = dict(RESET_VALUES)
-        self.sets = [[[Way() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
+        self.sets = [[[Way() for _ in range(WAYS)] for _ in range(self.set_count)] for _ in range(BANKS)]
         self.flowlets = [[[FlowletEntry() for _ in range(FLOWLET_ENTRIES)]
                           for _ in range(FLOWLET_WORDS)] for _ in range(BANKS)]
         self.status = [0] * BANKS
@@ -263,7 +286,7 @@ class PathCongestionTable:
 
     def records_of(self, destination):
         """Records of a destination without touching the replacement state."""
-        bank, set_index, tag = fold(destination)
+        bank, set_index, tag = fold(destination, self.set_count)
         for way in self.sets[bank][set_index]:
             if way.valid and way.tag == tag:
                 return way.records
@@ -273,7 +296,7 @@ class PathCongestionTable:
 
     def accept_ack(self, time_base, ack_data):
         fields = ack_fields(ack_data)
-        bank, set_index, tag = fold(fields["destination"])
+        bank, set_index, tag = fold(fields["destination"], self.set_count)
         sample = rtt_sample(time_base & 0xFFFFFFFF, fields["send_time"])
 
         way, hit = self._find(bank, set_index, tag)
@@ -290,7 +313,7 @@ class PathCongestionTable:
 
     def accept_lookup(self, time_base, lkp_data):
         fields = lookup_fields(lkp_data)
-        bank, set_index, tag = fold(fields["destination"])
+        bank, set_index, tag = fold(fields["destination"], self.set_count)
         tick = time_base >> TICK_SHIFT
         gap = self.registers[FLOWLET_GAP]
 

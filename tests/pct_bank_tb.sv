@@ -1,4 +1,4 @@
-// Unit testbench of pct_bank: slots, issue order, near ties, flowlet ages, resets in traffic and operation spacing
+// Unit testbench of pct_bank and pct_bank_s256: slots, issue order, near ties, flowlet ages, resets in traffic and operation spacing
 module pct_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -14,14 +14,21 @@ module pct_bank_tb;
   localparam int QUEUE_DEPTH = 4;
   localparam int RSP_CREDITS = 6;
 
+  // Set and tag widths follow the package's set count: 6 and 23 bits at 64
+  // sets, 8 and 21 at 256
+  localparam int SET_BITS = $clog2(SETS);
+  localparam int TAG_BITS = 29 - SET_BITS;
+
+  typedef logic [TAG_BITS-1:0] tag_t;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic [1:0]  scan_in = '0;
   logic [1:0]  scan_out;
   logic        ack_valid = 1'b0;
-  logic [5:0]  ack_set = '0;
-  logic [22:0] ack_tag = '0;
+  logic [SET_BITS-1:0] ack_set = '0;
+  tag_t        ack_tag = '0;
   logic [2:0]  ack_path = '0;
   logic        ack_ecn = 1'b0;
   logic        ack_loss = 1'b0;
@@ -30,8 +37,8 @@ module pct_bank_tb;
   logic        ack_credit;
   logic        lkp_valid = 1'b0;
   logic        lkp_first = 1'b0;
-  logic [5:0]  lkp_set = '0;
-  logic [22:0] lkp_tag = '0;
+  logic [SET_BITS-1:0] lkp_set = '0;
+  tag_t        lkp_tag = '0;
   logic [19:0] lkp_flow = '0;
   logic [11:0] lkp_id = '0;
   logic [15:0] lkp_tick = '0;
@@ -53,14 +60,29 @@ module pct_bank_tb;
   logic        ready;
 
   // The delivered bank has eight scorers. A build for another value defines
-  // BANK_SCORERS, and the expectations that depend on it follow.
+  // BANK_SCORERS, and the expectations that depend on it follow. A build of
+  // the derivative defines BANK_SETS as 256, takes the derivative's package
+  // and tests pct_bank_s256, a module of its own.
 `ifdef BANK_SCORERS
   localparam int SCORERS = `BANK_SCORERS;
-
-  pct_bank #(.SCORERS(SCORERS)) dut (.*);
 `else
   localparam int SCORERS = 8;
+`endif
 
+`ifdef BANK_SETS
+  if (`BANK_SETS != 256 || SETS != 256) begin : g_wrong_sets
+    $fatal(1, "pct_bank_tb: BANK_SETS builds the 256-set bank with the derivative's package, not %0d sets with a package of %0d",
+           `BANK_SETS, SETS);
+  end
+
+ `ifdef BANK_SCORERS
+  pct_bank_s256 #(.SCORERS(SCORERS)) dut (.*);
+ `else
+  pct_bank_s256 dut (.*);
+ `endif
+`elsif BANK_SCORERS
+  pct_bank #(.SCORERS(SCORERS)) dut (.*);
+`else
   pct_bank dut (.*);
 `endif
 
@@ -139,8 +161,8 @@ module pct_bank_tb;
   longint      entry_last [FLOWLET_WORDS][2];
   logic [2:0]  entry_path [FLOWLET_WORDS][2];
 
-  function automatic longint dest_key(input int set, input logic [22:0] tag);
-    return longint'({set[5:0], tag});
+  function automatic longint dest_key(input int set, input tag_t tag);
+    return longint'({SET_BITS'(set), tag});
   endfunction
 
   function automatic void touch(input longint key);
@@ -156,13 +178,13 @@ module pct_bank_tb;
   localparam bit SATURATION_BIT = STATUS_BITS > 7;
 
   bit          way_valid [SETS][WAYS];
-  logic [22:0] way_tag [SETS][WAYS];
+  tag_t        way_tag [SETS][WAYS];
   logic [1:0]  way_rrpv [SETS][WAYS];
   logic [15:0] status_expected = '0;
 
   // Re-reference replacement. A victim's destination leaves the reference,
   // so its next operation misses and starts from neutral records.
-  function automatic void table_access(input int set, input logic [22:0] tag, input bit miss);
+  function automatic void table_access(input int set, input tag_t tag, input bit miss);
     int     way;
     int     highest;
     longint victim;
@@ -286,12 +308,12 @@ module pct_bank_tb;
   endtask
 
   // Request drivers: each drives its inputs for the cycle after the last step
-  function automatic void drive_ack_sample(input int set, input logic [22:0] tag, input int path, input bit ecn,
+  function automatic void drive_ack_sample(input int set, input tag_t tag, input int path, input bit ecn,
                                            input bit loss, input bit rtt_valid, input logic [15:0] rtt);
     longint key;
     bit     miss;
     ack_valid = 1'b1;
-    ack_set = 6'(set);
+    ack_set = SET_BITS'(set);
     ack_tag = tag;
     ack_path = 3'(path);
     ack_ecn = ecn;
@@ -310,13 +332,13 @@ module pct_bank_tb;
     acks_sent++;
   endfunction
 
-  function automatic void drive_ack(input int set, input logic [22:0] tag, input int path, input bit ecn,
+  function automatic void drive_ack(input int set, input tag_t tag, input int path, input bit ecn,
                                     input bit loss, input logic [15:0] rtt);
     drive_ack_sample(set, tag, path, ecn, loss, 1'b1, rtt);
   endfunction
 
   // The flowlet rule on true (unwrapped) ages
-  function automatic void drive_lookup(input int set, input logic [22:0] tag, input logic [19:0] flow,
+  function automatic void drive_lookup(input int set, input tag_t tag, input logic [19:0] flow,
                                        input string label);
     longint      key;
     logic [7:0]  word;
@@ -373,7 +395,7 @@ module pct_bank_tb;
     expected_seq.push_back(8'(lookups_sent));
     expected_label.push_back(label);
     lkp_valid = 1'b1;
-    lkp_set = 6'(set);
+    lkp_set = SET_BITS'(set);
     lkp_tag = tag;
     lkp_flow = flow;
     lkp_id = 12'(next_id);
@@ -413,14 +435,14 @@ module pct_bank_tb;
     repeat (8) step();
   endtask
 
-  task automatic send_ack(input int set, input logic [22:0] tag, input int path, input bit ecn);
+  task automatic send_ack(input int set, input tag_t tag, input int path, input bit ecn);
     step();
     drive_ack(set, tag, path, ecn, 1'b0, 16'd400);
     repeat (12) step();
   endtask
 
   // One lookup on its own, driven in the current cycle
-  task automatic lookup(input int set, input logic [22:0] tag, input logic [19:0] flow, input string label,
+  task automatic lookup(input int set, input tag_t tag, input logic [19:0] flow, input string label,
                         output longint seen_tick);
     string kind;
     seen_tick = true_tick;
@@ -436,7 +458,7 @@ module pct_bank_tb;
   // no request, and every other slot does.
   localparam int SATURATION_SLOTS = 400;
   localparam int SATURATION_SET = 50;
-  localparam logic [22:0] SATURATION_TAG = 23'h2A_5A5A;
+  localparam tag_t SATURATION_TAG = tag_t'(23'h2A_5A5A);
 
   function automatic string slot_list(input int slots [$]);
     string text;
@@ -483,7 +505,7 @@ module pct_bank_tb;
   // first lookup's flow then. A second lookup of the same word waits until
   // the first one's write has landed, four slots after it issued (five with
   // four scorers).
-  task automatic ack_behind_lookup(input int set, input logic [22:0] tag);
+  task automatic ack_behind_lookup(input int set, input tag_t tag);
     logic [19:0] flow;
     wait_idle();
     ack_credit_cycles.delete();
@@ -513,7 +535,7 @@ module pct_bank_tb;
   // Acknowledgments need no response credit. With all six response credits
   // out (the responses are taken, but no credit goes back), eight
   // acknowledgments still issue one per slot.
-  task automatic acks_without_credits(input int set, input logic [22:0] tag);
+  task automatic acks_without_credits(input int set, input tag_t tag);
     longint start;
     int     first_credit;
     int     sent;
@@ -547,7 +569,7 @@ module pct_bank_tb;
   // words (100 to 169 in steps of 3) hold no flow of a later case.
   localparam int RATE_LOOKUPS = 24;
 
-  task automatic lookup_rate(input int set, input logic [22:0] tag);
+  task automatic lookup_rate(input int set, input tag_t tag);
     longint slots;
     wait_idle();
     lkp_credit_cycles.delete();
@@ -569,7 +591,7 @@ module pct_bank_tb;
   // A flow is set on path 0 of a new destination, and then 90 marks on that
   // path take its ECN fraction to the 1023 limit from the 74th on. The flow's
   // next lookup is live, so its response shows the saturated record.
-  task automatic ecn_saturation(input int set, input logic [22:0] tag);
+  task automatic ecn_saturation(input int set, input tag_t tag);
     logic [19:0] flow;
     longint      seen;
     wait_idle();
@@ -595,7 +617,7 @@ module pct_bank_tb;
   localparam int TIE_ROUNDS = 8;
 
   task automatic score_ties();
-    logic [22:0] tags [TIE_DESTS];
+    tag_t        tags [TIE_DESTS];
     int          sets [TIE_DESTS];
     int          mark_pct [TIE_DESTS][PATHS];
     logic [31:0] record;
@@ -619,7 +641,7 @@ module pct_bank_tb;
       weights = settings();
       for (int d = 0; d < TIE_DESTS; d++) begin
         sets[d] = 16 + 4 * weight_set + d;
-        tags[d] = 23'(random32());
+        tags[d] = tag_t'(random32());
         for (int p = 0; p < PATHS; p++) mark_pct[d][p] = random_below(101);
       end
 
@@ -716,12 +738,18 @@ module pct_bank_tb;
   // Core reset, in the current cycle, whatever is under way. Every waiting
   // or unanswered operation is dropped, and the time base starts again at
   // the release.
+  longint      reset_asserted;
+  longint      reset_released;
+  bit          reset_ready_fell;
+
   task automatic reset_bank(input int hold);
-    longint asserted;
-    longint released;
-    bit     ready_fell;
+    hold_reset(hold);
+    wait_clear();
+  endtask
+
+  task automatic hold_reset(input int hold);
     rst_n = 1'b0;
-    asserted = cycle_count;
+    reset_asserted = cycle_count;
     stat_read = 1'b0;
     hold_credits = 1'b0;
     credits_owed = 0;
@@ -733,10 +761,10 @@ module pct_bank_tb;
     foreach (entry_valid[w, e]) entry_valid[w][e] = 1'b0;
     foreach (way_valid[s, w]) way_valid[s][w] = 1'b0;
     status_expected = '0;
-    ready_fell = 1'b0;
+    reset_ready_fell = 1'b0;
     repeat (hold) begin
       step();
-      if (!ready) ready_fell = 1'b1;
+      if (!ready) reset_ready_fell = 1'b1;
     end
     ack_credits = acks_sent;
     lkp_credits = lookups_sent;
@@ -746,16 +774,19 @@ module pct_bank_tb;
     true_tick = 0;
     tick_phase = 0;
     tick = '0;
-    released = cycle_count;
-    while (!ready_fell && cycle_count < asserted + 4) begin
+    reset_released = cycle_count;
+  endtask
+
+  task automatic wait_clear();
+    while (!reset_ready_fell && cycle_count < reset_asserted + 4) begin
       step();
-      if (!ready) ready_fell = 1'b1;
+      if (!ready) reset_ready_fell = 1'b1;
     end
-    if (!ready_fell) fail("ready still high four cycles after the reset");
+    if (!reset_ready_fell) fail("ready still high four cycles after the reset");
     ready_cycle = -1;
     while (!ready) begin
       step();
-      if (cycle_count > released + 600) begin
+      if (cycle_count > reset_released + 600) begin
         fail("ready did not rise within 600 cycles of the release");
         break;
       end
@@ -765,7 +796,7 @@ module pct_bank_tb;
 
   // Every path marked the same number of times, so that one unmarked
   // acknowledgment makes its path the best and shows its ECN level
-  task automatic heat(input int set, input logic [22:0] tag);
+  task automatic heat(input int set, input tag_t tag);
     for (int mark = 0; mark < 4; mark++) begin
       for (int p = 0; p < PATHS; p++) begin
         wait_ack_room();
@@ -775,13 +806,13 @@ module pct_bank_tb;
     end
   endtask
 
-  task automatic keep_heated(input int set, input logic [22:0] tag);
+  task automatic keep_heated(input int set, input tag_t tag);
     longint key;
     key = dest_key(set, tag);
     if (!known.exists(key) || records[key * PATHS][9:0] < 10'd100) heat(set, tag);
   endtask
 
-  task automatic probe(input int set, input logic [22:0] tag, input string label);
+  task automatic probe(input int set, input tag_t tag, input string label);
     wait_lookup_room();
     drive_lookup(set, tag, fresh_flow(), label);
     step();
@@ -795,7 +826,7 @@ module pct_bank_tb;
   // ready, an acknowledgment first in the even rounds and a lookup first in
   // the odd ones.
   localparam int RESET_SET = 61;
-  localparam logic [22:0] RESET_TAG = 23'h5A_0F0F;
+  localparam tag_t RESET_TAG = tag_t'(23'h5A_0F0F);
 
   task automatic resets_in_traffic();
     logic [19:0] flows [4];
@@ -866,16 +897,16 @@ module pct_bank_tb;
   // destination it touched.
   typedef struct packed {
     logic        is_lookup;
-    logic [22:0] tag;
+    tag_t        tag;
     logic [2:0]  path;
     logic        mark;
   } set_op_t;
 
-  function automatic set_op_t ack_op(input logic [22:0] tag, input int path, input bit mark);
+  function automatic set_op_t ack_op(input tag_t tag, input int path, input bit mark);
     return '{is_lookup: 1'b0, tag: tag, path: 3'(path), mark: mark};
   endfunction
 
-  function automatic set_op_t lookup_op(input logic [22:0] tag);
+  function automatic set_op_t lookup_op(input tag_t tag);
     return '{is_lookup: 1'b1, tag: tag, path: 3'd0, mark: 1'b0};
   endfunction
 
@@ -925,15 +956,15 @@ module pct_bank_tb;
   localparam int CONFLICT_SET = 37;
 
   task automatic set_conflicts();
-    logic [22:0] heated [3];
-    logic [22:0] missing [4];
+    tag_t        heated [3];
+    tag_t        missing [4];
     string       spacing;
     int          path;
 
-    foreach (heated[i]) heated[i] = 23'h10_0000 + 23'(4099 * i);
+    foreach (heated[i]) heated[i] = tag_t'(23'h10_0000 + 23'(4099 * i));
     for (int slots = 0; slots <= 3; slots++) begin
       spacing = (slots == 0) ? "back to back" : (slots == 1) ? "one slot apart" : $sformatf("%0d slots apart", slots);
-      foreach (missing[i]) missing[i] = 23'h20_0000 + 23'(16 * slots + i);
+      foreach (missing[i]) missing[i] = tag_t'(23'h20_0000 + 23'(16 * slots + i));
 
       keep_heated(CONFLICT_SET, heated[0]);
       path = random_below(PATHS);
@@ -960,7 +991,7 @@ module pct_bank_tb;
 
   // Lookups of one word right behind each other wait for the earlier write,
   // at the reset gap of 16 ticks
-  task automatic same_word_pair(input int set, input logic [22:0] tag, input logic [19:0] first,
+  task automatic same_word_pair(input int set, input tag_t tag, input logic [19:0] first,
                                 input logic [19:0] second, input string label);
     wait_idle();
     lkp_credit_cycles.delete();
@@ -976,7 +1007,7 @@ module pct_bank_tb;
   endtask
 
   localparam int FLOWLET_SET = 38;
-  localparam logic [22:0] FLOWLET_TAG = 23'h31_4159;
+  localparam tag_t FLOWLET_TAG = tag_t'(23'h31_4159);
 
   task automatic flowlet_back_to_back();
     logic [19:0] flows [4];
@@ -1009,17 +1040,17 @@ module pct_bank_tb;
   localparam int IDLE_SET_B = 27;
 
   task automatic idle_gaps();
-    logic [22:0] tag_a;
-    logic [22:0] tag_b;
-    logic [22:0] tag_c;
+    tag_t        tag_a;
+    tag_t        tag_b;
+    tag_t        tag_c;
     logic [19:0] flow_b;
     logic [19:0] flow_c;
     int          gaps [4];
 
     gaps = '{40, 100, 700, 2500};
-    tag_a = 23'h0A_AAAA;
-    tag_b = 23'h0B_BBBB;
-    tag_c = 23'h0C_CCCC;
+    tag_a = tag_t'(23'h0A_AAAA);
+    tag_b = tag_t'(23'h0B_BBBB);
+    tag_c = tag_t'(23'h0C_CCCC);
     wait_idle();
     cfg_gap = GAP_LIMIT;
     repeat (4) step();
@@ -1073,7 +1104,7 @@ module pct_bank_tb;
   // queue holds at least three operations in every cycle.
   // Then the response credits are held: exactly six lookups issue, and the
   // full queues stall behind the seventh until the credits come back.
-  localparam logic [22:0] QUEUE_TAGS [4] = '{23'h01_1111, 23'h02_2222, 23'h03_3333, 23'h04_4444};
+  localparam tag_t QUEUE_TAGS [4] = '{tag_t'(23'h01_1111), tag_t'(23'h02_2222), tag_t'(23'h03_3333), tag_t'(23'h04_4444)};
 
   function automatic void queue_op(input bit is_lookup, input logic [19:0] flows [6]);
     int dest;
@@ -1175,14 +1206,14 @@ module pct_bank_tb;
   endfunction
 
   task automatic scrub_between_lookups();
-    logic [22:0] tags [PATHS];
+    tag_t        tags [PATHS];
     int          live_count;
 
     wait_idle();
     cfg_gap = GAP_LIMIT;
     repeat (4) step();
     for (int p = 0; p < PATHS; p++) begin
-      tags[p] = 23'h40_0000 + 23'(p * 257);
+      tags[p] = tag_t'(23'h40_0000 + 23'(p * 257));
       for (int q = 0; q < PATHS; q++) begin
         if (q == p) continue;
         wait_ack_room();
@@ -1369,7 +1400,7 @@ module pct_bank_tb;
     while (cycle_count < issue + QUIET_CYCLES) step();
   endtask
 
-  function automatic int model_way(input int set, input logic [22:0] tag);
+  function automatic int model_way(input int set, input tag_t tag);
     for (int w = 0; w < WAYS; w++) begin
       if (way_valid[set][w] && way_tag[set][w] == tag) return w;
     end
@@ -1381,8 +1412,8 @@ module pct_bank_tb;
   // own, all done within 100 cycles.
   localparam int GATE_LOOKUP_SET = 44;
   localparam int GATE_ACK_SET = 45;
-  localparam logic [22:0] GATE_LOOKUP_TAG = 23'h6C_3A11;
-  localparam logic [22:0] GATE_ACK_TAG = 23'h1E_77C4;
+  localparam tag_t GATE_LOOKUP_TAG = tag_t'(23'h6C_3A11);
+  localparam tag_t GATE_ACK_TAG = tag_t'(23'h1E_77C4);
   localparam int ACK_DELAY = 48;
   localparam int SHORT_WINDOW = 100;
 
@@ -1444,13 +1475,237 @@ module pct_bank_tb;
     if (lkp_credits != lookups_sent) fail($sformatf("%0d lookup credits for %0d lookups", lkp_credits, lookups_sent));
   endtask
 
+  // Cases of the set count, at both sizes. Sets a quarter of the table
+  // apart differ only in the top two set bits: at 256 sets they agree in the
+  // low six bits, which are the whole set of the base, and at 64 sets in the
+  // low four.
+  localparam int QUARTER = SETS / 4;
+
+  function automatic int quarter_set(input int low, input int quarter);
+    return low + quarter * QUARTER;
+  endfunction
+
+  // Tags with their top bit set, so that every bit of the tag compare counts
+  function automatic tag_t wide_tag(input int index);
+    return tag_t'(32'h0005_A5A0 + 32'(index * 1031)) | (tag_t'(1) << (TAG_BITS - 1));
+  endfunction
+
+  task automatic set_count_cases();
+    alias_sets();
+    clear_against_early_operations();
+    rows_ahead_of_reads();
+  endtask
+
+  // Four sets that differ only in their top two bits take the same four
+  // tags, one acknowledgment after another across the sets. Each destination
+  // has its own unmarked path, which its lookups take, so each response
+  // shows whose row was read. A fifth tag then misses in two of the sets,
+  // and every destination is looked up again.
+  localparam int ALIAS_LOW = 13;
+
+  task automatic alias_sets();
+    tag_t tags [WAYS + 1];
+    int   set;
+
+    reset_bank(1);
+    foreach (tags[j]) tags[j] = wide_tag(j);
+    for (int p = 0; p < PATHS; p++) begin
+      for (int j = 0; j < WAYS; j++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (p == (2 * k + j) % PATHS) continue;
+          wait_ack_room();
+          drive_ack(quarter_set(ALIAS_LOW, k), tags[j], p, 1'b1, 1'b0, 16'(400 + 8 * k));
+          step();
+        end
+      end
+    end
+    wait_idle();
+    read_status("status after four sets took the same four tags");
+
+    for (int j = 0; j < WAYS; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        set = quarter_set(ALIAS_LOW, k);
+        probe(set, tags[j], $sformatf("tag %0d in set %0d, one of four sets with equal low bits", j, set));
+      end
+    end
+    wait_responses();
+    read_status("status after lookups of the four sets");
+
+    probe(quarter_set(ALIAS_LOW, 1), tags[WAYS], "fifth tag, a lookup miss in one of four sets with equal low bits");
+    wait_ack_room();
+    drive_ack(quarter_set(ALIAS_LOW, 3), tags[WAYS], 5, 1'b1, 1'b0, 16'd400);
+    step();
+    for (int j = 0; j <= WAYS; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        set = quarter_set(ALIAS_LOW, k);
+        probe(set, tags[j], $sformatf("tag %0d in set %0d after evictions in sets %0d and %0d", j, set,
+                                      quarter_set(ALIAS_LOW, 1), quarter_set(ALIAS_LOW, 3)));
+      end
+    end
+    wait_responses();
+    read_status("status after evictions in two of four sets with equal low bits");
+    $display("NOTE four sets with equal low bits (%0d apart) kept apart in hits, misses, records and replacement",
+             QUARTER);
+  endtask
+
+  // The clear writes every set and flowlet word once after a reset, and takes
+  // as many cycles at 256 sets as at 64. Before each reset a destination is
+  // set up at the first and last set of every quarter, each with a live flow
+  // in the word of the same number at 256 sets, which the clear writes in the
+  // same cycle. A second reset cuts the clear at points from its first cycle
+  // to its last, and operations come in each of the first four cycles of
+  // ready. All must find the table and the flowlet words empty.
+  localparam int CLEAR_CYCLES = 257;
+  localparam int CLEAR_CUTS [7] = '{0, 1, 2, 3, 128, CLEAR_CYCLES - 2, CLEAR_CYCLES - 1};
+  localparam logic [7:0] CLEAR_WORDS [8] = '{8'd0, 8'd63, 8'd64, 8'd127, 8'd128, 8'd191, 8'd192, 8'd255};
+
+  function automatic int clear_set(input int index);
+    return (index / 2) * QUARTER + (index % 2) * (QUARTER - 1);
+  endfunction
+
+  function automatic logic [19:0] clear_flow(input int index);
+    return {12'hC50 + 12'(index), CLEAR_WORDS[index]};
+  endfunction
+
+  task automatic clear_against_early_operations();
+    tag_t tag;
+    int   cut;
+    int   order [4];
+
+    tag = wide_tag(60);
+    foreach (CLEAR_CUTS[round]) begin
+      cut = CLEAR_CUTS[round];
+      for (int i = 0; i < 8; i++) begin
+        wait_ack_room();
+        drive_ack(clear_set(i), tag, i, 1'b1, 1'b0, 16'd800);
+        step();
+        wait_lookup_room();
+        drive_lookup(clear_set(i), tag, clear_flow(i), "flow set before a reset");
+        step();
+      end
+      wait_idle();
+
+      // The first reset is released for cut cycles, none in round 0
+      if (cut > 0) begin
+        hold_reset(1);
+        repeat (cut) begin
+          step();
+          if (ready && cycle_count > reset_asserted + 4)
+            fail($sformatf("ready %0d cycles after the release of a reset, cut at %0d", cycle_count - reset_released, cut));
+        end
+      end
+      reset_bank(1 + round % 2);
+      if (ready_cycle - reset_released != CLEAR_CYCLES)
+        fail($sformatf("ready %0d cycles after the release, not %0d (clear cut at %0d)", ready_cycle - reset_released,
+                       CLEAR_CYCLES, cut));
+
+      // The set and word that the clear writes last, and the first ones, in
+      // the first four cycles of ready
+      if (round % 2 == 0) order = '{7, 0, 6, 1};
+      else order = '{0, 7, 1, 6};
+      foreach (order[k]) begin
+        if ((k + round) % 2 == 0)
+          drive_lookup(clear_set(order[k]), tag, clear_flow(order[k]), $sformatf("lookup %0d cycles into ready", k));
+        else
+          drive_ack(clear_set(order[k]), tag, k, 1'b0, 1'b0, 16'd96);
+        step();
+      end
+      wait_idle();
+      for (int i = 0; i < 8; i++) begin
+        wait_lookup_room();
+        drive_lookup(clear_set(i), tag, clear_flow(i), $sformatf("flow of set %0d after a reset, clear cut at %0d",
+                                                                 clear_set(i), cut));
+        step();
+      end
+      wait_idle();
+      read_status($sformatf("status after a reset, clear cut at %0d", cut));
+    end
+    $display("NOTE clear of %0d sets in %0d cycles, cut by a second reset at %0d points", SETS, CLEAR_CYCLES,
+             $size(CLEAR_CUTS) - 1);
+  endtask
+
+  // Operations one slot apart on one row, with a set that differs only in
+  // its top two bits in between. Each reads its row while the one ahead of
+  // it has yet to write, so only a set compare over every bit keeps the
+  // other set's pending tags and row out of the merge.
+  typedef struct {
+    int      set;
+    set_op_t op;
+  } row_op_t;
+
+  function automatic row_op_t on_set(input int set, input set_op_t op);
+    return '{set: set, op: op};
+  endfunction
+
+  task automatic back_to_back(input row_op_t ops [$], input string label);
+    longint issues [$];
+    wait_idle();
+    ack_credit_cycles.delete();
+    lkp_credit_cycles.delete();
+    foreach (ops[i]) begin
+      drive_set_op(ops[i].set, ops[i].op, label);
+      repeat (2) step();
+    end
+    wait_idle();
+
+    issues = ack_credit_cycles;
+    foreach (lkp_credit_cycles[i]) issues.push_back(lkp_credit_cycles[i]);
+    issues.sort();
+    if (issues.size() != ops.size()) begin
+      fail($sformatf("bench: %s: %0d credits for %0d operations", label, issues.size(), ops.size()));
+    end else begin
+      for (int i = 1; i < issues.size(); i++) begin
+        if (issues[i] - issues[i - 1] != 2)
+          fail($sformatf("%s: operation %0d issued %0d cycles after the one ahead, not 2", label, i,
+                         issues[i] - issues[i - 1]));
+      end
+    end
+
+    foreach (ops[i]) probe(ops[i].set, ops[i].op.tag, $sformatf("%s, destination of operation %0d", label, i));
+    wait_responses();
+  endtask
+
+  localparam int ROW_LOW = 21;
+
+  task automatic rows_ahead_of_reads();
+    row_op_t ops [$];
+    int      row_set;
+    int      other_set;
+    tag_t    tag;
+    tag_t    fresh;
+
+    row_set = quarter_set(ROW_LOW, 3);
+    tag = wide_tag(40);
+    for (int quarter = 1; quarter < 4; quarter++) begin
+      other_set = row_set ^ (quarter * QUARTER);
+      fresh = wide_tag(50 + quarter);
+      keep_heated(row_set, tag);
+
+      ops = {on_set(row_set, ack_op(tag, 2, 1'b0)), on_set(other_set, lookup_op(tag)), on_set(row_set, lookup_op(tag))};
+      back_to_back(ops, $sformatf("row written, the same tag in set %0d, row read", other_set));
+
+      ops = {on_set(row_set, ack_op(tag, 3, 1'b0)), on_set(other_set, ack_op(tag, 4, 1'b1)),
+             on_set(row_set, ack_op(tag, 3, 1'b0)), on_set(row_set, lookup_op(tag))};
+      back_to_back(ops, $sformatf("row written around a write of set %0d, then read", other_set));
+
+      ops = {on_set(row_set, lookup_op(fresh)), on_set(other_set, lookup_op(fresh)), on_set(row_set, ack_op(fresh, 6, 1'b1)),
+             on_set(other_set, ack_op(fresh, 1, 1'b1))};
+      back_to_back(ops, $sformatf("one tag allocated in sets %0d and %0d in turn", row_set, other_set));
+
+      ops = {on_set(row_set, ack_op(tag, 5, 1'b0)), on_set(row_set, ack_op(tag, 5, 1'b0)), on_set(row_set, lookup_op(tag))};
+      back_to_back(ops, $sformatf("one row of set %0d written twice and read", row_set));
+    end
+    read_status("status after rows written ahead of their reads");
+    $display("NOTE rows read two cycles after a write, with sets of equal low bits in between, in 12 sequences");
+  endtask
+
   localparam longint START_TICK = 100;
   localparam longint GAP_TICK = 1100;
   localparam longint IDLE_TICK = 300;
 
   initial begin : main
-    logic [22:0] tag_a;
-    logic [22:0] tag_b;
+    tag_t        tag_a;
+    tag_t        tag_b;
     logic [19:0] flow_wrap;
     logic [19:0] flow_old;
     logic [19:0] flow_at_gap;
@@ -1481,8 +1736,8 @@ module pct_bank_tb;
 
     set_a = 5;
     set_b = 9;
-    tag_a = 23'h12_3456;
-    tag_b = 23'h65_4321;
+    tag_a = tag_t'(23'h12_3456);
+    tag_b = tag_t'(23'h65_4321);
     flow_wrap = {12'hA5A, 8'd10};
     flow_old = {12'h3C3, 8'd40};
     flow_at_gap = {12'h111, 8'd20};
@@ -1556,6 +1811,9 @@ module pct_bank_tb;
 
     // Resets, set conflicts, idle gaps, full queues and a scrub pass
     clock_gate_phases();
+
+    // Sets with equal low bits, the clear after reset and rows written ahead of their reads
+    set_count_cases();
 
     $display("NOTE %0d lookups checked over %0d cycles", checks, cycle_count);
     if (error_count == 0) $display("BENCH PASS");

@@ -26,9 +26,9 @@ def lookup(destination, word, partial_tag, tag=0):
     return destination | (word << 32) | (partial_tag << 40) | (tag << 52)
 
 
-def set_zero(k):
+def set_zero(k, sets=pct.SETS):
     """Destination with tag k in bank 0, set 0 (its low bits cancel its tag)."""
-    return k * 0x201
+    return pct.unfold(0, 0, k, sets)
 
 
 def ticks(count):
@@ -49,18 +49,63 @@ def test_fold(destination, bank, set_index, tag):
     assert pct.unfold(bank, set_index, tag) == destination
 
 
-def test_unfold_inverts_fold():
+# index[8:0] as at 64 sets, index[10:9] = d[10:9] ^ d[12:11], tag d[31:11]
+@pytest.mark.parametrize("destination, bank, set_index, tag", [
+    (0x00000001, 1, 0, 0x000000),
+    (0x00000200, 1, 64, 0x000000),
+    (0x00000600, 3, 192, 0x000000),
+    (0x00000800, 4, 64, 0x000001),
+    (0x00001800, 4, 193, 0x000003),
+    (0x80000000, 0, 2, 0x100000),
+    (0xFFFFFFFF, 0, 60, 0x1FFFFF),
+    (0x12345678, 4, 91, 0x02468A),
+])
+def test_fold_256(destination, bank, set_index, tag):
+    assert pct.fold(destination, 256) == (bank, set_index, tag)
+    assert pct.unfold(bank, set_index, tag, 256) == destination
+
+
+def test_set_zero_is_the_base_pattern():
+    assert [set_zero(k) for k in (1, 2, 7)] == [0x201, 0x402, 0xE07]
+
+
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_unfold_inverts_fold(sets):
     for destination in list(range(0, 1 << 32, 0x10001 * 31)) + [0, 0xFFFFFFFF]:
-        assert pct.unfold(*pct.fold(destination)) == destination
+        assert pct.unfold(*pct.fold(destination, sets), sets) == destination
 
 
-def test_one_tag_per_set():
+@pytest.mark.parametrize("sets, tag_bits", [(64, 23), (256, 21)])
+def test_one_tag_per_set(sets, tag_bits):
     seen = {}
-    for tag in range(0, 1 << 23, 4099):
-        destination = pct.unfold(5, 17, tag)
-        assert pct.fold(destination) == (5, 17, tag)
+    for tag in list(range(0, 1 << tag_bits, 4099)) + [(1 << tag_bits) - 1]:
+        destination = pct.unfold(5, 17, tag, sets)
+        assert pct.fold(destination, sets) == (5, 17, tag)
         assert destination not in seen
         seen[destination] = tag
+
+
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_low_bits_reach_every_bank_and_set(sets):
+    # With the tag fixed, each bank and set comes from exactly one value of the low bits
+    width = pct.index_bits(sets)
+    for tag in (0, 0x5A5A5, (1 << (32 - width)) - 1):
+        places = {pct.fold((tag << width) | low, sets) for low in range(1 << width)}
+        assert len(places) == 1 << width
+        assert {place[2] for place in places} == {tag}
+
+
+def test_derivative_keeps_the_bank_and_low_set_bits():
+    for destination in list(range(0, 1 << 32, 0x10001 * 29)) + [0x600, 0x300000, 0xFFFFFFFF]:
+        bank, set_index, _ = pct.fold(destination, 256)
+        assert (bank, set_index & 0x3F) == pct.fold(destination)[:2]
+
+
+def test_unsupported_set_count():
+    with pytest.raises(ValueError):
+        pct.fold(0, 128)
+    with pytest.raises(ValueError):
+        PathCongestionTable(sets=128)
 
 
 # record update
@@ -134,53 +179,56 @@ def rrpv_and_tags(model):
     return [w.rrpv for w in ways], [w.tag for w in ways]
 
 
-def test_srrip_fill_hit_and_aging():
-    model = PathCongestionTable()
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_srrip_fill_hit_and_aging(sets):
+    model = PathCongestionTable(sets=sets)
     for k in (1, 2, 3, 4):
-        assert Response.unpack(model.accept_lookup(0, lookup(set_zero(k), k, 1))).new_destination
+        assert Response.unpack(model.accept_lookup(0, lookup(set_zero(k, sets), k, 1))).new_destination
     assert rrpv_and_tags(model) == ([2, 2, 2, 2], [1, 2, 3, 4])
     assert model.status[0] & (1 << pct.EVICT) == 0
 
-    assert not Response.unpack(model.accept_lookup(0, lookup(set_zero(2), 9, 1))).new_destination
+    assert not Response.unpack(model.accept_lookup(0, lookup(set_zero(2, sets), 9, 1))).new_destination
     assert rrpv_and_tags(model) == ([2, 0, 2, 2], [1, 2, 3, 4])
 
     # m = 2, every way is raised by 1 and way 0 is the first at 3
-    model.accept_lookup(0, lookup(set_zero(5), 9, 2))
+    model.accept_lookup(0, lookup(set_zero(5, sets), 9, 2))
     assert rrpv_and_tags(model) == ([2, 1, 3, 3], [5, 2, 3, 4])
 
     # m = 3, no raise
-    model.accept_lookup(0, lookup(set_zero(6), 9, 3))
+    model.accept_lookup(0, lookup(set_zero(6, sets), 9, 3))
     assert rrpv_and_tags(model) == ([2, 1, 2, 3], [5, 2, 6, 4])
 
-    assert Response.unpack(model.accept_lookup(0, lookup(set_zero(1), 9, 4))).new_destination
+    assert Response.unpack(model.accept_lookup(0, lookup(set_zero(1, sets), 9, 4))).new_destination
     assert rrpv_and_tags(model) == ([2, 1, 2, 2], [5, 2, 6, 1])
     assert model.event_counts[0][pct.EVICT] == 3
 
 
-def test_srrip_all_zero_raises_by_three():
-    model = PathCongestionTable()
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_srrip_all_zero_raises_by_three(sets):
+    model = PathCongestionTable(sets=sets)
     for k in (1, 2, 3, 4):
-        model.accept_ack(0, ack(set_zero(k), 0))
+        model.accept_ack(0, ack(set_zero(k, sets), 0))
     for k in (4, 3, 2, 1):
-        model.accept_ack(0, ack(set_zero(k), 0))
+        model.accept_ack(0, ack(set_zero(k, sets), 0))
     assert rrpv_and_tags(model) == ([0, 0, 0, 0], [1, 2, 3, 4])
 
-    model.accept_ack(0, ack(set_zero(7), 0))
+    model.accept_ack(0, ack(set_zero(7, sets), 0))
     assert rrpv_and_tags(model) == ([2, 3, 3, 3], [7, 2, 3, 4])
 
 
-def test_allocation_writes_neutral_records():
-    model = PathCongestionTable()
-    model.accept_ack(1000, ack(set_zero(1), path=3, ecn=1, loss=1, send_time=200))
-    assert model.records_of(set_zero(1))[3] == Record(ecn=64, srtt=100, loss=1)
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_allocation_writes_neutral_records(sets):
+    model = PathCongestionTable(sets=sets)
+    model.accept_ack(1000, ack(set_zero(1, sets), path=3, ecn=1, loss=1, send_time=200))
+    assert model.records_of(set_zero(1, sets))[3] == Record(ecn=64, srtt=100, loss=1)
 
     for k in (2, 3, 4, 5):
-        model.accept_ack(1000, ack(set_zero(k), path=0))
-    assert model.records_of(set_zero(1)) is None
+        model.accept_ack(1000, ack(set_zero(k, sets), path=0))
+    assert model.records_of(set_zero(1, sets)) is None
 
-    word = model.accept_lookup(2000, lookup(set_zero(1), 0, 0))
+    word = model.accept_lookup(2000, lookup(set_zero(1, sets), 0, 0))
     assert Response.unpack(word).new_destination == 1
-    assert all(r.is_neutral() for r in model.records_of(set_zero(1)))
+    assert all(r.is_neutral() for r in model.records_of(set_zero(1, sets)))
 
 
 # score and best path
@@ -387,12 +435,13 @@ def test_lookup_status_bits():
     assert model.read_status(0) == 0
 
 
-def test_evict_status():
-    model = PathCongestionTable()
+@pytest.mark.parametrize("sets", pct.SET_COUNTS)
+def test_evict_status(sets):
+    model = PathCongestionTable(sets=sets)
     for k in (1, 2, 3, 4):
-        model.accept_ack(0, ack(set_zero(k), 0))
+        model.accept_ack(0, ack(set_zero(k, sets), 0))
     assert model.read_status(0) == 0b0000001
-    model.accept_ack(0, ack(set_zero(5), 0))
+    model.accept_ack(0, ack(set_zero(5, sets), 0))
     assert model.read_status(0) == 0b0000101
 
 
@@ -721,3 +770,79 @@ def test_respin_bit_15_needs_an_event(tmp_path):
     lines[lines.index("STAT 3 8070")] = "STAT 3 4070"
     code, output = replay_text(tmp_path, lines, "--revision", "respin")
     assert "0x4070 of bank 3 has reserved bits set" in output
+
+
+# derivative with 256 sets
+
+def high_sets(low=0x15):
+    """Four sets of the derivative that agree in their low six bits."""
+    return [low | (high << 6) for high in range(4)]
+
+
+def test_sets_with_equal_low_bits_stay_apart():
+    model = PathCongestionTable(sets=256)
+    for k, set_index in enumerate(high_sets()):
+        for tag in range(0x100, 0x104):
+            model.accept_ack(1000, ack(pct.unfold(5, set_index, tag, 256), path=k, ecn=1, send_time=600))
+    assert model.event_counts[5][pct.ACK_MISS] == 16
+    assert model.event_counts[5][pct.EVICT] == 0
+    for k, set_index in enumerate(high_sets()):
+        for tag in range(0x100, 0x104):
+            records = model.records_of(pct.unfold(5, set_index, tag, 256))
+            assert [r.ecn for r in records] == [64 if p == k else 0 for p in range(8)]
+
+    # A fifth tag in the second set evicts way 0 there and nowhere else
+    model.accept_lookup(2000, lookup(pct.unfold(5, high_sets()[1], 0x200, 256), 7, 1))
+    assert model.event_counts[5][pct.EVICT] == 1
+    assert [model.records_of(pct.unfold(5, set_index, 0x100, 256)) is None
+            for set_index in high_sets()] == [False, True, False, False]
+    assert [w.tag for w in model.sets[5][high_sets()[1]]] == [0x200, 0x101, 0x102, 0x103]
+
+
+def test_high_set_bits_are_tag_bits_at_64_sets():
+    # The base puts the four destinations into one set, told apart by tag
+    destinations = [pct.unfold(5, set_index, 0x100, 256) for set_index in high_sets()]
+    assert {pct.fold(d)[:2] for d in destinations} == {(5, 0x15)}
+    assert len({pct.fold(d)[2] for d in destinations}) == 4
+
+
+def alias_trace(victim_response):
+    """Path 0 of destination x is marked, four others fill the set that differs
+    from x's only in set bit 6, and x is looked up again. The base puts all
+    five into x's set, where x is evicted."""
+    x = pct.unfold(5, 0x15, 0x100, 256)
+    others = [pct.unfold(5, 0x55, tag, 256) for tag in range(0x101, 0x105)]
+    lines = ["RUN alias", "RESET 100", f"ACK 110 {ack(x, 0, ecn=1, send_time=0x40000000):024x}"]
+    edge = 120
+    for tag, destination in enumerate(others, 1):
+        lines.append(f"LKP {edge} {lookup(destination, tag, 0x10, tag=tag):016x}")
+        lines.append(f"RSP {edge + 12} {Response(tag, 0, 1, 1, 0).pack():06x}")
+        edge += 20
+    lines.append(f"LKP {edge} {lookup(x, 9, 0x20, tag=5):016x}")
+    lines.append(f"RSP {edge + 12} {victim_response.pack():06x}")
+    return lines
+
+
+def test_replay_at_256_sets(tmp_path):
+    kept = Response(5, 1, 0, 1, 0)
+    evicted = Response(5, 0, 1, 1, 0)
+    code, output = replay_text(tmp_path, alias_trace(kept), "--sets", "256")
+    assert code == 0, output
+    assert output.splitlines()[-1] == "5 passed, 0 failed"
+
+    # A bank that loses set bit 6 evicts x, as the base does
+    message = "tag 0x005 at edge 212, lookup at edge 200: path {} (expected {}), new_destination {} (expected {})"
+    code, output = replay_text(tmp_path, alias_trace(evicted), "--sets", "256")
+    assert code != 0
+    assert message.format(0, 1, 1, 0) in output
+
+    code, output = replay_text(tmp_path, alias_trace(evicted))
+    assert code == 0, output
+    code, output = replay_text(tmp_path, alias_trace(kept))
+    assert code != 0
+    assert message.format(1, 0, 0, 1) in output
+
+
+def test_replay_rejects_other_set_counts(tmp_path):
+    code, output = replay_text(tmp_path, alias_trace(Response(5, 1, 0, 1, 0)), "--sets", "128")
+    assert code == 2
