@@ -428,3 +428,49 @@ the base's on every layer below V1 at both levels (``make respin-layers``).
        ``build/views/respin/``
 
 The respin's ``pin_order.csv`` must equal ``doc/pin_order.csv``.
+
+Derivative with 256 sets
+------------------------
+
+The derivative, release 1.3, is a block of its own, ``euphrates_pct_s256``,
+with eight copies of ``pct_bank_s256``. Each bank holds 256 sets in place of
+64 (doc/interface.rst, "Derivative with 256 sets"). For the chip team it
+differs from the base only in its height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base (release 1.2)
+     - Derivative (release 1.3)
+   * - block outline
+     - 899.748 x 162.810 um
+     - 899.748 x 224.640 um
+   * - bank outline
+     - 108.432 x 127.980 um
+     - 108.432 x 189.810 um
+   * - memories in a bank
+     - ``fakeram7_64x256``, ``fakeram7_64x28``, ``fakeram_256x64``
+     - ``fakeram7_256x256``, ``fakeram7_256x32``, ``fakeram_256x64``
+   * - pin order
+     - doc/pin_order.csv
+     - doc/euphrates_pct_s256_pin_order.csv
+   * - views
+     - ``make views``, in ``build/views/base/``
+     - ``make SETS=256 views``, in ``build/views/s256/``
+
+Every pin on the north and south edges has the base's layer and x, the north
+ones on the taller block's north edge, so the transport engine and the packet
+scheduler see the same edges. The west edge keeps its order: the scan pins
+stand where they were, and the register port pins stand 61.824 um further
+north, beside the north strip, which moved by the bank's growth of 61.83 um
+rounded down to whole M4 tracks. The ports, clocks, resets, budgets, layers
+and supply scheme are those of the base, and the supply feed points keep the
+20 um grid on the taller die.
+
+Inside the block, the bank's set ports gain two bits and its tag ports lose
+two. Each bit of the 29-bit tag and set bus keeps the base's pin place:
+``ack_set[7:6]`` and ``lkp_set[7:6]`` take the places of the base's
+``ack_tag[1:0]`` and ``lkp_tag[1:0]``, and ``ack_tag[k]`` and ``lkp_tag[k]``
+that of the base's ``ack_tag[k+2]`` and ``lkp_tag[k+2]``
+(doc/pct_bank_s256_pin_order.csv). No respin of the derivative is made.

@@ -23,14 +23,16 @@ set bank_height [ord::dbu_to_microns [$master getHeight]]
 
 # Die, strips, channels and margins
 # The die keeps release 1.2's width of 899.748 um, its strips, margins and channels, and grows
-# in height by the bank's growth only, so that the neighbors see the same edges. The bank
-# keeps the base's width.
+# in height by the bank's growth only, so that the neighbors see the same edges. It was frozen
+# at 899.748 x 224.640 um with the bank at 108.432 x 189.810 um (doc/plan.rst, "Outline
+# freeze"), and a bank abstract of another size stops the floorplan.
 set base_die_height 162.810
-set base_bank_height 127.980
 set die_width 899.748
-set die_height [expr {$base_die_height + $bank_height - $base_bank_height}]
-if {abs($bank_width - 108.432) > 0.001} {
-    error [format "floorplan: the bank abstract is %.3f um wide, not the base's 108.432 um" $bank_width]
+set die_height 224.640
+set frozen_bank {108.432 189.810}
+if {abs($bank_width - [lindex $frozen_bank 0]) > 0.001 || abs($bank_height - [lindex $frozen_bank 1]) > 0.001} {
+    error [format "floorplan: the bank abstract is %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+        $bank_width $bank_height {*}$frozen_bank]
 }
 set margin 2.16   ;# eight rows and forty sites between die edge and core, where the edge pins' wires turn
 set halo 0.54     ;# two rows between a bank and the nearest top row, so no top rail touches the bank's edge shapes

@@ -46,14 +46,18 @@ set lower_tag_y [expr {$south + $flowlet_height + $gap}]
 set upper_tag_y [expr {$lower_tag_y + $tag_height + $gap}]
 
 # Outline
-# The width stays the base bank's 108.432 um, so the top keeps its row of banks and every x of
-# its pins. The height follows from 54% utilization: the netlist's area grows by the scan
-# flops' extra width, by 14.5% for the tree, timing repair and the hold buffers at the memory
-# inputs and 2.5% for spares, and by one tap for every 25 um of row, and that must be 54% of
-# the core left beside the memories and their halos. The base allows 10% for the tree and
-# repair; the first routed derivative grew its logic by 17% in all, because its wires are
-# longer, and read 55.7% on the height that 10% gave.
+# The outline was frozen at 108.432 x 189.810 um (703 rows) once both derivative levels routed at
+# 54% (doc/plan.rst, "Outline freeze"), so that a netlist change moves no memory and no pin. The
+# width is the base bank's, so the top keeps its row of banks and every x of its pins. The
+# height that the netlist needs at 54% is still worked out here, and the floorplan stops if it
+# exceeds the frozen one: the netlist's area grows by the scan flops' extra width, by 14.5% for
+# the tree, timing repair and the hold buffers at the memory inputs and 2.5% for spares, and by
+# one tap for every 25 um of row, and that must be 54% of the core left beside the memories and
+# their halos. The base allows 10% for the tree and repair; the first routed derivative grew
+# its logic by 17% in all, because its wires are longer, and read 55.7% on the height that 10%
+# gave.
 set width 108.432
+set frozen_rows 703
 set cells 0.0
 set scan 0.0
 foreach inst [$block getInsts] {
@@ -76,8 +80,12 @@ while 1 {
     if {$width * $height - $memories >= $needed} break
     incr rows
 }
-puts [format "outline: %.3f x %.3f um (%d rows), cells %.0f um2, scan %.0f um2, taps %.0f um2, memories with halos %.0f um2, core needed at 54%% %.0f um2" \
-    $width $height $rows $cells $scan $taps $memories $needed]
+puts [format "outline: the netlist needs %d rows at 54%% (cells %.0f um2, scan %.0f um2, taps %.0f um2, memories with halos %.0f um2, core %.0f um2); frozen at %d" \
+    $rows $cells $scan $taps $memories $needed $frozen_rows]
+if {$rows > $frozen_rows} {
+    error "floorplan: the netlist needs $rows rows at 54% utilization, more than the frozen $frozen_rows"
+}
+set height [expr {$frozen_rows * 0.27}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
