@@ -528,9 +528,215 @@ utilization), a report without its ``ir`` section, and bench logs with a
 latency of 17 or a throughput of 99.5%. The figures of the latest runs are in
 the README and in runs/README.rst.
 
+Derivative with 256 sets
+------------------------
+
+The derivative (``pct_bank_s256`` and ``euphrates_pct_s256``) has the
+base's ports and behaviour, and differs only in its set count, its fold and
+the widths that follow (doc/interface.rst, "Derivative with 256 sets"). It is
+checked by the base's benches at 256 sets, and ``make SETS=256`` runs each
+target of this page on the derivative's levels. Without ``SETS`` every target
+runs the base as before.
+
+Benches
+~~~~~~~
+
+The derivative's top-level bench is the locked bench with
+``tests/tb_s256.patch`` applied. ``make tb-s256`` copies tb/ into
+``build/tb_s256`` and applies the patch there without fuzz, so any change to
+the locked files stops the build. The patch changes only what follows from
+the set count: ``SETS`` in the package, the fold and its inverse, the 21-bit
+tags of the bench's model, the eight index bits that the ``replacement``
+run's set pairs walk through, and the design under test. ``make SETS=256
+sim`` runs the base's 13 runs on it, and ``make trace-check-s256`` replays
+them through the Python model at 256 sets.
+
+The bank bench runs at both sizes. ``make sim-bank SETS=256`` builds it with
+``BANK_SETS=256`` and the derivative's package, so it tests ``pct_bank_s256``
+with 8-bit sets and 21-bit tags. Three cases were added for the set count,
+and they run at both sizes. They use sets a quarter of the table apart (64
+sets at 256, 16 at 64), which differ only in their top two bits. At 256 sets
+such sets agree in the six bits that made up the whole set in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - sets that agree in their low bits
+     - Four such sets (13, 77, 141 and 205 at 256 sets) take the same four
+       tags, and each destination has an unmarked path of its own, so every
+       response shows whose row was read. A fifth tag then evicts a way in
+       two of the sets, by a lookup in one and an acknowledgment in the
+       other, and all 20 destinations are looked up again.
+   * - the clear against early operations, and cut clears
+     - Before each reset, destinations are set up at the first and last set
+       of every quarter, with live flows in flowlet words 0, 63, 64, 127,
+       128, 191, 192 and 255. A second reset cuts the clear after 1, 2, 3,
+       128, 255 and 256 cycles. ``ready`` must rise exactly 257 cycles after
+       the last release, an operation comes in each of its first four
+       cycles, and every destination and flow must then be new.
+   * - rows written one slot ahead of a read
+     - 12 sequences of operations two cycles apart on one row, nine of them
+       with an operation in between on a set of equal low bits (the same tag
+       looked up, written or allocated there). Each operation must issue two
+       cycles after the one ahead, so it reads its row before that one has
+       written it.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Six faults were planted, each in a scratch copy of the RTL. Each copy ran
+the bank bench as committed, the same bench with the three cases above taken
+out, and the 13 top-level runs at the same set count. The 64-set fault also
+ran the bank bench as it was before the three cases were added, and passed.
+
+.. list-table:: Planted faults, bank bench and top-level runs
+   :header-rows: 1
+
+   * - Fault
+     - Sets
+     - Bank bench
+     - Without the three cases
+     - Top-level runs failed
+   * - merge compare on set bits 5:0 only
+     - 256
+     - fails at equal low bits
+     - passes
+     - 9 of 13
+   * - tag macro address bit 7 dropped
+     - 256
+     - fails at equal low bits
+     - passes
+     - 3 (``replacement``, ``core_reset``, ``backpressure`` seed 2)
+   * - clear writes only 64 sets
+     - 256
+     - fails at the clear
+     - passes
+     - 1 (``core_reset``)
+   * - clear address not reset
+     - 256
+     - fails at the cut clears
+     - passes
+     - none
+   * - top hash without the ``d[12:11]`` term
+     - 256
+     - passes (the hash is outside the bank)
+     - passes
+     - 3 (``same_row``, ``replacement``, ``status_regs``)
+   * - merge compare on set bits 3:0 only
+     - 64
+     - fails at equal low bits
+     - passes
+     - 9 of 13
+
+The three cases catch every fault in the bank, and the bank bench's other
+cases catch none of them. The top-level runs catch all but the clear
+address. That counter wraps to 0 at the end of every whole clear, so only a
+reset that cuts a clear leaves it elsewhere, and the top-level bench never
+cuts one. The bank bench then sees ``ready`` early:
+
+.. code-block:: text
+
+   ERROR cycle 128830 tick 85: ready 256 cycles after the release, not 257 (clear cut at 1)
+
+The hash fault is seen only at the top, by the bench and by the trace
+replay of ``same_row`` and ``replacement``. Without the term the design files
+some destinations in other sets than the model does, so hits and evictions
+differ.
+
+Gate-level checks
+~~~~~~~~~~~~~~~~~
+
+``make SETS=256 scan-sim-bank scan-sim-top reset-x`` runs the project's own
+gate-level checks on the derivative. The shift runs take its routed layouts
+(``6_final``), and the benches are built with ``BANK_SETS=256``, so they
+instantiate ``pct_bank_s256`` and ``euphrates_pct_s256`` at their own widths
+and read only the derivative's memory models. The reset run takes the
+derivative's bank, top and memory wrappers from the simulator's file lists.
+On the routed layouts of run 31 all three pass:
+
+.. list-table:: Gate-level checks of the derivative
+   :header-rows: 1
+
+   * - Check
+     - What it saw
+     - Result
+   * - ``scan-sim-bank``
+     - two chains of 1,583 flops, 4,757 bits checked on each
+     - pass, none wrong
+   * - ``scan-sim-top``
+     - 16 chains of 1,583 flops through the banks, 1,750 and 1,749 in the
+       top's ``clk`` flops, 72 in its ``reg_clk`` flops
+     - pass, none wrong, in 197 s
+   * - ``reset-x``
+     - 1,735 ``clk`` and 205 ``reg_clk`` falling edges
+     - pass
+
+Each was seen to fail on a bad input. A bank netlist with one link cut
+(``ack_loss_q`` taking its scan input from ahead of ``ack_ecn_q``) got 3,155
+of 4,757 bits wrong on chain 0, a top netlist with one link cut in the
+acknowledgment ingress got 3,457 of 5,259 wrong on chain 17, and the reset
+run with the occupancy reset taken out of ``pct_ingress_queue`` left
+``ack_ready``, ``lkp_ready`` and ``rsp_valid`` unknown after the release.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``make SETS=256 bench-check`` runs ``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage`` on the derivative's two levels. Their
+configurations read the top-level bench from ``build/tb_s256``, which make
+writes first. The figures below were taken with ``-j 6`` for the bank
+(4.5 minutes) and ``-j 4`` for the top (10 minutes), on the RTL and benches
+of this page.
+
+.. list-table:: Function checks of the derivative
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``pct_bank_s256``
+     - 100% (325 of 325)
+     - 100% (148 of 148)
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+   * - ``euphrates_pct_s256``
+     - 100% (667 of 667)
+     - 100% (303 of 303)
+     - 27 of 30 (90.0%)
+     - 18 of 20 (90.0%)
+
+Both levels pass every bar. The top keeps the base's three coverage
+exclusions (4 of 414 points), and each still matches. The bank's figures
+count its unit bench. Its locked bench alone, which is what binds at a
+release, caught 27 of 30 and 14 of 20 control mutants, so the control figure
+sits exactly on the bar there, as in the base.
+
+The bank's two survivors are the base's, behind the tie rule's switch
+(``current_valid`` stuck at 1 in a level-one node, and bit 1 of the current
+path stuck at 1 in a level-two compare). Four of the top's five survivors are
+the base's as well: bank 5's ``t1_current_valid`` inverted, bank 3's
+pending-row gate on the inverted clock, bank 4's scrub lane with its reset
+condition inverted and bank 7's next scrub-pending value inverted (see
+`Mutants`_). The fifth is new: bank 4's way-2 tag macro with write data
+bit 22 stuck at 1. In the 24-bit tag word of the derivative that is the high
+bit of the re-reference value, so the way looks older than it is once read
+back from the macro. No top-level run shows it in bank 4. With the same
+fault in way 2 of every bank, the top-level runs ``same_row`` and
+``replacement`` fail, and the bank bench fails at its pairs of
+acknowledgments two slots apart, with or without the three new cases, so
+the bench was not changed for it.
+
 Not run
 -------
 
 The top-level bench has no run with ``SCORERS`` = 4, since a run can not
 override a parameter. The bank's unit bench runs at 4 with ``make sim-bank
 SCORERS=4`` (runs/README.rst, run 13), outside CI.
+
+For the derivative, neither the sign-off command's ``gatesim`` check nor a
+whole sign-off run of either level was run with these benches, and the bank
+bench was not run at 256 sets with ``SCORERS`` = 4.

@@ -18,13 +18,15 @@ trace-check-s256:
 # The sign-off command's function checks on both levels, mutants and coverage included
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
+# The derivative's configurations read its top bench from build/tb_s256, so make writes it first.
+BENCH_CHECK_NEEDS := $(if $(filter 256,$(SETS)),$(TB_S256_FILES))
 bench-check: bench-check-bank bench-check-top
-bench-check-bank:
-	signoff run signoff/pct_bank.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-		--out $(BUILD)/signoff/pct_bank.function
-bench-check-top:
-	signoff run signoff/euphrates_pct.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_TOP_JOBS) \
-		--out $(BUILD)/signoff/euphrates_pct.function
+bench-check-bank: $(BENCH_CHECK_NEEDS)
+	signoff run signoff/$(BANK_NAME).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/$(BANK_NAME).function
+bench-check-top: $(BENCH_CHECK_NEEDS)
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_TOP_JOBS) \
+		--out $(BUILD)/signoff/$(TOP_NAME).function
 
 # A test run keeps to six threads. Make runs two steps at a time: the top's function checks, the
 # longest step, start first with four threads, and every other step has two. Each step's output

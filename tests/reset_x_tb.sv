@@ -1,4 +1,4 @@
-// Four-state reset test of the RTL: no control output stays unknown after either reset
+// Four-state reset test of the RTL, at 256 sets with BANK_SETS=256: no control output stays unknown after either reset
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -32,7 +32,15 @@ module reset_x_tb;
   logic [31:0] reg_rdata;
   logic [18:0] scan_out;
 
+`ifdef BANK_SETS
+  if (`BANK_SETS != 256) begin : g_wrong_sets
+    $fatal(1, "reset_x_tb: BANK_SETS is 256 for the derivative, not %0d", `BANK_SETS);
+  end
+
+  euphrates_pct_s256 dut (.*);
+`else
   euphrates_pct dut (.*);
+`endif
 
   // Control outputs
   // Core side: ack_ready, lkp_ready and rsp_valid, which fall within four clk edges of rst_n

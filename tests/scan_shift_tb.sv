@@ -1,9 +1,15 @@
-// Scan shift test of a layout netlist: pct_bank, or euphrates_pct with SCAN_TOP defined
+// Scan shift test of a layout netlist: the bank, or the top with SCAN_TOP defined, at 256 sets with BANK_SETS=256
 `timescale 1ns/1ps
 module scan_shift_tb;
 
   // CHAINS, CHAIN_LENGTH, CHAIN_INVERTS and LONGEST_CHAIN, traced in the layout
   `include "chains.svh"
+
+`ifdef BANK_SETS
+  if (`BANK_SETS != 256) begin : g_wrong_sets
+    $fatal(1, "scan_shift_tb: BANK_SETS is 256 for the derivative, not %0d", `BANK_SETS);
+  end
+`endif
 
   localparam real PERIOD_NS = 10.0;
   localparam int CYCLES = 4 * LONGEST_CHAIN + 8;
@@ -31,14 +37,23 @@ module scan_shift_tb;
   logic [23:0] rsp_data;
   logic [31:0] reg_rdata;
 
+`ifdef BANK_SETS
+  euphrates_pct_s256 dut (.*);
+`else
   euphrates_pct dut (.*);
+`endif
 `else
   logic ack_valid = 1'b0, ack_ecn = 1'b0, ack_loss = 1'b0, ack_rtt_valid = 1'b0, lkp_first = 1'b0;
   logic lkp_valid = 1'b0, rsp_credit = 1'b0, stat_read = 1'b0;
   logic [2:0] ack_path = '0;
   logic [15:0] ack_rtt = '0, cfg_gap = '0, lkp_tick = '0, tick = '0;
-  logic [5:0] ack_set = '0, lkp_set = '0;
-  logic [22:0] ack_tag = '0, lkp_tag = '0;
+`ifdef BANK_SETS
+  localparam int SET_BITS = $clog2(`BANK_SETS);
+`else
+  localparam int SET_BITS = 6;
+`endif
+  logic [SET_BITS-1:0] ack_set = '0, lkp_set = '0;
+  logic [28-SET_BITS:0] ack_tag = '0, lkp_tag = '0;
   logic [7:0] cfg_weight_ecn = '0, cfg_weight_loss = '0, cfg_weight_rtt = '0, lkp_seq = '0;
   logic [19:0] lkp_flow = '0;
   logic [11:0] lkp_id = '0;
@@ -47,7 +62,11 @@ module scan_shift_tb;
   logic [7:0] rsp_seq;
   logic [15:0] stat_word;
 
+`ifdef BANK_SETS
+  pct_bank_s256 dut (.*);
+`else
   pct_bank dut (.*);
+`endif
 `endif
 
   // Patterns
