@@ -28,18 +28,27 @@ bench-check-top: $(BENCH_CHECK_NEEDS)
 	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_TOP_JOBS) \
 		--out $(BUILD)/signoff/$(TOP_NAME).function
 
-# A test run keeps to six threads. Make runs two steps at a time: the top's function checks, the
-# longest step, start first with four threads, and every other step has two. Each step's output
-# is printed in one piece when it ends.
+# The derivative's function checks, from the same make as the base's
+.PHONY: bench-check-bank-s256 bench-check-top-s256
+bench-check-bank-s256:
+	$(MAKE) --no-print-directory SETS=256 bench-check-bank
+bench-check-top-s256:
+	$(MAKE) --no-print-directory SETS=256 bench-check-top
+
+# A test run keeps to ten threads. Make runs three steps at a time: the two tops' function checks,
+# the longest steps, start first with four threads each, and every other step has two. Each
+# step's output is printed in one piece when it ends.
 TEST_THREADS ?= 2
 TEST_TOP_JOBS ?= 4
 
 test:
-	$(MAKE) -j 2 --output-sync=target BANK_VIEW_STAGE=3_place THREADS=$(TEST_THREADS) \
+	$(MAKE) -j 3 --output-sync=target BANK_VIEW_STAGE=3_place THREADS=$(TEST_THREADS) \
 		PLACE_THREADS=$(TEST_THREADS) SIGNOFF_JOBS=$(TEST_THREADS) SIGNOFF_TOP_JOBS=$(TEST_TOP_JOBS) test-steps
 
-# The derivative's top-level runs are replayed at 256 sets, and its bank bench runs beside them.
-test-steps: bench-check-top bench-check-bank ci-steps model-test trace-check sim-bank trace-check-s256 sim-bank-s256
+# The derivative's top-level runs are replayed at 256 sets, and its bank bench and both its
+# levels' function checks run beside them.
+test-steps: bench-check-top bench-check-top-s256 bench-check-bank bench-check-bank-s256 ci-steps model-test \
+	trace-check sim-bank trace-check-s256 sim-bank-s256
 
 # The bank at another SCORERS value, beside the delivered netlist: make synth-bank-scorers SCORERS=4
 BANK_SCORERS_SYNTH := $(BUILD)/pct_bank/scorers$(SCORERS)/synth
