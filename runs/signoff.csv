@@ -37,6 +37,25 @@ euphrates_pct_respin,setup_slack_ns,0.042244
 euphrates_pct_respin,synth_cells,8873
 euphrates_pct_respin,timed_endpoints,17736
 euphrates_pct_respin,wire_length_um,380234
+euphrates_pct_s256,bench_cycles,4364
+euphrates_pct_s256,bench_hol_lookup_latency,13
+euphrates_pct_s256,bench_idle_lookup_latency,13
+euphrates_pct_s256,bench_max_lookup_latency,18
+euphrates_pct_s256,bench_starve_free_latency,13
+euphrates_pct_s256,bench_throughput_pct,100
+euphrates_pct_s256,cell_area_um2,2720.85
+euphrates_pct_s256,core_area_um2,197281
+euphrates_pct_s256,die_area_um2,202119
+euphrates_pct_s256,excepted_endpoints,192
+euphrates_pct_s256,exceptions,10
+euphrates_pct_s256,hold_slack_ns,0.015594
+euphrates_pct_s256,max_delays_ns,6
+euphrates_pct_s256,period_ns,1
+euphrates_pct_s256,power_mw,448.878
+euphrates_pct_s256,setup_slack_ns,0.028477
+euphrates_pct_s256,synth_cells,8928
+euphrates_pct_s256,timed_endpoints,17720
+euphrates_pct_s256,wire_length_um,400780
 pct_bank,bench_cycles,4364
 pct_bank,bench_idle_lookup_latency,13
 pct_bank,bench_max_lookup_latency,18
@@ -70,3 +89,20 @@ pct_bank_respin,setup_slack_ns,0.028488
 pct_bank_respin,synth_cells,13875
 pct_bank_respin,timed_endpoints,15434
 pct_bank_respin,wire_length_um,220364
+pct_bank_s256,bench_cycles,4364
+pct_bank_s256,bench_idle_lookup_latency,13
+pct_bank_s256,bench_max_lookup_latency,18
+pct_bank_s256,bench_throughput_pct,100
+pct_bank_s256,cell_area_um2,2790.57
+pct_bank_s256,core_area_um2,20581.5
+pct_bank_s256,die_area_um2,20581.5
+pct_bank_s256,excepted_endpoints,804
+pct_bank_s256,exceptions,3
+pct_bank_s256,hold_slack_ns,0.011009
+pct_bank_s256,max_delays_ns,10.6
+pct_bank_s256,period_ns,1
+pct_bank_s256,power_mw,55.1134
+pct_bank_s256,setup_slack_ns,0.018502
+pct_bank_s256,synth_cells,14037
+pct_bank_s256,timed_endpoints,15394
+pct_bank_s256,wire_length_um,241884

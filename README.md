@@ -7,20 +7,63 @@ answers the packet scheduler's lookups with a path per flowlet. It is built
 in ASAP7 as one top level, `euphrates_pct`, holding eight copies of the
 hardened partition `pct_bank` with 72 SRAM macros. Two revisions are
 delivered: the base, and a metal-only respin that adds a tie rule to the
-path choice and a sticky ECN status bit in every bank.
+path choice and a sticky ECN status bit in every bank. Release 1.3 adds a
+derivative for the NIC's larger variant, `euphrates_pct_s256`, whose eight
+banks (`pct_bank_s256`) hold 256 sets each in place of 64.
 
 ![The routed top level of release 1.2 (run 27): eight banks in a row between the acknowledgment strip (north) and the lookup and response strip (south)](doc/images/euphrates_pct_routed.png)
 
 ## Releases
 
-| Release | Commit | Core clock | Grade it serves |
-|---|---|---|---|
-| 1.2 | 46d7c4e | 1.000 ns (1.0 GHz) | the NIC's faster grade |
-| 1.1 | e00a17b | 1.111 ns (900 MHz) | the specification's grade, with the clock gating |
-| 1.0 | 3c29632 | 1.111 ns (900 MHz) | the specification's grade |
+| Release | Commit | Core clock | Grade it serves | Product |
+|---|---|---|---|---|
+| 1.3 | 9f5253b | 1.000 ns (1.0 GHz) | the NIC's faster grade | the NIC's larger variant: `euphrates_pct_s256`, 256 sets a bank |
+| 1.2 | 46d7c4e | 1.000 ns (1.0 GHz) | the NIC's faster grade | the NIC: `euphrates_pct`, 64 sets a bank, base and respin |
+| 1.1 | e00a17b | 1.111 ns (900 MHz) | the specification's grade, with the clock gating | the NIC, base and respin |
+| 1.0 | 3c29632 | 1.111 ns (900 MHz) | the specification's grade | the NIC, base and respin |
 
 Releases 1.0 and 1.1 stay buildable from their commits (runs/README.rst,
-runs 17, 18 and 21).
+runs 17, 18 and 21). Release 1.2's levels are built by the same tree as
+release 1.3 and come out byte for byte as released (run 32).
+
+## Release 1.3
+
+Release 1.3 is the derivative for the NIC's larger variant: each bank's
+destination cache holds 256 sets, in four `fakeram7_256x32` tag memories and
+four `fakeram7_256x256` row memories, at 1.000 ns like release 1.2. A
+destination stays in its base bank and the low six bits of its base set, and
+two more destination bits pick among the four sets that share them
+(doc/interface.rst, "Derivative with 256 sets"). The ports, protocol,
+register map, latency and throughput are the base's. The block keeps release
+1.2's width and every north and south pin and grows in height only: the bank
+is 108.432 x 189.810 um and the die 899.748 x 224.640 um (doc/integration.rst).
+How it is built is in doc/plan.rst, "Derivative: 256 sets", and a fresh
+review of that plan before any RTL change is in doc/design_review.rst (10.1
+to 10.7). The set count is a parameter of the bank, the top, the model and
+the benches, and `make SETS=256` builds and checks the derivative's levels.
+
+The derivative is **signed off**. One `make signoff-s256` on a clean clone
+of commit 9f5253b (run 33) rebuilt both of its levels and ran every check:
+
+- `pct_bank_s256`: SIGNOFF PASS (28 checks), setup +18.5 ps and hold
+  +11.0 ps. A bank draws 55.1 mW against its goal of 60.4 mW.
+- `euphrates_pct_s256`: SIGNOFF PASS (30 checks), setup +28.5 ps and hold
+  +15.6 ps. The block draws 448.9 mW against 492.2 mW.
+- Every project check passes: the 13 runs of the derived bench, both scan
+  shifts, `reset-x`, `flat-timing` (setup +31.1 ps, hold +11.1 ps, boundary
+  skew 47.3 ps at SS and 38.2 ps at FF against 60 ps), `check-targets` (11
+  of 11 lines) and `judge-layout` on the router's extraction.
+- The release runs on the same clone and build: `signoff run signoff/pct_bank_s256.toml --release` SIGNOFF PASS (29 checks; control mutants 14 of 20 by the locked bench alone, the bar) and `signoff run signoff/euphrates_pct_s256.toml --release` SIGNOFF PASS (31 checks).
+
+The released revisions stay as they are. At their defaults the base's RTL
+synthesizes to release 1.2's netlists byte for byte, and `make signoff` on a
+clean clone of c0d33e9 (run 32) rebuilt every layout and view of both
+revisions byte for byte: `pct_bank` and `euphrates_pct` SIGNOFF PASS (29 and
+31 checks), the respin OPEN on its two tool rows as in release 1.2. The
+commits from c0d33e9 to 9f5253b touch the base only in its scan shift and
+reset benches, which took the derivative's modules under a define; those
+three checks pass again on run 32's layouts at 9c6b9d9. The base's `make
+signoff` was not run again on 9f5253b itself.
 
 ## Release 1.2
 
@@ -61,32 +104,34 @@ runs/, the pictures and the reasons in signoff/pending.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from run 27 (`make signoff` on a clean
-clone of 46d7c4e), and release 1.1's from run 21 (e00a17b), unless a
-row names another source.
+Every figure of release 1.3 comes from run 33 (`make signoff-s256` on a
+clean clone of 9f5253b), release 1.2's from run 27 (`make signoff` on a
+clean clone of 46d7c4e, repeated byte for byte by run 32 on c0d33e9), and
+release 1.1's from run 21 (e00a17b), unless a row names another source. The
+derivative's limits are the base's but for its power goals.
 
-| Target (block implementation specification) | Limit | Release 1.2 base | Release 1.2 respin | Release 1.1 base | From |
-|---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.000 ns for release 1.2 (1.111 ns before), no negative slack | bank +27.6 ps, top +42.2 ps, flat +31.4 ps | bank +28.5 ps, top +42.2 ps, flat +31.2 ps, with both changes live | bank +36.1, top +106.5, flat +36.1 ps at 1.111 ns | sign-off `slack`, `flat-timing` |
-| Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +12.5 ps, top +8.9 ps, flat +4.8 ps | bank +12.5 ps, top +8.9 ps, flat +4.9 ps | bank +9.8, top +7.3, flat +4.7 ps | sign-off `slack`, `flat-timing` |
-| Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW | bank 46.5 mW, block 379.3 mW at 1.0 GHz | bank 46.5 mW, block 379.4 mW | bank 45.5 mW, block 370.4 mW at 900 MHz | sign-off `power` (memory power from Liberty and stated figures: estimates) |
-| Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | bench `workload` |
-| Lookup latency when its bank is free | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | bench `idle_latency`, `hol_latency` |
-| Clock skew between a top register and a bank register on one path | 60 ps (spine budget); 45 ps on the router's extraction | 34.6 ps at SS, 41.0 ps at FF; 34.8 and 37.0 ps on the router's | 34.6 ps at SS, 40.9 ps at FF | 53.9 ps at SS, 35.9 ps at FF | `flat-timing`, `judge-layout` |
-| Respin reserve on the minimum tree at SS | at least 200 ps in the base | the tree's first level keeps +50.6 ps against the period less 200 ps | the rule live, timed against the whole cycle | the same bound at 1.111 ns | sign-off `slack`, `scripts/path_classes.tcl` |
-| Layers through M1 | the respin matches the base | | every layer below V1 the same at both levels | every layer below V1 the same | `respin-layers` |
-| Partition utilization, as the plan defines it | 54% | 54.1% (2,756 um2 of cells on 5,097 um2), 54% to the whole percent | the same | 53.6% | `check-targets` |
-| Channels between partitions | at most 10 um | 3.98 to 4.03 um | the same | the same | `check-targets` |
-| SLVT share of cells | at most 28% | 13.0% (bank 12.2%, top 20.1%) | 13.0% | 8.8% (bank 8.0%, top 16.6%) | `check-targets` |
-| Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.23%, every point within 16.2 um of each type | 2.18% of free spares, within 17.7 um | 2.25%, 16.5 um | `check-targets` |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.65%, top 1.10% (VDD) and 1.16% (VSS), together 1.75% and 1.81% | the same | together 1.71% and 1.76% | sign-off `ir`, `check-targets` |
-| Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift end to end | the same, with the new flop in bank chain 0 | the same | `scan-sim-bank`, `scan-sim-top` |
-| Four-state reset | no control output unknown after either reset | pass | pass | pass | `reset-x` |
-| Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% | pass | 100% / 100% | sign-off `coverage` |
-| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | bank 30/30, 20/20; top 28/30, 18/20 | bank 28/30, 20/20; top 28/30, 18/20 | sign-off `mutants` |
-| Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 13,896, top 8,873 after synthesis | the patched bank synthesizes to 13,875 | bank 13,549, top 8,804 | sign-off `size` |
-| Outline (locked goal) | bank 13,880 um2, die 146,500 um2 | bank 13,877 um2, die 146,488 um2 | the same | the same | sign-off `goals` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank SIGNOFF OPEN (28 passed, `frozen` tool row); top SIGNOFF OPEN (29 passed; `frozen` tool row, `levels`) | bank PASS (28), top PASS (30); release runs PASS | runs 21 and 27 |
+| Target (block implementation specification) | Limit | Release 1.3 derivative (256 sets) | Release 1.2 base | Release 1.2 respin | Release 1.1 base | From |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.000 ns for releases 1.2 and 1.3 (1.111 ns before), no negative slack | bank +18.5 ps, top +28.5 ps, flat +31.1 ps | bank +27.6 ps, top +42.2 ps, flat +31.4 ps | bank +28.5 ps, top +42.2 ps, flat +31.2 ps, with both changes live | bank +36.1, top +106.5, flat +36.1 ps at 1.111 ns | sign-off `slack`, `flat-timing` |
+| Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +11.0 ps, top +15.6 ps, flat +11.1 ps | bank +12.5 ps, top +8.9 ps, flat +4.8 ps | bank +12.5 ps, top +8.9 ps, flat +4.9 ps | bank +9.8, top +7.3, flat +4.7 ps | sign-off `slack`, `flat-timing` |
+| Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW; derivative 60.4 and 492.2 mW | bank 55.1 mW, block 448.9 mW at 1.0 GHz | bank 46.5 mW, block 379.3 mW at 1.0 GHz | bank 46.5 mW, block 379.4 mW | bank 45.5 mW, block 370.4 mW at 900 MHz | sign-off `power` (memory power from Liberty and stated figures: estimates) |
+| Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | 100.00% | bench `workload` |
+| Lookup latency when its bank is free | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench `idle_latency`, `hol_latency` |
+| Clock skew between a top register and a bank register on one path | 60 ps (spine budget); 45 ps on the router's extraction | 47.3 ps at SS, 38.2 ps at FF; 42.9 and 32.7 ps on the router's | 34.6 ps at SS, 41.0 ps at FF; 34.8 and 37.0 ps on the router's | 34.6 ps at SS, 40.9 ps at FF | 53.9 ps at SS, 35.9 ps at FF | `flat-timing`, `judge-layout` |
+| Respin reserve on the minimum tree at SS | at least 200 ps in the base | more than +100 ps on every path through the tree against the period less 200 ps | the tree's first level keeps +50.6 ps against the period less 200 ps | the rule live, timed against the whole cycle | the same bound at 1.111 ns | sign-off `slack`, `scripts/path_classes.tcl` |
+| Layers through M1 | the respin matches the base | no respin of the derivative | | every layer below V1 the same at both levels | every layer below V1 the same | `respin-layers` |
+| Partition utilization, as the plan defines it | 54% | 53.9% (2,867 um2 of cells on 5,314 um2), 54% to the whole percent | 54.1% (2,756 um2 of cells on 5,097 um2), 54% to the whole percent | the same | 53.6% | `check-targets` |
+| Channels between partitions | at most 10 um | 3.98 to 4.03 um | 3.98 to 4.03 um | the same | the same | `check-targets` |
+| SLVT share of cells | at most 28% | 17.2% (bank 16.4%, top 24.8%) | 13.0% (bank 12.2%, top 20.1%) | 13.0% | 8.8% (bank 8.0%, top 16.6%) | `check-targets` |
+| Spare cells | at least 2% of bank cell area, within 20 um of each type | 2.32%, every point within 16.4 um of each type | 2.23%, every point within 16.2 um of each type | 2.18% of free spares, within 17.7 um | 2.25%, 16.5 um | `check-targets` |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.15%, top 0.98% (VDD) and 0.93% (VSS), together 1.13% and 1.08% | bank 0.65%, top 1.10% (VDD) and 1.16% (VSS), together 1.75% and 1.81% | the same | together 1.71% and 1.76% | sign-off `ir`, `check-targets` |
+| Scan | two chains a bank, top chains linked, `reg_clk` chain | all 19 top chains and both bank chains shift end to end | all 19 top chains and both bank chains shift end to end | the same, with the new flop in bank chain 0 | the same | `scan-sim-bank`, `scan-sim-top` |
+| Four-state reset | no control output unknown after either reset | pass | pass | pass | pass | `reset-x` |
+| Coverage | 90% of lines and branches | bank 100% / 100%, top 100% / 100% | bank 100% / 100%, top 100% / 100% | pass | 100% / 100% | sign-off `coverage` |
+| Mutants | the sign-off command's bars | bank 28/30, 20/20; top 27/30, 18/20 | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | bank 30/30, 20/20; top 28/30, 18/20 | bank 28/30, 20/20; top 28/30, 18/20 | sign-off `mutants` |
+| Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 14,037, top 8,928 after synthesis | bank 13,896, top 8,873 after synthesis | the patched bank synthesizes to 13,875 | bank 13,549, top 8,804 | sign-off `size` |
+| Outline (locked goal) | bank 13,880 um2, die 146,500 um2 (base) | bank 20,581 um2, die 202,119 um2, frozen (no locked goal yet) | bank 13,877 um2, die 146,488 um2 | the same | the same | sign-off `goals` |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank SIGNOFF OPEN (28 passed, `frozen` tool row); top SIGNOFF OPEN (29 passed; `frozen` tool row, `levels`) | bank PASS (28), top PASS (30); release runs PASS | runs 21, 27, 32 and 33 |
 
 ### Speed grade by path class
 
@@ -155,6 +200,18 @@ which has spent that reserve, is timed against the whole cycle
 
 Closed:
 
+- Release 1.3, the derivative with 256 sets: both derivative levels SIGNOFF
+  PASS within one `make signoff-s256` (run 33), every project check passing,
+  and both release runs SIGNOFF PASS. The bank's outline follows from 54%
+  and is frozen at 108.432 x 189.810 um, the die at 899.748 x 224.640 um
+  (doc/plan.rst, "Outline freeze"). The top's tree takes the clock-pin
+  offset that the bank's own figures give (20.5 ps; doc/plan.rst, "Clock and
+  boundary skew").
+- The released revisions rebuild byte for byte from the parameterized RTL
+  (run 32), and still sign off.
+- The review of the derivative's plan (doc/design_review.rst, 10.1 to
+  10.7), each finding with its fix and the test or run that covers it, and
+  open item 8.4 brought up to release 1.2's figures.
 - Release 1.2 at 1.0 GHz: both base levels SIGNOFF PASS within one `make
   signoff` (run 27), with every project check passing, and both release
   runs SIGNOFF PASS (29 and 31 checks). Release 1.1 at 1.111 ns timed at 1.000 ns (run 22)
@@ -185,6 +242,17 @@ Closed:
 
 Open:
 
+- The derivative has no outline goal in its locked limits yet; its frozen
+  outline (20,581 um2 a bank, 202,119 um2 the die) waits for the lock's
+  next change. It has no respin.
+- The derivative's boundary skew at sign-off, 47.3 ps at SS, is the
+  thinnest of its figures against the 60 ps budget (42.9 ps on the router's
+  extraction against the judgement's 45 ps). The offset derived from the
+  bank gives 21.8 ps on release 1.2's bank, where 30 ps closed it: the rest
+  is the top tree's own balance error, which the derivation leaves out.
+- The derivative's bank release run, like the base's, meets its control
+  mutant bar exactly (14 of 20 by the locked bench alone); its own runs
+  catch 20 of 20 with the bank bench.
 - The respin is not signed off. Both levels end SIGNOFF OPEN on the frozen
   tables' two items, which stay faults of the sign-off command
   (signoff/pending; tried again with version 1.6d in run 27, unchanged):
@@ -219,10 +287,8 @@ unit bench, the sign-off command's function checks (lock, design, bench,
 coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
-sign-off of both levels. It keeps to six threads and runs two steps at a
-time: the top's function checks, the longest step, start first with four
-threads, and every other step has two (`TEST_TOP_JOBS`, `TEST_THREADS`).
-From a clean clone with HOME set to a missing folder it took 12 minutes at commit c31c8be. `.ci/run` installs what it needs and calls it. The bank's unit
+sign-off of both levels. Every other step has two threads (`TEST_TOP_JOBS`, `TEST_THREADS`).
+It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 12 minutes at commit c31c8be, before the derivative's steps were added. `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
@@ -246,6 +312,22 @@ thread settings: run 27 (release 1.2) took 1 h 21 min on 15 cores with
 PLACE_THREADS=8 SIGNOFF_JOBS=6`, took 3 h 21 min. The layouts depend on
 `PLACE_THREADS`, which the runs of record keep at 8.
 
+The derivative: `make SETS=256 TARGET` runs any stage or check on
+`pct_bank_s256` and `euphrates_pct_s256`, in build folders of their own, and
+`make signoff-s256` (outside CI) rebuilds both derivative levels to GDS,
+writes the derived bench (`make tb-s256`), stops on a layout that misses the
+margins of `judge-layout`, writes the views and runs the sign-off command
+on both levels and the project's own checks, into
+`build/signoff/summary_s256.txt`; `make release-s256` then runs the release
+runs of both. Run 33 took 42 min 49 s for `make signoff-s256
+SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8 SIGNOFF_JOBS=8` and
+33 min 29 s for `make release-s256` with the same settings, on 15 cores
+with nothing else beside it. Run 32's `make signoff` of the released
+revisions took 1 h 36 min with the same settings, beside a six-thread run of
+the derivative's function checks. The derivative's sign-off configurations
+read its bench from `build/tb_s256`, so its checks run with the default
+`BUILD`.
+
 The respin: `make respin` applies the patches in `eco/` to a copy of the tree
 in `build/respin/src`, synthesizes the patched bank, maps the respin's logic
 onto the spare cells' masters, runs the ECO on the base's routed bank
@@ -257,7 +339,10 @@ GDS layer by layer. The release runs of the base are `signoff run
 signoff/pct_bank.toml --release` and `signoff run signoff/euphrates_pct.toml
 --release`, after `make signoff`.
 
-Hand-off views: `make views` writes the base's set to `build/views/base/`:
+Hand-off views: `make SETS=256 views pin-order` writes the derivative's set to
+`build/views/s256/`, and its pin orders are committed as
+doc/euphrates_pct_s256_pin_order.csv (held equal to the rebuilt one by its
+top's sign-off) and doc/pct_bank_s256_pin_order.csv. `make views` writes the base's set to `build/views/base/`:
 the top's GDS with the banks merged, LEF abstracts of the top and the bank,
 Liberty models of both at SS, TT and FF, both final netlists, SPEF of each
 corner and the SDC of each mode, and the pin order. The respin's set is
