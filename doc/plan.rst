@@ -1480,3 +1480,44 @@ outline is frozen there, in the floorplan scripts and here:
 The die is 4.0:1. The bank's floorplan still works out the rows its netlist
 needs at 54% and stops when they exceed 703, and the top's stops on a bank
 abstract of another size.
+
+Measured against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off derivative (run 33) against the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Run 33
+   * - merge from the memories to the row register, SS (estimate: typical-only memory views)
+     - 40 to 60 ps of release 1.2's 99.9 ps left
+     - +137.6 ps
+   * - merge from the write register's side (row and tag registers)
+     - not estimated
+     - +63.0 ps, against +101.1 ps in release 1.2
+   * - issue logic to the memories' address pins
+     - about +40 ps
+     - +139.4 ps
+   * - bank outline at 54%
+     - about 188 um, 696 rows
+     - 189.810 um, 703 rows, 53.9%
+   * - power of a bank and of the block, TT
+     - about 55 and 447 mW
+     - 55.11 and 448.88 mW
+   * - static IR drop, bank and top
+     - about 0.55% and 1.0%
+     - 0.15% and 0.98% (VDD)
+   * - boundary skew, SS and FF
+     - within 60 ps, 45 ps on the router's extraction
+     - 47.3 and 38.2 ps; 42.9 and 32.7 ps on the router's
+
+The merge from the memories came out faster than the base's, because the
+flipped row memories bring all read data to mid-height, next to the tag
+memories' read data, so the select logic sits in one place. The bank's drop
+is far below the estimate because the base's worst point was its small tag
+memory, which the derivative does not have. The address path's estimate
+counted the whole 165 um span for every pin. Where the layout saves that was
+not traced, since the class keeps far more than the bank's worst slack.
