@@ -745,8 +745,9 @@ top's tree and boundary skew with taller banks, and the pins at release
        candidate addresses, known a cycle ahead, are registered and
        selected beside each macro group's pins, so that only the late
        choice travels.
-     - ``scripts/path_classes.tcl`` on the derivative's layouts (runs 28
-       and 29)
+     - ``scripts/path_classes.tcl`` on the derivative's layouts (run 28 on
+       the router's extraction, run 33 at sign-off: addresses +139.4 ps,
+       scorers +42.5 ps)
    * - 10.2
      - An 11-bit fold in 11-bit chunks moves 7 of 8 destinations to
        another bank than the base's (0x00000600 and 0x00300000 go to banks
@@ -784,6 +785,8 @@ top's tree and boundary skew with taller banks, and the pins at release
        strip exceed the 45 ps of the judgement, its boundary leaves get a
        target of their own in the top's tree.
      - ``make judge-layout`` and ``make flat-timing`` on the derivative
+       (run 33: 47.3 ps at SS and 38.2 ps at FF at sign-off, 42.9 and
+       32.7 ps on the router's extraction; no strip target was needed)
    * - 10.5
      - The memory power of 7.5 and 2.1 mW is not in the specification,
        which states only the base's memories.
@@ -801,7 +804,8 @@ top's tree and boundary skew with taller banks, and the pins at release
        ``tag[k]`` the place of the base's ``tag[k+2]``. The derivative's
        pin order file lists its pins; the renames are in
        doc/integration.rst.
-     - the derivative's floorplan, which stops on a pin not in its order
+     - the derivative's floorplan, which stops on a pin not in its order;
+       doc/pct_bank_s256_pin_order.csv written from run 33's layout
    * - 10.7
      - On the 25 um grid a 188 um bank takes about 33 spare clusters
        against 21, which may need more than the 2.5% that the height
@@ -812,7 +816,8 @@ top's tree and boundary skew with taller banks, and the pins at release
        bank's utilization is read before routing. The paths between the
        strips are read on the first placed derivative top.
      - ``make check-targets`` and ``scripts/path_classes.tcl`` on the
-       derivative
+       derivative (run 33: spares 2.32% within 16.4 um, utilization 53.9%
+       after the allowance of run 28; the top's dispatch +83.7 ps)
 
 The reviewer found no fault in these cases: the merge loop (the farthest
 inputs 38.8 um from their select, about 84 um of added wire, 20 to 30 ps of

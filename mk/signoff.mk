@@ -91,3 +91,9 @@ release:
 # The derivative from its own folders: make signoff-s256, then make release-s256
 signoff-s256 release-s256:
 	$(MAKE) SETS=256 $(@:-s256=)
+
+# Release 1.3 from a clean clone: the derivative's whole sign-off, then its release runs
+.PHONY: signoff-release-s256
+signoff-release-s256:
+	$(MAKE) signoff-s256
+	$(MAKE) release-s256

@@ -314,7 +314,7 @@ PLACE_THREADS=8 SIGNOFF_JOBS=6`, took 3 h 21 min. The layouts depend on
 
 The derivative: `make SETS=256 TARGET` runs any stage or check on
 `pct_bank_s256` and `euphrates_pct_s256`, in build folders of their own, and
-`make signoff-s256` (outside CI) rebuilds both derivative levels to GDS,
+`make signoff-s256` (outside CI; `make signoff-release-s256` runs it and then the release runs) rebuilds both derivative levels to GDS,
 writes the derived bench (`make tb-s256`), stops on a layout that misses the
 margins of `judge-layout`, writes the views and runs the sign-off command
 on both levels and the project's own checks, into
@@ -367,7 +367,7 @@ link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | RTL: `top/`, `bank/`, `common/` wrappers, own `macros/` models |
+| rtl/ | RTL: `top/`, `bank/` (with the bodies that both revisions include), `common/` wrappers, own `macros/` models, and the derivative's own modules and memory wrappers in `bank_s256/` and `top_s256/` |
 | tb/, tests/ | top-level bench, bank unit bench, scan shift and reset benches, model tests, test inputs (`tests/cases/`) |
 | model/ | Python reference model (both revisions) and trace replay |
 | formal/ | Murphi protocol models |
