@@ -62,8 +62,11 @@ revisions byte for byte: `pct_bank` and `euphrates_pct` SIGNOFF PASS (29 and
 31 checks), the respin OPEN on its two tool rows as in release 1.2. The
 commits from c0d33e9 to 9f5253b touch the base only in its scan shift and
 reset benches, which took the derivative's modules under a define; those
-three checks pass again on run 32's layouts at 9c6b9d9. The base's `make
-signoff` was not run again on 9f5253b itself.
+three checks pass again on run 32's layouts at 9c6b9d9. On commit 5906b44
+(the documents of release 1.3 and one make target later than 9f5253b) the
+sign-off command ran again on run 32's layouts of the base (run 35):
+`pct_bank` and `euphrates_pct` SIGNOFF PASS (29 and 31 checks). The base's
+whole `make signoff` was not run again after c0d33e9.
 
 ## Release 1.2
 
@@ -238,7 +241,7 @@ Closed:
 - The interface specification of both revisions (doc/interface.rst), the
   plan (doc/plan.rst), the integration notes (doc/integration.rst) and the
   review table (doc/design_review.rst).
-- CI: `.ci/run` passed in 12 min at commit c31c8be on a clean clone with HOME set to a missing folder (exit 0).
+- CI: `.ci/run` passed in 15 min at commit 57f7c93 on a clean clone with HOME set to a missing folder (exit 0), with the derivative's function checks, bench runs and bank bench in it.
 
 Open:
 
@@ -288,7 +291,7 @@ coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. Every other step has two threads (`TEST_TOP_JOBS`, `TEST_THREADS`).
-It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 12 minutes at commit c31c8be, before the derivative's steps were added. `.ci/run` installs what it needs and calls it. The bank's unit
+It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 15 minutes at commit 57f7c93 (exit 0), its last ten minutes beside an eight-thread sign-off run; before the derivative's steps were added it took 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
