@@ -241,7 +241,7 @@ Closed:
 - The interface specification of both revisions (doc/interface.rst), the
   plan (doc/plan.rst), the integration notes (doc/integration.rst) and the
   review table (doc/design_review.rst).
-- CI: `.ci/run` passed in 15 min at commit 57f7c93 on a clean clone with HOME set to a missing folder (exit 0), with the derivative's function checks, bench runs and bank bench in it.
+- CI: `.ci/run` passed in 14 min 43 s at commit 60f5e57 (the landed tree but for this README's CI lines) on a clean clone with HOME set to a missing folder (exit 0), with the derivative's function checks, bench runs and bank bench in it.
 
 Open:
 
@@ -291,7 +291,7 @@ coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. Every other step has two threads (`TEST_TOP_JOBS`, `TEST_THREADS`).
-It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 15 minutes at commit 57f7c93 (exit 0), its last ten minutes beside an eight-thread sign-off run; before the derivative's steps were added it took 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
+It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 14 min 43 s at commit 60f5e57 (exit 0, nothing else running); before the derivative's steps were added it took 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
