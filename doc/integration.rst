@@ -87,10 +87,12 @@ The two resets are independent, and each can be used alone.
   reset values. Software must write the weights and the flowlet gap again
   after a core reset.
 * ``reg_rst_n`` alone resets the register port front end and the core side
-  of its handshake. ``reg_ack`` stays low while it is low. An access under
-  way is carried out at most once and gets no ``reg_ack``, and a status read
-  cut off after its bank captured the word loses the events in it. Traffic on
-  the acknowledgment, lookup and response ports goes on undisturbed.
+  of its handshake. ``reg_ack`` is low from the first ``reg_clk`` edge after
+  ``reg_rst_n`` falls, and a ``reg_ack`` already high then completes its
+  access. An access under way is carried out at most once and gets no
+  ``reg_ack``, and a status read cut off after its bank captured the word
+  loses the events in it. Traffic on the acknowledgment, lookup and response
+  ports goes on undisturbed.
 
 ``rst_n`` must be the NIC's core reset, because the block's time base counts
 ``clk`` cycles from its release and the echoed send times in the

@@ -48,6 +48,11 @@ called the *release edge* of ``rst_n`` when it is the second rising edge of
 ``clk`` at which ``rst_n`` is sampled high. The same holds for ``reg_rst_n``
 and ``reg_clk``.
 
+``reg_clk`` may be stopped while ``reg_rst_n`` is held low, and the core then
+works on the reset values of the configuration registers. Note that
+``reg_ack`` and ``reg_rdata`` take their reset at a ``reg_clk`` edge, so they
+are undefined until ``reg_clk`` has run.
+
 Acknowledgment port (north edge)
 --------------------------------
 
@@ -162,7 +167,7 @@ Register port (west edge)
      - the access is complete (one ``reg_clk`` cycle)
    * - ``reg_rdata[31:0]``
      - out
-     - read data, valid while ``reg_ack`` is high, 0 otherwise
+     - read data, valid while the ``reg_ack`` of a read is high, 0 otherwise
 
 An access starts when the port is idle and samples ``reg_req`` high. The
 requester keeps ``reg_req`` high and ``reg_write``, ``reg_addr`` and
@@ -170,8 +175,11 @@ requester keeps ``reg_req`` high and ``reg_write``, ``reg_addr`` and
 ``reg_req`` low for at least one cycle before it starts the next access. A
 ``reg_req`` that is still high in the cycle after ``reg_ack`` is taken as a
 new access once it has been low, never before, so an access can not be
-repeated by accident. ``reg_ack`` stays low while the core domain is in reset
-or clearing, so an access waits for it.
+repeated by accident. An access that the core domain has not yet carried out
+waits while the core domain is in reset or clearing. Outside a core reset an
+access gets its ``reg_ack`` within 8 ``reg_clk`` cycles of the edge that
+samples ``reg_req`` high, also when it starts right behind another (doc/plan.rst,
+"Register port").
 
 .. list-table:: Register map
    :header-rows: 1
@@ -391,7 +399,7 @@ acknowledgment first. So a lookup sees every acknowledgment to its bank
 accepted at or before its own accepting edge, and none accepted later, and
 the same holds for the replacement state and the flowlet table. A sequential
 model that applies the accepted operations in this order predicts every
-response and status bit.
+response and the status bits that each operation sets.
 
 Responses to lookups in different banks leave in the order given under
 `Throughput and latency`_. Responses from one bank leave in the order of
@@ -413,14 +421,18 @@ A read of ``BANK_STATUS[k]`` returns every event of bank k that was decided
 before the word was captured and was not returned by an earlier read. When
 every accepted lookup has been answered and nothing has been accepted for 32
 cycles before ``reg_req`` rises, the read returns every event not returned
-before. Events of operations accepted after the read's ``reg_ack`` are never
-among them.
+before. Events of operations accepted after the read's ``reg_ack`` pulse has
+ended are never among them. An acknowledgment's events are decided four cycles
+earlier in its slot than a lookup's, so a read can return the events of an
+acknowledgment without those of the lookup of its bank accepted just before
+it. The next read returns them.
 
 Throughput and latency
 ----------------------
 
 The block accepts one acknowledgment and one lookup per cycle when their
-destinations spread over the banks and ``rsp_ready`` is held high. A bank
+destinations spread over the banks (each bank once in every eight requests of
+each stream) and ``rsp_ready`` is held high. A bank
 takes one operation every second cycle. Acknowledgments need no response
 credits: while ``rsp_ready`` is low, a bank whose lookups have spent its
 credits still takes acknowledgments at that rate, as long as none of its
@@ -442,16 +454,22 @@ to find its bank free when every earlier lookup of its bank has been taken
 by the output stage (its response is on ``rsp_data``, waits behind it there,
 or has been answered), no earlier lookup is still waiting at the top for a
 queue entry in its bank, and its bank holds no earlier acknowledgment,
-waiting or under way, when it arrives there. Its latency is at most 16
+waiting or under way, when it arrives there (an acknowledgment accepted while
+its bank has no other work is no longer under way for a lookup accepted 5 or
+more cycles after it, nor in one of the bank's two slot phases for one
+accepted 4 cycles after it). Its latency is at most 16
 cycles, whatever the lookups and responses of other banks are doing, as long
 as ``rsp_ready`` is high.
 
 To keep that bound, the output stage holds the response on ``rsp_data`` and
 at most one response picked to follow it. In each cycle in which it has
-room, the egress picks one of the responses that have reached it: first one
-that has waited 64 cycles in its egress queue, counted from the cycle it was
-stored there (a response taken on arrival never waits), else the oldest
-response whose lookup found its bank free, else the oldest response. Oldest
+room, the egress picks one of the responses that have reached it: first the
+oldest of the responses that have waited 64 cycles in its egress queue,
+counted from the cycle it was stored there (a response taken on arrival never
+waits), else the oldest response whose lookup found its bank free, else the
+oldest response. The response of a lookup that found its bank free is stored
+in its egress queue 10 or 11 cycles after the lookup's accepting edge, and 2
+cycles later when a scrub takes the lookup's slot. Oldest
 means the earliest accepted lookup. While ``rsp_ready`` is low at most two
 responses are picked, and once it is high the rest follow one a cycle in
 this order, so no response waits for ever. To keep a response that has
@@ -476,7 +494,11 @@ high, and is handled like any later one. ``rst_n`` must stay low for at
 least one ``clk`` edge.
 
 ``reg_rst_n`` resets the register port front end and the core side of its
-handshake. ``reg_ack`` is low while it is low. An access that was under way
+handshake. ``reg_ack`` is low from the first ``reg_clk`` edge after
+``reg_rst_n`` falls, and a ``reg_ack`` already high then completes its access.
+The requester drives ``reg_req`` low while ``reg_rst_n`` is low, and a
+``reg_req`` that is high when it is released is taken as a new access only
+after it has been low. An access that was under way
 is either carried out in the core domain or dropped, but it is never
 carried out twice and it gets no ``reg_ack``. A status read cut off this way
 after the bank captured its word loses the events in that word. An access

@@ -333,10 +333,10 @@ Egress
 Each bank sends responses to its own queue of six entries in the egress, on
 credit. A bank
 issues a lookup only when it holds a response credit, so a stalled response
-never blocks its pipeline. The egress serves, in this order: a response that
-has waited 64 cycles; the oldest response whose lookup found its bank free;
-the oldest response. An empty queue is bypassed. From the time a response
-has waited 48 cycles, ``lkp_ready`` is low. The 16 cycles left before it
+never blocks its pipeline. The egress serves, in this order: the oldest of
+the responses that have waited 64 cycles; the oldest response whose lookup
+found its bank free; the oldest response. An empty queue is bypassed. From
+the time a response has waited 48 cycles, ``lkp_ready`` is low. The 16 cycles left before it
 turns overdue let the lookups in flight, at most one accepted per cycle and
 about 12 cycles from the port to the egress, leave first, so an overdue
 response never takes the output from a lookup that found its bank free. With
@@ -359,6 +359,24 @@ the die in one cycle. A status read sends ``stat_read`` to its bank and
 returns when ``stat_valid`` has come back. The core side of the handshake is
 reset by ``reg_rst_n`` brought into ``clk``, not by ``rst_n``, and carries
 out an access only while the core is out of reset and cleared.
+
+A status read is the longest access. Counted in ``reg_clk`` edges from the
+edge that samples ``reg_req`` high, the front end takes the access at edge 1
+and raises the request at edge 2. The request synchronizer takes 2 ``clk``
+edges, or 3 when its first flop samples the change late, and the core side
+then needs 7 ``clk`` cycles: the start, the strobe, the bank's input
+register, the capture, the top's status register, the result and ``done``.
+So ``done`` rises at most 10 ``clk`` cycles after edge 2, 11.1 ns at 900 MHz,
+which is before edge 5. The ``done`` synchronizer takes 2 more edges, or 3,
+and ``reg_ack`` rises at the edge after that, at edge 8 at most. The
+interface therefore gives 8 ``reg_clk`` cycles, which hold at 1.0 GHz as
+well.
+
+An access right behind another waits for nothing more. Its requester samples
+``reg_req`` high no earlier than 3 edges after the previous ``reg_ack`` rose.
+By then the core side has seen the request fall (4 ``clk`` cycles at most),
+and ``busy`` and ``done`` are low again on the front end's side one edge
+before the new access looks at them.
 
 Time base
 ~~~~~~~~~
