@@ -92,7 +92,7 @@ set_output_delay {*}$register_port -max [dict get $budget reg_scan] [get_ports {
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[18]}]
 # scan_en moves only with the clocks at the tester's pace, so the flow times its tree from
 # the clock edge. Its paths get a second cycle there, because each bank's own scan_en tree
-# takes most of one, and a shift cycle is nine times as long.
+# takes most of one, and a shift cycle is ten times as long.
 if {$mode eq "flow"} {
     set_input_delay {*}$core 0 [get_ports scan_en]
     set_multicycle_path 2 -setup -from [get_ports scan_en]

@@ -53,10 +53,10 @@ foreach memory {fakeram7_64x256 fakeram7_64x28 fakeram_256x64} {
 # Boundary budget
 # A request leaves the top's dispatch register and crosses up to 440 um of spine to the
 # bank's input register in one cycle, and responses come back the same way. Of the 970 ps
-# left after uncertainty, 60 ps are kept for skew between the two clock trees. The top gets
-# 700 ps, of which the longest routed hop spends about 655 ps (clock to output and the
-# strip's buffers), and the bank 270 ps for its input buffer, any hold buffer and its pin
-# register (doc/plan.rst, "Speed grade").
+# left after uncertainty the top gets 700 ps, which hold its hop and the skew between the
+# two clock trees together (the longest routed hop spends about 655 ps and leaves 45 ps for
+# skew), and the bank 270 ps for its input buffer, any hold buffer and its pin register
+# (doc/plan.rst, "Budgets at 1.000 ns").
 # Shift mode gives every port a fifth of the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -957,7 +957,7 @@ Open items
   whose lookup bus gate fed both strips and whose tree was balanced on
   estimates that extraction did not bear out (doc/plan.rst, "Clock").
   Release 1.2 (run 27) measures 34.6 ps at SS and 41.0 ps at FF, so 25.4 ps
-  and 19.0 ps of the 60 ps budget remain.
+  and 19.0 ps of the 60 ps limit remain.
 * 1.6 and 3.14, the respin's provisions, are settled by 6.1 to 6.5.
 * 3.10, four scorers. The bank's unit bench and synthesis now run at
   ``SCORERS`` = 4 (run 13), but layout and the top-level bench do not. The

@@ -560,13 +560,9 @@ Spine timing
 ~~~~~~~~~~~~
 
 A request or response crosses at most half the die, about 445 um, in one
-cycle from a register in the strip to a register inside the bank. Of the
-1,111 ps cycle, 30 ps are setup uncertainty. The wire takes about 360 ps at SS
-(95 ps clock to output, four 110 um buffered stages of about 62 ps, and 5%
-derate), and the two clock trees may differ by about 60 ps. The top therefore
-gets 780 ps of each bank port's cycle and the bank 300 ps, of which its pin
-register needs about 100 ps. The bank's port budgets in
-constraints/pct_bank.sdc are these figures.
+cycle from a register in the strip to a register inside the bank. The
+budget of that cycle is derived at 1.000 ns in `Budgets at 1.000 ns`_, and
+the bank's port budgets in constraints/pct_bank.sdc are its figures.
 
 Power
 ~~~~~
@@ -608,8 +604,9 @@ In the routed layout the top's tree reaches the bank clock pins at 225 to
 237 ps and the top's registers at 361 ps on average at SS, while the bank's
 own tree adds 100 to 130 ps behind its pin. Across every path between a top
 register and a bank register the two arrivals differ by at most 31 ps at SS
-and 32 ps at FF, inside the 60 ps that the spine budget allows
-(``make flat-timing`` on the layouts of runs 10 and 12).
+and 32 ps at FF, inside the 60 ps limit of the project's own skew check
+(``make flat-timing`` on the layouts of runs 10 and 12, see `Budgets at
+1.000 ns`_).
 With the bank's clocks gated (release 1.1) the first layouts put the worst
 pair on one path 66.4 ps apart at SS, over the budget (run 20). Two causes
 were read from the layouts, neither of them the bank's gating:
@@ -706,8 +703,8 @@ Scrubs pass their kept path through the tree's current-path registers, so the
 tree and the lanes are enabled for scrubs as well as lookups. The bank's
 boundary registers (port registers, credits, response registers, status),
 the issue and slot control and the tie-rule switch stay on the free clock.
-The boundary registers then keep the 60 ps boundary budget of the spine
-without counting a gate's delay, and the tie-rule switch loads in the first
+The boundary registers then stay within the 60 ps skew limit without counting
+a gate's delay, and the tie-rule switch loads in the first
 cycle after reset, before any lookup reaches the tree.
 
 The memory gates rest on the macro model. In the cycle before an edge the
@@ -881,7 +878,10 @@ buffer that repair puts in front of it. The other 700 ps hold the top's hop
 and the skew between the two clock trees together, so the skew is not a
 reserve of its own: a hop that takes 655 ps leaves 45 ps for skew. Flat
 timing with both real trees is the check that binds (doc/design_review.rst,
-10.3).
+10.3). Beside it, ``make flat-timing`` holds the clock skew between any two
+registers that a path joins across the bank boundary to 60 ps at SS and FF.
+That limit is the project's own secondary check of skew, not a share of the
+cycle.
 
 The first estimate of the hop (360 ps on M7 with BUFx8 every 110 um) does
 not describe the routed spine. The strips run horizontally, so the spine
@@ -942,7 +942,7 @@ The flow therefore closes setup with 15 ps at the top and 5 ps in the bank
 and hold with 10 ps at the top and 5 ps in the bank (the ECO margins). Before
 sign-off, ``make judge-layout`` times both routed levels flat on the router's
 extraction and holds them to 15 ps of setup, 2 ps of hold and 45 ps of
-boundary skew, which keeps 15 ps of the 60 ps budget for the difference;
+boundary skew, which keeps 15 ps of the 60 ps skew limit for the difference;
 ``make signoff`` stops on a layout that misses it.
 
 Power and IR drop at 1.0 GHz
@@ -1458,7 +1458,7 @@ run 24 the top's boundary registers came 34 ps after the bank registers
 they talk to, against the 22 ps that the bank's figures account for. The
 base keeps its released 30 ps. The derivative takes its derived 20.5 ps,
 and its boundary skew is judged on the routed layouts at SS and FF. The boundary
-skew budget stays 60 ps at both corners, held to 45 ps by
+skew limit stays 60 ps at both corners, held to 45 ps by
 ``make judge-layout`` on the router's extraction.
 
 Respin provisions

@@ -474,8 +474,9 @@ path, and the top's constraints apply, so a path from a spine register into a
 bank is timed with both clock trees as built. A session fails on negative
 setup or hold slack, on a loaded driver without parasitics, and on a clock
 skew above 60 ps between two registers that a path joins across the bank
-boundary, which is the allowance of the spine budget in the plan. The four
-sessions take about a minute.
+boundary. The slacks are the check that binds, and the skew limit is the
+project's own secondary check (doc/plan.rst, "Budgets at 1.000 ns"). The
+four sessions take about a minute.
 
 ``make check-targets`` holds the routed layouts, both sign-off reports, the
 flat timing summary and the testbench's logs to the remaining targets.

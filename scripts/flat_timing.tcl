@@ -6,10 +6,10 @@ set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
 set figures $::env(FLAT_FIGURES)
 
-# The spine budget of the plan (Floorplan, Spine timing) keeps about 60 ps of each bank
-# port's cycle for the difference between the top's clock tree and the bank's. On the router's
-# own extraction a layout is held to less, and to slack margins, for what sign-off's
-# extraction reads otherwise (doc/plan.rst, "Correlation").
+# The 60 ps limit on the skew between the top's clock tree and the bank's is the project's
+# own secondary check. The slacks with both trees are the check that binds (doc/plan.rst,
+# "Budgets at 1.000 ns"). On the router's own extraction a layout is held to less, and to
+# slack margins, for what sign-off's extraction reads otherwise (doc/plan.rst, "Correlation").
 set boundary_skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 0.060}]
 set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0.0}]

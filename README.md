@@ -51,8 +51,10 @@ Run 36 (base) and run 37 (derivative) rebuilt everything on clean clones,
 the released layouts first, and ran every check of the four levels
 (runs/README.rst). The layouts were built at f1edfbc, the banks' sign-off
 runs ran at 0416fff and the tops' at 09608e2; those commits changed only make
-steps and the tops' bench lists, and the commits after 09608e2 add records
-and documents:
+steps and the tops' bench lists. The commits after 09608e2 add records and
+documents. The commits after 95bedc1 also reword comments in the constraints
+and in the flat timing script, with no command or value changed, so a rebuild's
+hand-off SDC differs from the released one in those comments alone:
 
 - The released banks and tops came out byte for byte as runs 32 and 33
   built them (DEF, GDS, netlists, views).
@@ -166,9 +168,9 @@ derivative's limits are the base's but for its power goals.
 | Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.000 ns for releases 1.2 and 1.3 (1.111 ns before), no negative slack | bank +18.5 ps, top +28.5 ps, flat +31.1 ps | bank +27.6 ps, top +42.2 ps, flat +31.4 ps | bank +28.5 ps, top +42.2 ps, flat +31.2 ps, with both changes live | bank +36.1, top +106.5, flat +36.1 ps at 1.111 ns | sign-off `slack`, `flat-timing` |
 | Hold at FF, 8 ps uncertainty, clock-gating checks included | no negative slack | bank +11.0 ps, top +15.6 ps, flat +11.1 ps | bank +12.5 ps, top +8.9 ps, flat +4.8 ps | bank +12.5 ps, top +8.9 ps, flat +4.9 ps | bank +9.8, top +7.3, flat +4.7 ps | sign-off `slack`, `flat-timing` |
 | Power at TT on the sustained workload (locked goal) | bank 52.0 mW, block 425.0 mW; derivative 60.4 and 492.2 mW | bank 55.1 mW, block 448.9 mW at 1.0 GHz | bank 46.5 mW, block 379.3 mW at 1.0 GHz | bank 46.5 mW, block 379.4 mW | bank 45.5 mW, block 370.4 mW at 900 MHz | sign-off `power` (memory power from Liberty and stated figures: estimates) |
-| Sustained throughput, uniform hashes, `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | 100.00% | bench `workload` |
+| Sustained throughput, destinations spread over the banks (each bank once in every eight requests of each stream), `rsp_ready` high | one acknowledgment and one lookup per cycle | 100.00% | 100.00% | 100.00% | 100.00% | bench `workload` |
 | Lookup latency when its bank is free | at most 16 cycles | 13 cycles | 13 cycles | 13 cycles | 13 cycles | bench `idle_latency`, `hol_latency` |
-| Clock skew between a top register and a bank register on one path | 60 ps (spine budget); 45 ps on the router's extraction | 47.3 ps at SS, 38.2 ps at FF; 42.9 and 32.7 ps on the router's | 34.6 ps at SS, 41.0 ps at FF; 34.8 and 37.0 ps on the router's | 34.6 ps at SS, 40.9 ps at FF | 53.9 ps at SS, 35.9 ps at FF | `flat-timing`, `judge-layout` |
+| Clock skew between a top register and a bank register on one path | 60 ps (the project's own skew check; flat timing binds); 45 ps on the router's extraction | 47.3 ps at SS, 38.2 ps at FF; 42.9 and 32.7 ps on the router's | 34.6 ps at SS, 41.0 ps at FF; 34.8 and 37.0 ps on the router's | 34.6 ps at SS, 40.9 ps at FF | 53.9 ps at SS, 35.9 ps at FF | `flat-timing`, `judge-layout` |
 | Respin reserve on the minimum tree at SS | at least 200 ps in the base | more than +100 ps on every path through the tree against the period less 200 ps | the tree's first level keeps +50.6 ps against the period less 200 ps | the rule live, timed against the whole cycle | the same bound at 1.111 ns | sign-off `slack`, `scripts/path_classes.tcl` |
 | Layers through M1 | the respin matches the base | no respin of the derivative | | every layer below V1 the same at both levels | every layer below V1 the same | `respin-layers` |
 | Partition utilization, as the plan defines it | 54% | 53.9% (2,867 um2 of cells on 5,314 um2), 54% to the whole percent | 54.1% (2,756 um2 of cells on 5,097 um2), 54% to the whole percent | the same | 53.6% | `check-targets` |
@@ -195,8 +197,8 @@ tops at 09608e2). Every limit is the patched level's.
 | Core clock at SS, 5% OCV, 30 ps setup uncertainty | 1.000 ns, no negative slack | bank +27.5 ps, top +42.2 ps, flat +30.7 ps; the rule's endpoint +99.6 ps | bank +19.7 ps, top +27.3 ps, flat +25.3 ps; the rule's endpoint +58.2 ps | sign-off `slack`, `flat-timing` |
 | Hold at FF | no negative slack | bank +12.5 ps, top +8.9 ps, flat +5.0 ps; the rule's endpoint +85.4 ps | bank +11.2 ps, top +15.6 ps, flat +11.3 ps; the rule's endpoint +81.1 ps | sign-off `slack`, `flat-timing` |
 | Power at TT (locked goal) | bank 52.0 mW, block 425.0 mW; derivative 60.4 and 492.2 mW | bank 46.48 mW, block 379.37 mW | bank 55.12 mW, block 448.93 mW | sign-off `power` (estimates, as for the release) |
-| Throughput and free-bank latency | one of each per cycle; 16 cycles | 100.00%; 13 cycles | 100.00%; 13 cycles | bench `workload`, `idle_latency`, `hol_latency` |
-| Boundary skew | 60 ps; 45 ps on the router's extraction | 34.4 ps at SS, 40.9 ps at FF | 47.3 ps at SS, 38.2 ps at FF | `flat-timing`, `judge-layout` |
+| Throughput with destinations spread over the banks (each bank once in every eight requests of each stream), and free-bank latency | one of each per cycle; 16 cycles | 100.00%; 13 cycles | 100.00%; 13 cycles | bench `workload`, `idle_latency`, `hol_latency` |
+| Boundary skew | 60 ps (the project's own skew check; flat timing binds); 45 ps on the router's extraction | 34.4 ps at SS, 40.9 ps at FF | 47.3 ps at SS, 38.2 ps at FF | `flat-timing`, `judge-layout` |
 | Respin reserve on the minimum tree | at least 200 ps | +50.6 ps against the period less 200 ps, as released | more than +100 ps against it, as released | `scripts/path_classes.tcl` |
 | Utilization, channels, SLVT share | 54%; 10 um; 28% | 54.2%; 3.98 to 4.03 um; 13.0% (bank 12.3%) | 54.1%; 3.98 to 4.03 um; 17.3% (bank 16.4%) | `check-targets` |
 | Spare cells, unused by the ECO | at least 2%, within 20 um; as released | 2.23% within 16.2 um, as released | 2.32% within 16.4 um, as released | `check-targets` |
@@ -349,7 +351,7 @@ Open:
   same rules and compared them byte for byte with runs 32 and 33. The
   respin's tool rows were not tried again in this release.
 - The derivative's boundary skew at sign-off, 47.3 ps at SS, is the
-  thinnest of its figures against the 60 ps budget (42.9 ps on the router's
+  thinnest of its figures against the 60 ps skew limit (42.9 ps on the router's
   extraction against the judgement's 45 ps). The offset derived from the
   bank gives 21.8 ps on release 1.2's bank, where 30 ps closed it: the rest
   is the top tree's own balance error, which the derivation leaves out.
