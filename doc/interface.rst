@@ -176,10 +176,10 @@ requester keeps ``reg_req`` high and ``reg_write``, ``reg_addr`` and
 ``reg_req`` that is still high in the cycle after ``reg_ack`` is taken as a
 new access once it has been low, never before, so an access can not be
 repeated by accident. An access that the core domain has not yet carried out
-waits while the core domain is in reset or clearing. Outside a core reset an
-access gets its ``reg_ack`` within 8 ``reg_clk`` cycles of the edge that
-samples ``reg_req`` high, also when it starts right behind another (doc/plan.rst,
-"Register port").
+waits while the core domain is in reset or clearing. Outside a core reset and
+the clearing after it, an access gets its ``reg_ack`` within 8 ``reg_clk``
+cycles of the edge that samples ``reg_req`` high, also when it starts right
+behind another (doc/plan.rst, "Register port").
 
 .. list-table:: Register map
    :header-rows: 1

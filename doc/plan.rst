@@ -1132,7 +1132,8 @@ derivative of the block, release 1.3, gives each bank's destination cache
 release 1.2. The released levels ``pct_bank`` and ``euphrates_pct`` stay as
 they are. Nothing else changes at the ports: the same pins, protocol,
 register map and status words, one acknowledgment and one lookup per cycle
-with hashes spread, and a free lookup answered within 16 cycles.
+with destinations spread over the banks (each bank once in every eight
+requests of each stream), and a free lookup answered within 16 cycles.
 
 What changes
 ~~~~~~~~~~~~

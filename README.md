@@ -331,7 +331,7 @@ Closed:
 - The interface specification of both revisions (doc/interface.rst), the
   plan (doc/plan.rst), the integration notes (doc/integration.rst) and the
   review table (doc/design_review.rst).
-- CI: `.ci/run` passed at commit 376f607 on a clean clone with HOME set to a missing folder (exit 0, 26 min 13 s beside two sign-off runs), with the reroute's bank function checks and bench runs in it. Later commits change the reroute's sign-off steps, its tops' bench lists and documents, not the steps that CI runs but for the tops' run lists, which CI does not read.
+- CI: `.ci/run` passed at commit 653ce76 on a clean clone with HOME empty and nothing else running (exit 0, 25 min 43 s), with the reroute's bank function checks and bench runs in it. Later commits change documents only.
 
 Open:
 
@@ -349,7 +349,8 @@ Open:
 - The base's whole `make signoff` and `make signoff-s256` were not run on
   the release 1.4 commit; runs 36 and 37 rebuilt their layouts with the
   same rules and compared them byte for byte with runs 32 and 33. The
-  respin's tool rows were not tried again in this release.
+  respin's tool rows were not tried again in this release, since the
+  command is still version 1.6d, with which runs 27 and 32 tried them.
 - The derivative's boundary skew at sign-off, 47.3 ps at SS, is the
   thinnest of its figures against the 60 ps skew limit (42.9 ps on the router's
   extraction against the judgement's 45 ps). The offset derived from the
@@ -383,6 +384,10 @@ Open:
   stated figures, so they are estimates. The merge in M keeps its slack
   unless the memories are 1.56 times slower than their typical view
   (run 26).
+- CI takes 25 min 43 s on its own (commit 653ce76), over the 20 minute
+  aim. Most of it goes to the function checks, with mutants and coverage,
+  of six levels (both products' banks and tops and both reroute banks), 8
+  to 12 minutes each at three steps at a time.
 
 ## Build and test
 
@@ -393,7 +398,7 @@ coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. Every other step has two threads (`TEST_TOP_JOBS`, `TEST_THREADS`).
-It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME set to a missing folder it took 26 min 13 s at commit 376f607 with the reroute's steps (exit 0), beside two sign-off runs of seven threads each, so its time alone was not measured; at 60f5e57, before the reroute's steps, it took 14 min 43 s with nothing else running, and before the derivative's steps 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
+It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME empty and nothing else running it took 25 min 43 s at commit 653ce76 with the reroute's steps (exit 0), over the 20 minute aim; at 60f5e57, before the reroute's steps, it took 14 min 43 s, and before the derivative's steps 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
