@@ -387,7 +387,9 @@ Open:
 - CI takes 25 min 43 s on its own (commit 653ce76), over the 20 minute
   aim. Most of it goes to the function checks, with mutants and coverage,
   of six levels (both products' banks and tops and both reroute banks), 8
-  to 12 minutes each at three steps at a time.
+  to 12 minutes each at three steps at a time. A trial with four steps at a
+  time and the two reroute banks' checks first took 26 min 7 s, no faster,
+  so the three steps stay.
 
 ## Build and test
 
