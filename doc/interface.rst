@@ -48,8 +48,9 @@ called the *release edge* of ``rst_n`` when it is the second rising edge of
 ``clk`` at which ``rst_n`` is sampled high. The same holds for ``reg_rst_n``
 and ``reg_clk``.
 
-``reg_clk`` may be stopped while ``reg_rst_n`` is held low, and the core then
-works on the reset values of the configuration registers. Note that
+``reg_clk`` may be stopped while ``reg_rst_n`` is held low, and the
+configuration registers then keep the values last written, or their reset
+values if none was written. Note that
 ``reg_ack`` and ``reg_rdata`` take their reset at a ``reg_clk`` edge, so they
 are undefined until ``reg_clk`` has run.
 
