@@ -76,6 +76,18 @@ hand-off SDC differs from the released one in those comments alone:
   40.9 ps; derivative +25.3 / +11.3 ps, skew 47.3 and 38.2 ps),
   `judge-layout` and `check-targets` pass for both products.
 
+On the release 1.4 tree (commit 5819395, which changes no RTL, constraint
+value or flow step after 09608e2) the whole sign-off of both released
+products ran again from clean clones, one after the other on an otherwise
+idle machine. `make signoff` (run 38, 88 min) gave `pct_bank` and
+`euphrates_pct` SIGNOFF PASS (28 and 30 checks) and passed every project
+check, and the respin ended SIGNOFF OPEN on its two tool rows as before.
+`make signoff-s256` (run 39, 43 min) gave both derivative levels SIGNOFF
+PASS (28 and 30 checks) and passed every project check. Every recorded figure
+equals runs/signoff.csv as committed, and the release runs of the four
+levels that followed on the same builds passed (`make release`,
+`make release-s256`; runs/README.rst, runs 38 and 39).
+
 ## Release 1.3
 
 Release 1.3 is the derivative for the NIC's larger variant: each bank's
@@ -116,7 +128,7 @@ three checks pass again on run 32's layouts at 9c6b9d9. On commit 5906b44
 (the documents of release 1.3 and one make target later than 9f5253b) the
 sign-off command ran again on run 32's layouts of the base (run 35):
 `pct_bank` and `euphrates_pct` SIGNOFF PASS (29 and 31 checks). The base's
-whole `make signoff` was not run again after c0d33e9.
+whole `make signoff` ran again on the release 1.4 tree (run 38).
 
 ## Release 1.2
 
@@ -158,8 +170,10 @@ runs/, the pictures and the reasons in signoff/pending.
 ## Targets and results
 
 Every figure of release 1.3 comes from run 33 (`make signoff-s256` on a
-clean clone of 9f5253b), release 1.2's from run 27 (`make signoff` on a
-clean clone of 46d7c4e, repeated byte for byte by run 32 on c0d33e9), and
+clean clone of 9f5253b, repeated with the same figures by run 39 on
+5819395), release 1.2's from run 27 (`make signoff` on a
+clean clone of 46d7c4e, repeated byte for byte by run 32 on c0d33e9 and
+with the same figures by run 38 on 5819395), and
 release 1.1's from run 21 (e00a17b), unless a row names another source. The
 derivative's limits are the base's but for its power goals.
 
@@ -184,7 +198,7 @@ derivative's limits are the base's but for its power goals.
 | Mutants | the sign-off command's bars | bank 28/30, 20/20; top 27/30, 18/20 | bank 28/30, 20/20; top 28/30, 18/20 (doc/verification.rst) | bank 30/30, 20/20; top 28/30, 18/20 | bank 28/30, 20/20; top 28/30, 18/20 | sign-off `mutants` |
 | Cells (planned size, locked) | 28,000 a bank, 18,000 top | bank 14,037, top 8,928 after synthesis | bank 13,896, top 8,873 after synthesis | the patched bank synthesizes to 13,875 | bank 13,549, top 8,804 | sign-off `size` |
 | Outline (locked goal) | bank 13,880 um2, die 146,500 um2 (base) | bank 20,581 um2, die 202,119 um2, frozen (no locked goal yet) | bank 13,877 um2, die 146,488 um2 | the same | the same | sign-off `goals` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank SIGNOFF OPEN (28 passed, `frozen` tool row); top SIGNOFF OPEN (29 passed; `frozen` tool row, `levels`) | bank PASS (28), top PASS (30); release runs PASS | runs 21, 27, 32 and 33 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank PASS (28), top PASS (30); release runs PASS (29, 31) | bank SIGNOFF OPEN (28 passed, `frozen` tool row); top SIGNOFF OPEN (29 passed; `frozen` tool row, `levels`) | bank PASS (28), top PASS (30); release runs PASS | runs 21, 27, 32, 33, 38 and 39 |
 
 ### Release 1.4, the loss reroute
 
@@ -280,6 +294,10 @@ which has spent that reserve, is timed against the whole cycle
 
 Closed:
 
+- The whole sign-off of both released products on the release 1.4 tree:
+  `make signoff` (run 38) and `make signoff-s256` (run 39) on clean clones
+  of 5819395, every base and derivative level SIGNOFF PASS, every project
+  check passing, and the release runs passing.
 - Release 1.4, the loss reroute of both products as a functional ECO on
   their released layouts: the four reroute levels signed off in runs 36 and
   37 (see above), with the released layouts rebuilt byte for byte by the
@@ -346,11 +364,6 @@ Open:
 - In the derivative's reroute the lane register's worst bit keeps +25.3 ps
   (from +43.4 ps), the thinnest class of that bank, because the new cells
   load the flowlet word's path bits.
-- The base's whole `make signoff` and `make signoff-s256` were not run on
-  the release 1.4 commit; runs 36 and 37 rebuilt their layouts with the
-  same rules and compared them byte for byte with runs 32 and 33. The
-  respin's tool rows were not tried again in this release, since the
-  command is still version 1.6d, with which runs 27 and 32 tried them.
 - The derivative's boundary skew at sign-off, 47.3 ps at SS, is the
   thinnest of its figures against the 60 ps skew limit (42.9 ps on the router's
   extraction against the judgement's 45 ps). The offset derived from the
@@ -361,7 +374,8 @@ Open:
   catch 20 of 20 with the bank bench.
 - The respin is not signed off. Both levels end SIGNOFF OPEN on the frozen
   tables' two items, which stay faults of the sign-off command
-  (signoff/pending; tried again with version 1.6d in run 27, unchanged):
+  (signoff/pending; tried again with version 1.6d in runs 27, 32 and 38,
+  unchanged):
   the bank's M1 item counts the change's V1 vias on M1 pins as M1 changes
   (36 nets), and the top's table cannot compare a layout that the respin
   leaves as it is. The layer comparison stands in and is clean at both
@@ -417,7 +431,8 @@ four-state reset run (`reset-x`), flat timing across the levels
 (`make respin-layers`). Every step runs, and the target fails at the end if any
 failed; `build/signoff/summary.txt` lists them. `make signoff
 SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv. Its time follows the
-thread settings: run 27 (release 1.2) took 1 h 21 min on 15 cores with
+thread settings: run 27 (release 1.2) took 1 h 21 min and run 38 (release
+1.4 tree) 1 h 28 min on 15 cores with
 `THREADS=8 PLACE_THREADS=8 SIGNOFF_JOBS=8`, as run 21 (release 1.1) took
 1 h 30 min (run 20 took 2 h 34 min so, beside a CI run), and a plain
 `make signoff` of release 1.0, with the defaults `THREADS=4
@@ -434,7 +449,7 @@ on both levels and the project's own checks, into
 runs of both. Run 33 took 42 min 49 s for `make signoff-s256
 SIGNOFF_FLAGS=--record THREADS=8 PLACE_THREADS=8 SIGNOFF_JOBS=8` and
 33 min 29 s for `make release-s256` with the same settings, on 15 cores
-with nothing else beside it. Run 32's `make signoff` of the released
+with nothing else beside it, and run 39 43 min 17 s for the same command. Run 32's `make signoff` of the released
 revisions took 1 h 36 min with the same settings, beside a six-thread run of
 the derivative's function checks. The derivative's sign-off configurations
 read its bench from `build/tb_s256`, so its checks run with the default
