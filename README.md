@@ -86,7 +86,11 @@ check, and the respin ended SIGNOFF OPEN on its two tool rows as before.
 PASS (28 and 30 checks) and passed every project check. Every recorded figure
 equals runs/signoff.csv as committed, and the release runs of the four
 levels that followed on the same builds passed (`make release`,
-`make release-s256`; runs/README.rst, runs 38 and 39).
+`make release-s256`; runs/README.rst, runs 38 and 39). The base's reroute
+then ran again on run 38's build (`make signoff-reroute SETS=64`, run 40):
+the same ECO of 42 cells, `pct_bank_reroute` and `euphrates_pct_reroute`
+SIGNOFF PASS (29 and 31 checks) with run 36's figures, every project check
+passing, and both release runs SIGNOFF PASS (30 and 32 checks).
 
 ## Release 1.3
 
@@ -202,8 +206,8 @@ derivative's limits are the base's but for its power goals.
 
 ### Release 1.4, the loss reroute
 
-Figures of the base's reroute come from run 36 and the derivative's from run
-37, on clean clones (layouts built at f1edfbc, banks signed off at 0416fff,
+Figures of the base's reroute come from run 36 (repeated with the same
+figures by run 40 on 5819395) and the derivative's from run 37, on clean clones (layouts built at f1edfbc, banks signed off at 0416fff,
 tops at 09608e2). Every limit is the patched level's.
 
 | Target | Limit | Reroute of the base (64 sets) | Reroute of the derivative (256 sets) | From |
@@ -225,7 +229,7 @@ tops at 09608e2). Every limit is the patched level's.
 | Power grid | as released | the bank's supply nets as released | the bank's supply nets as released | `make reroute-check` |
 | The top's layout | as released | the released DEF byte for byte; netlist, ports, clock tree and logic held by `frozen` | the same | `make reroute-check`, sign-off `frozen` |
 | Outline (locked goal) | bank 13,880 um2, die 146,500 um2; derivative 20,590 and 202,130 um2 | 13,877 and 146,488 um2 | 20,581 and 202,119 um2 | sign-off `goals` |
-| Sign-off | SIGNOFF PASS at every level | bank PASS (29), top PASS (31); release runs PASS (30, 32) | bank PASS (29), top PASS (31); release runs PASS (30, 32) | runs 36 and 37 |
+| Sign-off | SIGNOFF PASS at every level | bank PASS (29), top PASS (31); release runs PASS (30, 32) | bank PASS (29), top PASS (31); release runs PASS (30, 32) | runs 36, 37 and 40 |
 
 ### Speed grade by path class
 
@@ -297,7 +301,8 @@ Closed:
 - The whole sign-off of both released products on the release 1.4 tree:
   `make signoff` (run 38) and `make signoff-s256` (run 39) on clean clones
   of 5819395, every base and derivative level SIGNOFF PASS, every project
-  check passing, and the release runs passing.
+  check passing, and the release runs passing; and the base's reroute
+  again on run 38's build (run 40), both levels SIGNOFF PASS.
 - Release 1.4, the loss reroute of both products as a functional ECO on
   their released layouts: the four reroute levels signed off in runs 36 and
   37 (see above), with the released layouts rebuilt byte for byte by the
@@ -364,6 +369,9 @@ Open:
 - In the derivative's reroute the lane register's worst bit keeps +25.3 ps
   (from +43.4 ps), the thinnest class of that bank, because the new cells
   load the flowlet word's path bits.
+- The derivative's reroute (`make signoff-reroute SETS=256`) was not run
+  again after 09608e2, where run 37 signed it off. The commits after it
+  change comments and documents only.
 - The derivative's boundary skew at sign-off, 47.3 ps at SS, is the
   thinnest of its figures against the 60 ps skew limit (42.9 ps on the router's
   extraction against the judgement's 45 ps). The offset derived from the
