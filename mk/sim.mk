@@ -1,6 +1,6 @@
 # Simulator runs: every run of the top-level testbench, and the bank unit bench
 
-.PHONY: sim sim-bank sim-s256 sim-bank-s256 tb-s256
+.PHONY: sim sim-bank sim-order sim-s256 sim-bank-s256 tb-s256
 
 # The base's runs log into $(BUILD)/sim, the derivative's (SETS=256) into $(BUILD)/sim-s256
 SIM_DIR := $(BUILD)/sim$(if $(filter 256,$(SETS)),-s256)
@@ -89,8 +89,26 @@ $(SIM_BANK_BIN): $(SIM_BANK_RTL) $(SIM_INCLUDES) $(SIM_CELLS) $(SIM_TB)/pct_tb_p
 		$(SIM_CELLS) $(SIM_TB)/pct_tb_pkg.sv $(SIM_BANK_RTL) tests/pct_bank_tb.sv > $(SIM_DIR)/build-$(SIM_BANK_NAME).txt 2>&1 \
 		|| { tail -n 40 $(SIM_DIR)/build-$(SIM_BANK_NAME).txt; exit 1; }
 
-# Each run's log is kept as $(SIM_DIR)/RUN.log
-sim: $(SIM_TOP_BIN)
+# The dispatch order bench of the top, at the revision's set count
+SIM_ORDER_BIN := $(SIM_DIR)/obj-order/Vdispatch_order_tb
+
+$(SIM_ORDER_BIN): $(SIM_TOP_RTL) $(SIM_INCLUDES) $(SIM_CELLS) $(SIM_TB)/pct_tb_pkg.sv tests/dispatch_order_tb.sv
+	mkdir -p $(SIM_DIR)
+	$(SIM_BUILD) --top-module dispatch_order_tb --Mdir $(dir $@) $(if $(filter 256,$(SETS)),-DBANK_SETS=256) \
+		$(SIM_CELLS) $(SIM_TB)/pct_tb_pkg.sv $(SIM_TOP_RTL) tests/dispatch_order_tb.sv > $(SIM_DIR)/build-order.txt 2>&1 \
+		|| { tail -n 40 $(SIM_DIR)/build-order.txt; exit 1; }
+
+# The dispatch order bench's run, which fails the recipe line when it fails
+order_run = log=$(SIM_DIR)/dispatch_order.log; \
+	timeout $(SIM_TIMEOUT) $(SIM_ORDER_BIN) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	if $(call sim_passed,$$log); then \
+		echo "PASS dispatch_order"; \
+	else \
+		echo "FAIL dispatch_order, see $$log"; grep -m 5 -e ERROR -e '%Error' $$log; false; \
+	fi
+
+# Each run's log is kept as $(SIM_DIR)/RUN.log, and so is the dispatch order bench's
+sim: $(SIM_TOP_BIN) $(SIM_ORDER_BIN)
 	@failed=""; \
 	for run in $(SIM_RUNS); do \
 		test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
@@ -102,7 +120,11 @@ sim: $(SIM_TOP_BIN)
 			echo "FAIL $$run, see $$log"; grep -m 5 -e ERROR -e '%Error' $$log; failed="$$failed $$run"; \
 		fi; \
 	done; \
+	( $(order_run) ) || failed="$$failed dispatch_order"; \
 	test -z "$$failed"
+
+sim-order: $(SIM_ORDER_BIN)
+	@$(order_run)
 
 sim-bank: $(SIM_BANK_BIN)
 	@mkdir -p $(SIM_DIR)/$(SIM_BANK_NAME)
