@@ -85,6 +85,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock leaf after the tree"
 
+# Dispatch order at the ports: lookups queued behind a waiting lookup, each with an older
+# acknowledgment of its destination that waits for a credit
+[[extra_bench]]
+top = "dispatch_order_tb"
+files = ["tb/pct_tb_pkg.sv", "tests/dispatch_order_tb.sv"]
+plusargs = ["+test=dispatch_order"]
+
+# The second lookup passing an older acknowledgment that waits for a credit, which only
+# the dispatch order bench sees. The bench check runs the locked bench alone, so the fault
+# is held to the bench's own make step.
+[[fault]]
+name = "dispatch_second_blocked"
+patch = "tests/cases/dispatch_second_blocked.patch"
+command = "make sim-order THREADS=4"
+says = "FAIL dispatch_order"
+
 # Register port handshake between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"

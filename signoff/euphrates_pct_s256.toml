@@ -85,6 +85,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock leaf after the tree"
 
+# Dispatch order at the ports: lookups queued behind a waiting lookup, each with an older
+# acknowledgment of its destination that waits for a credit
+[[extra_bench]]
+top = "dispatch_order_tb"
+files = ["build/tb_s256/pct_tb_pkg.sv", "tests/dispatch_order_tb.sv"]
+defines = ["BANK_SETS=256"]
+plusargs = ["+test=dispatch_order"]
+
 # Register port handshake between reg_clk and clk
 [[crossing]]
 scheme = "synchroniser"
