@@ -129,6 +129,78 @@ of the review's case were not reproduced at the ports.
 saturates one bank with each stream in turn and counts its operations
 against the scrub rule.
 
+Dispatch order bench
+~~~~~~~~~~~~~~~~~~~~
+
+Dispatch lets the second lookup of the lookup queue go ahead of the head
+whenever the second can go (doc/interface.rst, "Throughput and latency"), but
+it must still keep the order of doc/interface.rst, "Order": a lookup never
+passes an older acknowledgment of its own bank. An older acknowledgment at
+the head of its queue holds the second lookup back only in a cycle in which
+that acknowledgment waits for a credit of the same bank, and the locked
+bench never makes such a cycle. A scratch copy of the RTL that printed every
+cycle in which that hold decides (acknowledgment head older than the second
+lookup, both to one bank, no acknowledgment credit, a lookup credit free,
+the lookup head to another bank) printed none in the 13 runs of ``make sim``.
+So a copy with the first comparison of ``lkp_second_blocked`` inverted
+(``rtl/top/pct_dispatch.sv``, ``lkp_second_older == 2'd0``) passes all 13
+runs and their trace replays.
+
+``tests/dispatch_order_tb.sv`` drives the top at its ports and makes that
+cycle on purpose. In each round one bank gets four to six acknowledgments of
+one destination, which spend its acknowledgment credits, and then the first
+acknowledgment of a new destination, which marks path 0 with ECN and a loss.
+A second bank gets five or six lookups of one flow, so that its lookup head
+waits for a credit, and behind them a lookup of the new destination, sent
+once that acknowledgment has been accepted. The acknowledgment allocates the
+destination, so the lookup must hit and take path 1 as a new flowlet with
+ECN level 0. If it passes the acknowledgment, it misses and takes path 0.
+The acknowledgment head waits for a credit only until the bank's next slot
+returns one, so the rounds move the lookups' start over nine cycles against
+the acknowledgments', with each pair of run lengths, in 108 rounds over
+rotating pairs of banks. The bench checks the whole response of each such
+lookup and that every tag is answered once, and ``trace-check`` replays its
+trace. It takes 0.6 s in the simulator.
+
+.. list-table:: Dispatch order bench, 108 rounds
+   :header-rows: 1
+
+   * - RTL
+     - Rounds in which the hold decides
+     - Rounds failed
+   * - as built, 64 and 256 sets
+     - 12 at each set count
+     - none
+   * - ``lkp_second_blocked`` comparison inverted, 64 and 256 sets
+     - not counted
+     - 12 at each set count
+
+The inverted comparison also holds the second lookup back behind a younger
+acknowledgment head of its bank that waits for a credit. That only delays a
+lookup whose bank's acknowledgment credits are spent, so the bank is not
+free and doc/interface.rst bounds no latency for it, and that half of the
+fault changes nothing that the interface fixes.
+
+The bench runs in ``make sim`` at both set counts and as an extra bench of
+both tops' sign-off configurations. The sign-off command therefore counts it
+in its coverage and mutant checks, but not in its ``bench`` check or at a
+release, which run the locked bench alone. A ``[[fault]]`` entry in
+``signoff/euphrates_pct.toml`` plants the inverted comparison
+(``tests/cases/dispatch_second_blocked.patch``) in a copy of the tree and
+requires ``make sim-order`` to pass without it and to fail with it.
+``signoff run signoff/euphrates_pct.toml --only faults`` passed in 16 s, on
+the first of the 12 failing rounds:
+
+.. code-block:: text
+
+   ERROR edge 524: round 4 (banks 3 and 4, 4 acknowledgments and 5 lookups ahead, offset 0): got tag 0x018 path 0 new_destination 1 new_flowlet 1 ecn_level 0, expected tag 0x018 path 1 new_destination 0 new_flowlet 1 ecn_level 0
+
+With the bench added, ``make bench-check-top`` and ``make
+bench-check-top-s256`` (``-j 6``) drew the same mutants as before and passed
+with the same figures and survivors: 28 of 30 and 18 of 20 control mutants at
+the base's top, 27 of 30 and 18 of 20 at the derivative's, and 100% of lines
+and branches at both. No mutant of the draw lies in ``lkp_second_blocked``.
+
 Bank unit bench
 ---------------
 
