@@ -298,6 +298,17 @@ which has spent that reserve, is timed against the whole cycle
 
 Closed:
 
+- Dispatch order when a lookup waits at the head of its queue: the second
+  lookup goes ahead of it, and must not pass an older acknowledgment of its
+  bank that waits for a credit (doc/interface.rst, "Order"). The locked
+  bench never makes that cycle, so a copy of the RTL with the first
+  comparison of `lkp_second_blocked` inverted passed every test.
+  `tests/dispatch_order_tb.sv` makes it in 12 of its 108 rounds at both set
+  counts and fails on that copy in each of them. It runs in `make sim` at
+  both set counts, in both tops' mutant and coverage checks, and as a
+  planted fault of the base top's sign-off configuration, which must fail it
+  (doc/verification.rst, "Dispatch order bench"; figures from commit
+  529c58b).
 - The whole sign-off of both released products on the release 1.4 tree:
   `make signoff` (run 38) and `make signoff-s256` (run 39) on clean clones
   of 5819395, every base and derivative level SIGNOFF PASS, every project
@@ -358,6 +369,11 @@ Closed:
 
 Open:
 
+- The whole sign-off (`make signoff`, `make signoff-s256`) was not run again
+  after the dispatch order bench and its planted fault joined the tops'
+  sign-off configurations (commit 41fed3f). The checks that they change
+  (coverage, mutants and faults) were run alone and pass
+  (doc/verification.rst, "Dispatch order bench").
 - The derivative has no respin, and the reroute is not combined with the
   respin.
 - Four of the banks' control mutants in the issue logic (the scrub's word
@@ -416,8 +432,8 @@ Open:
 ## Build and test
 
 `make test` is the test command. It runs the reference model's unit tests,
-every bench run with its trace replayed through the Python model, the bank's
-unit bench, the sign-off command's function checks (lock, design, bench,
+every bench run with its trace replayed through the Python model (the locked
+bench's 13 runs and the dispatch order bench), the bank's unit bench, the sign-off command's function checks (lock, design, bench,
 coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
