@@ -188,8 +188,9 @@ release, which run the locked bench alone. A ``[[fault]]`` entry in
 ``signoff/euphrates_pct.toml`` plants the inverted comparison
 (``tests/cases/dispatch_second_blocked.patch``) in a copy of the tree and
 requires ``make sim-order`` to pass without it and to fail with it.
-``signoff run signoff/euphrates_pct.toml --only faults`` passed in 16 s, on
-the first of the 12 failing rounds:
+``signoff run signoff/euphrates_pct.toml --only faults`` passed in 16 s, and
+the same check passed in the whole sign-off of run 41 and in its release run.
+The copy failed first on this round:
 
 .. code-block:: text
 
@@ -200,6 +201,11 @@ bench-check-top-s256`` (``-j 6``) drew the same mutants as before and passed
 with the same figures and survivors: 28 of 30 and 18 of 20 control mutants at
 the base's top, 27 of 30 and 18 of 20 at the derivative's, and 100% of lines
 and branches at both. No mutant of the draw lies in ``lkp_second_blocked``.
+
+The respin and the loss reroute keep the base's dispatch. Built on their
+patched copies of the RTL (``make respin-src reroute-src``) at 64 sets, the
+bench passes on both, but it is not one of their sign-off configurations'
+benches.
 
 Bank unit bench
 ---------------

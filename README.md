@@ -92,6 +92,14 @@ the same ECO of 42 cells, `pct_bank_reroute` and `euphrates_pct_reroute`
 SIGNOFF PASS (29 and 31 checks) with run 36's figures, every project check
 passing, and both release runs SIGNOFF PASS (30 and 32 checks).
 
+A bench of the dispatch order then joined both tops' sign-off configurations
+(doc/verification.rst, "Dispatch order bench"), with no RTL, constraint or
+layout step changed. On a clean clone of ba9504b, `make signoff` (run 41)
+and `make signoff-s256` (run 42) gave every level the same verdicts and
+figures as runs 38 and 39, the base top now with 31 checks, and the release
+runs of all four levels passed. The reroute levels were not run again, since
+their configurations did not change.
+
 ## Release 1.3
 
 Release 1.3 is the derivative for the NIC's larger variant: each bank's
@@ -309,6 +317,14 @@ Closed:
   planted fault of the base top's sign-off configuration, which must fail it
   (doc/verification.rst, "Dispatch order bench"; figures from commit
   529c58b).
+- The whole sign-off of both products with the dispatch order bench in both
+  tops' configurations and its planted fault in the base top's: `make
+  signoff` (run 41) and `make signoff-s256` (run 42) on a clean clone of
+  ba9504b, every base and derivative level SIGNOFF PASS with the figures of
+  runs 38 and 39, the base top with 31 checks (its `faults` check now has an
+  entry), every project check passing, and the release runs of the four
+  levels SIGNOFF PASS. The respin's two tool rows were tried again in run 41,
+  unchanged.
 - The whole sign-off of both released products on the release 1.4 tree:
   `make signoff` (run 38) and `make signoff-s256` (run 39) on clean clones
   of 5819395, every base and derivative level SIGNOFF PASS, every project
@@ -365,15 +381,10 @@ Closed:
 - The interface specification of both revisions (doc/interface.rst), the
   plan (doc/plan.rst), the integration notes (doc/integration.rst) and the
   review table (doc/design_review.rst).
-- CI: `.ci/run` passed at commit 653ce76 on a clean clone with HOME empty and nothing else running (exit 0, 25 min 43 s), with the reroute's bank function checks and bench runs in it. Later commits change documents only.
+- CI: `.ci/run` passed at commit ba9504b on a clean clone with HOME empty and nothing else running (exit 0, 26 min 35 s), with the dispatch order bench and the reroute's bank function checks and bench runs in it. Later commits change documents, run records and the reasons in signoff/pending only.
 
 Open:
 
-- The whole sign-off (`make signoff`, `make signoff-s256`) was not run again
-  after the dispatch order bench and its planted fault joined the tops'
-  sign-off configurations (commit 41fed3f). The checks that they change
-  (coverage, mutants and faults) were run alone and pass
-  (doc/verification.rst, "Dispatch order bench").
 - The derivative has no respin, and the reroute is not combined with the
   respin.
 - Four of the banks' control mutants in the issue logic (the scrub's word
@@ -398,7 +409,7 @@ Open:
   catch 20 of 20 with the bank bench.
 - The respin is not signed off. Both levels end SIGNOFF OPEN on the frozen
   tables' two items, which stay faults of the sign-off command
-  (signoff/pending; tried again with version 1.6d in runs 27, 32 and 38,
+  (signoff/pending; tried again with version 1.6d in runs 27, 32, 38 and 41,
   unchanged):
   the bank's M1 item counts the change's V1 vias on M1 pins as M1 changes
   (36 nets), and the top's table cannot compare a layout that the respin
@@ -422,7 +433,7 @@ Open:
   stated figures, so they are estimates. The merge in M keeps its slack
   unless the memories are 1.56 times slower than their typical view
   (run 26).
-- CI takes 25 min 43 s on its own (commit 653ce76), over the 20 minute
+- CI takes 26 min 35 s on its own (commit ba9504b; 25 min 43 s at 653ce76), over the 20 minute
   aim. Most of it goes to the function checks, with mutants and coverage,
   of six levels (both products' banks and tops and both reroute banks), 8
   to 12 minutes each at three steps at a time. A trial with four steps at a
@@ -438,7 +449,7 @@ coverage, mutants) at both levels, and the steps of `make ci`: the bank flow
 through global placement, the equivalence check of its placed netlist
 against the RTL, the floorplan and scan checks of both levels and the early
 sign-off of both levels. Every other step has two threads (`TEST_TOP_JOBS`, `TEST_THREADS`).
-It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME empty and nothing else running it took 25 min 43 s at commit 653ce76 with the reroute's steps (exit 0), over the 20 minute aim; at 60f5e57, before the reroute's steps, it took 14 min 43 s, and before the derivative's steps 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
+It also runs the derivative's function checks at both levels, its 13 bench runs replayed at 256 sets and its bank bench, so it keeps to ten threads and runs three steps at a time, the two tops' function checks at four threads each. From a clean clone with HOME empty and nothing else running it took 26 min 35 s at commit ba9504b with the dispatch order bench (exit 0), over the 20 minute aim, and 25 min 43 s at 653ce76 with the reroute's steps; at 60f5e57, before the reroute's steps, it took 14 min 43 s, and before the derivative's steps 12 minutes (c31c8be). `.ci/run` installs what it needs and calls it. The bank's unit
 bench and its synthesis also take another number of scorers, in folders of
 their own (`make sim-bank SCORERS=4`, `make synth-bank-scorers SCORERS=4`).
 
@@ -465,7 +476,7 @@ PLACE_THREADS=8 SIGNOFF_JOBS=6`, took 3 h 21 min. The layouts depend on
 
 The derivative: `make SETS=256 TARGET` runs any stage or check on
 `pct_bank_s256` and `euphrates_pct_s256`, in build folders of their own, and
-`make signoff-s256` (outside CI; `make signoff-release-s256` runs it and then the release runs) rebuilds both derivative levels to GDS,
+`make signoff-s256` (outside CI; `make signoff-release-s256` runs it and then the release runs, but with `SIGNOFF_FLAGS=--record` its release step stops, because a release run does not record, so run 42 ran `make release-s256` after it) rebuilds both derivative levels to GDS,
 writes the derived bench (`make tb-s256`), stops on a layout that misses the
 margins of `judge-layout`, writes the views and runs the sign-off command
 on both levels and the project's own checks, into
